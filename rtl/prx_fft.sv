@@ -355,7 +355,8 @@ module prx_fft
     end
 
     // Pin registers, framer writes before pass 1 reads
-    logic [15:0] ibuf_write_data;
+    // The framer's low four bits are constant zeros, so only the 12 sample bits are registered.
+    logic [11:0] ibuf_write_data;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -403,12 +404,12 @@ module prx_fft
             fft_b1_addr <= est_b_rd_addr[9:1];
         end
         if (ib_wr_en) begin
-            ibuf_write_data <= ib_wr_data;
+            ibuf_write_data <= ib_wr_data[15:4];
         end
     end
 
-    assign ibuf0_wdata = ibuf_write_data;
-    assign ibuf1_wdata = ibuf_write_data;
+    assign ibuf0_wdata = {ibuf_write_data, 4'b0000};
+    assign ibuf1_wdata = {ibuf_write_data, 4'b0000};
     assign ibuf0_wmask = '1;
     assign ibuf1_wmask = '1;
 
