@@ -52,6 +52,11 @@ foreach lib $libs { read_liberty -lib $lib }
 read_slang -D SYNTHESIS --keep-hierarchy --compat=vcs --ignore-assertions --top $design_name {*}$rtl_files
 hierarchy -check -top $design_name
 
+# Keep the registers whose RTL wire carries keep
+# Without it opt_merge shares duplicated operand registers, which exist only to shorten their nets.
+yosys proc
+setattr -set keep 1 w:* a:keep %i %ci1 t:\$dff %i
+
 # Keep each unit under prx_core as its own module for the cell count, and flatten below it
 synth -top $design_name -run :fine
 set units {}

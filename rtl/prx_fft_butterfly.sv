@@ -24,16 +24,22 @@ module prx_fft_butterfly (
     end
 
     // Add with the rounding carry, and subtract
+    // Each multiplier gets its own copy of the difference, kept apart in synthesis, so that no operand net has to span
+    // two multipliers. A shared register drove 267 fF across both in r12 and missed setup by 1.35 ns.
     logic signed [16:0] sum_re;
     logic signed [16:0] sum_im;
-    logic signed [16:0] diff_re;
-    logic signed [16:0] diff_im;
+    (* keep *) logic signed [16:0] diff_re_rr;
+    (* keep *) logic signed [16:0] diff_re_ri;
+    (* keep *) logic signed [16:0] diff_im_ii;
+    (* keep *) logic signed [16:0] diff_im_ir;
 
     always_ff @(posedge clk) begin
-        sum_re  <= 17'(top_re) + 17'(bottom_re) + 17'sd1;
-        sum_im  <= 17'(top_im) + 17'(bottom_im) + 17'sd1;
-        diff_re <= 17'(top_re) - 17'(bottom_re);
-        diff_im <= 17'(top_im) - 17'(bottom_im);
+        sum_re     <= 17'(top_re) + 17'(bottom_re) + 17'sd1;
+        sum_im     <= 17'(top_im) + 17'(bottom_im) + 17'sd1;
+        diff_re_rr <= 17'(top_re) - 17'(bottom_re);
+        diff_re_ri <= 17'(top_re) - 17'(bottom_re);
+        diff_im_ii <= 17'(top_im) - 17'(bottom_im);
+        diff_im_ir <= 17'(top_im) - 17'(bottom_im);
     end
 
     // Delay the top output to the bottom output
@@ -54,10 +60,10 @@ module prx_fft_butterfly (
     logic signed [32:0] product_ri;
     logic signed [32:0] product_ir;
 
-    prx_mult #(.A_WIDTH(17), .B_WIDTH(16)) u_mult_rr (.clk, .a(diff_re), .b(twiddle_re), .product(product_rr));
-    prx_mult #(.A_WIDTH(17), .B_WIDTH(16)) u_mult_ii (.clk, .a(diff_im), .b(twiddle_im), .product(product_ii));
-    prx_mult #(.A_WIDTH(17), .B_WIDTH(16)) u_mult_ri (.clk, .a(diff_re), .b(twiddle_im), .product(product_ri));
-    prx_mult #(.A_WIDTH(17), .B_WIDTH(16)) u_mult_ir (.clk, .a(diff_im), .b(twiddle_re), .product(product_ir));
+    prx_mult #(.A_WIDTH(17), .B_WIDTH(16)) u_mult_rr (.clk, .a(diff_re_rr), .b(twiddle_re), .product(product_rr));
+    prx_mult #(.A_WIDTH(17), .B_WIDTH(16)) u_mult_ii (.clk, .a(diff_im_ii), .b(twiddle_im), .product(product_ii));
+    prx_mult #(.A_WIDTH(17), .B_WIDTH(16)) u_mult_ri (.clk, .a(diff_re_ri), .b(twiddle_im), .product(product_ri));
+    prx_mult #(.A_WIDTH(17), .B_WIDTH(16)) u_mult_ir (.clk, .a(diff_im_ir), .b(twiddle_re), .product(product_ir));
 
     // Sum the low and high halves separately, adding the rounding half to the low half
     // Only the carry of the low sum is kept, -1 to 1 for the real part and 0 to 2 for the imaginary part.
