@@ -217,35 +217,108 @@ $(FINAL)/prx_chip.gds: $(FINAL)/prx_chip.odb flow/gds.py flow/fill_frontend.py
 		-rd output_file=$@ -rd no_activ $(FINAL)/prx_chip_frontend.gds 2>&1 | tee -a $(FLOW_BUILD)/logs/11_gds.log
 
 # Hand-off views, each kind and corner in a session of its own
+# The views start from a finished final folder and never from the stage chain: a checksum of the final files stands in
+# for $(FINAL)/prx_chip.odb, whose stamp would otherwise rerun every stage behind it. Run `make final gds` first.
 VIEWS := $(FLOW_BUILD)/views
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES := func shift capture
+VIEW_FINAL := prx_chip.odb prx_chip.gds prx_chip.v prx_chip_power.v
+VIEW_SIGNOFF ?= $(BUILD)/signoff/full
+VIEW_CONSTRAINTS ?= constraints
+export VIEW_CONSTRAINTS
+
+# The sign-off command times with the flow platform's copy of the kit's cell Liberty (revision 0.1.3), while
+# flow/settings.tcl reads the kit's own (0.1.4). The models and the read-back take the sign-off's copy, so that they
+# time the cells the sign-off timed; with the kit's files r12's slow func setup slack reads -1.544 ns against -1.351 ns.
+VIEW_CELL_LIBS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+export VIEW_CELL_LIBS
+
+# Stop unless the sign-off run named a file's checksum among its inputs
+define signoff_input
+	@grep -q "$$(sha256sum < $(1) | cut -c1-64)" $(VIEW_SIGNOFF)/report.json \
+		|| { echo "views: the sign-off run in $(VIEW_SIGNOFF) did not read $(1)"; exit 1; }
+endef
 
 define view_session
 	@mkdir -p $(VIEWS) $(FLOW_BUILD)/logs
-	$(1) $(OPENROAD) -no_init -exit -threads $(THREADS) flow/views.tcl > $(FLOW_BUILD)/logs/$(2).log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/$(2).log; exit 1; }
-	@tail -1 $(FLOW_BUILD)/logs/$(2).log
+	$(1) VIEWS_DIR=$(VIEWS) VIEW_SOURCE=$(FINAL) $(OPENROAD) -no_init -exit -threads $(THREADS) flow/views.tcl \
+		> $(FLOW_BUILD)/logs/$(2).log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/$(2).log; exit 1; }
+	@grep '^Views:' $(FLOW_BUILD)/logs/$(2).log
 endef
 
-.PHONY: views lef liberty spef sdc netlist
+.PHONY: views lef liberty spef sdc netlist views-check check-pad-order
 lef: $(VIEWS)/prx_chip.lef
 liberty: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/prx_chip_$(corner).lib)
 spef: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/prx_chip_$(corner).spef)
 sdc: $(foreach mode,$(VIEW_MODES),$(VIEWS)/prx_chip_$(mode).sdc)
-netlist: $(VIEWS)/prx_chip.v
-views: gds lef liberty spef sdc netlist
+netlist: $(VIEWS)/prx_chip.v $(VIEWS)/prx_chip_power.v
+views: $(VIEWS)/prx_chip.gds lef liberty spef sdc netlist
 
-$(VIEWS)/prx_chip.lef: $(FINAL)/prx_chip.odb flow/views.tcl
-	$(call view_session,VIEW=lef,view_lef)
-$(VIEWS)/prx_chip_%.lib: $(FINAL)/prx_chip.odb flow/views.tcl
-	$(call view_session,VIEW=liberty VIEW_CORNER=$*,view_liberty_$*)
-$(VIEWS)/prx_chip_%.spef: $(FINAL)/prx_chip.odb flow/views.tcl
-	$(call view_session,VIEW=spef VIEW_CORNER=$*,view_spef_$*)
-$(VIEWS)/prx_chip_%.sdc: $(FINAL)/prx_chip.odb flow/views.tcl $(SDC)
-	$(call view_session,VIEW=sdc VIEW_MODE=$*,view_sdc_$*)
-$(VIEWS)/prx_chip.v: $(FINAL)/prx_chip.odb
+$(VIEWS)/final.sum: FORCE
 	@mkdir -p $(VIEWS)
-	cp $(FINAL)/prx_chip.v $@
+	@for file in $(VIEW_FINAL); do \
+		[ -s $(FINAL)/$$file ] || { echo "views: $(FINAL)/$$file is missing, run make final gds first"; exit 1; }; \
+	done
+	@cd $(FINAL) && sha256sum $(VIEW_FINAL) > $(abspath $@).new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "views: final layout changed"; fi
+
+$(VIEWS)/prx_chip.gds $(VIEWS)/prx_chip.v $(VIEWS)/prx_chip_power.v: $(VIEWS)/%: $(VIEWS)/final.sum
+	cp $(FINAL)/$* $@
+
+$(VIEWS)/prx_chip.lef: $(VIEWS)/final.sum flow/views.tcl
+	$(call view_session,VIEW=lef,view_lef)
+
+# SPEF is the sign-off command's own extraction, copied only when that run timed this very database
+$(VIEWS)/prx_chip_%.spef: $(VIEWS)/final.sum
+	@[ -s $(VIEW_SIGNOFF)/parasitics/$*.spef ] || { echo "views: no sign-off extraction in $(VIEW_SIGNOFF), run make signoff first"; exit 1; }
+	$(call signoff_input,$(FINAL)/prx_chip.odb)
+	cp $(VIEW_SIGNOFF)/parasitics/$*.spef $@
+	@echo "views: SPEF $* copied from the sign-off extraction"
+
+# Liberty and SDC come from the constraints that the sign-off run read, which VIEW_CONSTRAINTS can name for an older run
+$(VIEWS)/prx_chip_%.lib: $(VIEWS)/prx_chip_%.spef flow/views.tcl $(wildcard $(VIEW_CONSTRAINTS)/*.sdc)
+	$(call signoff_input,$(VIEW_CONSTRAINTS)/prx_chip_func.sdc)
+	$(call view_session,VIEW=liberty VIEW_CORNER=$*,view_liberty_$*)
+
+$(VIEWS)/prx_chip_%.sdc: $(VIEWS)/final.sum flow/views.tcl $(wildcard $(VIEW_CONSTRAINTS)/*.sdc)
+	$(call signoff_input,$(VIEW_CONSTRAINTS)/prx_chip_$*.sdc)
+	$(call view_session,VIEW=sdc VIEW_MODE=$*,view_sdc_$*)
+
+# Read-back of every view in the tools of integration, with timing at the slow and fast corners against sign-off
+VIEW_CHECK_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+STA ?= sta
+READBACK := VIEWS_DIR=$(VIEWS) SIGNOFF_RUN=$(VIEW_SIGNOFF) READBACK_CELL_LIBS=$(VIEW_CELL_LIBS)
+
+define readback_session
+	@mkdir -p $(FLOW_BUILD)/logs
+	$(READBACK) $(1) -no_init -exit scripts/views_readback.tcl > $(FLOW_BUILD)/logs/$(2).log 2>&1 \
+		|| { grep '^Read-back' $(FLOW_BUILD)/logs/$(2).log || tail -20 $(FLOW_BUILD)/logs/$(2).log; exit 1; }
+	@grep '^Read-back' $(FLOW_BUILD)/logs/$(2).log
+endef
+
+views-check:
+	@rm -rf $(VIEWS)/readback
+	$(call readback_session,READBACK_STEP=lef $(OPENROAD),readback_lef)
+	$(call readback_session,READBACK_STEP=netlist READBACK_NETLIST=$(VIEWS)/prx_chip.v $(OPENROAD),readback_netlist)
+	$(call readback_session,READBACK_STEP=netlist READBACK_NETLIST=$(VIEWS)/prx_chip_power.v $(OPENROAD),readback_netlist_power)
+	@for corner in $(VIEW_CORNERS); do \
+		$(READBACK) READBACK_STEP=liberty READBACK_CORNER=$$corner $(STA) -no_init -exit scripts/views_readback.tcl \
+			> $(FLOW_BUILD)/logs/readback_liberty_$$corner.log 2>&1; status=$$?; \
+		grep '^Read-back' $(FLOW_BUILD)/logs/readback_liberty_$$corner.log || tail -20 $(FLOW_BUILD)/logs/readback_liberty_$$corner.log; \
+		[ $$status -eq 0 ] || exit 1; \
+	done
+	@printf '%s\n' $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CHECK_CORNERS),$(mode):$(corner))) \
+		| xargs -P $(THREADS) -I{} sh -c 'run={}; READBACK_STEP=timing READBACK_MODE=$${run%%:*} READBACK_CORNER=$${run##*:} \
+			$(READBACK) $(STA) -no_init -exit scripts/views_readback.tcl > $(FLOW_BUILD)/logs/readback_$${run%%:*}_$${run##*:}.log 2>&1'; \
+		status=$$?; \
+		grep -h '^Read-back' $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CHECK_CORNERS),$(FLOW_BUILD)/logs/readback_$(mode)_$(corner).log)); \
+		exit $$status
+	$(PYTHON) scripts/release_manifest.py --views $(VIEWS) --readback $(VIEWS)/readback --out $(VIEWS)/release_manifest.rst
+
+# Pad order of the GDS against the table
+check-pad-order: $(VIEWS)/prx_chip.gds
+	$(PYTHON) scripts/check_pad_order_gds.py --self-test
+	$(PYTHON) scripts/check_pad_order_gds.py --gds $(VIEWS)/prx_chip.gds --table flow/pad_order.csv
 
 # Picture of the placed chip
 .PHONY: image-placed

@@ -1,17 +1,72 @@
-Integration notes
+Integration guide
 =================
 
-Okahandja-PRX is a 70-pad powerline receiver synchronizer in IHP SG13G2. It
-takes 12-bit samples from the analog front end at 25 MS/s and sends the
-equalized carriers of every OFDM symbol to the host modem processor on a
-16-bit link. The die is 2,585 um square with its seal ring, and the pad order
-in ``doc/pad_order.rst`` keeps the previous part's order so that the board
-does not change. This page lists what your board and product must provide.
-The pins, packets and registers are in ``doc/interface.rst``, and the design
-and its margins in ``doc/specification.rst``.
+Okahandja-PRX is a 70-pad powerline receiver in IHP SG13G2. It takes 12-bit
+samples from the analog front end (AFE) at 25 MS/s and sends the equalized
+carriers of every OFDM symbol to the host on a 16-bit link. The die is
+2,585 um square with its seal ring, and the pad order keeps that of the
+previous part, so your board does not change. This guide gives what you need
+to place the chip on a board and in a package, to time it against your parts
+and to test it. The pins, packets and registers are described in the
+Interface document, and the design and its margins in the Specification.
 
-Supplies and pads
------------------
+Every figure below names the layout run that produced it. The views of this
+release come from run r12, whose sign-off did not pass (see Known limits).
+
+Hand-off views
+--------------
+
+``make views`` writes the views into the ``views`` folder of the build, from
+the final routed database and the sign-off run's extraction of it.
+``make views-check`` then reads each one back and writes the release
+manifest, with the size and SHA-256 of every file and the read-back slacks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``prx_chip.gds``
+     - Final layout with the pad ring, bond pads, seal ring and metal fill
+   * - ``prx_chip.lef``
+     - Abstract of the die, with a ``TopMetal2`` pin on every bond pad and
+       every metal layer blocked inside the seal ring
+   * - ``prx_chip_<corner>.lib``
+     - Timing model of the pad pins in ``func`` mode, at the slow
+       (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C)
+       corners
+   * - ``prx_chip.v``
+     - Gate netlist after routing, without supply pins, for simulation
+   * - ``prx_chip_power.v``
+     - The same netlist with supply pins, for LVS
+   * - ``prx_chip_<corner>.spef``
+     - Parasitics at each corner, copied from the sign-off run's extraction
+   * - ``prx_chip_<mode>.sdc``
+     - Constraints of each mode (``func``, ``shift``, ``capture``), as the
+       timer holds them after reading the project's constraint files
+
+The Liberty models are written without the board driver of the
+constraints, so each input arc starts at the pad and your own driver adds its
+delay once. With that driver, r12's ``host_clk`` to ``host_dout`` arc was
+about 0.3 ns longer at the slow corner. The models and the read-back use the same cell Liberty
+as the sign-off command, the flow platform's copy of the kit's cells. The
+supply pins appear in the models as plain inputs without timing.
+
+The read-back links the LEF and both netlists in OpenROAD and reads the
+Liberty in OpenSTA. It then times the netlist with the SPEF and the SDC in
+each mode at the slow and fast corners in OpenSTA, with recovery, removal and
+clock-gating checks on and on-chip variation, as the sign-off does. The worst
+setup and hold slack of each must be within 2% of the sign-off reports, and
+a missing view, a view that does not read or a larger difference fails the
+target. For r12 every slack matched the sign-off to the fourth decimal of a
+nanosecond.
+
+The timing, IR and EM reports of the sign-off run are delivered beside the
+views.
+
+Supplies
+--------
 
 .. list-table::
    :header-rows: 1
@@ -26,114 +81,224 @@ Supplies and pads
      - 1.2 V
      - 1.08 V to 1.32 V
    * - I/O ``IOVDD`` and ``IOVSS``
-     - 4 and 4, half of them on the east beside the host outputs
+     - 4 and 4, one of each on the west, two of each on the east, and
+       ``IOVDD`` on the north and ``IOVSS`` on the south
      - 3.3 V
      - 3.0 V to 3.6 V
 
-The slow corner assumes 1.08 V at the core supply pads. The whole on-chip
-static drop budget (2% per rail at 1.25 times peak power) is used inside the
-die, so the package and board must hold the pads at 1.08 V or above. Every
+Peak power in r12 was 106.1 mW, taken over FFT passes 2 to 10, where the four
+working-set SRAMs and the butterfly are busy every cycle. At 1.2 V that is
+88.4 mA, and at the 1.25 times peak that the supply grid is designed for it is
+110.5 mA. Shared evenly, each of the six ``VDD`` pads carries 18.4 mA and each
+of the six ``VSS`` pads returns the same. Size the package and board paths of
+every core supply pad for at least that current.
+
+The slow corner assumes 1.08 V at the core supply pads, and the whole static
+drop budget (2% per rail at 1.25 times peak power) is used inside the die.
+The package and board must therefore hold the pads at 1.08 V or above. Every
 output is a 16 mA pad, and eighteen of them on the east side can switch 10 pF
 together, so give the east I/O supply pads short, low-inductance returns.
 
-Board signals
--------------
+Board timing
+------------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 78
-
-   * - Pin
-     - What the board must provide
-   * - ``core_clk``
-     - 120 MHz (8.333 ns) from its own oscillator. Its frequency must stay
-       above 4.7 times that of ``afe_clk`` for the chip to keep up at the
-       shortest guard.
-   * - ``afe_clk``
-     - The 25 MHz sample clock forwarded by the AFE with ``afe_data``
-   * - ``host_clk``
-     - 25 MHz from the host. All three clocks may be asynchronous.
-   * - ``rst_n``
-     - Active low, asserted while the supplies and clocks come up. Wait 8
-       ``host_clk`` cycles after it rises before the first packet.
-   * - ``zc_in``
-     - One clean rising edge per mains period from an isolated
-       zero-crossing detector, synchronized on chip
-   * - ``test_mode``, ``scan_en``
-     - Tied low in the product
-
-The board timing of the host link is inherited from the previous part, in
-which the outside takes 65% of the 40 ns period. Your board, the host's own
-clock to output and its setup must fit the figures below, which the chip's
-sign-off timing assumes.
+The chip's constraints assume the board figures below. Each delay counts from
+the clock edge at the chip's own clock pad, so the clock's insertion inside
+the chip is the chip's share. Your board, the far end's clock to output and
+its setup must fit them.
 
 .. list-table::
    :header-rows: 1
 
    * - Pins
+     - Clock
      - Outside the chip (min, max)
      - Load
    * - ``host_din*``, ``host_din_valid``
+     - ``host_clk``, 40 ns
      - input delay 0 ns, 26 ns
      - driven like a ``sg13g2_buf_4``
    * - ``host_dout*``, ``host_dout_valid``, ``host_frame_start``
+     - ``host_clk``, 40 ns
      - output delay 0 ns, 26 ns
      - 10 pF
    * - ``afe_data*``, ``afe_ovr``
+     - ``afe_clk``, 40 ns
      - input delay 2 ns, 18 ns
      - driven like a ``sg13g2_buf_4``
    * - ``afe_gain*``, ``afe_rx_en``
+     - ``afe_clk``, 40 ns
      - output delay 0 ns, 16 ns
      - 10 pF
 
-Hand-off views
---------------
-
-The Makefile builds these views from a clean checkout and the installed
-tools.
+The r12 Liberty models give the chip's side at the pads. Setup and hold are
+the largest over the bits of each group, and clock to output is at 10 pF.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
 
-   * - View
-     - Contents
-   * - GDS
-     - The final layout with the pad ring, bond pads, seal ring and metal fill
-   * - LEF
-     - Abstract of the die, with its bond pads and blockages
-   * - Liberty
-     - Timing model of the chip at each corner (slow 1.08 V 125 C, typical
-       1.2 V 25 C, fast 1.32 V -40 C)
-   * - Netlist
-     - Verilog of ``prx_chip`` after routing, with pads, scan and clock tree
-   * - SPEF
-     - Extracted parasitics at each corner
-   * - SDC
-     - Constraints for each mode (``func``, ``shift``, ``capture``)
+   * - Pins
+     - Figure
+     - Slow (ns)
+     - Fast (ns)
+     - Chip's share (ns)
+   * - ``host_din*``
+     - setup, hold to ``host_clk``
+     - 2.21, -0.64
+     - 0.78, -0.20
+     - 14, 0
+   * - ``host_dout*``
+     - ``host_clk`` to output
+     - 7.20
+     - 2.97
+     - 14
+   * - ``afe_data*``
+     - setup, hold to ``afe_clk``
+     - 1.98, -0.86
+     - 0.73, -0.34
+     - 22, 2
+   * - ``afe_gain*``
+     - ``afe_clk`` to output
+     - 6.61
+     - 2.81
+     - 24
 
-The pad-order table and the timing, IR and EM reports of the last sign-off
-run are delivered with them.
+``core_clk`` runs at 120 MHz from its own oscillator and must stay above 4.7
+times the frequency of ``afe_clk``. ``afe_clk`` is the 25 MHz sample clock
+forwarded by the AFE with ``afe_data``, and ``host_clk`` is 25 MHz from the
+host. The three clocks may be asynchronous to each other.
+
+Reset and test pins
+-------------------
+
+``rst_n`` is active low. It asserts asynchronously and is released in each
+clock domain through that domain's synchronizer. Hold it low while the
+supplies and clocks come up, and wait 8 ``host_clk`` cycles after it rises
+before you send the first packet. ``rst_n`` does not clear the SRAMs, so
+after power-up you must write every tone-map slot that you use and write
+``SNR_CLEAR`` before you set ``RX_ENABLE``.
+
+``zc_in`` takes one clean rising edge per mains period from an isolated
+zero-crossing detector. It is synchronized on the chip.
+
+In the product, tie ``test_mode`` and ``scan_en`` low. With ``test_mode``
+high, ``rst_n`` drives every register's reset directly, and the
+synchronizers and soft resets are bypassed.
+
+Scan test
+---------
+
+The chip is full scan with sixteen chains, and no chain crosses a clock
+domain. ``test_mode`` is high throughout the test and ``rst_n`` is held high.
+The chains shift in from the ``afe_data[11:0]`` and ``host_din[3:0]`` pads
+and out through a multiplexer in front of each ``host_dout`` pad, which
+``scan_en`` selects.
+
+.. list-table:: Scan chains of r12
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Scan-in pad
+     - Scan-out pad
+     - Flops each
+   * - 0 to 9
+     - ``core_clk``
+     - ``afe_data[1]`` to ``afe_data[10]``
+     - ``host_dout[0]`` to ``host_dout[9]``
+     - 479
+   * - 10
+     - ``core_clk``
+     - ``afe_data[11]``
+     - ``host_dout[11]``
+     - 479
+   * - 11 to 13
+     - ``core_clk``
+     - ``host_din[1]`` to ``host_din[3]``
+     - ``host_dout[12]`` to ``host_dout[14]``
+     - 479
+   * - 14
+     - ``afe_clk``
+     - ``afe_data[0]``
+     - ``host_dout[10]``
+     - 295
+   * - 15
+     - ``host_clk``
+     - ``host_din[0]``
+     - ``host_dout[15]``
+     - 618
+
+The chain lengths and pads come from the stitching report of r12 and change
+with each layout, so take them from the release that you test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+     - Pin budgets
+   * - ``shift``
+     - 1
+     - 1
+     - All three at 20 MHz (50 ns) from the tester
+     - 0 ns to 20 ns on every scan pin
+   * - ``capture``
+     - 1
+     - 0
+     - Functional periods, 8.333 ns on ``core_clk`` and 40 ns on ``afe_clk``
+       and ``host_clk``
+     - As in ``func``
+
+A pattern is applied as follows.
+
+1. Set ``test_mode`` and ``scan_en`` high, and shift 618 cycles on all three
+   clocks, so that the longest chain is full. The shorter chains take their
+   first bits earlier, so pad their data at the start.
+2. Set ``scan_en`` low and wait for it to settle while the clocks stop.
+3. Give the capture pulses at the functional periods of the clocks being
+   tested.
+4. Set ``scan_en`` high again. The last flop of each chain then shows on its
+   ``host_dout`` pad before the first shift edge, so compare each output
+   before every rising edge while you shift out the result and shift in the
+   next pattern.
+
+Pad order
+---------
+
+The pad order below is generated from the project's pad table, and
+``make check-pad-order`` compares it with the bond pad labels and pad cells of
+the delivered GDS. That check fails on any pad in another place or on another
+cell, and its self-test shows that it catches two swapped pads. The r12 GDS
+matches the table at all 70 pads.
+
+.. include:: pad_order.rst
+   :start-after: Edit the table, not this file.
 
 Known limits
 ------------
 
+- The sign-off of r12 did not pass. Setup misses by 1.351 ns at the slow
+  corner in ``func`` and ``capture``, on the recovery check of a datapath
+  reset, and slew and capacitance limits are exceeded on a few pins. The
+  release that you build into a product must come from a later layout.
+- The sample-offset loop pulls in about 90 ppm of offset between the AFE's
+  sample clock and the transmitter's from the start of a frame (Estimator,
+  Loop gains). Larger offsets are not followed.
+- A link or datapath soft reset in about the last 32 words of a symbol packet
+  cuts the packet without reporting it as truncated (Interface, Symbol
+  packet).
 - The guard must be 246 samples or longer. At 246 the chip takes one symbol
-  every 6,096 core cycles, and its tightest scheduling margin is 152 cycles.
-- A stopped ``host_clk`` or a link reset truncates the packet being sent
-  once the next symbol's estimator pass starts. The following symbols are
-  sent normally.
+  every 6,096 core cycles.
 - Packet starts on ``host_din`` must be at least 16 ``host_clk`` cycles apart,
-  and only one read may be outstanding. Tone-map writes are held from FFT
-  pass 10 to the end of the estimator pass, longer than the 16-packet input
-  FIFO covers at that spacing, so space streamed tone-map writes at least 24
-  ``host_clk`` cycles apart.
-- Configuration other than ``CONTROL``, ``GAIN`` and the interrupt registers
-  must be written with receive off, and ``DC_SHIFT`` is read by the AFE
+  and streamed tone-map writes at least 24 apart, because writes are held from
+  FFT pass 10 to the end of the estimator pass.
+- Write configuration registers other than ``CONTROL``, ``GAIN`` and the
+  interrupt registers only with receive off. ``DC_SHIFT`` is read by the AFE
   clock domain without synchronization.
 - The slot timer has not been reviewed for a missing or bouncing zero
   crossing, so ``zc_in`` must be clean.
-- Supply electromigration is judged against half the technology LEF's DC
-  limits, for 20 years at 125 C junction. SRAM timing and power rest on the
-  kit's Liberty models of the macros.
-- The README states whether the delivered database has passed sign-off.
+- One mutant of the verification survives, ``magnitude_useful`` of the
+  framer without its reset. No input reaches it, because the value is
+  overwritten before any output reads it (Verification, Mutants).
