@@ -41,11 +41,12 @@ set corner_libs [dict create \
         $kit_dir/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
         {*}[lmap master $sram_masters {string cat $kit_dir/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib}]]]
 
-# Parasitic scale per corner against the platform's nominal layer RC, as the signoff extraction rules differ by about 11%
-set corner_rc_scale [dict create slow_1p08V_125C 1.11 typ_1p20V_25C 1.0 fast_1p32V_m40C 0.89]
+# Parasitic scale per corner against the layer RC below, from the wire capacitance of the sign-off extraction's three corners
+# (r13). The extraction keeps one resistance for all corners, so the scale makes the slow corner's resistance 12% high.
+set corner_rc_scale [dict create slow_1p08V_125C 1.12 typ_1p20V_25C 1.0 fast_1p32V_m40C 0.88]
 
-# Extra factor on wire capacitance before extraction. At 1.8 (r10) it made the whole die look 5 ns short at global route
-# and repair could not finish, while only a few nets of r08 had carried 2 to 4 times their estimate, so it stays at 1.
+# Extra factor on wire capacitance before extraction. The layer RC below is fitted to the extraction (r13) and needs none.
+# At 1.8 (r10) it made the whole die look 5 ns short at global route and repair could not finish.
 set wire_capacitance_factor 1.0
 
 # Modes, main mode first; the flow places and repairs against its own file
@@ -106,17 +107,18 @@ set macro_halo_um 8.0
 set pin_edge_halo_um 12.0
 set row_min_width_um 20.0
 
-# Layer RC of the platform's correlation, per um, and per via
+# Layer RC of the platform's correlation, per um, and per via, refitted at the typical corner to the sign-off extraction of
+# r12's routed database as the r13 run record describes. Metal1 carries no global route and keeps the platform's figure.
 set layer_rc {
     Metal1 {8.54576e-03 1e-10}
-    Metal2 {2.53519e-03 1.69121e-04}
-    Metal3 {1.54329e-03 1.82832e-04}
-    Metal4 {6.31424e-04 1.66454e-04}
-    Metal5 {6.84051e-04 8.57431e-05}
+    Metal2 {2.42456e-04 9.75916e-05}
+    Metal3 {4.38727e-04 1.49315e-04}
+    Metal4 {4.21407e-04 1.38099e-04}
+    Metal5 {4.36153e-04 1.75241e-04}
 }
-set via_resistance {Via1 2.0e-3 Via2 2.0e-3 Via3 2.0e-3 Via4 2.0e-3 TopVia1 0.4e-3 TopVia2 0.22e-3}
-set signal_wire_rc {2.07259e-03 1.73072e-04}
-set clock_wire_rc {2.48603e-03 1.44812e-04}
+set via_resistance {Via1 20.0e-3 Via2 20.0e-3 Via3 20.0e-3 Via4 20.0e-3 TopVia1 4.0e-3 TopVia2 2.2e-3}
+set signal_wire_rc {1.79675e-03 1.69441e-04}
+set clock_wire_rc {2.16068e-03 1.75047e-04}
 
 # Power grid
 # Peak core current is taken as 200 mA and the busiest supply pad as carrying a third of it. At 1.25 times that,

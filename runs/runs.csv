@@ -10,3 +10,4 @@ r09_first_signoff,2026-12-20,6e584fcffd65,signoff (stopped),-1.578,,-0.042,0,,,,
 r10_current_rtl_attempt,2026-12-20,062bdfa368a8,8_grt (stopped),-5.055,-691.852,-0.326,,,,,wire capacitance x1.8 too pessimistic; repair at global route did not finish
 r11_signoff,2026-12-20,6e584fcffd65,signoff of r08 layout,-1.578,,-1.180,0,0,,,router 0 markers; slack electrical clocks top_layer gatesim rtl fail; power and ir error
 r12_frozen_rtl_layout,2026-12-20,4adf8ccb1aff,signoff of final (after 9_1_eco),-1.351,-5.474,0.038,0,4 rules,1171160,,routing and LVS open on two trunk nets (ECO dropped router patches); metal density M2-M5 over the core; FFT window 106.1 mW
+r13_rc_correlation,2026-12-20,4adf8ccb1aff,grt-correlation on r12 9_route,-0.767,-2.668,,,,,,layer RC refitted to the sign-off extraction (WNS -1.421): 20 worst endpoints off by 0.495 ns mean and 1.466 ns max where r12 values gave 0.918 and 2.551
