@@ -17,5 +17,6 @@ set afe_input_window {2.0 18.0}
 set afe_output_window {0.0 16.0}
 set host_input_window {0.0 26.0}
 set host_output_window {0.0 26.0}
+set scan_window {0.0 20.0}
 
 source [file join [file dirname [file normalize [info script]]] prx_chip_common.sdc]

@@ -91,20 +91,30 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks host_clk]
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks host_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks host_clk] -to [get_clocks core_clk]
 
-# Scan paths between the clocks
+# Scan paths
 # The afe_data and host_din pads feed the first flops of the core_clk chains, and the core_clk chain ends reach the host_dout
-# pads through the scan-out multiplexers. They carry data only in shift, when the tester clocks everything at 50 ns, so they are
-# bounded by that period instead of the functional crossing bound, with no hold check across the clocks.
+# pads through the scan-out multiplexers. In shift the tester launches and captures them on core_clk within the mode's port
+# windows, so they are timed on that clock with hold checked. With scan_en free, as in the flow's own file, only the minimum
+# is added on core_clk, so that hold repair delays each chain's first flop, and the setup side keeps the 50 ns shift period
+# in place of the functional crossing bound, which would otherwise apply through the pads' own clocks.
 set shift_period 50.0
 set scan_inputs [get_ports {afe_data[*] host_din[*]}]
 set scan_outputs [get_ports {host_dout[*]}]
-set_max_delay -ignore_clock_latency $shift_period -from $scan_inputs -to [get_clocks core_clk]
-set_false_path -hold -from $scan_inputs -to [get_clocks core_clk]
-set_max_delay -ignore_clock_latency $shift_period -from [get_clocks core_clk] -to $scan_outputs
-set_false_path -hold -from [get_clocks core_clk] -to $scan_outputs
+if {$scan_en_value eq "1"} {
+    set_input_delay -clock core_clk -max [lindex $scan_window 1] -add_delay $scan_inputs
+    set_output_delay -clock core_clk -max [lindex $scan_window 1] -add_delay $scan_outputs
+}
+if {$scan_en_value ne "0"} {
+    set_input_delay -clock core_clk -min [lindex $scan_window 0] -add_delay $scan_inputs
+    set_output_delay -clock core_clk -min [lindex $scan_window 0] -add_delay $scan_outputs
+}
+if {$scan_en_value eq ""} {
+    set_max_delay -ignore_clock_latency $shift_period -from $scan_inputs -to [get_clocks core_clk]
+    set_max_delay -ignore_clock_latency $shift_period -from [get_clocks core_clk] -to $scan_outputs
+}
 
-# With scan_en free, as in the flow's own file, scan_en also reaches the host_dout pads through the multiplexers' selects. It
-# switches only between shift and capture, while the tester waits, so it has the same bound.
+# With scan_en free, scan_en also reaches the host_dout pads through the multiplexers' selects. It switches only between
+# shift and capture, while the tester waits, so it is bounded by the shift period and has no hold check.
 if {$scan_en_value eq ""} {
     set_max_delay -ignore_clock_latency $shift_period -from [get_ports scan_en] -to $scan_outputs
     set_false_path -hold -from [get_ports scan_en] -to $scan_outputs
