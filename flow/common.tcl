@@ -275,3 +275,29 @@ proc write_floorplan_report {path stage} {
     puts $handle "}"
     close $handle
 }
+
+# Upsize the clock buffers whose loads see a slow edge, a size a round
+# The trunk is left alone, since its buffers are already the largest and its routing carries a rule of its own.
+proc upsize_clock_buffers {limit_ns} {
+    set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    set block [ord::get_db_block]
+    for {set round 1} {$round <= 3} {incr round} {
+        set upsized 0
+        foreach inst [$block getInsts] {
+            if {![regexp {^(clkbuf|clock_split|clock_leaf|core_clk_balance)} [$inst getName]]} continue
+            set size [lsearch $sizes [[$inst getMaster] getName]]
+            if {$size < 0 || $size == [llength $sizes] - 1} continue
+            set worst 0.0
+            foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            }
+            if {$worst <= $limit_ns} continue
+            $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + 1}]]]
+            incr upsized
+        }
+        puts "Clock slew: round $round upsized $upsized buffers over [format %.3f $limit_ns] ns"
+        if {!$upsized} break
+    }
+}

@@ -113,6 +113,31 @@ foreach inst [$block getInsts] {
     }
     puts "Clock tree: split [$inst getName], which drove [llength $loads] pins"
 }
+
+# Give the registers on a branch net a leaf buffer of their own
+# The tree builder can hang a register directly on a branch beside the next level's buffers, where it sees the branch's
+# long wire (u_fft.data_set[0][4] at 264 ps at the typical corner in r12, against 150 ps).
+set leaf_buffer sg13g2_buf_4
+set leaves 0
+foreach inst [$block getInsts] {
+    if {![regexp {^(clkbuf|clock_split)} [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    set buffers 0
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[regexp {^(clkbuf|clock_split)} [[$iterm getInst] getName]]} {
+            incr buffers
+        } else {
+            lappend sinks [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    if {$buffers == 0 || [llength $sinks] == 0} continue
+    set name clock_leaf_$leaves
+    insert_buffer -buffer_cell $leaf_buffer -net [get_nets [$net getName]] -load_pins $sinks -buffer_name $name -net_name ${name}_net
+    incr leaves
+}
+puts "Clock tree: $leaves leaf buffers for registers on branch nets"
 legalize
 
 # Time against the built tree, with port budgets from the mean arrival
@@ -177,9 +202,14 @@ report_clock_skew -setup -digits 3
 report_clock_latency -digits 3
 
 # Repair setup at the slow corner, then hold at both corners
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin_ns -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin_ns
+legalize
+
+# Size the clock buffers for the sign-off clock slew
+estimate_parasitics -placement
+upsize_clock_buffers $clock_slew_target_ns
 legalize
 optimize_mirroring
 check_placement -verbose

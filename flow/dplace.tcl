@@ -13,7 +13,7 @@ foreach tie [list $tie_hi $tie_lo] {
 estimate_parasitics -placement
 
 # Buffer long and heavily loaded nets, the reset and scan-enable trees among them
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 legalize
 estimate_parasitics -placement
 

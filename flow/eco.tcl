@@ -38,55 +38,88 @@ foreach net [$block getNets] {
     dict set before_nets [$net getName] [net_pins $net]
 }
 
-# Upsize clock buffers whose loads see slow edges
-# Sign-off holds clock pins to 150 ps at the typical corner, and slews at the slow corner run about 1.54 times the
-# typical ones on these buffers, so a load over 0.21 ns at the worst corner gets its driver one size up.
-set clock_slew_limit_ns 0.21
-set buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-for {set round 1} {$round <= 2} {incr round} {
-    set upsized 0
-    foreach inst [$block getInsts] {
-        if {![regexp {^(clkbuf|clock_split|core_clk_balance|core_clk_trunk)} [$inst getName]]} continue
-        set size [lsearch $buffer_sizes [[$inst getMaster] getName]]
-        if {$size < 0 || $size == [llength $buffer_sizes] - 1} continue
-        set net [[$inst findITerm X] getNet]
-        set worst 0.0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-            set worst [expr {max($worst, [get_property $pin slew_max])}]
-        }
-        if {$worst <= $clock_slew_limit_ns} continue
-        $inst swapMaster [[ord::get_db] findMaster [lindex $buffer_sizes [expr {$size + 1}]]]
-        incr upsized
+# Keep the clock trees out of the ECO
+# The trees and the trunk are sized in the clock-tree and global-route stages. Their nets carry a routing rule and a
+# balance that a reroute here would break, as the trunk's opens after the r12 ECO showed.
+set clock_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" || [regexp {^(core_clk_|clknet_|clock_)} [$net getName]]} {
+        lappend clock_nets [$net getName]
     }
-    puts "ECO: clock round $round upsized $upsized buffers"
+}
+set clock_cells [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^(clkbuf|clock_split|clock_leaf|core_clk_)} [$inst getName]] || [[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+        dict set clock_cells [$inst getName] 1
+    }
+}
+set_dont_touch [get_nets $clock_nets]
+set_dont_touch [get_cells [dict keys $clock_cells]]
+puts "ECO: [llength $clock_nets] clock nets and [dict size $clock_cells] clock cells left alone"
+
+# Upsize the drivers of slew and load misses
+# repair_design would buffer these nets, and a new net has no wire estimate on extracted parasitics (RSZ-0075), so
+# its buffers come out weak; a larger driver needs no new wire.
+proc upsize_driver {pin_name} {
+    set pin [get_pins $pin_name]
+    set net [get_nets -of_objects $pin]
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+        set inst [get_cells -of_objects $driver]
+        if {[dict exists $::clock_cells [get_name $inst]]} { return 0 }
+        set master [get_property $inst ref_name]
+        if {![regexp {^(sg13g2_\w+?)_(\d+)$} $master -> family strength]} { return 0 }
+        set next ""
+        foreach candidate [lsort -integer [lmap cell [get_lib_cells */${family}_*] {
+                regexp {_(\d+)$} [get_name $cell] -> value; set value}]] {
+            if {$candidate > $strength} { set next ${family}_$candidate; break }
+        }
+        if {$next eq "" || [lsearch $::dont_use $next] >= 0} { return 0 }
+        replace_cell $inst [lindex [get_lib_cells */$next] 0]
+        return 1
+    }
+    return 0
+}
+proc electrical_misses {} {
+    set pins {}
+    foreach line [split [sta::with_output_to_variable report_check_types -max_slew -max_capacitance -violators] "\n"] {
+        if {[regexp {^(\S+/\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+    }
+    return [lsort -unique $pins]
+}
+global_route -start_incremental
+for {set round 1} {$round <= 3} {incr round} {
+    set misses [electrical_misses]
+    set upsized 0
+    foreach pin $misses { incr upsized [upsize_driver $pin] }
+    puts "ECO: electrical round $round, [llength $misses] pins over, $upsized drivers upsized"
     if {!$upsized} break
 }
 
-# Repair on the extracted wires
-# Slew and load keep a tenth in hand, since the extraction after this round sees the rerouted nets afresh.
+# Repair setup by sizing and hold by delay buffers on the extracted wires
 set eco_hold_margin_ns 0.03
-remove_fillers
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.0 -skip_last_gasp
+repair_timing -setup -setup_margin 0.0 -skip_last_gasp -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin $eco_hold_margin_ns
 report_state repaired
 
-# Legalize only the new and resized cells
-set changed_cells {}
+# Find the new and resized cells, and stop here when there are none
+set changed_cells [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before_cells $name]} {
-        lappend changed_cells $inst
-        continue
+    if {![dict exists $before_cells $name] || [lindex [dict get $before_cells $name] 0] ne [[$inst getMaster] getName]} {
+        dict set changed_cells $name 1
     }
-    if {[lindex [dict get $before_cells $name] 0] ne [[$inst getMaster] getName]} {
-        lappend changed_cells $inst
-        continue
-    }
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+}
+puts "ECO: [dict size $changed_cells] new or resized cells"
+if {[dict size $changed_cells] == 0} {
+    global_route -end_incremental
+    write_db $build_dir/9_1_eco.odb
+    exit
+}
+
+# Legalize only the new and resized cells
+remove_fillers
+foreach inst [$block getInsts] {
+    if {![dict exists $changed_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
     }
 }
@@ -96,7 +129,6 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus PLACED
     }
 }
-puts "ECO: [llength $changed_cells] new or resized cells"
 
 # Drop the wires of every net whose pins changed or moved
 set moved {}

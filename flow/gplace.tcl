@@ -8,8 +8,9 @@ require_constrained
 require_legal_macros
 require_connected_supplies
 
-# Spread the cells
-global_placement -density $place_density -routability_driven
+# Spread the cells, weighting the nets of the worst paths
+# Without timing weights the butterfly's multipliers spread over the FFT SRAM rows, with operand nets of up to 1,100 um (r12).
+global_placement -density $place_density -routability_driven -timing_driven
 write_floorplan_report $build_dir/reports/5_gplace.json 5_gplace
 report_design_area
 

@@ -48,20 +48,20 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 
 # Repair on routed parasitics, rerouting only what moved
-# Slew and load keep a fifth in hand, since sign-off extracts at 1.12 times the nominal capacitance and found 3.5 ns slews in r08.
-repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
+upsize_clock_buffers $clock_slew_target_ns
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 legalize
 global_route -end_incremental -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin_ns -skip_last_gasp
+global_route -start_incremental
+repair_timing -setup -setup_margin $grt_setup_margin_ns -skip_last_gasp
+legalize
+global_route -end_incremental -congestion_report_file $congestion_report
 
 # Hold is left to the ECO stage on extracted wires
 # With global-route parasitics hold repair made no progress in 15 minutes (202 endpoints, -0.086 ns), and on placement
 # estimates the legalization after it crashed the incremental router. The clock-tree stage repaired hold with a margin.
-global_route -start_incremental
-legalize
-global_route -end_incremental -congestion_report_file $congestion_report
 
 # Repair antennas on the global routes
 repair_antennas $antenna_diode -iterations 5 -ratio_margin 10

@@ -26,20 +26,29 @@ set sram_masters {
 set sram_lefs [lmap master $sram_masters {string cat $kit_dir/sg13g2_sram/lef/$master.lef}]
 
 # Corners: standard cells, pads and SRAMs; the SRAM fast view is characterised at -55 C
+# The standard cells and the 512x64 SRAM are read from the flow platform's copy of the kit's views, as sign-off times
+# with them. The kit's newer cell views read 0.19 ns slower on the r12 layout, so the flow would repair against figures
+# that sign-off does not see.
+set platform_lib_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+proc sram_lib {master corner} {
+    global kit_dir platform_lib_dir
+    if {$master eq "RM_IHPSG13_1P_512x64_c2_bm_bist"} { return $platform_lib_dir/${master}_$corner.lib }
+    return $kit_dir/sg13g2_sram/lib/${master}_$corner.lib
+}
 set corners {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}
 set corner_libs [dict create \
     slow_1p08V_125C [list \
-        $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+        $platform_lib_dir/sg13g2_stdcell_slow_1p08V_125C.lib \
         $kit_dir/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
-        {*}[lmap master $sram_masters {string cat $kit_dir/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib}]] \
+        {*}[lmap master $sram_masters {sram_lib $master slow_1p08V_125C}]] \
     typ_1p20V_25C [list \
-        $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+        $platform_lib_dir/sg13g2_stdcell_typ_1p20V_25C.lib \
         $kit_dir/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
-        {*}[lmap master $sram_masters {string cat $kit_dir/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib}]] \
+        {*}[lmap master $sram_masters {sram_lib $master typ_1p20V_25C}]] \
     fast_1p32V_m40C [list \
-        $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+        $platform_lib_dir/sg13g2_stdcell_fast_1p32V_m40C.lib \
         $kit_dir/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
-        {*}[lmap master $sram_masters {string cat $kit_dir/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib}]]]
+        {*}[lmap master $sram_masters {sram_lib $master fast_1p32V_m55C}]]]
 
 # Parasitic scale per corner against the layer RC below, from the wire capacitance of the sign-off extraction's three corners
 # (r13). The extraction keeps one resistance for all corners, so the scale makes the slow corner's resistance 12% high.
@@ -137,8 +146,13 @@ set sram_strap_pitch_um 30.0
 set fft_sram_strap_pitch_um 15.0
 
 # Detailed placement and repair
+# Repair keeps a fifth of the slew and load limits in hand, and setup a margin, so that the routed and extracted design
+# still meets them; global route must reach detailed routing with at least 0.1 ns of setup slack in every mode.
 set max_displacement_um 50
-set setup_margin_ns 0.0
+set setup_margin_ns 0.2
+set grt_setup_margin_ns 0.15
+set repair_slew_margin 20
+set repair_cap_margin 20
 
 # Repair after the tree sees every corner, the slow one first; hold misses by 24 ps at the typical corner alone in r08
 set repair_corners {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}
@@ -155,6 +169,10 @@ set cts_cluster_size 8
 set cts_cluster_diameter_um 60
 set cts_buffer_distance_um 200
 set core_insertion_limit_ns 3.5
+
+# Clock pins are held to 150 ps at the typical corner, and slews at the slow corner run about 1.54 times the typical
+# ones on these buffers, so 0.18 ns at slow leaves about a fifth in hand.
+set clock_slew_target_ns 0.18
 
 # Branches behind the clock gates, and the SRAMs, are delayed to the latest register branch at the slow corner
 set balance_buffer sg13g2_buf_4
