@@ -357,6 +357,7 @@ signoff: gds
 	signoff run signoff/prx_chip.toml --out $(BUILD)/signoff/full -j $(THREADS) || status=1; \
 	signoff run signoff/prx_chip.toml --only power,ir -D window=est --out $(BUILD)/signoff/est -j $(THREADS) || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) scan-hold || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------------------
@@ -431,6 +432,21 @@ define own_run
 	echo "$(2): $$passed passed, $$failed failed$${missed:+ ($${missed#, })}"; \
 	[ $$failed -eq 0 ]
 endef
+
+# Hold of each scan chain's first flop and scan-out pad in shift, on the sign-off extraction
+SCAN_HOLD_CORNERS := fast_1p32V_m40C slow_1p08V_125C
+
+.PHONY: scan-hold
+scan-hold:
+	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	@for corner in $(SCAN_HOLD_CORNERS); do \
+		log=$(FLOW_BUILD)/logs/scan_hold_$$corner.log; \
+		SCAN_HOLD_DB=$(OWN_FINAL) SCAN_HOLD_CHAINS=$(OWN_CHAINS) SCAN_HOLD_SPEF_DIR=$(OWN_SIGNOFF)/parasitics \
+			SCAN_HOLD_CORNER=$$corner SCAN_HOLD_REPORT=$(FLOW_BUILD)/reports/scan_hold_$$corner.csv \
+			$(OPENROAD) -no_init -exit -threads $(OWN_THREADS) scripts/report_scan_hold.tcl > $$log 2>&1 \
+			|| { grep "^scan hold\|rror" $$log | tail -20; exit 1; }; \
+		tail -1 $$log; \
+	done
 
 .PHONY: own-checks own-checks-selftest
 own-checks:

@@ -177,6 +177,33 @@ named test or run on the frozen RTL.
      - reset_afe
      - passed: reset_afe
 
+A review of the constraints after run r12 added one case (R3-1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R3-1
+     - In shift the tester may change scan-in data 0 ns after the clock
+       edge at its pad, but the constraints declared no hold check from the
+       16 scan-in pads to ``core_clk``, which reaches each chain's first flop
+       later. Timed with that check, the r12 layout misses hold by 1.200 ns
+       at the fast corner (chain 1, ``afe_data[1]``).
+     - high
+     - In ``shift`` the scan inputs and outputs are timed on ``core_clk``
+       with the 0 ns to 20 ns window and hold checked. The flow's own
+       constraints add the 0 ns minimum, so that hold repair delays each
+       chain's first flop.
+     - ``scripts/report_scan_hold.tcl`` on the final layout at the fast
+       corner with the sign-off extraction, and sign-off hold in ``shift``
+     - STATUS
+
 No review covered the slot timer with a missing or bouncing zero crossing,
 ``CORR_TAPS`` at 32 and 128 beyond cell count and latency, the logic inside
 the crossings, or how sign-off places IR sources on the VSS pads.

@@ -81,7 +81,8 @@ proc upsize_driver {pin_name} {
 }
 proc electrical_misses {} {
     set pins {}
-    foreach line [split [sta::with_output_to_variable report_check_types -max_slew -max_capacitance -violators] "\n"] {
+    sta::with_output_to_variable report { report_check_types -max_slew -max_capacitance -violators }
+    foreach line [split $report "\n"] {
         if {[regexp {^(\S+/\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
     }
     return [lsort -unique $pins]
@@ -174,6 +175,10 @@ for {set round 1} {$round <= 3} {incr round} {
     repair_antennas $antenna_diode -iterations 1 -ratio_margin 10
     route
 }
+
+# Widen the trunk's tapered pin access
+set trunk_access_stage 9_1_eco
+source $flow_dir/trunk_access.tcl
 
 # Fill the rows again
 filler_placement $filler_masters

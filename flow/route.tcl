@@ -22,6 +22,10 @@ for {set round 1} {$round <= 3} {incr round} {
     route
 }
 
+# Widen the trunk's tapered pin access
+set trunk_access_stage 9_route
+source $flow_dir/trunk_access.tcl
+
 # Fill the rows with plain filler cells; decap cells break Metal1 spacing in the kit
 filler_placement $filler_masters
 global_connect

@@ -26,29 +26,23 @@ set sram_masters {
 set sram_lefs [lmap master $sram_masters {string cat $kit_dir/sg13g2_sram/lef/$master.lef}]
 
 # Corners: standard cells, pads and SRAMs; the SRAM fast view is characterised at -55 C
-# The standard cells and the 512x64 SRAM are read from the flow platform's copy of the kit's views, as sign-off times
-# with them. The kit's newer cell views read 0.19 ns slower on the r12 layout, so the flow would repair against figures
-# that sign-off does not see.
+# The standard cells are read from the flow platform's copy of the kit's views, as sign-off times with them. The kit's
+# newer cell views read the r12 layout 0.19 ns slower, so the flow would repair against figures that sign-off does not see.
 set platform_lib_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
-proc sram_lib {master corner} {
-    global kit_dir platform_lib_dir
-    if {$master eq "RM_IHPSG13_1P_512x64_c2_bm_bist"} { return $platform_lib_dir/${master}_$corner.lib }
-    return $kit_dir/sg13g2_sram/lib/${master}_$corner.lib
-}
 set corners {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}
 set corner_libs [dict create \
     slow_1p08V_125C [list \
         $platform_lib_dir/sg13g2_stdcell_slow_1p08V_125C.lib \
         $kit_dir/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
-        {*}[lmap master $sram_masters {sram_lib $master slow_1p08V_125C}]] \
+        {*}[lmap master $sram_masters {string cat $kit_dir/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib}]] \
     typ_1p20V_25C [list \
         $platform_lib_dir/sg13g2_stdcell_typ_1p20V_25C.lib \
         $kit_dir/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
-        {*}[lmap master $sram_masters {sram_lib $master typ_1p20V_25C}]] \
+        {*}[lmap master $sram_masters {string cat $kit_dir/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib}]] \
     fast_1p32V_m40C [list \
         $platform_lib_dir/sg13g2_stdcell_fast_1p32V_m40C.lib \
         $kit_dir/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
-        {*}[lmap master $sram_masters {sram_lib $master fast_1p32V_m55C}]]]
+        {*}[lmap master $sram_masters {string cat $kit_dir/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib}]]]
 
 # Parasitic scale per corner against the layer RC below, from the wire capacitance of the sign-off extraction's three corners
 # (r13). The extraction keeps one resistance for all corners, so the scale makes the slow corner's resistance 12% high.
