@@ -96,39 +96,52 @@ for {set round 1} {$round <= 3} {incr round} {
     if {!$upsized} break
 }
 
-# Repair setup by sizing and hold by delay buffers on the extracted wires
+# Repair setup by sizing on the extracted wires
+# Fillers come out first, because hold repair legalizes its buffers as it goes.
 set eco_hold_margin_ns 0.03
-repair_timing -setup -setup_margin 0.0 -skip_last_gasp -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
-repair_timing -hold -hold_margin $eco_hold_margin_ns
-report_state repaired
-
-# Find the new and resized cells, and stop here when there are none
-set changed_cells [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before_cells $name] || [lindex [dict get $before_cells $name] 0] ne [[$inst getMaster] getName]} {
-        dict set changed_cells $name 1
-    }
-}
-puts "ECO: [dict size $changed_cells] new or resized cells"
-if {[dict size $changed_cells] == 0} {
-    global_route -end_incremental
-    write_db $build_dir/9_1_eco.odb
-    exit
-}
-
-# Legalize only the new and resized cells
 remove_fillers
+repair_timing -setup -setup_margin 0.0 -skip_last_gasp -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+
+# Find the new and resized cells
+proc changed_cells {} {
+    global before_cells
+    set changed [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before_cells $name] || [lindex [dict get $before_cells $name] 0] ne [[$inst getMaster] getName]} {
+            dict set changed $name 1
+        }
+    }
+    return $changed
+}
+
+# Lock every other cell, so that legalizing the hold buffers moves only what changed
+set changed [changed_cells]
 foreach inst [$block getInsts] {
-    if {![dict exists $changed_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
     }
 }
-legalize
+repair_timing -hold -hold_margin $eco_hold_margin_ns
+report_state repaired
+
+# Stop here when nothing changed
+set changed [changed_cells]
+puts "ECO: [dict size $changed] new or resized cells"
+if {[dict size $changed] > 0} {
+    legalize
+}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock] && ![[$inst getMaster] isPad]} {
         $inst setPlacementStatus PLACED
     }
+}
+if {[dict size $changed] == 0} {
+    global_route -end_incremental
+    filler_placement $filler_masters
+    global_connect
+    write_db $build_dir/9_1_eco.odb
+    exit
 }
 
 # Drop the wires of every net whose pins changed or moved

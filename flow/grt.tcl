@@ -47,15 +47,23 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
-# Repair on routed parasitics, rerouting only what moved
-global_route -start_incremental
-upsize_clock_buffers $clock_slew_target_ns
+# Repair on routed parasitics, then legalize and reroute only what moved
+# The repairs update the routes of the nets they change themselves; the incremental route covers the legalization only.
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
-global_route -start_incremental
 repair_timing -setup -setup_margin $grt_setup_margin_ns -skip_last_gasp
+global_route -start_incremental
+legalize
+global_route -end_incremental -congestion_report_file $congestion_report
+
+# Size the clock buffers on the routed clock nets
+# This comes last, since repair_design stops on a design whose masters were swapped under global-route parasitics (EST-0104).
+estimate_parasitics -global_routing
+global_route -start_incremental
+upsize_clock_buffers $clock_slew_target_ns
 legalize
 global_route -end_incremental -congestion_report_file $congestion_report
 
