@@ -167,6 +167,12 @@ foreach net [$block getNets] {
         dict set touched $name $net
     }
 }
+# Route the ruled trunk nets afresh as well
+# The router's repair passes reroute pieces of a ruled net near other changes and left core_clk_trunk0_net and
+# core_clk_trunk2_net open in r12 even with the clock nets untouched, while a whole route of them stayed joined.
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} { dict set touched [$net getName] $net }
+}
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
