@@ -191,7 +191,8 @@ rule (MnFil.a2, MnFil.c). The kit's extra filler rules, which sit in its
 maximal deck (MnFil.a1 width, MnFil.b space, MnFil.d space to TRANS), ran
 over the whole chip as a small deck of the same four checks on Metal1 to
 Metal5 fill, kit fill and new fill together, and found nothing. The maximal
-deck itself was started on the clip and stopped unfinished after 10 minutes.
+deck itself ran on the clip of the first version only, and its result was
+not kept, so it gives no verdict here.
 A first version of the script failed that check with 257 MnFil.b markers
 between its own tiles, which is why it now drops tiles that come too close.
 
