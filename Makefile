@@ -190,6 +190,7 @@ check-floorplan: $(FLOW_BUILD)/5_gplace.odb
 # GDS: the kit's layouts over the routed DEF, then the seal ring and metal fill
 # The seal ring and fill go into the top cell alone, as the layout checks allow. filler.py's Activ and GatPoly step
 # does not finish on this die, so it fills the metals only, and flow/fill_frontend.py tiles Activ and GatPoly.
+# filler.py's fixed grid leaves the core's metal density under 25% (r12), so flow/fill_metal.py fills the low windows.
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 SRAM_NAMES := RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -204,7 +205,7 @@ DIE_UM := 2585.0
 
 .PHONY: gds
 gds: $(FINAL)/prx_chip.gds
-$(FINAL)/prx_chip.gds: $(FINAL)/prx_chip.odb flow/gds.py flow/fill_frontend.py
+$(FINAL)/prx_chip.gds: $(FINAL)/prx_chip.odb flow/gds.py flow/fill_frontend.py flow/fill_metal.py
 	klayout -zz -r flow/gds.py -rd design=prx_chip -rd in_def=$(FINAL)/prx_chip.def -rd out_gds=$(FINAL)/prx_chip_cells.gds \
 		-rd map_file=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_LAYOUTS)" \
 		2>&1 | tee $(FLOW_BUILD)/logs/11_gds.log
@@ -214,7 +215,9 @@ $(FINAL)/prx_chip.gds: $(FINAL)/prx_chip.odb flow/gds.py flow/fill_frontend.py
 	klayout -zz -r flow/fill_frontend.py -rd input=$(FINAL)/prx_chip_sealed.gds -rd output=$(FINAL)/prx_chip_frontend.gds \
 		-rd top=prx_chip -rd threads=$(THREADS) 2>&1 | tee -a $(FLOW_BUILD)/logs/11_gds.log
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/filler.py \
-		-rd output_file=$@ -rd no_activ $(FINAL)/prx_chip_frontend.gds 2>&1 | tee -a $(FLOW_BUILD)/logs/11_gds.log
+		-rd output_file=$(FINAL)/prx_chip_metal.gds -rd no_activ $(FINAL)/prx_chip_frontend.gds 2>&1 | tee -a $(FLOW_BUILD)/logs/11_gds.log
+	klayout -zz -r flow/fill_metal.py -rd input=$(FINAL)/prx_chip_metal.gds -rd output=$@ \
+		-rd top=prx_chip -rd threads=$(THREADS) 2>&1 | tee -a $(FLOW_BUILD)/logs/11_gds.log
 
 # Hand-off views, each kind and corner in a session of its own
 # The views start from a finished final folder and never from the stage chain: a checksum of the final files stands in
