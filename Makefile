@@ -121,9 +121,14 @@ $(FLOW_BUILD)/9_route.odb: $(STAMPS)/route.sum
 # ECO on the routed database, against the sign-off command's own extraction of it
 ECO_RC := $(BUILD)/signoff/eco_parasitics
 export ECO_SPEF_DIR := $(ECO_RC)/parasitics
+# The extraction's verdict is read at sign-off, against the pending rows of the final layout; here only its SPEF
+# files are needed, and the stage stops if any is missing.
 $(FLOW_BUILD)/9_1_eco.odb: $(STAMPS)/eco.sum
-	signoff run signoff/prx_chip.toml --only parasitics -D odb=$(FLOW_BUILD)/9_route.odb --out $(ECO_RC) -j $(THREADS) \
-		| tee $(FLOW_BUILD)/logs/9_1_eco_parasitics.log
+	-signoff run signoff/prx_chip.toml --only parasitics -D odb=$(FLOW_BUILD)/9_route.odb --out $(ECO_RC) -j $(THREADS) \
+		> $(FLOW_BUILD)/logs/9_1_eco_parasitics.log 2>&1
+	@for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+		[ -s $(ECO_SPEF_DIR)/$$corner.spef ] || { tail -5 $(FLOW_BUILD)/logs/9_1_eco_parasitics.log; echo "eco: no $$corner extraction"; exit 1; }; \
+	done
 	$(call openroad_stage,flow/eco.tcl,9_1_eco)
 
 $(FLOW_BUILD)/final/prx_chip.odb: $(STAMPS)/final.sum
