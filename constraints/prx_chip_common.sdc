@@ -95,8 +95,9 @@ set_false_path -hold -from [get_clocks host_clk] -to [get_clocks core_clk]
 # The afe_data and host_din pads feed the first flops of the core_clk chains, and the core_clk chain ends reach the host_dout
 # pads through the scan-out multiplexers. In shift the tester launches and captures them on core_clk within the mode's port
 # windows, so they are timed on that clock with hold checked. With scan_en free, as in the flow's own file, only the minimum
-# is added on core_clk, so that hold repair delays each chain's first flop, and the setup side keeps the 50 ns shift period
-# in place of the functional crossing bound, which would otherwise apply through the pads' own clocks.
+# is added on core_clk, so that hold repair delays each chain's first flop. Outside shift the flops' SCD setup checks stay
+# active whatever scan_en holds, so the paths, with their hold delay, would be timed as crossings from the pads' own clocks
+# against the functional bound; they carry data only in shift, so the 50 ns shift period bounds them instead.
 set shift_period 50.0
 set scan_inputs [get_ports {afe_data[*] host_din[*]}]
 set scan_outputs [get_ports {host_dout[*]}]
@@ -108,7 +109,7 @@ if {$scan_en_value ne "0"} {
     set_input_delay -clock core_clk -min [lindex $scan_window 0] -add_delay $scan_inputs
     set_output_delay -clock core_clk -min [lindex $scan_window 0] -add_delay $scan_outputs
 }
-if {$scan_en_value eq ""} {
+if {$scan_en_value ne "1"} {
     set_max_delay -ignore_clock_latency $shift_period -from $scan_inputs -to [get_clocks core_clk]
     set_max_delay -ignore_clock_latency $shift_period -from [get_clocks core_clk] -to $scan_outputs
 }
