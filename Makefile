@@ -235,9 +235,9 @@ VIEW_SIGNOFF ?= $(BUILD)/signoff/full
 VIEW_CONSTRAINTS ?= constraints
 export VIEW_CONSTRAINTS
 
-# The sign-off command times with the flow platform's copy of the kit's cell Liberty (revision 0.1.3), while
-# flow/settings.tcl reads the kit's own (0.1.4). The models and the read-back take the sign-off's copy, so that they
-# time the cells the sign-off timed; with the kit's files r12's slow func setup slack reads -1.544 ns against -1.351 ns.
+# The sign-off command, and the flow since r17, time with the flow platform's copy of the kit's cell Liberty (revision
+# 0.1.3); the kit's own (0.1.4) read r12's slow func setup slack as -1.544 ns against -1.351 ns. The models and the
+# read-back take the same copy, so that they time the cells the sign-off timed.
 VIEW_CELL_LIBS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 export VIEW_CELL_LIBS
 

@@ -97,7 +97,8 @@ set_false_path -hold -from [get_clocks host_clk] -to [get_clocks core_clk]
 # windows, so they are timed on that clock with hold checked. With scan_en free, as in the flow's own file, only the minimum
 # is added on core_clk, so that hold repair delays each chain's first flop. Outside shift the flops' SCD setup checks stay
 # active whatever scan_en holds, so the paths, with their hold delay, would be timed as crossings from the pads' own clocks
-# against the functional bound; they carry data only in shift, so the 50 ns shift period bounds them instead.
+# against the functional bound; they carry data only in shift, so the 50 ns shift period bounds them instead. On the
+# output side the scan-out multiplexers block these paths in func and capture, so only the flow's file needs the bound.
 set shift_period 50.0
 set scan_inputs [get_ports {afe_data[*] host_din[*]}]
 set scan_outputs [get_ports {host_dout[*]}]
@@ -111,6 +112,8 @@ if {$scan_en_value ne "0"} {
 }
 if {$scan_en_value ne "1"} {
     set_max_delay -ignore_clock_latency $shift_period -from $scan_inputs -to [get_clocks core_clk]
+}
+if {$scan_en_value eq ""} {
     set_max_delay -ignore_clock_latency $shift_period -from [get_clocks core_clk] -to $scan_outputs
 }
 
