@@ -202,7 +202,9 @@ A review of the constraints after run r12 added one case (R3-1).
        chain's first flop.
      - ``scripts/report_scan_hold.tcl`` on the final layout at the fast
        corner with the sign-off extraction, and sign-off hold in ``shift``
-     - STATUS
+     - passed on r17: worst first-flop hold +0.054 ns at the fast corner
+       (chain 7) and +0.490 ns at the slow corner; scan-out hold at least
+       2.357 ns
 
 No review covered the slot timer with a missing or bouncing zero crossing,
 ``CORR_TAPS`` at 32 and 128 beyond cell count and latency, the logic inside
