@@ -139,6 +139,20 @@ On a stitched database you can plant the same fault with
 ``--break-chain N``, which swaps the scan inputs of the second and third flop
 of chain ``N`` in a copy and requires that chain to fail.
 
+Scan hold in shift
+------------------
+
+``scripts/report_scan_hold.tcl`` times the finished layout in ``shift`` with
+the sign-off command's extraction and reports, for every chain, the hold
+slack from its scan-in port to the ``SCD`` pin of its first flop and from its
+last flop to its scan-out port. ``make scan-hold`` runs it at the fast and
+slow corners, writes ``reports/scan_hold_<corner>.csv`` in the build folder
+and fails if any slack is negative, a chain line cannot be parsed or a path
+is missing. It is a report of the sign-off timer's own figures for these
+paths, chain by chain, so it has no self-test; run on the r12 layout with
+the shift constraints that check these paths, it failed at -1.200 ns on
+chain 1.
+
 Supply electromigration
 -----------------------
 

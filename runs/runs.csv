@@ -11,3 +11,6 @@ r10_current_rtl_attempt,2026-12-20,062bdfa368a8,8_grt (stopped),-5.055,-691.852,
 r11_signoff,2026-12-20,6e584fcffd65,signoff of r08 layout,-1.578,,-1.180,0,0,,,router 0 markers; slack electrical clocks top_layer gatesim rtl fail; power and ir error
 r12_frozen_rtl_layout,2026-12-20,4adf8ccb1aff,signoff of final (after 9_1_eco),-1.351,-5.474,0.038,0,4 rules,1171160,,routing and LVS open on two trunk nets (ECO dropped router patches); metal density M2-M5 over the core; FFT window 106.1 mW
 r13_rc_correlation,2026-12-20,4adf8ccb1aff,grt-correlation on r12 9_route,-0.767,-2.668,,,,,,layer RC refitted to the sign-off extraction (WNS -1.421): 20 worst endpoints off by 0.495 ns mean and 1.466 ns max where r12 values gave 0.918 and 2.551
+r14_metal_density,2026-12-20,4adf8ccb1aff,gds fill on r12 GDS,,,,,0 density windows,,,flow/fill_metal.py after the kit's fill: worst windows Metal2 31.1% Metal3 33.8% Metal4 35.2% Metal5 35.9% where r12 had 13.9 to 22.8%
+r16_trunk_width,2026-12-20,4adf8ccb1aff,trunk access on r12 9_route,,,,,,,,22 of 205 trunk segments at minimum before and 2 after; no new router markers; every ruled net in one piece
+r17_closure_layout,2026-12-20,688db5b6e6b2,signoff of final (after 9_1_eco),0.029,0.000,0.030,0,0,1166094,64163,global route +0.162 ns; ECO 79 cells; trunk nets whole; scan hold +0.054 ns; trunk width 4 of 183 segments at minimum

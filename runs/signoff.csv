@@ -5,16 +5,16 @@ prx_chip,bench_fft_window_end_ns,877736
 prx_chip,bench_fft_window_start_ns,867736
 prx_chip,bench_symbol_cycles,6096
 prx_chip,bench_symbol_cycles_guard264,6183
-prx_chip,cell_area_um2,1.17116e+06
+prx_chip,cell_area_um2,1.16609e+06
 prx_chip,core_area_um2,3.23957e+06
 prx_chip,die_area_um2,6.68222e+06
-prx_chip,excepted_endpoints,11010
-prx_chip,exceptions,20
-prx_chip,hold_slack_ns,0.037969
+prx_chip,excepted_endpoints,10962
+prx_chip,exceptions,18
+prx_chip,hold_slack_ns,0.030145
 prx_chip,max_delays_ns,58.333
 prx_chip,period_ns,8.333
-prx_chip,power_mw,106.144
-prx_chip,setup_slack_ns,-1.35089
-prx_chip,synth_cells,64153
-prx_chip,timed_endpoints,54346
-prx_chip,wire_length_um,3.03082e+06
+prx_chip,power_mw,107.866
+prx_chip,setup_slack_ns,0.029032
+prx_chip,synth_cells,64134
+prx_chip,timed_endpoints,54500
+prx_chip,wire_length_um,2.92592e+06

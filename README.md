@@ -9,43 +9,48 @@ carrier, rotated by the conjugate of its channel estimate, to the host modem
 processor. The host configures it in-band on the same link. The chip is one
 flat level, `prx_chip`, with about 64,000 cells and nine single-port SRAMs.
 
-![Routed chip, run r12](doc/images/routed.png)
+![Routed chip, run r17](doc/images/routed.png)
 
 ## Targets and results
 
-The design is not signed off. The frozen RTL, with the two host-link changes
-that r11's setup miss called for, was built from synthesis to GDS with seal
-ring and fill in run r12, and the whole sign-off ran on that layout. Lock,
-design, size, bench, coverage, mutants, structure, crossings, equiv,
-placement, macros, grid, antenna, power, IR, corners, constraints,
-exceptions and SDC passed, and hold passed in every mode at every corner.
-Setup missed by 1.351 ns at the slow corner on 11 FFT multiplier endpoints,
-13 pins missed the slew limit and 3 the capacitance limit, 3 clock pins
-missed the 150 ps clock slew at typical, two core_clk trunk nets were open
-after the ECO stage's reroute (the cause is not yet found), and the rtl check found 8 cycle-0 differences on a
-register that synthesis made constant. DRC found the metal density of Metal2
-to Metal5 too low over the core. Every miss stands in
+The design is not signed off, for supply EM and the trunk width. Run r17
+rebuilt the chip from synthesis to GDS with seal ring and fill with every fix
+that r12's sign-off called for, and the whole sign-off ran on that layout.
+It passed 27 checks, among them slack, electrical, clocks, parasitics, power,
+IR, rtl, DRC and LVS. It failed one, exceptions, on a scan-output bound that
+matched no path after the shift constraints changed; that bound now stands in
+the flow's file only, the layout is unchanged, and a rerun of exceptions,
+constrained, sdc and slack on the same layout with the corrected constraints
+passed all four. The whole run was not repeated on that commit. The routing
+check stays open on its 'tool:' row for the bond pads' TopMetal2. Of the
+project's own checks, reset states, scan shift, clock insertion and scan hold
+pass, and supply EM (a Metal1 rail at 145% of its bound in the FFT window) and
+trunk width (4 of 183 segments at minimum) fail. Every miss stands in
 `signoff/pending` with its figure and cause. Figures below come from the runs
-named beside them, and each record in `runs/` gives the RTL checksum it ran
-on.
+named beside them, and each record in `runs/` gives the commit and the RTL
+checksum it ran on (r17: flow from commit `65c6737`, sign-off from
+`301877b`, RTL `688db5b6e6b2`).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner with 5% OCV | 8.333 ns, setup slack >= 0 | -1.351 ns at sign-off (11 endpoints in the FFT butterfly's multipliers); +0.020 ns placed, -0.216 ns at global route | r12 |
-| Hold, every mode and corner | >= 0 | met at sign-off | r12 |
+| Core clock, slow corner with 5% OCV | 8.333 ns, setup slack >= 0 | +0.029 ns at sign-off in func and capture (estimator pass, `product_add` into `u_pass.y_re_d[7]`); +0.250 ns placed, +0.162 ns at global route | r17 |
+| Hold, every mode and corner | >= 0 | +0.030 ns at the fast corner, every mode | r17 |
+| Scan shift at 20 MHz | setup and hold >= 0 in shift | setup +18.399 ns; scan-in hold of each chain's first flop +0.054 ns at fast, +0.490 ns at slow | r17, `make scan-hold` |
 | Throughput, guard 246 | at most 6,100 cycles a symbol | 6,096 | chip bench `workload`, sign-off bench check |
-| Core clock insertion from the pad | at most 3.5 ns | 2.390 to 3.104 ns at slow with the sign-off extraction | r12, own check |
-| Utilization, SRAMs counted | 53% | 53.1% at the floorplan, 63% after the tree, repair and ECO | r12 |
-| Die | sized by the pad ring | 2,585 um square | pad-order table |
-| Signal routing layers | Metal1 to Metal5 | no signal wire above Metal5 | r12 |
-| Power at the peak windows | reported | 106.1 mW in FFT passes 2 to 10, 86.4 mW around an estimator pass | r12 |
-| Static IR drop at peak power | at most 1.6% per rail | met in both peak windows | r12 |
-| Supply EM at 1.25 times peak | under 80% of half the LEF limit | met in both windows, worst a Metal1 rail at 98% of that bound | r12, own check |
-| Core clock trunk width | at least twice minimum | 95 of 100 segments; 5 Metal2 pin-access stubs at minimum | r12, own check |
-| DRC and LVS | clean | DRC: metal density of Metal2 to Metal5 below 25% in 6 to 9 windows over the core; LVS: the two open trunk nets | r12 |
+| Core clock insertion from the pad | at most 3.5 ns | 2.488 to 3.108 ns at slow with the sign-off extraction | r17, own check |
+| Slew, capacitance, fanout | within the Liberty limits | met (the output pads' 10 pF board load is judged by their tables) | r17 |
+| Clock slew at typical | at most 150 ps | met | r17 |
+| Utilization, SRAMs counted | 53% | 53.1% at the floorplan, 62% after the tree and repair | r17 |
+| Die | sized by the pad ring, at most 6,682,225 um2 | 2,585 um square | pad-order table |
+| Signal routing layers | Metal1 to Metal5 | no signal wire above Metal5 (TopMetal1 and TopMetal2 wire length 0 um) | r17 |
+| Power at the peak windows | reported | 107.9 mW in FFT passes 2 to 10, 87.8 mW around an estimator pass | r17 |
+| Static IR drop at peak power | at most 1.6% per rail | 0.60% in the FFT window, 0.48% around an estimator pass | r17 |
+| Supply EM at 1.25 times peak | under 80% of half the LEF limit | not met: a Metal1 rail above `fft_b0` at 145% of that bound in the FFT window, 92% in the estimator window; straps, via arrays and pad connections under 75% | r17, own check |
+| Core clock trunk width | at least twice minimum | 179 of 183 segments; the Metal2 access to the inputs of two trunk buffers stays at minimum | r17, own check |
+| DRC and LVS | clean | met: DRC with the density rules, and LVS, pass | r17 |
 | Line and branch coverage | at least 90% | 98.9%, 96.6% | CI function check |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | CI function check |
-| Cells | 64,000 planned in the limits | 64,231 after synthesis | r12 |
+| Cells | 64,000 planned in the limits | 64,163 after synthesis | r17 |
 
 ## RTL freeze and known limits
 
@@ -65,9 +70,9 @@ These weaknesses are known and listed where they are tested:
   (`doc/units/host_link.rst`).
 - One mutant survives that no input reaches, a lost reset on a register that
   is rewritten before every read (`doc/verification.rst`).
-- Sign-off power and IR run on two peak windows of the workload, around an
-  estimator pass and inside FFT passes 2 to 10 (`make signoff` runs the second
-  with `-D window=fft`), and the EM script reads the currents of both.
+- Sign-off power and IR run on two peak windows of the workload, inside FFT
+  passes 2 to 10 and around an estimator pass (`make signoff` runs the second
+  with `-D window=est`), and the EM script reads the currents of both.
 
 ## Running it
 
@@ -77,9 +82,20 @@ through global placement with the floorplan and scan checks, the early
 constraint check on the placed database once its scan chains are stitched,
 and the self-tests of the project's own checks. `make signoff` builds every stage from a clean checkout to GDS and
 runs the whole sign-off, power and IR over the second window, and the
-project's own checks; it takes hours. After detailed routing, the ECO stage
-(`flow/eco.tcl`) repairs slew, setup and hold against the sign-off command's
-own extraction of the routed database and routes the touched nets again.
+project's own checks and the scan hold report; it takes hours. After
+detailed routing, the ECO stage (`flow/eco.tcl`) upsizes drivers for slew,
+load and setup and adds hold buffers against the sign-off command's own
+extraction of the routed database, leaving the clock trees alone, and routes
+the touched nets and the ruled trunk nets again. `make views` builds the
+hand-off views from a finished layout and its sign-off run, and
+`make views-check` reads them back (`doc/integration.rst`).
+
+The `routing:top_layer` item stays open as a 'tool:' row: the
+sign-off command names the 50 pad nets, whose only shapes above Metal5 are
+the bond pads' own TopMetal2 connections, while its own figures for signal
+wiring on TopMetal1 and TopMetal2 (`wire_length_TopMetal1_um`,
+`wire_length_TopMetal2_um`) read 0 um, and those figures stand in for the
+item.
 
 The project needs these tools on the PATH: `signoff` (the sign-off command,
 which judges every result and is never changed by the project), Yosys with
