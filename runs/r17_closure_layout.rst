@@ -73,9 +73,9 @@ utilization with SRAMs         59%       62%       n/a       62%
 
 After the tree, core_clk reaches its 6,736 registers between 2.999 and
 3.315 ns at the slow corner and its nine SRAMs between 3.058 and 3.113 ns,
-with placement parasitics. Hold repair after the tree added 286 buffers, most
-of them on the scan inputs. Global route used 4.14 m of wire with no
-overflow, and repair at global route inserted 97 buffers.
+with placement parasitics. Hold repair after the tree added 286 buffers.
+Global route used 4.14 m of wire with no overflow, and repair at global
+route inserted 97 buffers.
 
 Detailed route
 --------------
