@@ -13,8 +13,8 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths $ring_width_um -spacings $ring_spacing_um \
     -core_offsets $ring_core_offset_um
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width_um -followpins -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal1 -width $top_strap_width_um -pitch $top_strap_pitch_um \
-    -offset [expr {$top_strap_pitch_um / 2}] -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal1 -width $rail_strap_width_um -pitch $rail_strap_pitch_um \
+    -offset [expr {$rail_strap_pitch_um / 2}] -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width $top_strap_width_um -pitch $top_strap_pitch_um \
     -offset [expr {$top_strap_pitch_um / 2}] -extend_to_core_ring
 

@@ -134,6 +134,12 @@ set ring_pad_clearance_um 4.0
 set rail_width_um 0.44
 set top_strap_width_um 8.0
 set top_strap_pitch_um 100.0
+# Each Metal1 rail is fed by a via stack under every TopMetal1 strap of its net. At a 100 um pitch a rail carried the
+# cells of 50 um either side of a stack, and a row of clock buffers along an SRAM's edge put 0.2 mA into one rail
+# segment, 145% of the EM allowance (r17). Straps of half the width at half the pitch halve that span and keep the same
+# metal and the same share of Metal2 and Metal4 tracks under via stacks (8 um in every 50 um).
+set rail_strap_width_um 4.0
+set rail_strap_pitch_um 50.0
 set fft_strap_pitch_um 50.0
 set sram_strap_width_um 2.0
 set sram_strap_pitch_um 30.0
