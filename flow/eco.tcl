@@ -199,6 +199,33 @@ for {set round 1} {$round <= 3} {incr round} {
 set trunk_access_stage 9_1_eco
 source $flow_dir/trunk_access.tcl
 
+# Route the signal wires that keep a stub narrow again, around the widened stub
+# In r17 a signal wire 0.18 um beside the Metal2 access to core_clk_trunk3/A and core_clk_trunk5/A left those stubs at
+# minimum width. Their wires are dropped, the stubs widened with the way clear, and the router then has to keep the
+# rule's spacing to the wide shapes.
+if {[dict size $trunk_access_blockers]} {
+    set blockers $trunk_access_blockers
+    puts "ECO: routing [dict size $blockers] nets again around narrow trunk stubs: [dict keys $blockers]"
+    global_route -start_incremental
+    dict for {name net} $blockers {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    set trunk_access_stage 9_1_eco_clear
+    source $flow_dir/trunk_access.tcl
+    route
+    for {set round 1} {$round <= 3} {incr round} {
+        set violations [check_antennas -report_file $build_dir/reports/9_1_eco_antennas.txt]
+        puts "ECO: antenna round $round after the stub clearing finds $violations nets"
+        if {$violations == 0} break
+        repair_antennas $antenna_diode -iterations 1 -ratio_margin 10
+        route
+    }
+    set trunk_access_stage 9_1_eco_final
+    source $flow_dir/trunk_access.tcl
+}
+
 # Fill the rows again
 filler_placement $filler_masters
 global_connect

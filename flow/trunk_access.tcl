@@ -222,6 +222,7 @@ puts "Trunk access: [llength $neighbours] wires of other nets near the stubs"
 set access_reports $build_dir/reports/${trunk_access_stage}_trunk_access
 set access_margin [ord::microns_to_dbu 3.0]
 set widened [dict create]
+set trunk_access_blockers [dict create]
 set results {}
 set drc_report ${access_reports}_drc.rpt
 foreach stub $stubs {
@@ -245,6 +246,15 @@ foreach stub $stubs {
         }
     }
     if {$closest ne "" && [lindex $closest 0] < [$layer_rule getSpacing]} {
+        # Note the signal nets in the way, so that a caller can route them again around the wide stub
+        foreach neighbour $neighbours {
+            lassign $neighbour other other_layer other_box
+            if {$other eq $net || $other_layer ne $layer || [$other getSigType] in {POWER GROUND}} continue
+            if {[$other getNonDefaultRule] ne "NULL"} continue
+            foreach box $wide_boxes {
+                if {[box_gap $box $other_box] < [$layer_rule getSpacing]} { dict set trunk_access_blockers [$other getName] $other }
+            }
+        }
         set reason [format "%s would come %.3f um from it" [lindex $closest 1] [expr {[lindex $closest 0] / [$tech getDbUnitsPerMicron]}]]
         puts "Trunk access: $name to $pin left narrow, $reason"
         lappend results [list $name $pin $length narrow $reason]
