@@ -203,6 +203,17 @@ source $flow_dir/trunk_access.tcl
 # In r17 a signal wire 0.18 um beside the Metal2 access to core_clk_trunk3/A and core_clk_trunk5/A left those stubs at
 # minimum width. Their wires are dropped, the stubs widened with the way clear, and the router then has to keep the
 # rule's spacing to the wide shapes.
+proc route_with_antennas {label} {
+    global build_dir antenna_diode
+    route
+    for {set round 1} {$round <= 3} {incr round} {
+        set violations [check_antennas -report_file $build_dir/reports/9_1_eco_antennas.txt]
+        puts "ECO: antenna round $round after $label finds $violations nets"
+        if {$violations == 0} break
+        repair_antennas $antenna_diode -iterations 1 -ratio_margin 10
+        route
+    }
+}
 if {[dict size $trunk_access_blockers]} {
     set blockers $trunk_access_blockers
     puts "ECO: routing [dict size $blockers] nets again around narrow trunk stubs: [dict keys $blockers]"
@@ -214,13 +225,26 @@ if {[dict size $trunk_access_blockers]} {
     global_route -end_incremental
     set trunk_access_stage 9_1_eco_clear
     source $flow_dir/trunk_access.tcl
-    route
-    for {set round 1} {$round <= 3} {incr round} {
-        set violations [check_antennas -report_file $build_dir/reports/9_1_eco_antennas.txt]
-        puts "ECO: antenna round $round after the stub clearing finds $violations nets"
-        if {$violations == 0} break
-        repair_antennas $antenna_diode -iterations 1 -ratio_margin 10
-        route
+    route_with_antennas "the stub clearing"
+
+    # Route a ruled net afresh if the router's repair left it in pieces
+    # On r17's ECO database the clearing route left core_clk_tap in two pieces (the sign-off routing check found the
+    # same open); routed afresh alone it was whole, and all its access stubs widened.
+    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+        set open_ruled {}
+        foreach net $ruled_nets {
+            lassign [joined_pins $net] pin_count piece_count
+            if {$piece_count != 1} { lappend open_ruled $net }
+        }
+        if {![llength $open_ruled]} break
+        puts "ECO: routing [llength $open_ruled] ruled nets afresh, in pieces after the clearing: [lmap net $open_ruled {$net getName}]"
+        global_route -start_incremental
+        foreach net $open_ruled {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        global_route -end_incremental
+        route_with_antennas "routing ruled nets afresh"
     }
     set trunk_access_stage 9_1_eco_final
     source $flow_dir/trunk_access.tcl
