@@ -14,3 +14,4 @@ r13_rc_correlation,2026-12-20,4adf8ccb1aff,grt-correlation on r12 9_route,-0.767
 r14_metal_density,2026-12-20,4adf8ccb1aff,gds fill on r12 GDS,,,,,0 density windows,,,flow/fill_metal.py after the kit's fill: worst windows Metal2 31.1% Metal3 33.8% Metal4 35.2% Metal5 35.9% where r12 had 13.9 to 22.8%
 r16_trunk_width,2026-12-20,4adf8ccb1aff,trunk access on r12 9_route,,,,,,,,22 of 205 trunk segments at minimum before and 2 after; no new router markers; every ruled net in one piece
 r17_closure_layout,2026-12-20,688db5b6e6b2,signoff of final (after 9_1_eco),0.029,0.000,0.030,0,0,1166094,64163,global route +0.162 ns; ECO 79 cells; trunk nets whole; scan hold +0.054 ns; trunk width 4 of 183 segments at minimum
+r18_trunk_clearing,2026-12-20,688db5b6e6b2,trunk clearing on r17 9_1_eco,,,,,,,,two blocking nets rerouted: 4 narrow stubs widened; core_clk_tap opened by the reroute and whole again when routed afresh; trunk width check pass (98 segments) and routing check opens pass
