@@ -822,13 +822,17 @@ Power grid
 A core ring of TopMetal1 and TopMetal2 runs between the core and the pad ring.
 Each of the twelve core supply pads (two VDD and two VSS on the north and
 south, one of each on the west and east) joins the ring with a TopMetal2
-connection sized for its current. TopMetal2 straps cross the core east to west
-and TopMetal1 straps north to south. Every SRAM has its supply pins
-(``VDD!``, ``VDDARRAY!``, ``VSS!``) on Metal4 across its whole height. Metal5
-straps cross those pins and join TopMetal1 above. Over the FFT band the strap
-pitch is denser, because the four working-set macros and the butterfly draw
-most of the current there while the macros block Metal1 to Metal4. Metal1
-rails feed the standard-cell rows.
+connection sized for its current. TopMetal2 straps, 8 um wide at a 100 um
+pitch, cross the core east to west; over the FFT band a second set halves
+that pitch, because the four working-set macros and the butterfly draw most
+of the current there while the macros block Metal1 to Metal4. TopMetal1
+straps, 4 um wide at a 50 um pitch (a VDD and a VSS strap every 50 um),
+cross it north to south. Metal1 rails of 0.44 um feed the standard-cell rows,
+and each joins every TopMetal1 strap of its net through a via stack, so that
+a rail carries the cells of at most 25 um of row on either side of a stack.
+Every SRAM has its supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) on Metal4
+across its whole height. Metal5 straps cross those pins and join TopMetal1
+above.
 
 Peak power
 ~~~~~~~~~~
@@ -915,7 +919,12 @@ At peak current, then, every element must stay under
 The LEF gives one ``DCCURRENTDENSITY`` value for each cut layer, and this
 specification reads it as milliamperes per cut of the layer's standard size.
 A Metal1 rail is 0.44 um wide and may carry at most 0.14 mA at peak, which
-sets the strap pitch where the cells are dense.
+sets the TopMetal1 strap pitch. With the straps 100 um apart (8 um wide), a
+row of clock buffers along ``fft_b0``'s top edge put 0.2 mA into one rail
+segment beside a via stack in r17, 145% of the bound. Straps of half the
+width at half the pitch halve the length of row that a stack feeds on each
+side, with the same TopMetal1 metal and the same share of Metal2 and Metal4
+tracks under via stacks (8 um in every 50 um).
 
 Project checks
 --------------
