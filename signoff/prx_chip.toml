@@ -153,7 +153,7 @@ sources.VDD = [
     ["TopMetal2", 975.0, 2285.0], ["TopMetal2", 454.0, 300.0], ["TopMetal2", 2074.0, 300.0],
 ]
 sources.VSS = [
-    ["TopMetal2", 310.0, 1009.5], ["TopMetal2", 2275.0, 1224.0], ["TopMetal2", 541.0, 2275.0],
+    ["TopMetal2", 310.0, 1009.5], ["TopMetal2", 2275.0, 1224.0], ["TopMetal2", 556.5, 2275.0],
     ["TopMetal2", 1119.0, 2275.0], ["TopMetal2", 657.0, 310.0], ["TopMetal2", 1872.0, 310.0],
 ]
 
