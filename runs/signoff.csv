@@ -8,8 +8,8 @@ prx_chip,bench_symbol_cycles_guard264,6183
 prx_chip,cell_area_um2,1.16609e+06
 prx_chip,core_area_um2,3.23957e+06
 prx_chip,die_area_um2,6.68222e+06
-prx_chip,excepted_endpoints,10962
-prx_chip,exceptions,18
+prx_chip,excepted_endpoints,10958
+prx_chip,exceptions,17
 prx_chip,hold_slack_ns,0.030145
 prx_chip,max_delays_ns,58.333
 prx_chip,period_ns,8.333
