@@ -924,7 +924,10 @@ row of clock buffers along ``fft_b0``'s top edge put 0.2 mA into one rail
 segment beside a via stack in r17, 145% of the bound. Straps of half the
 width at half the pitch halve the length of row that a stack feeds on each
 side, with the same TopMetal1 metal and the same share of Metal2 and Metal4
-tracks under via stacks (8 um in every 50 um).
+tracks under via stacks (8 um in every 50 um). In r22 that cleared the
+FFT band (VDD at most 75%), but the VSS rail ends between the east ring and
+the last strap, beside the east VSS pad, reached 119%: the shorter end
+segment carries part of the pad's feed into the grid. That miss is open.
 
 Project checks
 --------------

@@ -15,3 +15,7 @@ r14_metal_density,2026-12-20,4adf8ccb1aff,gds fill on r12 GDS,,,,,0 density wind
 r16_trunk_width,2026-12-20,4adf8ccb1aff,trunk access on r12 9_route,,,,,,,,22 of 205 trunk segments at minimum before and 2 after; no new router markers; every ruled net in one piece
 r17_closure_layout,2026-12-20,688db5b6e6b2,signoff of final (after 9_1_eco),0.029,0.000,0.030,0,0,1166094,64163,global route +0.162 ns; ECO 79 cells; trunk nets whole; scan hold +0.054 ns; trunk width 4 of 183 segments at minimum
 r18_trunk_clearing,2026-12-20,688db5b6e6b2,trunk clearing on r17 9_1_eco,,,,,,,,two blocking nets rerouted: 4 narrow stubs widened; core_clk_tap opened by the reroute and whole again when routed afresh; trunk width check pass (98 segments) and routing check opens pass
+r19_closure_build,2026-12-20,688db5b6e6b2,signoff of final (after 9_1_eco),0.165,0.000,0.030,0,1,1167592,64134,50 um TopMetal1 straps and stub clearing; global route +0.281 ns; ECO 153 cells; ir stopped on a VSS source off its wire and one TM1.b notch; trunk width 1 stub
+r20_repeat_build,2026-12-20,688db5b6e6b2,final (stopped in sign-off),,,,0,,,,clean clone at a263462 from an empty build folder: 8_grt 9_route and final odb byte-identical to r19
+r22_closure_signoff,2026-12-21,688db5b6e6b2,signoff of final (after 9_1_eco),0.165,0.000,0.030,0,0,1167592,64134,SIGNOFF OPEN (routing top_layer tool row only); supply EM VSS rail ends at 119%; trunk width 1 of 172 segments; scan hold +0.043 ns
+r21_trunk_neighbour_rule,2026-12-21,688db5b6e6b2,trunk clearing with a spacing rule on r19 9_1_eco (trial; not in the flow),,,,,,,,cleared stub widened but two trunk nets routed afresh and a new stub left narrow beside a clock leaf net: 1 narrow stub as in r19

@@ -9,48 +9,46 @@ carrier, rotated by the conjugate of its channel estimate, to the host modem
 processor. The host configures it in-band on the same link. The chip is one
 flat level, `prx_chip`, with about 64,000 cells and nine single-port SRAMs.
 
-![Routed chip, run r17](doc/images/routed.png)
+![Routed chip, run r22](doc/images/routed.png)
 
 ## Targets and results
 
-The design is not signed off, for supply EM and the trunk width. Run r17
-rebuilt the chip from synthesis to GDS with seal ring and fill with every fix
-that r12's sign-off called for, and the whole sign-off ran on that layout.
-It passed 27 checks, among them slack, electrical, clocks, parasitics, power,
-IR, rtl, DRC and LVS. It failed one, exceptions, on a scan-output bound that
-matched no path after the shift constraints changed; that bound now stands in
-the flow's file only, the layout is unchanged, and a rerun of exceptions,
-constrained, sdc and slack on the same layout with the corrected constraints
-passed all four. The whole run was not repeated on that commit. The routing
-check stays open on its 'tool:' row for the bond pads' TopMetal2. Of the
-project's own checks, reset states, scan shift, clock insertion and scan hold
-pass, and supply EM (a Metal1 rail at 145% of its bound in the FFT window) and
-trunk width (4 of 183 segments at minimum) fail. Every miss stands in
-`signoff/pending` with its figure and cause. Figures below come from the runs
-named beside them, and each record in `runs/` gives the commit and the RTL
-checksum it ran on (r17: flow from commit `65c6737`, sign-off from
-`301877b`, RTL `688db5b6e6b2`).
+The design is not signed off, for supply EM and the trunk width. Run r22 is
+the closure build: the chip built from synthesis to GDS with seal ring and
+fill (r19, from an empty build folder), with one more fix at the final stage
+and its whole sign-off, which printed `SIGNOFF OPEN prx_chip (not signed
+off): 29 passed; open: routing`. The only open item is the routing check's
+'tool:' row for the bond pads' TopMetal2. r20, a second build from an empty
+build folder in a clean clone, gave byte-identical routed and final
+databases. Of the project's own checks, reset states, scan shift, clock
+insertion and scan hold pass, and supply EM (VSS rail ends at the east pad
+feed at 119% of their bound) and trunk width (1 of 172 segments at minimum)
+fail. Every miss stands in `signoff/pending` with its figure and cause. The
+figures below come from r22 (`runs/r22_closure_rebuild.rst`: stages through
+the ECO from commits 876d017 and 63b5582, the final stage from 3be75cc, the
+sign-off from ad1326d; RTL `688db5b6e6b2`). No single `make signoff` has yet
+run at one commit from an empty build folder to this verdict.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner with 5% OCV | 8.333 ns, setup slack >= 0 | +0.029 ns at sign-off in func and capture (estimator pass, `product_add` into `u_pass.y_re_d[7]`); +0.250 ns placed, +0.162 ns at global route | r17 |
-| Hold, every mode and corner | >= 0 | +0.030 ns at the fast corner, every mode | r17 |
-| Scan shift at 20 MHz | setup and hold >= 0 in shift | setup +18.399 ns; scan-in hold of each chain's first flop +0.054 ns at fast, +0.490 ns at slow | r17, `make scan-hold` |
+| Core clock, slow corner with 5% OCV | 8.333 ns, setup slack >= 0 | +0.165 ns at sign-off in func and capture (estimator pass, `product_add` into `u_pass.y_re_d[12]`); +0.30 ns placed, +0.281 ns at global route after repair | r22 |
+| Hold, every mode and corner | >= 0 | +0.030 ns at the fast corner, every mode | r22 |
+| Scan shift at 20 MHz | setup and hold >= 0 in shift | setup +18.355 ns; scan-in hold of each chain's first flop +0.043 ns at fast, +0.494 ns at slow | r22, `make scan-hold` |
 | Throughput, guard 246 | at most 6,100 cycles a symbol | 6,096 | chip bench `workload`, sign-off bench check |
-| Core clock insertion from the pad | at most 3.5 ns | 2.488 to 3.108 ns at slow with the sign-off extraction | r17, own check |
-| Slew, capacitance, fanout | within the Liberty limits | met (the output pads' 10 pF board load is judged by their tables) | r17 |
-| Clock slew at typical | at most 150 ps | met | r17 |
-| Utilization, SRAMs counted | 53% | 53.1% at the floorplan, 62% after the tree and repair | r17 |
+| Core clock insertion from the pad | at most 3.5 ns | 2.470 to 3.217 ns at slow with the sign-off extraction | r22, own check |
+| Slew, capacitance, fanout | within the Liberty limits | met (the output pads' 10 pF board load is judged by their tables) | r22 |
+| Clock slew at typical | at most 150 ps | met, 131.9 ps at worst | r22 |
+| Utilization, SRAMs counted | 53% | 53.1% at the floorplan, 62.6% after the tree and repair | r22 |
 | Die | sized by the pad ring, at most 6,682,225 um2 | 2,585 um square | pad-order table |
-| Signal routing layers | Metal1 to Metal5 | no signal wire above Metal5 (TopMetal1 and TopMetal2 wire length 0 um) | r17 |
-| Power at the peak windows | reported | 107.9 mW in FFT passes 2 to 10, 87.8 mW around an estimator pass | r17 |
-| Static IR drop at peak power | at most 1.6% per rail | 0.60% in the FFT window, 0.48% around an estimator pass | r17 |
-| Supply EM at 1.25 times peak | under 80% of half the LEF limit | not met: a Metal1 rail above `fft_b0` at 145% of that bound in the FFT window, 92% in the estimator window; straps, via arrays and pad connections under 75% | r17, own check |
-| Core clock trunk width | at least twice minimum | 179 of 183 segments; the Metal2 access to the inputs of two trunk buffers stays at minimum | r17, own check |
-| DRC and LVS | clean | met: DRC with the density rules, and LVS, pass | r17 |
+| Signal routing layers | Metal1 to Metal5 | no signal wire above Metal5 (TopMetal1 and TopMetal2 wire length 0 um) | r22 |
+| Power at the peak windows | reported | 107.9 mW in FFT passes 2 to 10, 87.9 mW around an estimator pass | r22 |
+| Static IR drop at peak power | at most 1.6% per rail | FFT window: VDD 0.40%, VSS 0.48%; estimator window: VDD 0.39%, VSS 0.47% | r22 |
+| Supply EM at 1.25 times peak | under 80% of half the LEF limit | not met: Metal1 rail ends on VSS at the core's east edge, beside the east VSS pad's feed (x 2191.6 to 2197.9 um, y 1156 to 1225 um), at up to 119% of that bound in the FFT window; VDD at most 75% in the FFT window and 69% in the estimator window; straps, via arrays and pad connections under 75% | r22, own check |
+| Core clock trunk width | at least twice minimum | 171 of 172 segments; the Metal2 access of `core_clk_balance_1_0_2_net23537` at its driver stays at minimum, with `net16019` 0.356 um from it | r22, own check |
+| DRC and LVS | clean | met: DRC with the density rules (0 markers), and LVS, pass | r22 |
 | Line and branch coverage | at least 90% | 98.9%, 96.6% | CI function check |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | CI function check |
-| Cells | 64,000 planned in the limits | 64,163 after synthesis | r17 |
+| Cells | 64,000 planned in the limits | 64,134 after synthesis | r22 |
 
 ## RTL freeze and known limits
 
@@ -86,7 +84,11 @@ project's own checks and the scan hold report; it takes hours. After
 detailed routing, the ECO stage (`flow/eco.tcl`) upsizes drivers for slew,
 load and setup and adds hold buffers against the sign-off command's own
 extraction of the routed database, leaving the clock trees alone, and routes
-the touched nets and the ruled trunk nets again. `make views` builds the
+the touched nets and the ruled trunk nets again. It then widens the trunk's
+pin access to the rule's width, routes again any signal net that keeps a
+stub narrow, and routes afresh any trunk net that this leaves in pieces. The
+final stage fills gaps under the spacing rule between shapes of one supply
+net on TopMetal1 and TopMetal2. `make views` builds the
 hand-off views from a finished layout and its sign-off run, and
 `make views-check` reads them back (`doc/integration.rst`).
 
@@ -95,7 +97,8 @@ sign-off command names the 50 pad nets, whose only shapes above Metal5 are
 the bond pads' own TopMetal2 connections, while its own figures for signal
 wiring on TopMetal1 and TopMetal2 (`wire_length_TopMetal1_um`,
 `wire_length_TopMetal2_um`) read 0 um, and those figures stand in for the
-item.
+item. It was tried again with sign-off 1.6d, on r17's layout and in r22, and
+named the same 50 nets at their bond pads.
 
 The project needs these tools on the PATH: `signoff` (the sign-off command,
 which judges every result and is never changed by the project), Yosys with
