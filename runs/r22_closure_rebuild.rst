@@ -93,9 +93,9 @@ r20: the repeat
 ``make signoff`` in a clean clone of commit a263462 (which changes only
 records over 63b5582) with an empty build folder, started 23:30 UTC on the
 same machine beside r19. ``cmp`` found its ``8_grt.odb``, ``9_route.odb``
-and ``final/prx_chip.odb`` byte for byte equal to r19's. Its GDS differs in
-the header bytes that hold the time of writing; the two GDS files were not
-compared shape by shape. r20 was stopped during its sign-off, once r19's
+and ``final/prx_chip.odb`` byte for byte equal to r19's. Its GDS first differs
+from r19's at byte 18, inside the library record's date fields; the two GDS
+files were not compared further or shape by shape. r20 was stopped during its sign-off, once r19's
 results had shown the two fixes above, and gave no verdict.
 
 r22: the closure verdict
