@@ -12,7 +12,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths $ring_width_um -spacings $ring_spacing_um \
     -core_offsets $ring_core_offset_um
-add_pdn_stripe -grid core -layer Metal1 -width $rail_width_um -followpins -extend_to_core_ring
+# The rails stop at the core's edge. Joined to the ring, each rail's end segment carried part of a pad's feed on
+# to the first strap: r22's VSS rails beside the east VSS pad reached 119% of the EM bound there. The ring now feeds
+# the grid through the TopMetal1 and TopMetal2 straps alone, and every rail reaches a strap's via stack.
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width_um -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $rail_strap_width_um -pitch $rail_strap_pitch_um \
     -offset [expr {$rail_strap_pitch_um / 2}] -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width $top_strap_width_um -pitch $top_strap_pitch_um \
