@@ -443,6 +443,14 @@ def check_runs(runs, lef, shapes_given, timeout):
                 worst[layer] = max(worst.get(layer, 0.0), ratio)
             say(f"{name} {net}: worst share of the limit, " + ", ".join(
                 f"{layer} {worst[layer]:.0%}" for layer in order if layer in worst))
+            classes = {}
+            for finding in findings:
+                element = finding[1].split(" on ")[0]
+                element = "via array" if element.startswith("via array") else element
+                if element not in classes:
+                    classes[element] = finding
+            for element, (ratio, label, where, text) in sorted(classes.items()):
+                say(f"{name} {net}: worst {element}, {ratio:.1%} of the limit: {label} at {where}, {text}")
             if left_out:
                 say(f"{name} {net}: left out, in pins only: " + ", ".join(
                     f"{layer} {left_out[layer]}" for layer in order if layer in left_out))
