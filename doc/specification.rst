@@ -830,6 +830,8 @@ straps, 4 um wide at a 50 um pitch (a VDD and a VSS strap every 50 um),
 cross it north to south. Metal1 rails of 0.44 um feed the standard-cell rows,
 and each joins every TopMetal1 strap of its net through a via stack, so that
 a rail carries the cells of at most 25 um of row on either side of a stack.
+The rails end at the core's edge and do not join the ring. The ring feeds the
+grid only through the straps, so no rail carries a pad's current.
 Every SRAM has its supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) on Metal4
 across its whole height. Metal5 straps cross those pins and join TopMetal1
 above.

@@ -153,10 +153,16 @@ switch $step {
         read_verilog $board
         link_design board
 
-        # Time the model's clock to output into the board load
+        # Constrain every interface before the first timing query
         create_clock -name host_clk -period 40.0 [get_ports host_clk]
-        set_load 10.0 [get_ports {host_dout[*]}]
+        create_clock -name afe_clk -period 40.0 [get_ports afe_clk]
+        set_load 10.0 [get_ports {host_dout[*] afe_gain[*]}]
         set_output_delay 0.0 -clock host_clk [get_ports {host_dout[*]}]
+        set_output_delay 0.0 -clock afe_clk [get_ports {afe_gain[*]}]
+        set_input_delay 0.0 -clock host_clk [get_ports {host_din[*]}]
+        set_input_delay 0.0 -clock afe_clk [get_ports {afe_data[*]}]
+
+        # Time the model's clock to output into the board load
         set path [lindex [sta::find_timing_paths -path_delay max -to [get_ports {host_dout[*]}]] 0]
         if {$path eq ""} {
             fail "$lib has no clock-to-output arc to host_dout"
@@ -164,6 +170,29 @@ switch $step {
         set output_ns [format %.3f [expr {[$path data_arrival_time] * 1e9}]]
         puts "Read-back: Liberty $corner, $arcs arc sets, host_clk to host_dout $output_ns ns into 10 pF"
         record liberty_$corner [list liberty $corner $arcs $output_ns]
+
+        # Report the pad figures of the other interfaces, the worst bit of each group, with ideal edges at the pads
+        set path [lindex [sta::find_timing_paths -path_delay max -to [get_ports {afe_gain[*]}]] 0]
+        if {$path eq ""} {
+            fail "$lib has no clock-to-output arc to afe_gain"
+        }
+        puts "Read-back: Liberty $corner, afe_clk to afe_gain [format %.3f [expr {[$path data_arrival_time] * 1e9}]] ns into 10 pF"
+        foreach {group clock} {host_din host_clk afe_data afe_clk} {
+            set ports [get_ports "$group\[*\]"]
+
+            # Read each path before the next query, which frees it
+            set late [lindex [sta::find_timing_paths -path_delay max -from $ports] 0]
+            if {$late eq ""} {
+                fail "$lib has no setup arc from $group to $clock"
+            }
+            set setup_ns [format %.3f [expr {40.0 - [$late data_required_time] * 1e9}]]
+            set early [lindex [sta::find_timing_paths -path_delay min -from $ports] 0]
+            if {$early eq ""} {
+                fail "$lib has no hold arc from $group to $clock"
+            }
+            set hold_ns [format %.3f [expr {[$early data_required_time] * 1e9}]]
+            puts "Read-back: Liberty $corner, $group to $clock setup $setup_ns ns, hold $hold_ns ns at the pads"
+        }
     }
     timing {
         # Load the netlist, the mode's constraints and the corner's parasitics as sign-off does
