@@ -194,7 +194,7 @@ The chains shift in from the ``afe_data[11:0]`` and ``host_din[3:0]`` pads
 and out through a multiplexer in front of each ``host_dout`` pad, which
 ``scan_en`` selects.
 
-.. list-table:: Scan chains of r12
+.. list-table:: Scan chains of r23, the release layout
    :header-rows: 1
 
    * - Chains
@@ -206,17 +206,22 @@ and out through a multiplexer in front of each ``host_dout`` pad, which
      - ``core_clk``
      - ``afe_data[1]`` to ``afe_data[10]``
      - ``host_dout[0]`` to ``host_dout[9]``
-     - 479
+     - 481, except 482 in chain 6
    * - 10
      - ``core_clk``
      - ``afe_data[11]``
      - ``host_dout[11]``
-     - 479
-   * - 11 to 13
+     - 481
+   * - 11 and 12
      - ``core_clk``
-     - ``host_din[1]`` to ``host_din[3]``
-     - ``host_dout[12]`` to ``host_dout[14]``
-     - 479
+     - ``host_din[1]`` and ``host_din[2]``
+     - ``host_dout[12]`` and ``host_dout[13]``
+     - 481
+   * - 13
+     - ``core_clk``
+     - ``host_din[3]``
+     - ``host_dout[15]``
+     - 482
    * - 14
      - ``afe_clk``
      - ``afe_data[0]``
@@ -225,11 +230,12 @@ and out through a multiplexer in front of each ``host_dout`` pad, which
    * - 15
      - ``host_clk``
      - ``host_din[0]``
-     - ``host_dout[15]``
+     - ``host_dout[14]``
      - 618
 
-The chain lengths and pads come from the stitching report of r12 and change
-with each layout, so take them from the release that you test.
+The chain lengths and pads come from the stitching report of r23
+(``5_1_stitch_chains.txt`` in the build's reports) and change with each
+layout, so take them from the release that you test.
 
 .. list-table::
    :header-rows: 1
