@@ -11,7 +11,7 @@ and to test it. The pins, packets and registers are described in the
 Interface document, and the design and its margins in the Specification.
 
 Every figure below names the layout run that produced it. The views of this
-release come from run r12, whose sign-off did not pass (see Known limits).
+release come from run r23, whose sign-off did not pass (see Known limits).
 
 Hand-off views
 --------------
@@ -59,7 +59,7 @@ each mode at the slow and fast corners in OpenSTA, with recovery, removal and
 clock-gating checks on and on-chip variation, as the sign-off does. The worst
 setup and hold slack of each must be within 2% of the sign-off reports, and
 a missing view, a view that does not read or a larger difference fails the
-target. For r12 every slack matched the sign-off to the fourth decimal of a
+target. For r23 every slack matched the sign-off to the fourth decimal of a
 nanosecond.
 
 The timing, IR and EM reports of the sign-off run are delivered beside the
@@ -86,12 +86,15 @@ Supplies
      - 3.3 V
      - 3.0 V to 3.6 V
 
-Peak power in r12 was 106.1 mW, taken over FFT passes 2 to 10, where the four
+Peak power in r23 was 108.0 mW, taken over FFT passes 2 to 10, where the four
 working-set SRAMs and the butterfly are busy every cycle. At 1.2 V that is
-88.4 mA, and at the 1.25 times peak that the supply grid is designed for it is
-110.5 mA. Shared evenly, each of the six ``VDD`` pads carries 18.4 mA and each
-of the six ``VSS`` pads returns the same. Size the package and board paths of
-every core supply pad for at least that current.
+90.0 mA, and at the 1.25 times peak that the supply grid is designed for it is
+112.5 mA. Shared evenly, each of the six ``VDD`` pads would carry 18.8 mA and
+each of the six ``VSS`` pads return the same. The pads do not share evenly.
+In the sign-off IR solution of r23 the east ``VSS`` pad's
+connection carried 18.4 mA at peak and the east ``VDD`` pad's 15.0 mA, so the
+east ``VSS`` pad returns 23.0 mA at 1.25 times peak. Size the package and
+board path of every core supply pad for at least that current.
 
 The slow corner assumes 1.08 V at the core supply pads, and the whole static
 drop budget (2% per rail at 1.25 times peak power) is used inside the die.
@@ -131,8 +134,10 @@ its setup must fit them.
      - output delay 0 ns, 16 ns
      - 10 pF
 
-The r12 Liberty models give the chip's side at the pads. Setup and hold are
-the largest over the bits of each group, and clock to output is at 10 pF.
+The r23 Liberty models give the chip's side at the pads, as
+``make views-check`` times them in OpenSTA with ideal edges at the pads.
+Setup and hold are the worst over the bits of each group and include the
+model's clock tree path, and clock to output is at 10 pF.
 
 .. list-table::
    :header-rows: 1
@@ -144,23 +149,23 @@ the largest over the bits of each group, and clock to output is at 10 pF.
      - Chip's share (ns)
    * - ``host_din*``
      - setup, hold to ``host_clk``
-     - 2.21, -0.64
-     - 0.78, -0.20
+     - 3.45, -2.35
+     - 1.32, -0.93
      - 14, 0
    * - ``host_dout*``
      - ``host_clk`` to output
-     - 7.20
-     - 2.97
+     - 5.76
+     - 2.36
      - 14
    * - ``afe_data*``
      - setup, hold to ``afe_clk``
-     - 1.98, -0.86
-     - 0.73, -0.34
+     - 4.20, -1.91
+     - 1.63, -0.78
      - 22, 2
    * - ``afe_gain*``
      - ``afe_clk`` to output
-     - 6.61
-     - 2.81
+     - 6.27
+     - 2.53
      - 24
 
 ``core_clk`` runs at 120 MHz from its own oscillator and must stay above 4.7
@@ -276,7 +281,7 @@ Pad order
 The pad order below is generated from the project's pad table, and
 ``make check-pad-order`` compares it with the bond pad labels and pad cells of
 the delivered GDS. That check fails on any pad in another place or on another
-cell, and its self-test shows that it catches two swapped pads. The r12 GDS
+cell, and its self-test shows that it catches two swapped pads. The r23 GDS
 matches the table at all 70 pads.
 
 .. include:: pad_order.rst
@@ -285,10 +290,12 @@ matches the table at all 70 pads.
 Known limits
 ------------
 
-- The sign-off of r12 did not pass. Setup misses by 1.351 ns at the slow
-  corner in ``func`` and ``capture``, on the recovery check of a datapath
-  reset, and slew and capacitance limits are exceeded on a few pins. The
-  release that you build into a product must come from a later layout.
+- The sign-off of r23 did not pass. One clock pin,
+  ``u_core.u_fft.ibuf1_addr[8]``, sees a 163 ps clock edge at the typical
+  corner against the 150 ps limit, and one Metal2 stub of the ``core_clk``
+  trunk is at minimum width where the trunk is ruled at twice minimum. Setup
+  and hold pass at every corner with that edge. Both items stand in
+  ``signoff/pending`` with their causes.
 - The sample-offset loop pulls in about 90 ppm of offset between the AFE's
   sample clock and the transmitter's from the start of a frame (Estimator,
   Loop gains). Larger offsets are not followed.

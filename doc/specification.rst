@@ -929,7 +929,10 @@ side, with the same TopMetal1 metal and the same share of Metal2 and Metal4
 tracks under via stacks (8 um in every 50 um). In r22 that cleared the
 FFT band (VDD at most 75%), but the VSS rail ends between the east ring and
 the last strap, beside the east VSS pad, reached 119%: the shorter end
-segment carries part of the pad's feed into the grid. That miss is open.
+segment carries part of the pad's feed into the grid. In r23 the rails stop
+at the core's edge, so the ring feeds the grid through the straps alone, and
+every element stays under 75% of the bound in both windows (a VDD Metal1 rail
+in the FFT band at 74%, VSS at most 69%).
 
 Project checks
 --------------

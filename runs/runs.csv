@@ -19,3 +19,4 @@ r19_closure_build,2026-12-20,688db5b6e6b2,signoff of final (after 9_1_eco),0.165
 r20_repeat_build,2026-12-20,688db5b6e6b2,final (stopped in sign-off),,,,0,,,,clean clone at a263462 from an empty build folder: 8_grt 9_route and final odb byte-identical to r19
 r22_closure_signoff,2026-12-21,688db5b6e6b2,signoff of final (after 9_1_eco),0.165,0.000,0.030,0,0,1167592,64134,SIGNOFF OPEN (routing top_layer tool row only); supply EM VSS rail ends at 119%; trunk width 1 of 172 segments; scan hold +0.043 ns
 r21_trunk_neighbour_rule,2026-12-21,688db5b6e6b2,trunk clearing with a spacing rule on r19 9_1_eco (trial; not in the flow),,,,,,,,cleared stub widened but two trunk nets routed afresh and a new stub left narrow beside a clock leaf net: 1 narrow stub as in r19
+r23_release_build,2026-12-21,688db5b6e6b2,signoff of final (make signoff from an empty build folder at 47c45be),0.207,0.000,0.032,0,0,1168455,64134,SIGNOFF FAIL (clocks: one pin 162.97 ps at typical; record: slack figures renewed in 07a9919; routing top_layer tool row open); supply EM pass at 74% worst; trunk width 1 of 174 segments; scan hold +0.041 ns; views read back within 0.00%
