@@ -20,3 +20,4 @@ r20_repeat_build,2026-12-20,688db5b6e6b2,final (stopped in sign-off),,,,0,,,,cle
 r22_closure_signoff,2026-12-21,688db5b6e6b2,signoff of final (after 9_1_eco),0.165,0.000,0.030,0,0,1167592,64134,SIGNOFF OPEN (routing top_layer tool row only); supply EM VSS rail ends at 119%; trunk width 1 of 172 segments; scan hold +0.043 ns
 r21_trunk_neighbour_rule,2026-12-21,688db5b6e6b2,trunk clearing with a spacing rule on r19 9_1_eco (trial; not in the flow),,,,,,,,cleared stub widened but two trunk nets routed afresh and a new stub left narrow beside a clock leaf net: 1 narrow stub as in r19
 r23_release_build,2026-12-21,688db5b6e6b2,signoff of final (make signoff from an empty build folder at 47c45be),0.207,0.000,0.032,0,0,1168455,64134,SIGNOFF FAIL (clocks: one pin 162.97 ps at typical; record: slack figures renewed in 07a9919; routing top_layer tool row open); supply EM pass at 74% worst; trunk width 1 of 174 segments; scan hold +0.041 ns; views read back within 0.00%
+r23_release_run,2026-12-21,688db5b6e6b2,signoff --release of r23 final (clone at 07a9919),0.207,0.000,0.032,0,0,1168455,64134,SIGNOFF FAIL (routing top_layer tool row and clocks slew on one pin at typical: release bars allow no open item); record 21 of 21; views built and read back; 70 pads match the table

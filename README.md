@@ -9,46 +9,50 @@ carrier, rotated by the conjugate of its channel estimate, to the host modem
 processor. The host configures it in-band on the same link. The chip is one
 flat level, `prx_chip`, with about 64,000 cells and nine single-port SRAMs.
 
-![Routed chip, run r22](doc/images/routed.png)
+This is release 1.0 (tag `v1.0`). Its record, with the contents, the verdicts
+and the checksums of the hand-off views, is `runs/release_1_0.rst`.
+
+![Routed chip, run r23](doc/images/routed.png)
 
 ## Targets and results
 
-The design is not signed off, for supply EM and the trunk width. Run r22 is
-the closure build: the chip built from synthesis to GDS with seal ring and
-fill (r19, from an empty build folder), with one more fix at the final stage
-and its whole sign-off, which printed `SIGNOFF OPEN prx_chip (not signed
-off): 29 passed; open: routing`. The only open item is the routing check's
-'tool:' row for the bond pads' TopMetal2. r20, a second build from an empty
-build folder in a clean clone, gave byte-identical routed and final
-databases. Of the project's own checks, reset states, scan shift, clock
-insertion and scan hold pass, and supply EM (VSS rail ends at the east pad
-feed at 119% of their bound) and trunk width (1 of 172 segments at minimum)
-fail. Every miss stands in `signoff/pending` with its figure and cause. The
-figures below come from r22 (`runs/r22_closure_rebuild.rst`: stages through
-the ECO from commits 876d017 and 63b5582, the final stage from 3be75cc, the
-sign-off from ad1326d; RTL `688db5b6e6b2`). No single `make signoff` has yet
-run at one commit from an empty build folder to this verdict.
+Release 1.0 is not signed off, for one clock pin's slew at the typical corner
+and for the trunk width. Run r23 built it: `make signoff` in a clean clone of
+commit 47c45be from an empty build folder, from synthesis to GDS with seal
+ring and fill, then its whole sign-off, which printed `SIGNOFF FAIL prx_chip
+(not signed off): 27 passed; failed: clocks, record; open: routing`. The
+record item only asked for the renewed slack figures, which commit 07a9919
+wrote, and the clock slew miss now stands in `signoff/pending`. The release
+run of the sign-off command, with that pending list, printed `SIGNOFF FAIL
+prx_chip (not signed off): 28 passed; failed: routing, clocks`, because its
+bars allow no open item. The routing item is the 'tool:' row for the bond
+pads' TopMetal2. Of the
+project's own checks, reset states, scan shift, supply EM, clock insertion
+and scan hold pass, and trunk width (1 of 174 segments at minimum, after three
+attempts) fails. Every miss stands in `signoff/pending` with its figure and
+cause. The figures below come from r23 (`runs/r23_release_build.rst`, RTL
+`688db5b6e6b2`), and the report excerpts from `runs/r23_report_excerpts.rst`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner with 5% OCV | 8.333 ns, setup slack >= 0 | +0.165 ns at sign-off in func and capture (estimator pass, `product_add` into `u_pass.y_re_d[12]`); +0.30 ns placed, +0.281 ns at global route after repair | r22 |
-| Hold, every mode and corner | >= 0 | +0.030 ns at the fast corner, every mode | r22 |
-| Scan shift at 20 MHz | setup and hold >= 0 in shift | setup +18.355 ns; scan-in hold of each chain's first flop +0.043 ns at fast, +0.494 ns at slow | r22, `make scan-hold` |
+| Core clock, slow corner with 5% OCV | 8.333 ns, setup slack >= 0 | +0.207 ns at sign-off in func and capture (estimator pass, `product_add` into `u_pass.y_re_d[13]`); +0.284 ns at global route after repair | r23 |
+| Hold, every mode and corner | >= 0 | +0.032 ns at the fast corner, every mode | r23 |
+| Scan shift at 20 MHz | setup and hold >= 0 in shift | setup +18.379 ns; scan-in hold of each chain's first flop +0.041 ns at fast, +0.502 ns at slow | r23, `make scan-hold` |
 | Throughput, guard 246 | at most 6,100 cycles a symbol | 6,096 | chip bench `workload`, sign-off bench check |
-| Core clock insertion from the pad | at most 3.5 ns | 2.470 to 3.217 ns at slow with the sign-off extraction | r22, own check |
-| Slew, capacitance, fanout | within the Liberty limits | met (the output pads' 10 pF board load is judged by their tables) | r22 |
-| Clock slew at typical | at most 150 ps | met, 131.9 ps at worst | r22 |
-| Utilization, SRAMs counted | 53% | 53.1% at the floorplan, 62.6% after the tree and repair | r22 |
+| Core clock insertion from the pad | at most 3.5 ns | 2.471 to 3.363 ns at slow with the sign-off extraction | r23, own check |
+| Slew, capacitance, fanout | within the Liberty limits | met (the output pads' 10 pF board load is judged by their tables) | r23 |
+| Clock slew at typical | at most 150 ps | not met on one pin: 162.97 ps at `u_core.u_fft.ibuf1_addr[8]`, whose leaf buffer global route left at `sg13g2_buf_8`; every other clock pin at most 128.4 ps | r23 |
+| Utilization, SRAMs counted | 53% | 53.1% at the floorplan, 62.6% after the tree and repair | r23 |
 | Die | sized by the pad ring, at most 6,682,225 um2 | 2,585 um square | pad-order table |
-| Signal routing layers | Metal1 to Metal5 | no signal wire above Metal5 (TopMetal1 and TopMetal2 wire length 0 um) | r22 |
-| Power at the peak windows | reported | 107.9 mW in FFT passes 2 to 10, 87.9 mW around an estimator pass | r22 |
-| Static IR drop at peak power | at most 1.6% per rail | FFT window: VDD 0.40%, VSS 0.48%; estimator window: VDD 0.39%, VSS 0.47% | r22 |
-| Supply EM at 1.25 times peak | under 80% of half the LEF limit | not met: Metal1 rail ends on VSS at the core's east edge, beside the east VSS pad's feed (x 2191.6 to 2197.9 um, y 1156 to 1225 um), at up to 119% of that bound in the FFT window; VDD at most 75% in the FFT window and 69% in the estimator window; straps, via arrays and pad connections under 75% | r22, own check |
-| Core clock trunk width | at least twice minimum | 171 of 172 segments; the Metal2 access of `core_clk_balance_1_0_2_net23537` at its driver stays at minimum, with `net16019` 0.356 um from it | r22, own check |
-| DRC and LVS | clean | met: DRC with the density rules (0 markers), and LVS, pass | r22 |
-| Line and branch coverage | at least 90% | 98.9%, 96.6% | CI function check |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | CI function check |
-| Cells | 64,000 planned in the limits | 64,134 after synthesis | r22 |
+| Signal routing layers | Metal1 to Metal5 | no signal wire above Metal5 (TopMetal1 and TopMetal2 wire length 0 um) | r23 |
+| Power at the peak windows | reported | 108.0 mW in FFT passes 2 to 10, 87.9 mW around an estimator pass | r23 |
+| Static IR drop at peak power | at most 1.6% per rail | FFT window: VDD 0.41%, VSS 0.46%; estimator window: VDD 0.40%, VSS 0.47% | r23 |
+| Supply EM at 1.25 times peak | under 80% of half the LEF limit | met: at most 74% (VDD Metal1 rail beside a via stack, FFT window) and 69% on VSS; straps, via arrays, ring and pad connections lower | r23, own check |
+| Core clock trunk width | at least twice minimum | 173 of 174 segments; the Metal2 access of `core_clk_balance_1_0_2_net23537` at its driver stays at minimum, with `net16019` 0.356 um from it | r23, own check |
+| DRC and LVS | clean | met: DRC with the density rules (0 markers), and LVS, pass | r23 |
+| Line and branch coverage | at least 90% | 98.9%, 96.6% | r23 sign-off |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | r23 sign-off |
+| Cells | 64,000 planned in the limits | 64,134 after synthesis | r23 |
 
 ## RTL freeze and known limits
 
@@ -71,6 +75,10 @@ These weaknesses are known and listed where they are tested:
 - Sign-off power and IR run on two peak windows of the workload, inside FFT
   passes 2 to 10 and around an estimator pass (`make signoff` runs the second
   with `-D window=est`), and the EM script reads the currents of both.
+- The flow's global-route estimate is optimistic against the sign-off
+  extraction by 0.168 ns on average over the 20 worst setup endpoints (0.241 ns
+  at most, r23), against a goal of about 0.1 ns. The flow closes setup with
+  that margin.
 
 ## Running it
 
@@ -89,16 +97,22 @@ pin access to the rule's width, routes again any signal net that keeps a
 stub narrow, and routes afresh any trunk net that this leaves in pieces. The
 final stage fills gaps under the spacing rule between shapes of one supply
 net on TopMetal1 and TopMetal2. `make views` builds the
-hand-off views from a finished layout and its sign-off run, and
-`make views-check` reads them back (`doc/integration.rst`).
+hand-off views from a finished layout and its sign-off run,
+`make views-check` reads them back and writes their manifest, and
+`make check-pad-order` compares the GDS with the pad table
+(`doc/integration.rst`). A release then runs `signoff run
+signoff/prx_chip.toml --release --out build/signoff/release`, and
+`scripts/report_excerpts.py` writes the short report excerpts of the
+release record from the sign-off runs, the own checks and the printed output
+of `make signoff`.
 
 The `routing:top_layer` item stays open as a 'tool:' row: the
 sign-off command names the 50 pad nets, whose only shapes above Metal5 are
 the bond pads' own TopMetal2 connections, while its own figures for signal
 wiring on TopMetal1 and TopMetal2 (`wire_length_TopMetal1_um`,
 `wire_length_TopMetal2_um`) read 0 um, and those figures stand in for the
-item. It was tried again with sign-off 1.6d, on r17's layout and in r22, and
-named the same 50 nets at their bond pads.
+item. It was tried again with sign-off 1.6d, on r17's layout, in r22 and in r23,
+and named the same 50 nets at their bond pads.
 
 The project needs these tools on the PATH: `signoff` (the sign-off command,
 which judges every result and is never changed by the project), Yosys with
