@@ -38,9 +38,38 @@ foreach net [$block getNets] {
     dict set before_nets [$net getName] [net_pins $net]
 }
 
-# Keep the clock trees out of the ECO
-# The trees and the trunk are sized in the clock-tree and global-route stages. Their nets carry a routing rule and a
-# balance that a reroute here would break, as the trunk's opens after the r12 ECO showed.
+# Upsize the leaf buffers whose sinks miss the clock slew target on the extraction
+# The global-route stage sizes them on its own estimate. In r23 that read the sinks of clock_leaf_5023447 under its
+# 0.18 ns, while the extraction gave 0.245 ns at the slow corner and 0.163 ns at typical, over the 0.150 ns limit there.
+# At 0.21 ns here the typical slew stays near 0.14 ns by that pin's ratio. Buffers on ruled nets are left alone.
+set eco_clock_slew_ns 0.21
+set buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_upsized 0
+foreach inst [$block getInsts] {
+    if {![regexp {^(clkbuf|clock_leaf)} [$inst getName]]} continue
+    set size [lsearch $buffer_sizes [[$inst getMaster] getName]]
+    if {$size < 0 || $size == [llength $buffer_sizes] - 1} continue
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    if {[$input getNonDefaultRule] ne "NULL" || [$output getNonDefaultRule] ne "NULL"} continue
+    set worst 0.0
+    foreach iterm [$output getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst <= $eco_clock_slew_ns} continue
+    set larger [lindex $buffer_sizes [expr {$size + 1}]]
+    $inst swapMaster [[ord::get_db] findMaster $larger]
+    puts [format "ECO: %s upsized to %s, sinks at %.3f ns" [$inst getName] $larger $worst]
+    incr clock_upsized
+}
+puts [format "ECO: %d clock buffers upsized over %.3f ns" $clock_upsized $eco_clock_slew_ns]
+
+# Keep the clock trees out of the rest of the ECO
+# Beyond the leaf sizing above, the trees and the trunk are sized in the clock-tree and global-route stages. Their
+# nets carry a routing rule and a balance that a reroute here would break, as the trunk's opens after the r12 ECO
+# showed.
 set clock_nets {}
 foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK" || [regexp {^(core_clk_|clknet_|clock_)} [$net getName]]} {

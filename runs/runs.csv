@@ -21,3 +21,4 @@ r22_closure_signoff,2026-12-21,688db5b6e6b2,signoff of final (after 9_1_eco),0.1
 r21_trunk_neighbour_rule,2026-12-21,688db5b6e6b2,trunk clearing with a spacing rule on r19 9_1_eco (trial; not in the flow),,,,,,,,cleared stub widened but two trunk nets routed afresh and a new stub left narrow beside a clock leaf net: 1 narrow stub as in r19
 r23_release_build,2026-12-21,688db5b6e6b2,signoff of final (make signoff from an empty build folder at 47c45be),0.207,0.000,0.032,0,0,1168455,64134,SIGNOFF FAIL (clocks: one pin 162.97 ps at typical; record: slack figures renewed in 07a9919; routing top_layer tool row open); supply EM pass at 74% worst; trunk width 1 of 174 segments; scan hold +0.041 ns; views read back within 0.00%
 r23_release_run,2026-12-21,688db5b6e6b2,signoff --release of r23 final (clone at 07a9919),0.207,0.000,0.032,0,0,1168455,64134,SIGNOFF FAIL (routing top_layer tool row and clocks slew on one pin at typical: release bars allow no open item); record 21 of 21; views built and read back; 70 pads match the table
+r24_eco_clock_leaf,2026-12-21,688db5b6e6b2,ECO and final on r23 9_route with clock leaf sizing (trial; 4 threads; no GDS),0.207,0.000,0.032,,,,,clock_leaf_5023447 upsized to buf_16: worst clock slew at typical 117.2 ps (r23 162.97); clocks slack electrical corners parasitics pass; trunk width 1 narrow stub as r23

@@ -33,6 +33,11 @@ attempts) fails. Every miss stands in `signoff/pending` with its figure and
 cause. The figures below come from r23 (`runs/r23_release_build.rst`, RTL
 `688db5b6e6b2`), and the report excerpts from `runs/r23_report_excerpts.rst`.
 
+After release 1.0 the ECO stage also upsizes clock leaf buffers on the
+sign-off extraction (`runs/r24_eco_clock_leaf.rst`). Tried on r23's routed
+database, it cleared the clock slew miss (117.2 ps at worst), but no whole
+`make signoff` has run with it, and the table below is release 1.0's.
+
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Core clock, slow corner with 5% OCV | 8.333 ns, setup slack >= 0 | +0.207 ns at sign-off in func and capture (estimator pass, `product_add` into `u_pass.y_re_d[13]`); +0.284 ns at global route after repair | r23 |
