@@ -182,6 +182,9 @@ always lie on one shape. A wire segment therefore takes the narrowest
 cross-section of the net's metal along it, and a via segment counts with the
 nearest via array of its cut layer, whose current is shared by all its cuts.
 Segments that lie only in cell, macro or pad pins are counted and left out.
+For each window and net it prints the worst share of each layer, the worst
+element of each class (rail, via landing, strap, ring, pad connection, via
+array) and the five worst segments, or every segment over the limit.
 The self-test judges the small grid of ``tests/cases/own_em_shapes.tsv`` with
 the currents of ``tests/cases/own_em_good``, which must pass, and of
 ``tests/cases/own_em_over``, in which one Metal5 strap carries 2 mA, which
