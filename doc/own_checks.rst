@@ -170,10 +170,10 @@ must meet
 in mA per um of wire width, or in mA per cut of a via array.
 
 A sign-off run covers one power window, so you give one run for each peak
-window as ``NAME=FOLDER``. The estimator window is the one that
-``signoff/prx_chip.toml`` names. The FFT window needs a second run of the
-power and ir checks with the window at ``fft_window_start_ns`` and
-``fft_window_end_ns`` of the workload, written to its own folder. The script
+window as ``NAME=FOLDER``. The FFT window is the one that
+``signoff/prx_chip.toml`` names by default, and ``make signoff`` runs the
+power and ir checks a second time with ``-D window=est`` into
+``build/signoff/est`` for the estimator window. The script
 prints the span that each run's power covered, and fails if two runs cover
 the same span or if a run is missing.
 
