@@ -25,7 +25,7 @@ all: place
 # Each stage reruns when the checksum of its inputs changes, so a fresh checkout over a kept build folder
 # rebuilds nothing whose content is the same. A stamp file holds the checksum and is touched only on change.
 
-.PHONY: synth floorplan scan pdn stitch gplace-ci place cts grt trunk route eco final timing-placed timing-cts doc-pads check-floorplan
+.PHONY: synth floorplan scan pdn stitch spare gplace-ci place cts grt trunk route eco final timing-placed timing-cts doc-pads check-floorplan
 
 STAMPS := $(FLOW_BUILD)/stamps
 RTL := $(sort $(wildcard rtl/*.sv)) $(if $(STANDIN_DIR),$(sort $(wildcard $(STANDIN_DIR)/*.sv)))
@@ -38,7 +38,8 @@ SCAN_INPUTS := $(FLOW_COMMON) flow/scan.tcl $(FLOW_BUILD)/2_floorplan.odb
 PDN_INPUTS := $(FLOW_COMMON) flow/pdn.tcl $(FLOW_BUILD)/3_scan.odb
 GPLACE_INPUTS := $(FLOW_COMMON) flow/gplace.tcl $(FLOW_BUILD)/4_pdn.odb
 STITCH_INPUTS := $(FLOW_COMMON) flow/stitch.tcl $(FLOW_BUILD)/5_gplace.odb
-DPLACE_INPUTS := $(FLOW_COMMON) flow/dplace.tcl $(FLOW_BUILD)/5_1_stitch.odb
+SPARE_INPUTS := $(FLOW_COMMON) flow/spare.tcl $(FLOW_BUILD)/5_1_stitch.odb
+DPLACE_INPUTS := $(FLOW_COMMON) flow/dplace.tcl $(FLOW_BUILD)/5_2_spare.odb
 CTS_INPUTS := $(FLOW_COMMON) flow/cts.tcl $(FLOW_BUILD)/6_dplace.odb
 GRT_INPUTS := $(FLOW_COMMON) flow/grt.tcl $(FLOW_BUILD)/7_cts.odb
 TRUNK_INPUTS := $(FLOW_COMMON) flow/trunk.tcl flow/trunk_access.tcl $(FLOW_BUILD)/8_grt.odb
@@ -72,7 +73,9 @@ $(STAMPS)/gplace.sum: FORCE | $(FLOW_BUILD)/4_pdn.odb
 	$(call stamp,$(GPLACE_INPUTS))
 $(STAMPS)/stitch.sum: FORCE | $(FLOW_BUILD)/5_gplace.odb
 	$(call stamp,$(STITCH_INPUTS))
-$(STAMPS)/dplace.sum: FORCE | $(FLOW_BUILD)/5_1_stitch.odb
+$(STAMPS)/spare.sum: FORCE | $(FLOW_BUILD)/5_1_stitch.odb
+	$(call stamp,$(SPARE_INPUTS))
+$(STAMPS)/dplace.sum: FORCE | $(FLOW_BUILD)/5_2_spare.odb
 	$(call stamp,$(DPLACE_INPUTS))
 $(STAMPS)/cts.sum: FORCE | $(FLOW_BUILD)/6_dplace.odb
 	$(call stamp,$(CTS_INPUTS))
@@ -108,6 +111,10 @@ $(FLOW_BUILD)/5_gplace.odb: $(STAMPS)/gplace.sum
 
 $(FLOW_BUILD)/5_1_stitch.odb: $(STAMPS)/stitch.sum
 	$(call openroad_stage,flow/stitch.tcl,5_1_stitch)
+
+# Spare cell clusters, placed between global and detailed placement
+$(FLOW_BUILD)/5_2_spare.odb: $(STAMPS)/spare.sum
+	$(call openroad_stage,flow/spare.tcl,5_2_spare)
 
 $(FLOW_BUILD)/6_dplace.odb: $(STAMPS)/dplace.sum
 	$(call openroad_stage,flow/dplace.tcl,6_dplace)
@@ -175,6 +182,7 @@ floorplan: $(FLOW_BUILD)/2_floorplan.odb
 scan: $(FLOW_BUILD)/3_scan.odb
 pdn: $(FLOW_BUILD)/4_pdn.odb
 stitch: $(FLOW_BUILD)/5_1_stitch.odb
+spare: $(FLOW_BUILD)/5_2_spare.odb
 place: $(FLOW_BUILD)/6_dplace.odb
 cts: $(FLOW_BUILD)/7_cts.odb
 grt: $(FLOW_BUILD)/8_grt.odb

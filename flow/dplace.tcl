@@ -1,7 +1,7 @@
 # Electrical repair, timing repair and detailed placement
 
 source [file join [file dirname [info script]] common.tcl]
-load_stage $build_dir/5_1_stitch.odb slow_1p08V_125C flow
+load_stage $build_dir/5_2_spare.odb slow_1p08V_125C flow
 
 # Give every tied pin a tie cell of its own beside it
 # Synthesis maps each constant to one tie cell, whose net then reaches across the die (a reset tie had 1,573 pins).

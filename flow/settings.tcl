@@ -103,6 +103,42 @@ set scan_strips 3
 # Placement
 set place_density 0.62
 
+# Spare cells
+# A cluster holds what a metal-only fix in this logic most often needs: scan flops with reset, small inverting gates,
+# a multiplexer, an exclusive OR and a buffer for an ECO wire of a few hundred micrometres. Every input is tied low,
+# the flops' reset included, so that each flop is held at a known state; a tie cell drives at most the kit's fanout
+# limit of 8 pins. Cluster centres lie on a staggered grid whose covering radius is about 133 um, and clusters are
+# added where a placed cell is still further than the reach from every cluster.
+set spare_cells {
+    flop sg13g2_sdfrbpq_1 2
+    nand sg13g2_nand2_1 2
+    nor sg13g2_nor2_1 2
+    inv sg13g2_inv_1 2
+    aoi sg13g2_a21oi_1 1
+    oai sg13g2_o21ai_1 1
+    mux sg13g2_mux2_1 1
+    xor sg13g2_xor2_1 1
+    buf sg13g2_buf_4 1
+}
+set spare_tie_fanout 8
+set spare_cluster_rows 3
+set spare_pitch_x_um 230.0
+set spare_pitch_y_um 200.0
+set spare_reach_um 140.0
+set spare_reach_limit_um 150.0
+set spare_grid_snap_um 60.0
+set spare_search_um 150.0
+set spare_gap_um 2.0
+set spare_trunk_clearance_um 20.0
+
+# Extra clusters at the registers where a fix is likeliest
+set spare_units {
+    host_builder {u_core.u_host_tx.u_builder.*}
+    host_truncation {u_core.u_host_tx.u_reader.* u_core.u_host_tx.packet_open* u_core.u_host_tx.previous_truncated* u_core.u_host_tx.truncated*}
+    estimator_control {u_core.u_estimator.pass_cycle* u_core.u_estimator.pass_request* u_core.u_estimator.read_step* u_core.u_estimator.write_step* u_core.u_estimator.clear_carrier* u_core.u_estimator.tone_map_write*}
+    framer {u_core.u_framer.*}
+}
+
 # Macro floorplan
 # Each SRAM pin edge carries about 80 signal pins (a 512x32), so two facing edges need about 160 horizontal
 # Metal3 and Metal5 tracks, 35 um at 0.42 um on two layers; the rest of each channel holds the datapath cells.
