@@ -107,8 +107,8 @@ set place_density 0.62
 # A cluster holds what a metal-only fix in this logic most often needs: scan flops with reset, small inverting gates,
 # a multiplexer, an exclusive OR and a buffer for an ECO wire of a few hundred micrometres. Every input is tied low,
 # the flops' reset included, so that each flop is held at a known state; a tie cell drives at most the kit's fanout
-# limit of 8 pins. Cluster centres lie on a staggered grid whose covering radius is about 133 um, and clusters are
-# added where a placed cell is still further than the reach from every cluster.
+# limit of 8 pins. Cluster centres lie on a staggered grid whose covering radius is about 144 um, and clusters are
+# added where a place on the rows is still further than the reach from every cluster.
 set spare_cells {
     flop sg13g2_sdfrbpq_1 2
     nand sg13g2_nand2_1 2
@@ -122,10 +122,11 @@ set spare_cells {
 }
 set spare_tie_fanout 8
 set spare_cluster_rows 3
-set spare_pitch_x_um 230.0
-set spare_pitch_y_um 200.0
-set spare_reach_um 140.0
+set spare_pitch_x_um 250.0
+set spare_pitch_y_um 215.0
+set spare_reach_um 144.0
 set spare_reach_limit_um 150.0
+set spare_sample_um 10.0
 set spare_grid_snap_um 60.0
 set spare_search_um 150.0
 set spare_gap_um 2.0

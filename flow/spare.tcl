@@ -178,25 +178,30 @@ foreach {unit patterns} $spare_units {
         {*}[lmap value $site {ord::dbu_to_microns $value}] $found]
 }
 
-# Distance from each placed cell to the nearest cluster centre
-# A cell whose centre lies on no row, such as a scan-out multiplexer dropped over an SRAM, is left to legalization.
-proc on_row {x y} {
-    global row_spans row_height core
-    set base [expr {[$core yMin] + ($y - [$core yMin]) / $row_height * $row_height}]
-    if {![dict exists $row_spans $base]} { return 0 }
-    foreach span [dict get $row_spans $base] {
-        if {$x >= [lindex $span 0] && $x < [lindex $span 1]} { return 1 }
-    }
-    return 0
-}
+# Distance from every place on the rows to the nearest cluster centre
+# Rows are sampled rather than the placed cells, because detailed placement, the tree and the repairs add cells where
+# global placement left none (a buffer 198 um from every cluster above ibuf1 in the first trial).
+set sample_step [ord::microns_to_dbu $spare_sample_um]
+set blockages [lmap blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]
 set cells {}
-set off_rows 0
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isCore]} continue
-    set centre [center $inst]
-    if {[on_row {*}$centre]} { lappend cells $centre } else { incr off_rows }
+dict for {y spans} $row_spans {
+    set centre_y [expr {$y + $row_height / 2}]
+    foreach span $spans {
+        lassign $span x0 x1
+        for {set x [expr {$x0 + $sample_step / 2}]} {$x < $x1} {incr x $sample_step} {
+            set free 1
+            foreach box $blockages {
+                lassign $box a0 b0 a1 b1
+                if {$x >= $a0 && $x < $a1 && $centre_y >= $b0 && $centre_y < $b1} { set free 0; break }
+            }
+            if {$free} { lappend cells [list $x $centre_y] }
+        }
+    }
 }
-puts "Spare: [llength $cells] placed cells, $off_rows off the rows"
+puts "Spare: [llength $cells] row places sampled every $spare_sample_um um"
 proc cluster_centre {cluster} {
     global cluster_width cluster_height
     return [list [expr {[lindex $cluster 0] + $cluster_width / 2}] [expr {[lindex $cluster 1] + $cluster_height / 2}]]
@@ -214,7 +219,7 @@ proc update_nearest {cluster} {
 }
 foreach cluster $clusters { update_nearest $cluster }
 
-# Add clusters at the furthest cell until every cell is within reach
+# Add clusters at the furthest row place until every place is within reach
 set reach [ord::microns_to_dbu $spare_reach_um]
 set added 0
 while {1} {
@@ -222,7 +227,7 @@ while {1} {
     if {$furthest <= $reach} break
     lassign [lindex $cells [lsearch -exact -real $nearest $furthest]] x y
     set site [find_site $x $y $search]
-    if {$site eq ""} { error [format "Spare: no free site within %.0f um of the cell at %.1f %.1f um" $spare_search_um \
+    if {$site eq ""} { error [format "Spare: no free site within %.0f um of the row place at %.1f %.1f um" $spare_search_um \
         [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] }
     take_site $site reach
     update_nearest [lindex $clusters end]
