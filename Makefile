@@ -433,6 +433,8 @@ clean:
 OWN_THREADS ?= 2
 OWN_FINAL ?= $(FLOW_BUILD)/final/prx_chip.odb
 OWN_CHAINS ?= $(FLOW_BUILD)/reports/5_1_stitch_chains.txt
+OWN_CHAIN_ORDER ?= $(FLOW_BUILD)/reports/5_1_stitch_order.txt
+OWN_SPARE_PLAN ?= $(FLOW_BUILD)/reports/5_2_spare_plan.csv
 OWN_SIGNOFF ?= $(BUILD)/signoff/full
 OWN_EM_RUNS ?= fft=$(OWN_SIGNOFF) est=$(BUILD)/signoff/est
 
@@ -443,14 +445,16 @@ OWN_CHECKS := \
 	"scan shift|scripts/check_scan_shift.py --netlist $(OWN_FINAL) --chains $(OWN_CHAINS)" \
 	"supply EM|scripts/check_em.py $(OWN_EM_RUNS)" \
 	"clock insertion|scripts/check_clock_insertion.py --db $(OWN_FINAL) --signoff $(OWN_SIGNOFF)" \
-	"trunk width|scripts/check_trunk_width.py --db $(OWN_FINAL)"
+	"trunk width|scripts/check_trunk_width.py --db $(OWN_FINAL)" \
+	"spare cells|scripts/check_spares.py --db $(OWN_FINAL) --plan $(OWN_SPARE_PLAN) --chains $(OWN_CHAIN_ORDER)"
 
 OWN_SELF_TESTS := \
 	"reset states|scripts/check_reset_x.py --self-test" \
 	"scan shift|scripts/check_scan_shift.py --self-test" \
 	"supply EM|scripts/check_em.py --self-test" \
 	"clock insertion|scripts/check_clock_insertion.py --self-test" \
-	"trunk width|scripts/check_trunk_width.py --self-test"
+	"trunk width|scripts/check_trunk_width.py --self-test" \
+	"spare cells|scripts/check_spares.py --self-test"
 
 # Run each entry of a list, then print the tally and fail on any miss
 define own_run
@@ -478,6 +482,19 @@ scan-hold:
 			|| { grep "^scan hold\|rror" $$log | tail -20; exit 1; }; \
 		tail -1 $$log; \
 	done
+
+# Spare cell map for a metal-only ECO, from a finished final database; it starts no stage
+.PHONY: spare-map
+spare-map:
+	$(PYTHON) scripts/check_spares.py --db $(OWN_FINAL) --plan $(OWN_SPARE_PLAN) --chains $(OWN_CHAIN_ORDER) --map doc/spare_map.csv
+
+# Router access to every spare output on a scratch copy of the final database, which is read and never written
+SPARE_ACCESS := $(BUILD)/own/spare_access
+.PHONY: spare-access
+spare-access:
+	@mkdir -p $(SPARE_ACCESS)
+	TRIAL_DB=$(OWN_FINAL) TRIAL_DIR=$(SPARE_ACCESS) $(OPENROAD) -no_init -exit -threads $(THREADS) scripts/spare_access_trial.tcl \
+		> $(SPARE_ACCESS)/trial.log 2>&1; status=$$?; grep "^Trial" $(SPARE_ACCESS)/trial.log || tail -5 $(SPARE_ACCESS)/trial.log; exit $$status
 
 .PHONY: own-checks own-checks-selftest
 own-checks:

@@ -2,10 +2,11 @@ Project checks
 ==============
 
 The sign-off command judges timing, port budgets, power, IR drop, DRC and LVS
-of ``prx_chip``. Five more requirements of the Specification are
+of ``prx_chip``. Six more requirements of the Specification are
 judged by the project's own scripts under ``scripts``: the reset states of
 the control outputs, the scan chains, supply electromigration, the
-``core_clk`` insertion delay and the width of the ``core_clk`` trunk.
+``core_clk`` insertion delay, the width of the ``core_clk`` trunk and the
+spare cells.
 Utilization, keep-outs, pin sides, macro orientations and the scan targets
 are checked by ``scripts/check_floorplan.py`` in the flow and are not
 repeated here. The chip is one flat level, so no separate flat timing check
@@ -15,20 +16,21 @@ Each script prints its progress and a closing ``PASS`` or ``FAIL`` line, and
 exits with 1 on a miss. A script that cannot run (a missing file, tool or
 report line, a line it cannot parse, a time-out) also prints ``FAIL`` with
 the reason and exits with 1, and never passes. Each has a ``--self-test``
-mode that runs it on a planted fault kept in ``tests/cases`` and succeeds
-only when the script catches that fault for the right reason. Where a good
+mode that runs it on a planted fault, kept in ``tests/cases`` or written by
+the self-test, and succeeds only when the script catches that fault for the
+right reason. Where a good
 case is kept beside it, the self-test also requires that case to pass.
 
 Running the checks
 ------------------
 
-You run all five on the finished layout with
+You run all six on the finished layout with
 
 .. code-block:: sh
 
    make own-checks
 
-and all five self-tests with
+and all six self-tests with
 
 .. code-block:: sh
 
@@ -48,10 +50,16 @@ line.
      - Used by
    * - ``OWN_FINAL``
      - ``build/flow/final/prx_chip.odb``
-     - Reset states, scan shift, clock insertion, trunk width
+     - Reset states, scan shift, clock insertion, trunk width, spare cells
    * - ``OWN_CHAINS``
      - ``build/flow/reports/5_1_stitch_chains.txt``
      - Scan shift
+   * - ``OWN_CHAIN_ORDER``
+     - ``build/flow/reports/5_1_stitch_order.txt``
+     - Spare cells
+   * - ``OWN_SPARE_PLAN``
+     - ``build/flow/reports/5_2_spare_plan.csv``
+     - Spare cells
    * - ``OWN_SIGNOFF``
      - ``build/signoff/full``
      - Clock insertion (parasitics), supply EM (estimator window)
@@ -230,3 +238,30 @@ three nets, which must pass, ``tests/cases/own_trunk_narrow.def``, in which
 one Metal3 segment is tapered to the default 0.2 um, and
 ``tests/cases/own_trunk_crowded.def``, in which another net runs 0.2 um from
 a Metal5 segment. Both must fail for that reason alone.
+
+Spare cells
+-----------
+
+``scripts/check_spares.py`` reads the final database and the plan that the
+flow's spare stage wrote (``5_2_spare_plan.csv`` in the build's reports).
+Every planned spare must be in the database, placed inside the core and of
+its planned cell, and every cluster of the plan must hold the same cells. An
+instance named as a spare that the plan does not list fails too. Every input
+of a spare must be on a net that exactly one tie cell of its own cluster
+drives and that holds only that cluster's spares, with no port. Every output
+of a spare other than a tie must be unconnected. No spare may sit on a clock
+net or in the scan chain listing (``5_1_stitch_order.txt``). Every other
+standard cell, fill and decap cells aside, must lie within 150 um of the
+nearest cluster centre, in a straight line between the centres. The check
+prints the number of clusters, the cells by type, the spare area and its
+shares of the other standard cells and of the core.
+
+The self-test writes a small design of two clusters and three logic cells as
+DEF from the kit's LEF and the flow's cluster settings, and the plan beside
+it. The good design must pass. Six copies must each fail for their planted
+fault: one spare removed, one input left floating, both of those at once, a
+spare flop's clock pin moved onto a clock net, a spare flop's scan input
+joined to a logic net, and a logic cell moved 205 um from every cluster.
+``make spare-map`` runs the same check with ``--map`` and writes
+``doc/spare_map.csv``.
+
