@@ -354,6 +354,15 @@ doc/images/placed.png: $(FLOW_BUILD)/6_dplace.odb flow/export_boxes.tcl flow/lay
 	klayout -zz -rd boxes=$(FLOW_BUILD)/6_dplace.boxes -rd png=$(FLOW_BUILD)/placed.png -rd size=700 -r flow/layout_image.py
 	cp $(FLOW_BUILD)/placed.png $@
 
+# Picture of the spare clusters on the final layout, in red over the other cells
+.PHONY: image-spares
+image-spares:
+	@mkdir -p doc/images $(FLOW_BUILD)/logs
+	EXPORT_ODB=$(FINAL)/prx_chip.odb EXPORT_BOXES=$(FLOW_BUILD)/final_spares.boxes \
+		$(OPENROAD) -no_init -exit flow/export_boxes.tcl > $(FLOW_BUILD)/logs/export_spares.log 2>&1
+	klayout -zz -rd boxes=$(FLOW_BUILD)/final_spares.boxes -rd png=$(FLOW_BUILD)/spares.png -rd size=700 -r flow/layout_image.py
+	cp $(FLOW_BUILD)/spares.png doc/images/spares.png
+
 # Picture of the routed chip, from the GDS
 .PHONY: image-routed image-trunk
 image-routed: doc/images/routed.png

@@ -208,7 +208,9 @@ measures the rising ``core_clk`` arrival at every register clock pin of
 ``core_clk`` and at the ``A_CLK`` pin of all nine SRAMs, from the pad pin of
 ``pad_core_clk``. The latest arrival must be at most 3.5 ns. The check also
 fails if a SRAM clock pin is not on ``core_clk``, or if a register is reached
-by no clock.
+by no clock. The spare flops are the one exception: a register named as a
+spare (``spare_c``) whose clock pin is on a tie cell's net is counted apart
+and printed, because its clock is tied low on purpose.
 
 Parasitics come from ``--spef``, or from ``parasitics/slow*.spef`` of the
 sign-off run when it left one. Otherwise they are estimated from placement
@@ -216,7 +218,9 @@ with the flow's slow-corner layer RC, and the report says so. The self-test
 times ``tests/cases/own_clock_tree.v``, a pad, two trunk buffers, a clock gate,
 two flops and a SRAM, which must pass, and
 ``tests/cases/own_clock_tree_delayed.v``, which has six delay cells planted
-in its trunk and must fail on the limit.
+in its trunk and must fail on the limit. It then adds to the good netlist a
+flop whose clock pin is tied low, once named as a spare, which must be set
+apart and pass, and once under another name, which must fail.
 
 Core clock trunk width
 ----------------------

@@ -14,6 +14,8 @@ foreach inst [$block getInsts] {
         puts $handle [box_line srams [$inst getBBox]]
     } elseif {[$master isPad] && [string match sg13g2_IOPad* [$master getName]]} {
         puts $handle [box_line pads [$inst getBBox]]
+    } elseif {[$master isCore] && [string match spare_c* [$inst getName]]} {
+        puts $handle [box_line spares [$inst getBBox]]
     } elseif {[$master isCore]} {
         puts $handle [box_line cells [$inst getBBox]]
     }

@@ -10,6 +10,7 @@ styles = [
     ("cells", 100, "#40a040"),
     ("srams", 101, "#3050c0"),
     ("pads", 102, "#808080"),
+    ("spares", 103, "#e02020"),
 ]
 
 # Collect the boxes by kind into one flat cell
@@ -38,7 +39,7 @@ for name, number, color in styles:
     node.name = name
     node.fill_color = int(color[1:], 16)
     node.frame_color = 0x000000 if name == "die" else int(color[1:], 16)
-    node.dither_pattern = 0 if name in ("srams", "pads", "cells") else 1
+    node.dither_pattern = 0 if name in ("srams", "pads", "cells", "spares") else 1
     view.insert_layer(view.end_layers(), node)
 view.max_hier()
 view.zoom_fit()

@@ -25,7 +25,9 @@ and SRAMs) and the functional SDC with propagated clocks, and measures the
 rising core_clk arrival at every register clock pin and SRAM A_CLK pin of
 core_clk from the pad pin of pad_core_clk. The check fails if the latest
 arrival exceeds {LIMIT_NS} ns, or if a SRAM or register of core_clk is not
-reached by the clock.
+reached by the clock. A register that no clock reaches fails too, unless it
+is a spare flop (an instance named spare_c...) whose clock pin is on the net
+of a tie cell; those are counted and printed apart.
 
 Parasitics come from --spef when it is given, or from parasitics/slow*.spef
 in the sign-off run's folder when that run left one, else they are estimated
@@ -80,13 +82,15 @@ def measure(database, netlist, sdc, parasitics, spef, folder, timeout):
             found[kind] = (words[1], words[2]) if kind == "origin" else (float(words[1]), words[2])
         elif kind == "sinks" and len(words) == 5:
             found["registers"], found["macros"] = int(words[2]), int(words[4])
+        elif kind == "spares" and len(words) == 2:
+            found["spares"] = int(words[1])
         elif kind == "measured" and len(words) == 2:
             found["measured"] = int(words[1])
         elif kind == "parasitics":
             found["parasitics"] = " ".join(words[1:])
         else:
             raise CannotRun(f"unparsed line in {log}: {line}")
-    for key in ("parasitics", "registers", "macros", "all_registers", "origin", "measured", "latest", "earliest"):
+    for key in ("parasitics", "registers", "macros", "all_registers", "spares", "origin", "measured", "latest", "earliest"):
         if key not in found:
             raise CannotRun(f"{log} has no {key} line")
     return found
@@ -98,6 +102,8 @@ def judge(found, limit, expect_macros):
         f"measured from {found['origin'][0]}")
     for value, pin in found["worst"][:5]:
         say(f"  {float(value):7.3f} ns  {pin}")
+    if found["spares"]:
+        say(f"{found['spares']} spare flops with their clock pins tied are not clock sinks")
     problems = []
     if found["unclocked"]:
         problems.append(f"{len(found['unclocked'])} SRAM clock pins are not on core_clk, the first {found['unclocked'][0][0]}")
@@ -127,8 +133,26 @@ def self_test(timeout, limit):
         found = measure(None, ROOT / case, ROOT / CASE_SDC, "none", None, ROOT / BUILD / f"self_test_{case.stem}", timeout)
         problems = judge(found, limit, 1)
         outcomes.append(not problems if passes else len(problems) == 1 and "exceeds" in problems[0])
+
+    # Write the good tree with one flop whose clock pin is tied low, named as a spare and then not
+    text = (ROOT / GOOD_CASE).read_text()
+    for name, passes in (("spare_c00_flop0", True), ("stray_flop", False)):
+        flop = f"  sg13g2_sdfrbp_1 {name} (.Q(), .CLK(low), .D(low), .RESET_B(low), .SCD(low), .SCE(low));\nendmodule"
+        folder = ROOT / BUILD / f"self_test_{name}"
+        folder.mkdir(parents=True, exist_ok=True)
+        case = folder / "tree.v"
+        case.write_text(text.replace("endmodule", flop, 1))
+        say(f"self-test: a tied clock pin on {name} must {'be set apart' if passes else 'fail'}")
+        found = measure(None, case, ROOT / CASE_SDC, "none", None, folder, timeout)
+        problems = judge(found, limit, 1)
+        if passes:
+            outcomes.append(not problems and found["spares"] == 1)
+        else:
+            outcomes.append(len(problems) == 1 and "on no clock" in problems[0] and found["spares"] == 0)
     say(f"self-test: the short tree {'passes' if outcomes[0] else 'does NOT pass'}, "
-        f"the planted delay is {'caught' if outcomes[1] else 'NOT caught'}")
+        f"the planted delay is {'caught' if outcomes[1] else 'NOT caught'}, "
+        f"the tied spare flop is {'set apart' if outcomes[2] else 'NOT set apart'}, "
+        f"the tied stray flop is {'caught' if outcomes[3] else 'NOT caught'}")
     return all(outcomes)
 
 

@@ -71,14 +71,24 @@ set clocked {}
 foreach clock [all_clocks] {
     foreach pin [all_registers -clock $clock -clock_pins] { dict set clocked [get_full_name $pin] 1 }
 }
+# A spare flop's clock pin is tied low on purpose and leaves every clock tree; only those are set apart
+proc tied_spare {pin} {
+    if {![string match spare_c* [get_name [get_cells -of_objects $pin]]]} { return 0 }
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $drivers] != 1} { return 0 }
+    return [expr {[get_property [get_cells -of_objects $drivers] ref_name] in {sg13g2_tielo sg13g2_tiehi}}]
+}
 set unclocked 0
+set spares 0
 foreach pin [all_registers -clock_pins] {
     if {![dict exists $clocked [get_full_name $pin]]} {
+        if {[tied_spare $pin]} { incr spares; continue }
         if {$unclocked < 5} { result noclock [get_full_name $pin] }
         incr unclocked
     }
 }
 result registers [llength [all_registers -clock_pins]] unclocked $unclocked
+result spares $spares
 
 # Measure each sink's rising clock arrival from the pad
 set origin [get_property [get_pins $pad_pin] arrival_max_rise]
