@@ -494,8 +494,10 @@ scan-hold:
 
 # Spare cell map for a metal-only ECO, from a finished final database; it starts no stage
 .PHONY: spare-map
+SPARE_MAP_RUN ?=
 spare-map:
-	$(PYTHON) scripts/check_spares.py --db $(OWN_FINAL) --plan $(OWN_SPARE_PLAN) --chains $(OWN_CHAIN_ORDER) --map doc/spare_map.csv
+	$(PYTHON) scripts/check_spares.py --db $(OWN_FINAL) --plan $(OWN_SPARE_PLAN) --chains $(OWN_CHAIN_ORDER) --map doc/spare_map.csv \
+		--run "$(SPARE_MAP_RUN)"
 
 # Router access to every spare output on a scratch copy of the final database, which is read and never written
 SPARE_ACCESS := $(BUILD)/own/spare_access

@@ -17,12 +17,15 @@ BUILD = Path("build/own/spares")
 SCRIPT = Path("scripts/check_spares.tcl")
 SETTINGS = Path("flow/settings.tcl")
 TIES = ("sg13g2_tielo", "sg13g2_tiehi")
-PLACED = ("PLACED", "FIRM", "FIXED", "LOCKED")
+FLOPS = ("sg13g2_sdf", "sg13g2_df")
 
 HELP = """\
 Reads a placed or routed database and the spare plan that the flow's spare
-stage wrote. Every planned spare must be in the database, placed inside the
-core, and of its planned cell; every cluster must hold the same cells. Every
+stage wrote. Every planned spare must be in the database, FIRM at its planned
+place and orientation inside the core, and of its planned cell; every cluster
+must hold the same cells. The combinational spares, the ties and the tie nets
+must be dont_touch and the flops must not be, and no tie may drive more than
+the flow's tie fanout. Every
 input of a spare must be on a net driven by a tie cell of its own cluster and
 holding only that cluster's spares, so that no spare is in a scan chain, a
 clock tree or the design's logic; every output must be unconnected. No spare
@@ -49,7 +52,7 @@ def setting(name):
     return found.group(1)
 
 
-def trace(database, definition, folder, timeout):
+def trace(database, definition, folder, timeout, keep=None):
     if shutil.which("openroad") is None:
         raise CannotRun("openroad is not on PATH")
     for name in ("PDK_ROOT", "FLOW_HOME"):
@@ -57,7 +60,8 @@ def trace(database, definition, folder, timeout):
             raise CannotRun(f"{name} is not set")
     folder.mkdir(parents=True, exist_ok=True)
     threads = os.environ.get("OWN_THREADS", "2")
-    environment = dict(os.environ, SPARE_DB=str(database or ""), SPARE_DEF=str(definition or ""), THREADS=threads)
+    environment = dict(os.environ, SPARE_DB=str(database or ""), SPARE_DEF=str(definition or ""), SPARE_KEEP=str(keep or ""),
+                       THREADS=threads)
     log = folder / "spares.log"
     say(f"reading {database or definition}, log in {log}")
     begin = time.time()
@@ -85,13 +89,14 @@ def trace(database, definition, folder, timeout):
                 found["core"] = [int(value) for value in rest]
             elif kind == "cell" and len(rest) == 4:
                 found["cells"].append([int(value) for value in rest])
-            elif kind == "inst" and len(rest) == 8:
+            elif kind == "inst" and len(rest) == 11:
                 found["insts"][rest[0]] = {"cell": rest[1], "status": rest[2], "orient": rest[3],
-                                           "box": [int(value) for value in rest[4:]]}
+                                           "box": [int(value) for value in rest[4:8]],
+                                           "origin": (int(rest[8]), int(rest[9])), "kept": rest[10] == "1"}
             elif kind == "pin" and len(rest) == 4:
                 found["pins"][rest[0]].append((rest[1], rest[2], None if rest[3] == "-" else rest[3]))
-            elif kind == "net" and len(rest) == 3:
-                found["nets"][rest[0]] = {"type": rest[1], "ports": int(rest[2])}
+            elif kind == "net" and len(rest) == 4:
+                found["nets"][rest[0]] = {"type": rest[1], "ports": int(rest[2]), "kept": rest[3] == "1"}
             elif kind == "member" and len(rest) == 5:
                 found["members"][rest[0]].append(tuple(rest[1:]))
             elif kind == "cells" and len(rest) == 1:
@@ -119,7 +124,10 @@ def read_plan(path):
         fields = line.split(",")
         if len(fields) < 3 or not fields[0].isdigit():
             raise CannotRun(f"{path} line {number} is not a plan row: {line}")
-        plan[fields[1]] = {"cluster": int(fields[0]), "cell": fields[2]}
+        if len(fields) < 6:
+            raise CannotRun(f"{path} line {number} has no place and orientation: {line}")
+        plan[fields[1]] = {"cluster": int(fields[0]), "cell": fields[2], "x": float(fields[3]), "y": float(fields[4]),
+                           "orient": fields[5]}
     if not plan:
         raise CannotRun(f"{path} plans no spare")
     return plan
@@ -137,7 +145,7 @@ def read_chains(path):
     return names
 
 
-def judge(found, plan, chained, limit_um):
+def judge(found, plan, chained, limit_um, fanout):
     scale = 1.0 / found["units"]
     problems = []
     insts = found["insts"]
@@ -151,8 +159,15 @@ def judge(found, plan, chained, limit_um):
             continue
         if inst["cell"] != entry["cell"]:
             problems.append(f"{name} is a {inst['cell']}, planned as {entry['cell']}")
-        if inst["status"] not in PLACED:
-            problems.append(f"{name} is {inst['status']}, not placed")
+        if inst["status"] != "FIRM":
+            problems.append(f"{name} is {inst['status']}, not FIRM")
+        x, y = (value * scale for value in inst["origin"])
+        if abs(x - entry["x"]) > 0.001 or abs(y - entry["y"]) > 0.001 or inst["orient"] != entry["orient"]:
+            problems.append(f"{name} stands at ({x:.3f}, {y:.3f}) um {inst['orient']}, planned at "
+                            f"({entry['x']:.3f}, {entry['y']:.3f}) um {entry['orient']}")
+        flop = inst["cell"].startswith(FLOPS)
+        if inst["kept"] == flop:
+            problems.append(f"{name} is {'marked' if flop else 'not marked'} dont_touch")
         a0, b0, a1, b1 = inst["box"]
         if a0 < x0 or b0 < y0 or a1 > x1 or b1 > y1:
             problems.append(f"{name} lies outside the core")
@@ -191,6 +206,12 @@ def judge(found, plan, chained, limit_um):
                          if inst not in plan or plan[inst]["cluster"] != cluster]
             if strangers:
                 problems.append(f"{name}/{pin} is on {net} with {', '.join(strangers[:3])}, outside cluster {cluster}")
+            if not info["kept"]:
+                problems.append(f"{name}/{pin} is on {net}, which is not dont_touch")
+            if tie and direction == "OUTPUT":
+                loads = sum(1 for member in members if member[2] == "INPUT")
+                if loads > fanout:
+                    problems.append(f"tie {name} drives {loads} pins on {net}, over the fanout limit of {fanout}")
             if direction == "OUTPUT" and not tie and len(members) > 1:
                 problems.append(f"{name}/{pin} drives {net}, but spare outputs stay unconnected")
             if direction == "INPUT":
@@ -289,7 +310,7 @@ def self_test_design(folder):
     kinds = [(body[i], body[i + 1], int(body[i + 2])) for i in range(0, len(body), 3)]
     masters = {master for _, master, _ in kinds} | {"sg13g2_tielo", "sg13g2_dfrbpq_1", "sg13g2_buf_4", "sg13g2_inv_1"}
     pins = lef_pins(masters)
-    components, nets, plan = [], {}, ["cluster,instance,cell,x_um,y_um,orient,origin"]
+    components, nets, plan, keep = [], {}, ["cluster,instance,cell,x_um,y_um,orient,origin"], []
     for cluster, (x, y) in enumerate([(20, 22.68), (200, 200.34)]):
         members = [(f"{kind}{index}", master) for kind, master, count in kinds for index in range(count)]
         inputs = sum(1 for _, master in members for direction in pins[master].values() if direction == "INPUT")
@@ -301,7 +322,10 @@ def self_test_design(folder):
             place = (int((x + 18 * (position // 3)) * 1000), int((y + 3.78 * row) * 1000))
             orient = "FS" if round(place[1] / 3780) % 2 else "N"
             components.append(f"- {name} {master} + FIXED ( {place[0]} {place[1]} ) {orient} ;")
-            plan.append(f"{cluster},{name},{master},{place[0] / 1000:.3f},{place[1] / 1000:.3f},R0,grid")
+            plan.append(f"{cluster},{name},{master},{place[0] / 1000:.3f},{place[1] / 1000:.3f},"
+                        f"{'MX' if orient == 'FS' else 'R0'},grid")
+            if not master.startswith(FLOPS):
+                keep.append(name)
             if master == "sg13g2_tielo":
                 nets.setdefault(f"spare_c{cluster:02d}_low{kind[3:]}", []).append((name, "L_LO"))
                 continue
@@ -332,15 +356,32 @@ def self_test_design(folder):
     folder.mkdir(parents=True, exist_ok=True)
     (folder / "good.def").write_text(definition)
     (folder / "plan.csv").write_text("\n".join(plan) + "\n")
-    return definition
+    keep += [net for net in nets if net.startswith("spare_")]
+    return definition, keep
 
 
 def self_test(timeout, limit_um):
     folder = ROOT / BUILD / "self_test"
-    good = self_test_design(folder)
+    good, keep = self_test_design(folder)
     plan = read_plan(folder / "plan.csv")
+    fanout = int(setting("spare_tie_fanout"))
+    overloaded = []
+    moved_loads = []
+    for line in good.splitlines():
+        match = re.match(r"- spare_c01_low([123]) (.*) \( spare_c01_tie\1 L_LO \) ;$", line)
+        if match:
+            moved_loads.append(match.group(2))
+            line = f"- spare_c01_low{match.group(1)} ( spare_c01_tie{match.group(1)} L_LO ) ;"
+        overloaded.append(line)
+    overloaded = "\n".join(overloaded) + "\n"
+    overloaded = re.sub(r"^(- spare_c01_low0 )", lambda match: match.group(1) + " ".join(moved_loads) + " ",
+                        overloaded, flags=re.M)
     cases = [
         ("good", good, None),
+        ("moved", re.sub(r"^(- spare_c00_mux0 \S+ \+ FIXED \( )(\d+)", lambda match: match.group(1) + str(int(match.group(2)) + 4800),
+                         good, flags=re.M), "planned at"),
+        ("overloaded", overloaded, "over the fanout limit"),
+        ("unkept", good, "not marked dont_touch"),
         ("removed", re.sub(r"^- spare_c01_xor0 .*\n", "", good.replace("( spare_c01_xor0 A ) ", "")
                            .replace("( spare_c01_xor0 B ) ", ""), flags=re.M), "is missing"),
         ("floating", good.replace("( spare_c00_nand1 B ) ", "", 1), "left floating"),
@@ -358,12 +399,14 @@ def self_test(timeout, limit_um):
     for name, text, word in cases:
         path = folder / f"{name}.def"
         path.write_text(text)
-        if text == good and word:
+        if text == good and word and name != "unkept":
             say(f"self-test: the {name} case did not change the design")
             outcomes.append((name, False))
             continue
         say(f"self-test: the {name} design must {'pass' if word is None else 'fail'}")
-        problems = judge(trace(None, path, folder / name, timeout), plan, set(), limit_um)
+        kept = [entry for entry in keep if name != "unkept" or entry != "spare_c01_aoi0"]
+        (folder / f"{name}.keep").write_text("\n".join(kept) + "\n")
+        problems = judge(trace(None, path, folder / name, timeout, folder / f"{name}.keep"), plan, set(), limit_um, fanout)
         words = () if word is None else (word,) if isinstance(word, str) else word
         if not words:
             outcomes.append((name, not problems))
@@ -380,6 +423,7 @@ def main():
     parser.add_argument("--plan", default="build/flow/reports/5_2_spare_plan.csv", help="the spare stage's plan")
     parser.add_argument("--chains", default="build/flow/reports/5_1_stitch_order.txt", help="the scan chain listing")
     parser.add_argument("--map", help="also write the spare map to this file")
+    parser.add_argument("--run", default="", help="run that built the database, named in the map's first line")
     parser.add_argument("--self-test", action="store_true", help="require the good case to pass and each bad case to fail")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for the OpenROAD run (default 1800)")
     args = parser.parse_args()
@@ -397,9 +441,9 @@ def main():
             found = trace(None, source.resolve(), ROOT / BUILD, args.timeout)
         else:
             found = trace(source.resolve(), None, ROOT / BUILD, args.timeout)
-        problems = judge(found, plan, chained, limit_um)
+        problems = judge(found, plan, chained, limit_um, int(setting("spare_tie_fanout")))
         if args.map:
-            write_map(found, args.map, "the final database")
+            write_map(found, args.map, f"the final database of {args.run}" if args.run else "the final database")
     except CannotRun as error:
         say(f"FAIL, cannot run: {error}")
         return 1

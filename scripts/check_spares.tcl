@@ -12,6 +12,17 @@ if {$::env(SPARE_DB) ne ""} {
     read_def $::env(SPARE_DEF)
 }
 set block [ord::get_db_block]
+
+# Mark the listed cells and nets dont_touch, as the flow does, since a DEF does not carry the mark
+if {[info exists ::env(SPARE_KEEP)] && $::env(SPARE_KEEP) ne ""} {
+    set handle [open $::env(SPARE_KEEP)]
+    foreach name [split [string trim [read $handle]] "\n"] {
+        set inst [$block findInst $name]
+        set net [$block findNet $name]
+        if {$inst ne "NULL"} { $inst setDoNotTouch 1 } elseif {$net ne "NULL"} { $net setDoNotTouch 1 }
+    }
+    close $handle
+}
 set core [$block getCoreArea]
 result units [$block getDbUnitsPerMicron]
 result core [$core xMin] [$core yMin] [$core xMax] [$core yMax]
@@ -30,7 +41,9 @@ foreach inst [$block getInsts] {
         incr cells
         continue
     }
-    result inst $name [$master getName] [$inst getPlacementStatus] [$inst getOrient] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    lassign [$inst getLocation] x y
+    result inst $name [$master getName] [$inst getPlacementStatus] [$inst getOrient] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        $x $y [$inst isDoNotTouch]
     foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
         if {[$mterm getSigType] in {POWER GROUND}} continue
@@ -44,7 +57,7 @@ foreach inst [$block getInsts] {
     }
 }
 dict for {name net} $nets {
-    result net $name [$net getSigType] [llength [$net getBTerms]]
+    result net $name [$net getSigType] [llength [$net getBTerms]] [$net isDoNotTouch]
     foreach iterm [$net getITerms] {
         result member $name [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$iterm getMTerm] getIoType] \
             [[[$iterm getInst] getMaster] getName]

@@ -713,6 +713,8 @@ def read_insertion(path):
             found["registers"], found["macros"] = int(words[2]), int(words[4])
         elif kind == "measured" and len(words) == 2:
             found["measured"] = int(words[1])
+        elif kind == "spares" and len(words) == 2:
+            found["spares"] = int(words[1])
         elif kind == "parasitics":
             found["parasitics"] = " ".join(words[1:])
         else:
@@ -861,8 +863,9 @@ def clock(run):
               f"{insertion['registers']:,} register and {insertion['macros']} SRAM clock pins, slow corner, "
               f"parasitics {scrub(insertion['parasitics'])}; {insertion['measured']:,} pins measured, "
               f"{len(insertion['unreached'])} unreached, {len(insertion['unclocked'])} SRAM clock pins off core_clk, "
-              f"{insertion['no_clock']} registers on no clock. "
-              f"From ``clock_insertion/insertion.log``:", ""]
+              f"{insertion['no_clock']} registers on no clock"
+              + (f", {insertion['spares']} spare flops with tied clock pins set apart. " if insertion.get("spares") else ". ")
+              + "From ``clock_insertion/insertion.log``:", ""]
     lines += table(("Insertion", "ns", "Pin"), [("earliest", f"{earliest:.4f}", code(earliest_pin)),
                                                  ("latest", f"{latest:.4f}", code(latest_pin)),
                                                  ("limit", *limit)]
