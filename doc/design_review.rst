@@ -104,8 +104,8 @@ each run is named with its commit.
        the pin register. The stages count in the pass pipeline.
      - placed timing at the slow corner with scan, clock gates, OCV and
        uncertainty, then sign-off timing
-     - passed on r33 (release 1.2 layout, commit 70c68f9): sign-off setup
-       +0.192 ns at the slow corner in func and capture, hold +0.032 ns at
+     - passed on r35 (release 1.3 layout, commit 266ca3f): sign-off setup
+       +0.140 ns at the slow corner in func and capture, hold +0.014 ns at
        the fast corner; first met at placement and after the clock tree
        (r05, r06)
    * - DR10
@@ -118,8 +118,8 @@ each run is named with its commit.
        marked by FIGURE lines in the workload. Power, IR and EM use it.
      - sign-off power and IR on the window, the EM script at 1.25 times its
        current
-     - passed on r33 (commit 70c68f9): estimator window 87.7 mW, IR drop
-       VDD 0.40% and VSS 0.47% against 1.6%; supply EM at most 68% of the
+     - passed on r35 (commit 266ca3f): estimator window 87.8 mW, IR drop
+       VDD 0.39% and VSS 0.46% against 1.6%; supply EM at most 58% of the
        bound in this window
    * - DR11
      - Twenty-four 80 um pads fill the 1,920 um between corners exactly on a
@@ -128,7 +128,7 @@ each run is named with its commit.
      - At least a 1 um filler between neighbouring pads. The die is 2,585 um,
        fixed by the Pad order table.
      - sign-off DRC of the pad ring in the full run
-     - passed on r33 (commit 70c68f9): sign-off DRC with the density rules
+     - passed on r35 (commit 266ca3f): sign-off DRC with the density rules
        passes on the whole die, pad ring and fillers included
    * - R2-1
      - The peak window around an estimator pass has little FFT activity
@@ -139,9 +139,9 @@ each run is named with its commit.
      - A second window of at least 1,100 cycles inside FFT passes 2 to 10
        with the link draining. Both windows are held to the limits.
      - sign-off power and IR on both windows, the EM script on both
-     - passed on r33 (commit 70c68f9): FFT window 107.6 mW, IR drop VDD
-       0.40% and VSS 0.46% against 1.6%; supply EM at most 71.7% of the
-       bound (a VDD Metal1 via landing at 842, 994 um)
+     - passed on r35 (commit 266ca3f): FFT window 107.7 mW, IR drop VDD
+       0.41% and VSS 0.46% against 1.6%; supply EM at most 66.3% of the
+       bound (a VDD Metal1 via landing at 843, 994 um)
    * - R2-2
      - If the gain were sampled when the header is built, the last symbol of
        a frame could report the next frame's gain.
@@ -217,7 +217,73 @@ A review of the constraints after run r12 added one case (R3-1).
        the release 1.0 layout: +0.041 ns at the fast corner and +0.502 ns at
        the slow corner, and on r27, the release 1.1 layout, the same figures.
        On r33, the release 1.2 layout, +0.056 ns at the fast corner and
-       +0.319 ns at the slow corner
+       +0.319 ns at the slow corner, and on r35, the release 1.3 layout,
+       +0.029 ns and +0.252 ns
+
+The spare cell plan (Specification, Spare cells) was reviewed in one round,
+by reading and by working cases on r35's final database and a scratch copy
+of it. It added five cases (R4-1 to R4-5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R4-1
+     - The spare check passed a copy of r35's database in which one cluster
+       was moved 30 um onto other cells, set PLACED and unmarked, and all 32
+       inputs of another were put on one tie, which then drove 32 pins
+       against the fanout limit of 8.
+     - medium
+     - The check holds every spare to its planned place, orientation and
+       FIRM status, requires the dont_touch marks of the plan, and counts
+       the loads on each tie.
+     - spare check self-test (moved, overloaded and unkept designs), spare
+       check on r35
+     - passed on r35 (commit 266ca3f), with the check of the release commit
+   * - R4-2
+     - The metal-only ECO steps fail on the final database as written: the
+       combinational spares, the ties, the tie nets and every clock net are
+       dont_touch, and disconnecting a spare input or its clock pin gives
+       ODB-0370 and ODB-0372.
+     - medium
+     - The Integration guide's ECO steps clear the mark on what the fix
+       changes and set it again before the database is written.
+     - ``make spare-access``, which does so
+     - passed on r35: 988 of 988 outputs routed, 0 violations
+   * - R4-3
+     - The reset step joined a spare flop to its domain's synchronizer
+       output. ``u_core.tx_core_rst_n`` already has seven loads, so both
+       flops of one cluster make nine, over the fanout limit, and the net
+       lies about 600 um from the host truncation cluster.
+     - medium
+     - Join the nearest leaf of the domain's reset tree, and of its clock
+       tree, that has fewer than eight loads, and count again after each
+       join.
+     - the next job's ECO sign-off (electrical fanout)
+     - open until that ECO
+   * - R4-4
+     - The trunk keep-out is a band 20 um either side of the gap's centre
+       line, and the framer's cluster stands 16.6 um from the drawn trunk
+       wire, not 20 um as the plan said.
+     - low
+     - The Specification states the band as built. No cluster comes nearer
+       to the trunk than the 0.42 um rule allows.
+     - trunk width check on r35
+     - passed on r35: 34 of 34 segments
+   * - R4-5
+     - The grid's covering radius of 144 um does not hold at the north and
+       east core edges, 186.8 um and 238 um from the last grid points.
+     - low
+     - The Specification says so; clusters added for reach cover those
+       edges.
+     - spare check on r35 (largest distance)
+     - passed on r35: 143.6 um against 150 um
 
 No review covered the slot timer with a missing or bouncing zero crossing,
 ``CORR_TAPS`` at 32 and 128 beyond cell count and latency, the logic inside

@@ -11,7 +11,7 @@ and to test it. The pins, packets and registers are described in the
 Interface document, and the design and its margins in the Specification.
 
 Every figure below names the layout run that produced it. The views of this
-release (release 1.2) come from run r33, whose sign-off is open only on the
+release (release 1.3) come from run r35, whose sign-off is open only on the
 sign-off command's own fault (see Known limits).
 
 Hand-off views
@@ -60,7 +60,7 @@ each mode at the slow and fast corners in OpenSTA, with recovery, removal and
 clock-gating checks on and on-chip variation, as the sign-off does. The worst
 setup and hold slack of each must be within 2% of the sign-off reports, and
 a missing view, a view that does not read or a larger difference fails the
-target. For r33 every slack matched the sign-off to the fourth decimal of a
+target. For r35 every slack matched the sign-off to the fourth decimal of a
 nanosecond.
 
 The timing, IR and EM reports of the sign-off run are delivered beside the
@@ -87,12 +87,12 @@ Supplies
      - 3.3 V
      - 3.0 V to 3.6 V
 
-Peak power in r33 was 107.6 mW, taken over FFT passes 2 to 10, where the four
+Peak power in r35 was 107.7 mW, taken over FFT passes 2 to 10, where the four
 working-set SRAMs and the butterfly are busy every cycle. At 1.2 V that is
 89.7 mA, and at the 1.25 times peak that the supply grid is designed for it is
-112.1 mA. Shared evenly, each of the six ``VDD`` pads would carry 18.7 mA and
+112.2 mA. Shared evenly, each of the six ``VDD`` pads would carry 18.7 mA and
 each of the six ``VSS`` pads return the same. The pads do not share evenly.
-In the sign-off IR solution of r33 the east ``VSS`` pad's
+In the sign-off IR solution of r35 the east ``VSS`` pad's
 connection carried 18.3 mA at peak and the east ``VDD`` pad's 14.9 mA, so the
 east ``VSS`` pad returns 22.9 mA at 1.25 times peak. Size the package and
 board path of every core supply pad for at least that current.
@@ -135,7 +135,7 @@ its setup must fit them.
      - output delay 0 ns, 16 ns
      - 10 pF
 
-The r33 Liberty models give the chip's side at the pads, as
+The r35 Liberty models give the chip's side at the pads, as
 ``make views-check`` times them in OpenSTA with ideal edges at the pads.
 Setup and hold are the worst over the bits of each group and include the
 model's clock tree path, and clock to output is at 10 pF.
@@ -150,23 +150,23 @@ model's clock tree path, and clock to output is at 10 pF.
      - Chip's share (ns)
    * - ``host_din*``
      - setup, hold to ``host_clk``
-     - 3.40, -2.07
-     - 1.30, -0.84
+     - 3.36, -2.10
+     - 1.29, -0.87
      - 14, 0
    * - ``host_dout*``
      - ``host_clk`` to output
-     - 5.76
-     - 2.36
+     - 5.74
+     - 2.32
      - 14
    * - ``afe_data*``
      - setup, hold to ``afe_clk``
-     - 3.77, -1.89
-     - 1.49, -0.77
+     - 3.77, -1.87
+     - 1.48, -0.76
      - 22, 2
    * - ``afe_gain*``
      - ``afe_clk`` to output
-     - 6.22
-     - 2.51
+     - 6.35
+     - 2.57
      - 24
 
 ``core_clk`` runs at 120 MHz from its own oscillator and must stay above 4.7
@@ -200,7 +200,7 @@ The chains shift in from the ``afe_data[11:0]`` and ``host_din[3:0]`` pads
 and out through a multiplexer in front of each ``host_dout`` pad, which
 ``scan_en`` selects.
 
-.. list-table:: Scan chains of r33, the release layout
+.. list-table:: Scan chains of r35, the release layout
    :header-rows: 1
 
    * - Chains
@@ -239,7 +239,7 @@ and out through a multiplexer in front of each ``host_dout`` pad, which
      - ``host_dout[14]``
      - 618
 
-The chain lengths and pads come from the stitching report of r33
+The chain lengths and pads come from the stitching report of r35
 (``5_1_stitch_chains.txt`` in the build's reports) and change with each
 layout, so take them from the release that you test.
 
@@ -282,16 +282,79 @@ Pad order
 The pad order below is generated from the project's pad table, and
 ``make check-pad-order`` compares it with the bond pad labels and pad cells of
 the delivered GDS. That check fails on any pad in another place or on another
-cell, and its self-test shows that it catches two swapped pads. The r33 GDS
+cell, and its self-test shows that it catches two swapped pads. The r35 GDS
 matches the table at all 70 pads.
 
 .. include:: pad_order.rst
    :start-after: Edit the table, not this file.
 
+Metal-only ECO
+--------------
+
+The base layers carry 76 clusters of spare cells (Specification, Spare
+cells), so that a fault found after the base layers are frozen can be fixed in
+metal alone. ``doc/spare_map.csv`` lists every spare with its cell, cluster
+and place in the release layout. It is written by ``make spare-map`` from the
+final database, and the spare check of ``make own-checks`` confirms that every
+spare is there, tied and unconnected at its outputs.
+
+An ECO on this base must hold the following.
+
+- The base layers stay as they are: every cell, spare and fill cell keeps its
+  master, place and orientation, and no cell is added or removed. The cells'
+  own layouts, and every layer up to and including Cont, stay unchanged.
+- The ECO may change signal wires and vias on Metal1 to Metal5 (Via1 to Via4)
+  outside the cells. TopMetal1, TopMetal2 and TopVia1 and TopVia2 carry the
+  supply grid and ring and stay unchanged, as do the Metal1 rails and the
+  grid's via stacks.
+- The ``core_clk`` trunk nets keep their 0.4 um wires on Metal3 and Metal4,
+  and no other wire may come within 0.42 um of them. The obstruction strips
+  that kept other nets away during routing are removed from the final
+  database, so put them back before routing the ECO (``trunk_keepouts`` in
+  the flow's common procedures gives them), and remove them again before
+  writing the final database.
+- The combinational spares, the ties, the tie nets and every clock net are
+  marked dont_touch in the final database, and the database refuses to
+  connect or disconnect their pins while the mark stands (ODB-0370, ODB-0372,
+  ODB-0373). Clear the mark on each spare, tie net and clock net that the
+  fix changes, and set it again before the database is written.
+- A spare input is taken off its tie net by disconnecting it, and that tie
+  net's wire is then destroyed so that the router draws it again. A tie
+  cell whose net loses every pin stays in place with its output unconnected.
+- The metal fill of the GDS is drawn anew from the changed database by
+  ``make gds``, since fill that stood clear of the old wires can touch the new
+  ones.
+- A spare flop joins its unit by its clock, reset and data pins. Connect
+  ``CLK`` to the nearest leaf net of its clock that a ``clock_leaf`` or
+  ``clkbuf`` buffer drives with fewer than eight loads, because the kit's
+  fanout limit of eight holds on clock nets too, and count the loads again
+  after each join (in r35, ``clknet_leaf_145`` had room for one flop only).
+  Connect ``RESET_B`` to the reset of its domain, so that the new register
+  resets with its unit and follows ``rst_n`` directly in test mode. The
+  reset is a tree of buffers below the domain's synchronizer (for the host
+  link's core side, ``u_tx_core_reset``, whose output net already has seven
+  loads), so join the nearest leaf of that tree with fewer than eight loads,
+  counting again after each join. A leaf further than about 300 um needs
+  the cluster's buffer. ``SCE`` and ``SCD`` may stay tied low, which leaves
+  the flop out of the scan chains. A flop joined to a chain needs the chain
+  listing and the scan shift check updated.
+- The ECO has a sign-off configuration of its own with the same limits and a
+  ``[frozen]`` table that holds the base layers to this release.
+
+Whether the router can reach the spares' outputs on this base was tried on
+r35's final database with ``make spare-access``, which reads the database
+into memory and never writes it back. The trial joined each of the 988
+outputs of the spares (every spare but the ties) to an input of the next spare
+of its cluster, taken off its tie net, and routed the 988 new nets and the 304
+tie nets again with the fill cells in place. The router reached all 988
+outputs and their inputs and ended with 0 violations, in 11 minutes on 6
+threads. The GDS metal fill was not part of the trial, because it is drawn
+after the final database and is drawn again after an ECO.
+
 Known limits
 ------------
 
-- The sign-off of r33 is open on one item, the sign-off command's check of
+- The sign-off of r35 is open on one item, the sign-off command's check of
   the top routing layer, which names the bond pads' own TopMetal2
   connections. The row stands in ``signoff/pending`` with its cause. The
   ``core_clk`` trunk is at twice minimum width on every segment (release 1.1

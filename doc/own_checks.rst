@@ -248,9 +248,12 @@ Spare cells
 
 ``scripts/check_spares.py`` reads the final database and the plan that the
 flow's spare stage wrote (``5_2_spare_plan.csv`` in the build's reports).
-Every planned spare must be in the database, placed inside the core and of
-its planned cell, and every cluster of the plan must hold the same cells. An
-instance named as a spare that the plan does not list fails too. Every input
+Every planned spare must be in the database, FIRM at its planned place and
+orientation inside the core, and of its planned cell, and every cluster of
+the plan must hold the same cells. An instance named as a spare that the plan
+does not list fails too. The combinational spares, the ties and the tie nets
+must be marked dont_touch and the spare flops must not be, and no tie may
+drive more pins than the flow's tie fanout of 8. Every input
 of a spare must be on a net that exactly one tie cell of its own cluster
 drives and that holds only that cluster's spares, with no port. Every output
 of a spare other than a tie must be unconnected. No spare may sit on a clock
@@ -262,10 +265,13 @@ shares of the other standard cells and of the core.
 
 The self-test writes a small design of two clusters and three logic cells as
 DEF from the kit's LEF and the flow's cluster settings, and the plan beside
-it. The good design must pass. Six copies must each fail for their planted
-fault: one spare removed, one input left floating, both of those at once, a
-spare flop's clock pin moved onto a clock net, a spare flop's scan input
-joined to a logic net, and a logic cell moved 205 um from every cluster.
+it, with a list of the cells and nets that the flow would mark dont_touch,
+since a DEF does not carry the mark. The good design must pass. Nine copies
+must each fail for their planted fault: one spare moved by ten sites, one
+cluster's inputs all on one tie, one spare left unmarked, one spare
+removed, one input left floating, both of those at once, a spare flop's
+clock pin moved onto a clock net, a spare flop's scan input joined to a
+logic net, and a logic cell moved 205 um from every cluster.
 ``make spare-map`` runs the same check with ``--map`` and writes
 ``doc/spare_map.csv``.
 

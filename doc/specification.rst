@@ -817,6 +817,161 @@ the macro pins' routing and the supply straps. The ``core_clk`` trunk runs
 from its pad down through the gap between ``chan_est`` and ``slot_snr`` to the
 core centre, then spreads as a balanced tree.
 
+Spare cells
+-----------
+
+The base layers carry spare cells, so that a fault found after they are frozen
+can be fixed by a metal-only ECO: a fix rewires spares that are already
+placed, powered and tied, and the transistor layers stay as they are. The
+spares are placed in clusters by a flow stage of their own, after global
+placement and before detailed placement. They are not synthesized cells, so
+the synthesis count stays 64,134.
+
+Cluster contents
+~~~~~~~~~~~~~~~~
+
+Every cluster holds the same seventeen cells, chosen for the fixes that this
+logic would need: a flag or a counter bit, the gating of an existing signal,
+a choice between two values, and a compare.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - Cell
+     - Count
+     - Use in a fix
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - A new register, scan flop with active-low reset like the design's own,
+       so that it resets with its unit and can join a chain
+   * - ``sg13g2_nand2_1``
+     - 2
+     - Two-input NAND
+   * - ``sg13g2_nor2_1``
+     - 2
+     - Two-input NOR
+   * - ``sg13g2_inv_1``
+     - 2
+     - Inversion of a flag or an enable
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - AND-OR-invert, a gated set or clear
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - OR-AND-invert, the dual
+   * - ``sg13g2_mux2_1``
+     - 1
+     - Choice between two values
+   * - ``sg13g2_xor2_1``
+     - 1
+     - Compare or toggle
+   * - ``sg13g2_buf_4``
+     - 1
+     - Driver for an ECO wire of a few hundred micrometres
+   * - ``sg13g2_tielo``
+     - 4
+     - The cluster's ties
+
+The kit's 4x buffer drives 300 um of Metal3 (about 45 fF with the pins of a
+few loads) well inside the slew limit at the slow corner. The cluster's
+thirty-two inputs are all tied low, eight to a tie cell, which is the kit's
+fanout limit. The flops' reset inputs are tied low too, so each spare flop is
+held in reset at a known state, and their clock inputs are tied low, outside
+every clock tree. Every output is left unconnected. The cells lie in three
+rows of at most 24 um, so a cluster takes 24.00 x 11.34 um.
+
+Placement
+~~~~~~~~~
+
+Cluster centres lie on a staggered grid of 250 um by 215 um, with every other
+grid row shifted by 125 um. The grid's covering radius is about 144 um inside
+it, but the grid starts a quarter pitch from the west edge and half a row
+pitch from the south edge, so the core's north and east edges lie further
+from it and clusters added for reach cover them. A grid point keeps its
+cluster when a free site lies within 60 um of it. A site is free when it
+lies on the rows, which are already cut under the SRAMs and their halos, off
+the placement blockages between the FFT macros, outside a band 40 um wide
+centred on the gap between ``chan_est`` and ``slot_snr`` from the north edge
+down to the core centre, and 2 um clear of another cluster. The ``core_clk``
+trunk's buffers and wires lie in that band, and the nearest cluster in r35
+stands 16.6 um from the trunk wire.
+
+Four clusters are added at the registers where a fix is likeliest, each at the
+free site nearest the centre of its registers after global placement:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Cluster
+     - Registers and reason
+   * - Host link builder
+     - ``u_host_tx.u_builder``, which writes each header, with the truncation
+       bit of the packet before
+   * - Host link truncation
+     - ``u_host_tx.u_reader`` and the ``packet_open``, ``previous_truncated``
+       and ``truncated`` flags. ``packet_open`` clears when the last word
+       enters the output FIFO, which is why a packet cut in its last 32 words
+       is not reported; that fix is expected here and in the builder.
+   * - Estimator control
+     - The pass counter, read and write steps, carrier clear and tone-map
+       write of ``u_estimator``, which order every SRAM access of the pass
+   * - Framer
+     - ``u_framer``, which counts the guard and the useful samples and starts
+       each FFT
+
+Global placement put the registers of the host link's builder and reader,
+and those of the estimator's control, under the east end of ``chan_est``,
+which they read, rather than in the east strip, and the framer's near the
+core centre between the FFT band and ``tone_map``. Their clusters stand
+there (r35).
+Clusters are then added, one at a time at the free site nearest the place
+that lies furthest from every cluster, until every place on the rows, sampled
+every 10 um, lies within 144 um of a cluster centre. Rows are sampled rather
+than cells, because detailed placement, the clock tree and the repairs add
+cells where global placement left none. The spare check then holds every
+standard cell of the final layout to 150 um, measured in a straight line from
+the cell's centre to the cluster's centre. A route runs in Manhattan
+distance, which can be up to 1.41 times that.
+
+Budget
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Clusters
+     - 76 (46 on the grid, 4 at units, 26 for reach)
+   * - Cells
+     - 1,292: 152 each of the flop, NAND, NOR and inverter, 76 each of the
+       AND-OR-invert, OR-AND-invert, multiplexer, exclusive OR and buffer,
+       and 304 ties
+   * - Area
+     - 19,857 um²
+   * - Share of the standard-cell area
+     - 1.70% of the 1,166,148 um² of the other standard cells in the final
+       layout of r35 (1.96% of the cells after global placement)
+   * - Share of the core
+     - 0.61%
+   * - Largest distance from a standard cell to a cluster centre
+     - 143.6 um in the final layout of r35, against 150 um
+
+Protection
+~~~~~~~~~~
+
+The combinational spares, the ties and the tie nets are marked dont_touch, so
+that no repair removes, resizes or rebuffers them, and the tie fanout repair
+of detailed placement leaves their ties alone. The spare flops are not marked,
+because the clock tree builder stops on a dont_touch register (ODB-0370), but
+each of their pins is on a kept tie net, so no repair reaches them. Every
+spare is placed FIRM, so detailed placement, the clock tree and the ECO
+legalize the other cells around it. The spare stage runs after the scan
+chains are stitched, so no spare is in a chain.
+
 Power grid
 ----------
 
@@ -966,6 +1121,11 @@ The project's own scripts measure the rest.
    * - Reset states
      - A four-state simulation (Icarus) in which no control output is
        unknown after reset
+   * - Spare cells
+     - Every planned spare is placed, of its planned cell, with every input
+       on a tie net of its own cluster and every output unconnected, none in
+       a scan chain or a clock tree, and every standard cell within 150 um of
+       a cluster centre
 
 Because the chip is one level, its sign-off timing is already flat and no
 separate flat timing check is needed. Results are added to the run records as the runs

@@ -31,3 +31,6 @@ r31_trunk_build,2026-12-22,688db5b6e6b2,final (make gds from an empty build fold
 r32_clock_detour_build,2026-12-22,688db5b6e6b2,signoff of final (make gds from an empty build folder at 75c5f4b; record run; make signoff at 854802e),0.048,0.000,0.032,0,0,1165620,64134,SIGNOFF OPEN (routing top_layer tool row only); 40 clock nets routed again alone after global route; clock insertion 2.436 to 2.918 ns; trunk width 33 of 33; clock slew at typical 120.3 ps; supply EM 71.7%; scan hold +0.056 ns
 r33_release_build,2026-12-22,688db5b6e6b2,signoff of final (make gds from an empty build folder at 70c68f9; record run; make signoff at 03ee15c),0.192,0.000,0.032,0,0,1165629,64134,SIGNOFF OPEN (routing top_layer tool row only); ECO setup margin 0.15 ns; own checks 5 of 5 with trunk width 33 of 33; clock insertion 2.436 to 2.918 ns; clock slew at typical 120.3 ps; supply EM 71.7%; scan hold +0.056 ns
 r33_release_run,2026-12-22,688db5b6e6b2,signoff --release of r33 final (same clone at 03ee15c),0.192,0.000,0.032,0,0,1165629,64134,SIGNOFF FAIL (routing top_layer tool row: release bars allow no open item); record 21 of 21; views read back within 0.00%; 70 pads match the table
+r34_spare_trial,2026-12-22,688db5b6e6b2,detailed route (make gds from an empty build folder at 87c580e; stopped),,,,0,,,64134,spare stage trial covering the globally placed cells only: 76 clusters; spare check on the clock tree database read 198.4 um from a cell above ibuf1 to the nearest cluster; replaced by r35
+r35_spare_build,2026-12-22,688db5b6e6b2,signoff of final (make gds from an empty build folder at 266ca3f; record run; make signoff at 8658855),0.140,0.000,0.014,0,0,1186004,64134,SIGNOFF OPEN (routing top_layer tool row only); 76 spare clusters (1292 cells; 19857 um2; 1.70% of the other cells); own checks 6 of 6 with spare cells and trunk width 34 of 34; spare reach 143.6 um; spare access 988 of 988; clock insertion 2.418 to 2.915 ns; clock slew at typical 114.8 ps; supply EM 66.3%; scan hold +0.029 ns
+r35_release_run,2026-12-22,688db5b6e6b2,signoff --release of r35 final (same clone at 477dbe6),0.140,0.000,0.014,0,0,1186004,64134,SIGNOFF FAIL (routing top_layer tool row: release bars allow no open item); record 21 of 21; views read back within 0.00%; 70 pads match the table
