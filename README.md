@@ -9,67 +9,75 @@ carrier, rotated by the conjugate of its channel estimate, to the host modem
 processor. The host configures it in-band on the same link. The chip is one
 flat level, `prx_chip`, with about 64,000 cells and nine single-port SRAMs.
 
-This is release 1.2, commit 0378d62, the layout built at commit 70c68f9 by
-run r33. Its
+This is release 1.3, the layout built at commit 266ca3f by run r35. Its
 record, with the contents, the verdicts and the checksums of the hand-off
-views, is *Release 1.2* among the run records. Release 1.1, commit 3e8b106
-(tag `v1.1` beside it where tags are fetched; a fresh clone holds none),
-built at commit 30be82d, and release 1.0, commit a238f09 (tag `v1.0`), built
-at commit 47c45be, have their own.
+views, is *Release 1.3* among the run records. Release 1.2, commit 0378d62,
+built at commit 70c68f9 by r33, release 1.1, commit 3e8b106 (tag `v1.1`
+beside it where tags are fetched; a fresh clone holds none), built at commit
+30be82d, and release 1.0, commit a238f09 (tag `v1.0`), built at commit
+47c45be, have their own.
 
-![Routed chip, run r33](doc/images/routed.png)
+![Routed chip, run r35](doc/images/routed.png)
 
 ## Targets and results
 
-Release 1.2 is not signed off, for the routing check's top-layer item alone,
-which the sign-off command cannot judge here. Run r33 built it: `make gds` in
-a clean clone of commit 70c68f9 from an empty build folder, from synthesis
+Release 1.3 is not signed off, for the routing check's top-layer item alone,
+which the sign-off command cannot judge here. Run r35 built it: `make gds` in
+a clean clone of commit 266ca3f from an empty build folder, from synthesis
 to GDS with seal ring and fill, a record run of the sign-off figures, and
-`make signoff` on the same build folder at the commit that records them,
-which ran no flow stage and printed `SIGNOFF OPEN prx_chip (not signed off):
-29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults`.
-The one open item is the 'tool:' row for the bond pads' TopMetal2 (see
-below). The release run of the sign-off command on the same layout printed
-`SIGNOFF FAIL prx_chip (not signed off): 29 passed; failed: routing`,
-because its bars allow no open item. The project's own checks all pass:
-reset states, scan shift, supply EM, clock insertion, trunk width and scan
-hold. The figures below come from r33 on RTL `688db5b6e6b2` (*Release build
-with the ECO's setup margin*), and the report excerpts from *Report excerpts
-of r33 (commit 70c68f9)*. The commits after 70c68f9 change records,
-documents, pictures and the pending rows, and no stage input.
+`make signoff` on the same build folder at the commit that corrected the
+clock insertion check for the spare flops, which ran no flow stage and
+printed `SIGNOFF OPEN prx_chip (not signed off): 29 passed; open:
+routing; not applicable: frozen, rebuilt, levels, faults`. The one open item is the 'tool:' row for the bond
+pads' TopMetal2 (see below). The release run of the sign-off command on the
+same layout printed `SIGNOFF FAIL prx_chip (not signed off): 29 passed;
+failed: routing`, because its bars allow no open item. The project's own
+checks all pass: reset states, scan shift, supply EM, clock insertion, trunk
+width, spare cells and scan hold. The figures below come from r35 on RTL
+`688db5b6e6b2` (*Release build with spare cells*), and the report excerpts
+from *Report excerpts of r35 (commit 266ca3f)*. The commits after 266ca3f
+change the project's checks, records, documents, pictures and the pending
+rows, and no stage input.
 
-Against release 1.1 (r27), the `core_clk` trunk is drawn on Metal3 and
-Metal4 at twice minimum width before the signal route and held fixed, which
-passes the trunk width check (33 of 33 segments; 1 of 174 at minimum in
-r27). Global routing then routes again, each on its own, the 40 clock nets
-that congestion had pushed round the ends of the SRAM rows, which brings the
-latest sink from 3.363 to 2.918 ns. The ECO sizes for a setup margin of
-0.15 ns, which restores setup to +0.192 ns after detailed routing had moved
-the worst path to +0.048 ns (r32). Trunk stage trial, clean trunk build,
-detour build and release build are *Trunk stage trial on r27's global-route
-database* (r30), *Clean build with the trunk drawn before the signal route*
-(r31), *Release build with the clock detours routed again* (r32) and r33.
+Against release 1.2 (r33), the base layers carry 76 clusters of spare cells,
+so that a later fix can be a metal-only ECO. A stage of their own places
+them between global and detailed placement (`flow/spare.tcl`), ties every
+input low within its cluster and leaves every output unconnected; the
+Specification's *Spare cells* gives the plan and the Integration guide what a
+metal-only ECO on this base must hold.
+
+| Spare cells | Plan | Measured in r35 |
+|---|---|---|
+| Clusters | a staggered grid of 250 by 215 um, plus clusters at four units and for reach | 76: 46 on the grid, 4 at units, 26 for reach |
+| Cells of a cluster | 2 scan flops with reset, 2 NAND2, 2 NOR2, 2 inverters, AOI21, OAI21, MUX2, XOR2, 4x buffer, 4 low ties | 1,292 in all, none among the 64,134 synthesized cells |
+| Area | about 1 to 2% of the standard-cell area | 19,857 um2, 1.70% of the other standard cells and 0.61% of the core |
+| Reach | every standard cell within about 150 um of a cluster centre | 143.6 um at most |
+| Router access | every output reachable with the fill cells in place | 988 of 988 outputs routed, 0 violations (`make spare-access`) |
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner with 5% OCV | 8.333 ns, setup slack >= 0 | +0.192 ns at sign-off in func and capture (estimator pass, `product_add` into `u_pass.y_re_d`); global route +0.284 ns after repair, as in r27 | r33 |
-| Hold, every mode and corner | >= 0 | +0.032 ns at the fast corner, every mode | r33 |
-| Scan shift at 20 MHz | setup and hold >= 0 in shift | setup +18.432 ns; scan-in hold of each chain's first flop +0.056 ns at fast, +0.319 ns at slow | r33, `make scan-hold` |
+| Core clock, slow corner with 5% OCV | 8.333 ns, setup slack >= 0 | +0.140 ns at sign-off in func and capture (estimator pass, `product_add` into `u_pass.y_re_d`); +0.192 ns in r33 | r35 |
+| Hold, every mode and corner | >= 0 | +0.014 ns at the fast corner, every mode (`slot_snr` data pin); +0.032 ns in r33 | r35 |
+| Scan shift at 20 MHz | setup and hold >= 0 in shift | setup +18.422 ns; scan-in hold of each chain's first flop +0.029 ns at fast, +0.252 ns at slow (+0.056 and +0.319 ns in r33) | r35, `make scan-hold` |
 | Throughput, guard 246 | at most 6,100 cycles a symbol | 6,096 | chip bench `workload`, sign-off bench check |
-| Core clock insertion from the pad | at most 3.5 ns | 2.436 to 2.918 ns at slow with the sign-off extraction (3.363 ns in r27 and 3.337 ns in r31, before the clock detours were routed again) | r33, own check |
-| Slew, capacitance, fanout | within the Liberty limits | met (the output pads' 10 pF board load is judged by their tables) | r33 |
-| Clock slew at typical | at most 150 ps | 120.3 ps at worst (117.2 ps in r27) | r33 |
-| Utilization, SRAMs counted | 53% | 53.1% at the floorplan, 62.5% after the tree and repair | r33 |
+| Core clock insertion from the pad | at most 3.5 ns | 2.418 to 2.915 ns at slow with the sign-off extraction | r35, own check |
+| Slew, capacitance, fanout | within the Liberty limits | met (the output pads' 10 pF board load is judged by their tables) | r35 |
+| Clock slew at typical | at most 150 ps | 114.8 ps at worst (120.3 ps in r33) | r35 |
+| Utilization, SRAMs counted | 53% | 53.1% at the floorplan, 63.1% after the tree and repair with the spares (62.5% in r33) | r35 |
 | Die | sized by the pad ring, at most 6,682,225 um2 | 2,585 um square | pad-order table |
-| Signal routing layers | Metal1 to Metal5 | no signal wire above Metal5 (TopMetal1 and TopMetal2 wire length 0 um) | r33 |
-| Power at the peak windows | reported | 107.6 mW in FFT passes 2 to 10, 87.7 mW around an estimator pass | r33 |
-| Static IR drop at peak power | at most 1.6% per rail | FFT window: VDD 0.40%, VSS 0.46%; estimator window: VDD 0.40%, VSS 0.47% | r33 |
-| Supply EM at 1.25 times peak | under 80% of half the LEF limit | met: at most 71.7% (VDD Metal1 via landing beside a via stack, FFT window) and 68% on VSS; straps, via arrays, ring and pad connections lower | r33, own check |
-| Core clock trunk width | at least twice minimum | met: 33 of 33 segments at 0.4 um on Metal3 and Metal4 with 0.42 um to every other net | r33, own check |
-| DRC and LVS | clean | met: DRC with the density rules (0 markers), and LVS, pass | r33 |
-| Line and branch coverage | at least 90% | 98.9%, 96.6% | r33 sign-off |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | r33 sign-off |
-| Cells | 64,000 planned in the limits | 64,134 after synthesis | r33 |
+| Signal routing layers | Metal1 to Metal5 | no signal wire above Metal5 (TopMetal1 and TopMetal2 wire length 0 um) | r35 |
+| Power at the peak windows | reported | 107.7 mW in FFT passes 2 to 10, 87.8 mW around an estimator pass; the spares leak 0.23 uW | r35 |
+| Static IR drop at peak power | at most 1.6% per rail | FFT window: VDD 0.41%, VSS 0.46%; estimator window: VDD 0.39%, VSS 0.46% | r35 |
+| Supply EM at 1.25 times peak | under 80% of half the LEF limit | met: at most 66.3% (VDD Metal1 via landing, FFT window); straps, via arrays, ring and pad connections lower | r35, own check |
+| Core clock trunk width | at least twice minimum | met: 34 of 34 segments at 0.4 um on Metal3 and Metal4 with 0.42 um to every other net | r35, own check |
+| DRC and LVS | clean | met: DRC with the density rules (0 markers), and LVS, pass | r35 |
+| Line and branch coverage | at least 90% | 98.9%, 96.6% | r35 sign-off |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | r35 sign-off |
+| Cells | 64,000 planned in the limits | 64,134 after synthesis, and 1,292 spares placed | r35 |
+
+Setup, hold and scan-in hold lost margin against r33 on paths whose
+buffering and clock tree followed the placement that the clusters shifted;
+*Release build with spare cells* traces each.
 
 ## RTL freeze and known limits
 
@@ -104,12 +112,20 @@ These weaknesses are known and listed where they are tested:
   r27's +0.207 ns, so the flow does not carry it (*Metal4 capacitance of the estimate at 1.2 times
   the fit, through detailed route*).
 - Global routing routes the clock nets that ran round an SRAM row again on
-  their own, without the other nets' use of the grid (40 nets in r33).
+  their own, without the other nets' use of the grid (30 nets in r35, 40 in
+  r33).
   Detailed routing closed them to 0 violations, but a change that crowds the
   SRAM gaps further could overfill them.
 - The trunk's routing obstruction strips stand only from the trunk stage to
   the final stage, which takes them out. A metal ECO on the final database
-  must keep other nets 0.42 um from the trunk by other means.
+  must put them back, as the Integration guide's *Metal-only ECO* says.
+- Hold at the fast corner is +0.014 ns, into a data pin of `slot_snr`, whose
+  clock the balance buffers delay to the slow corner's latest register
+  branch. The ECO repairs hold to 0.03 ns on the extraction before it, and the
+  final extraction read 0.016 ns less.
+- The spare reach is measured in a straight line between centres; a route
+  runs up to 1.41 times that. The spare flops stay out of the scan chains
+  until an ECO joins them.
 
 ## Running it
 
@@ -119,7 +135,10 @@ through global placement with the floorplan and scan checks, the early
 constraint check on the placed database once its scan chains are stitched,
 and the self-tests of the project's own checks. `make signoff` builds every stage from a clean checkout to GDS and
 runs the whole sign-off, power and IR over the second window, and the
-project's own checks and the scan hold report; it takes hours. At the end
+project's own checks and the scan hold report; it takes hours. Between
+global and detailed placement, the spare stage (`flow/spare.tcl`) places
+the spare clusters at free sites that it finds by query and writes their
+plan, which the spare check holds the final database to. At the end
 of global routing, every clock net whose route leaves its pins' box by more
 than 30 um is routed again on its own, so that the clock tree crosses the
 SRAM rows through the gaps instead of round their ends. Between global and
@@ -138,7 +157,11 @@ TopMetal1 and TopMetal2. `make views` builds the
 hand-off views from a finished layout and its sign-off run,
 `make views-check` reads them back and writes their manifest, and
 `make check-pad-order` compares the GDS with the pad table
-(see the Integration guide). A release then runs `signoff run
+(see the Integration guide). `make spare-map` writes the spare map
+`doc/spare_map.csv` from the final database, `make spare-access` routes every
+spare output in a trial on a scratch copy of it, and `make image-spares`
+draws the clusters over the placement (`doc/images/spares.png`). A release
+then runs `signoff run
 signoff/prx_chip.toml --release --out build/signoff/release`, and
 `scripts/report_excerpts.py` writes the short report excerpts of the
 release record from the sign-off runs, the own checks and the printed output
@@ -150,7 +173,8 @@ the bond pads' own TopMetal2 connections, while its own figures for signal
 wiring on TopMetal1 and TopMetal2 (`wire_length_TopMetal1_um`,
 `wire_length_TopMetal2_um`) read 0 um, and those figures stand in for the
 item. It was tried again with sign-off 1.6d, on r17's layout, in r22, in r23,
-in r27, r31, r32 and r33, and named the same 50 nets at their bond pads.
+in r27, r31, r32, r33 and r35, and named the same 50 nets at their bond
+pads.
 
 The project needs these tools on the PATH: `signoff` (the sign-off command,
 which judges every result and is never changed by the project), Yosys with
