@@ -29,7 +29,8 @@ What it contains
 - The Pad order table and the Integration guide, whose *Metal-only ECO*
   section says what a fix on this base must hold.
 
-Release 1.3 is the commit that adds this record. Its flow, constraint and RTL
+Release 1.3 is commit a967bfc, the commit that adds this record. Its flow,
+constraint and RTL
 files are those of 266ca3f. The commits after 266ca3f change the project's
 own checks (the clock insertion check sets the tied spare flops apart, the
 spare check holds every spare to its planned place, mark and tie load), the

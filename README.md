@@ -9,7 +9,8 @@ carrier, rotated by the conjugate of its channel estimate, to the host modem
 processor. The host configures it in-band on the same link. The chip is one
 flat level, `prx_chip`, with about 64,000 cells and nine single-port SRAMs.
 
-This is release 1.3, the layout built at commit 266ca3f by run r35. Its
+This is release 1.3, commit a967bfc, the layout built at commit 266ca3f by
+run r35. Its
 record, with the contents, the verdicts and the checksums of the hand-off
 views, is *Release 1.3* among the run records. Release 1.2, commit 0378d62,
 built at commit 70c68f9 by r33, release 1.1, commit 3e8b106 (tag `v1.1`
