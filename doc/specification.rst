@@ -873,8 +873,9 @@ a choice between two values, and a compare.
      - 4
      - The cluster's ties
 
-The kit's 4x buffer drives 300 um of Metal3 (about 45 fF with the pins of a
-few loads) well inside the slew limit at the slow corner. The cluster's
+The kit's 4x buffer drives 300 um of Metal3 with the pins of a few loads
+(about 56 fF at the slow corner) with an output slew of about 0.11 ns by its
+Liberty tables, far inside the limit. The cluster's
 thirty-two inputs are all tied low, eight to a tie cell, which is the kit's
 fanout limit. The flops' reset inputs are tied low too, so each spare flop is
 held in reset at a known state, and their clock inputs are tied low, outside
