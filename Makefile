@@ -28,7 +28,15 @@ all: place
 .PHONY: synth floorplan scan pdn stitch spare gplace-ci place cts grt trunk route eco final timing-placed timing-cts doc-pads check-floorplan
 
 STAMPS := $(FLOW_BUILD)/stamps
-RTL := $(sort $(wildcard rtl/*.sv)) $(if $(STANDIN_DIR),$(sort $(wildcard $(STANDIN_DIR)/*.sv)))
+
+# The base layers are release 1.3's, so synthesis reads rtl/ with the release 1.4 patch taken back, checked file by
+# file against release 1.3's checksums. Release 1.4 changes only wires and vias (the metal ECO below).
+RELEASE_BASE := a967bfc
+ECO_PATCH := eco/release_1_4.patch
+BASE_RTL_SUMS := eco/release_1_3_rtl.sha256
+BASE_RTL := $(BUILD)/base/rtl
+export SYNTH_RTL_DIR := $(abspath $(BASE_RTL))
+RTL := $(addprefix $(BASE_RTL)/,$(shell cut -c67- $(BASE_RTL_SUMS))) $(if $(STANDIN_DIR),$(sort $(wildcard $(STANDIN_DIR)/*.sv)))
 SDC := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/settings.tcl flow/common.tcl $(SDC)
 
@@ -49,9 +57,12 @@ FINAL_INPUTS := $(FLOW_COMMON) flow/final.tcl $(FLOW_BUILD)/9_1_eco.odb
 TIMING_INPUTS := $(FLOW_COMMON) flow/timing.tcl $(FLOW_BUILD)/6_dplace.odb
 
 # Write the checksum of the listed files, touching the stamp only when it differs
+# Build files are named relative to the build folder and the rest relative to the checkout, so that a stage built in
+# another checkout, or with the build folder given by another path, is reused when the contents are equal.
 define stamp
 	@mkdir -p $(STAMPS)
-	@sha256sum $(1) | sha256sum > $@.new
+	@sha256sum $(1) | sed -e 's|  $(abspath $(FLOW_BUILD))/|  FLOW_BUILD/|' -e 's|  $(FLOW_BUILD)/|  FLOW_BUILD/|' \
+		-e 's|  $(abspath $(BUILD))/|  BUILD/|' -e 's|  $(BUILD)/|  BUILD/|' | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
@@ -61,7 +72,7 @@ define openroad_stage
 	$(OPENROAD) -no_init -exit -threads $(THREADS) $(1) 2>&1 | tee $(FLOW_BUILD)/logs/$(2).log
 endef
 
-$(STAMPS)/synth.sum: FORCE
+$(STAMPS)/synth.sum: FORCE base-rtl
 	$(call stamp,$(SYNTH_INPUTS))
 $(STAMPS)/floorplan.sum: FORCE | $(FLOW_BUILD)/prx_chip.v
 	$(call stamp,$(FLOORPLAN_INPUTS))
@@ -91,6 +102,28 @@ $(STAMPS)/final.sum: FORCE | $(FLOW_BUILD)/9_1_eco.odb
 	$(call stamp,$(FINAL_INPUTS))
 $(STAMPS)/timing.sum: FORCE | $(FLOW_BUILD)/6_dplace.odb
 	$(call stamp,$(TIMING_INPUTS))
+
+# Release 1.3 RTL for the base, written afresh on every call; the synthesis stamp reads only its content
+.PHONY: base-rtl
+base-rtl:
+	@rm -rf $(BASE_RTL).new && mkdir -p $(BASE_RTL).new && cp rtl/*.sv $(BASE_RTL).new/
+	@if [ -s $(ECO_PATCH) ]; then patch -s -R -p2 -d $(BASE_RTL).new < $(ECO_PATCH) \
+		|| { echo "base-rtl: $(ECO_PATCH) does not come off rtl/"; exit 1; }; fi
+	@cd $(BASE_RTL).new && sha256sum --quiet --strict -c $(abspath $(BASE_RTL_SUMS)) \
+		|| { echo "base-rtl: rtl/ less $(ECO_PATCH) is not the RTL of release 1.3 ($(RELEASE_BASE))"; exit 1; }
+	@[ "$$(ls $(BASE_RTL).new | wc -l)" -eq "$$(wc -l < $(BASE_RTL_SUMS))" ] \
+		|| { echo "base-rtl: rtl/ less $(ECO_PATCH) has files that release 1.3 has not"; exit 1; }
+	@rm -rf $(BASE_RTL) && mv $(BASE_RTL).new $(BASE_RTL)
+	@echo "base-rtl: $$(wc -l < $(BASE_RTL_SUMS)) files of release 1.3 in $(BASE_RTL)"
+
+# The revision's patch and the base's checksums, from the release commit; run after an RTL change of release 1.4
+.PHONY: eco-patch
+eco-patch:
+	@mkdir -p eco
+	git diff $(RELEASE_BASE) -- rtl > $(ECO_PATCH)
+	@rm -rf $(BUILD)/base/release && mkdir -p $(BUILD)/base/release
+	git archive $(RELEASE_BASE) rtl | tar -x -C $(BUILD)/base/release
+	cd $(BUILD)/base/release/rtl && sha256sum *.sv > $(abspath $(BASE_RTL_SUMS))
 
 $(FLOW_BUILD)/prx_chip.v: $(STAMPS)/synth.sum
 	@mkdir -p $(FLOW_BUILD)/logs

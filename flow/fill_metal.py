@@ -317,9 +317,12 @@ for name, low_before, low_after, high_after, share in results:
     print(f"Metal fill: {name:<9} {low_before:>11.2f}% {low_after:>11.2f}% {high_after:>13.2f}% {share:>10.2f}%, "
           f"chip {verdict} {low:.0f} to {high:.0f}%")
 
-# Write the result
+# Write the result without timestamps, so that an equal layout gives an equal file
+options = pya.SaveLayoutOptions()
+options.set_format_from_filename(output_path)
+options.gds2_write_timestamps = False
 try:
-    layout.write(output_path)
+    layout.write(output_path, options)
 except RuntimeError as error:
     fail(f"cannot write {output_path}: {error}")
 print(f"Metal fill: wrote {output_path}, {time.time() - start:.0f} s")
