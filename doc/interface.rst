@@ -232,11 +232,43 @@ truncation is counted in ``TRUNC_COUNT`` and sets ``IRQ_STATUS`` bit 3.
 A link or datapath soft reset that cuts a symbol packet is reported like a
 truncation. The cut is counted, and bit 10 of the first header after the
 reset is set. A bit 10 that is still waiting for its header when the reset
-arrives is kept as well. The chip follows a packet from the time its first
-header word enters the 32-word output FIFO until its last word enters it.
-A reset during about the last 32 words of a packet therefore cuts it without
-a report, and a symbol whose header had not yet entered the FIFO is dropped
-without one.
+arrives is kept as well. The chip follows a packet from the time its header
+word 0 enters the 32-word output FIFO until the core side has seen the FIFO
+empty after its last word. It cannot see when you sample that word, so the
+boundary is counted in ``core_clk`` edges after the ``host_clk`` edge that
+launches the last word onto ``host_dout``, and the packet is reported as cut
+whenever you may have missed a word:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - The soft reset starts
+     - You receive
+     - Report
+   * - Before you sample the last word
+     - The packet without the word on ``host_dout`` and the words behind it
+     - One truncation
+   * - After that, up to the 6th ``core_clk`` edge after the launch
+     - The whole packet
+     - One truncation
+   * - At the 7th edge or later
+     - The whole packet
+     - None
+
+The 6th ``core_clk`` edge comes 1.7 to 10 ns after the ``host_clk`` edge at
+which you sample the word. When the read pointer's synchronizer goes
+metastable the window ends one edge later, at the 7th. In that window you
+drop one whole symbol that you had in fact received. If a register or SNR
+reply follows the symbol packet in the FIFO, the packet is followed until the
+reply's last word has been launched, so a reset during that reply is reported
+as a cut of the symbol packet.
+
+A symbol whose header word 0 had not yet entered the FIFO when the reset
+arrives is dropped without a report, because none of its words reached the
+link. Header word 1 of the next packet carries its symbol number, so you see
+the gap. ``rst_n`` clears the record of an open packet with the rest of the
+chip, and nothing is reported after a pin reset.
 
 Reply packets
 ~~~~~~~~~~~~~

@@ -49,7 +49,9 @@ Ports
 datapath soft resets and ``rst_n`` assert together, and ``por_n`` from
 ``rst_n`` alone for its truncation tracker. ``prx_host_rx`` uses
 ``core_rst_n`` and ``host_rst_n`` from ``rst_n`` alone. Every port except the
-host pins is synchronous to ``core_clk``.
+host pins is synchronous to ``core_clk``. Inside ``prx_host_tx``, the
+tracker reads the ``wr_empty`` output of ``u_out_fifo`` as ``fifo_drained``.
+The other instances of ``prx_async_fifo`` leave ``wr_empty`` open.
 
 .. list-table:: ``prx_host_tx``
    :header-rows: 1
@@ -299,6 +301,9 @@ Timing
      - 1 core
    * - Start of a link reset that cuts a packet to ``truncated``
      - 1 core
+   * - Pop of the last word in the output FIFO to the last edge at which the
+       tracker reports a reset (c1 + 6, see Resets)
+     - 7 core edges, 8 after a metastable capture
    * - Reply request with the slot taken to ``reply_drop``
      - 1 core
    * - ``staged_grant`` to the next ``staged_req`` with queue room
@@ -319,10 +324,22 @@ before the reset have long returned when it ends, because the reset lasts 64
 core cycles. A reply in the slot is lost without a ``reply_drop`` pulse. The
 deserializer, the input FIFO and the decoder are reset by ``rst_n`` only.
 
-A small tracker in ``prx_host_tx`` is reset by ``por_n`` and reports a
-symbol packet that a link or datapath reset cuts. It sees that reset,
-``core_rst_n``, through ``running``, a register that ``core_rst_n`` clears
-and that is 1 otherwise, so that no reset net is read as data.
+A small tracker in ``prx_host_tx`` reports a symbol packet that a link or
+datapath soft reset cuts. Both resets assert ``core_rst_n`` of
+``prx_host_tx``, and the tracker sees it through ``running``, a register that
+``core_rst_n`` clears and that is 1 otherwise, so that no reset net is read
+as data. The tracker itself is reset by ``por_n``, never by the reset it
+watches. ``rst_n`` clears it with the rest of the chip, so nothing is reported
+after a pin reset.
+
+The tracker follows a packet from the push of header word 0 until the write
+side of the output FIFO has seen the FIFO empty after the packet's last word.
+``fifo_drained`` compares the next write pointer with the synchronized read
+pointer, so it is true only when every word written has been read and no word
+is written in this cycle. A register or SNR reply that follows the symbol
+packet in the FIFO therefore keeps the packet followed until the reply has
+been popped too, and a reset during that reply is reported as a cut of the
+symbol packet.
 
 .. list-table::
    :header-rows: 1
@@ -330,22 +347,66 @@ and that is 1 otherwise, so that no reset net is read as data.
 
    * - Register
      - Behaviour
+   * - ``running``
+     - Cleared while ``core_rst_n`` is asserted, 1 from the first edge after
+       its release
    * - ``packet_open``
      - Set when the builder pushes header word 0, cleared when it pushes the
        packet's last word, when the packet ends without carriers, at a
        truncation by ``pass_start`` and while ``running`` is 0
+   * - ``packet_draining``
+     - Set at ``packet_end``, cleared by ``drain_seen[3]`` and while
+       ``running`` is 0
+   * - ``drain_seen[3:0]``
+     - Shift register loaded with ``packet_draining & fifo_drained``
    * - ``previous_truncated``
      - Bit 10 of the next header. Set by a truncation by ``pass_start`` or
-       by a reset that finds ``packet_open`` set, cleared when header word 0
-       is pushed
+       by a reset that finds ``packet_open`` or ``packet_draining`` set
+       (``reset_cut``), cleared when header word 0 is pushed
    * - ``truncated``
      - Registered pulse for either kind of truncation
 
-A reset that finds ``packet_open`` set gives one ``truncated`` pulse in the
-cycle after it starts. The packet is open only until its last word enters the
-output FIFO, so a reset during about the last 32 words that the serializer
-sends cuts the packet without a pulse. A symbol that is waiting for its
-header (``symbol_pending``) is dropped without one.
+A reset that finds ``packet_open`` or ``packet_draining`` set gives one
+``truncated`` pulse in the cycle after it starts. ``prx_registers`` counts
+it in ``TRUNC_COUNT`` and sets ``IRQ_STATUS`` bit 3, and bit 10 of the next
+header is set.
+
+The end of the packet is judged on the core side. The serializer pops the
+last word at ``host_clk`` edge k and drives it on ``host_dout`` until edge
+k + 1, where the host samples it. A reset that reaches the serializer before
+k + 1 clears ``host_dout``, and the host loses the word. The core side learns
+of the pop only through the read pointer's two-stage synchronizer. Let c1 be
+the first ``core_clk`` edge that captures the changed pointer, one edge later
+if that capture goes metastable. ``rd_ptr_gray_sync`` shows the pointer after
+c1 + 1, ``fifo_drained`` is then true, ``drain_seen[0]`` loads at c1 + 2,
+``drain_seen[3]`` at c1 + 5, and ``packet_draining`` clears at c1 + 6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 28 36
+
+   * - Edge at which the tracker first samples ``running`` low
+     - Host receives
+     - Report
+   * - Up to c1 + 6, with the reset at the serializer before k + 1
+     - The packet up to the word before the one on ``host_dout``
+     - One ``truncated`` pulse and bit 10 of the next header
+   * - Up to c1 + 6, with the reset at the serializer after k + 1
+     - The whole packet
+     - One ``truncated`` pulse and bit 10 of the next header
+   * - From c1 + 7
+     - The whole packet
+     - None
+
+Since c1 comes after k, a packet counted whole had its reset asserted at least
+6 core cycles (50 ns) after the pop, which is at least 10 ns after the host
+sampled the last word at k + 1. A reset between k + 1 and c1 + 6 is reported
+as a cut although the host has the whole packet. This errs on the safe side,
+since the host then drops one whole symbol.
+
+A symbol that is waiting for its header (``symbol_pending``) is dropped
+without a report, because none of its words reached the link. Header word 1
+carries the symbol index, so the host sees the gap.
 
 Verification
 ------------

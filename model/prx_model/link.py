@@ -274,3 +274,99 @@ class RegisterFile:
             mask = REGISTERS[address][2]
             if mask:
                 self.values[address] = data & mask
+
+
+# Truncation tracker of prx_host_tx
+POINTER_SYNC_STAGES = 2
+DRAIN_SEEN_STAGES = 4
+RESET_SYNC_STAGES = 2
+SOFT_LINK = 1 << 1
+SOFT_DATAPATH = 1 << 2
+
+
+class TruncationTracker:
+    """Cycle model of the tracker: call cycle() once per core clock edge with the
+    inputs as they stand before that edge."""
+
+    def __init__(self):
+        self.running = 0
+        self.packet_open = 0
+        self.packet_draining = 0
+        self.drain_seen = [0] * DRAIN_SEEN_STAGES
+        self.previous_truncated = 0
+        self.truncated = 0
+
+    def cycle(self, header_push=0, packet_end=0, truncate=0, fifo_drained=0, link_reset_n=1):
+        running = self.running
+        reset_cut = int(bool((self.packet_open or self.packet_draining) and not running))
+        self.truncated = int(bool(truncate or reset_cut))
+
+        # Track the open packet
+        if header_push:
+            self.packet_open = 1
+        elif packet_end or truncate or not running:
+            self.packet_open = 0
+
+        # Track the draining packet
+        drained_now = int(bool(self.packet_draining and fifo_drained))
+        if packet_end:
+            self.packet_draining = 1
+        elif self.drain_seen[-1] or not running:
+            self.packet_draining = 0
+        self.drain_seen = [drained_now] + self.drain_seen[:-1]
+
+        # Hold bit 10 of the next header
+        if truncate or reset_cut:
+            self.previous_truncated = 1
+        elif header_push:
+            self.previous_truncated = 0
+
+        # Follow the link reset
+        self.running = int(bool(link_reset_n))
+
+
+def reset_near_end(bits, write_edge, drained_edge=None, header_edge=-400, next_header_edge=None):
+    """Return what the host sees of a soft reset near the end of a symbol packet.
+
+    Edges count core clock edges from the push of the packet's last word (edge
+    0). The register block takes the SOFT_RESET write of ``bits`` at
+    ``write_edge``, so the tracker first sees ``running`` low one edge later.
+    ``drained_edge`` is c1, the first edge that captures the read pointer after
+    the last pop, or None when the reset comes first. The result is (truncated
+    pulses, bit 10 of the next header, IRQ_STATUS before any clear).
+    """
+    if next_header_edge is None:
+        next_header_edge = write_edge + SOFT_PULSE_CYCLES + SOFT_SETTLE_CYCLES + 100
+    registers = RegisterFile()
+    tracker = TruncationTracker()
+    tracker.running = 1
+    stages = [1] * RESET_SYNC_STAGES
+    pulses = 0
+    flag = None
+    builder_cleared = False
+    for edge in range(header_edge - 4, next_header_edge + 4):
+        # Take the inputs before the edge. The reset clears the builder, so the packet pushes nothing after it.
+        link_arst_n = not registers.outputs()["soft"] & (SOFT_LINK | SOFT_DATAPATH)
+        core_rst_n = stages[-1]
+        drained = drained_edge is not None and edge >= drained_edge + POINTER_SYNC_STAGES
+        builder_cleared = builder_cleared or not core_rst_n
+        header_push = int(edge == next_header_edge or (edge == header_edge and not builder_cleared))
+        packet_end = int(edge == 0 and not builder_cleared)
+        if edge == next_header_edge:
+            flag = tracker.previous_truncated
+        truncated = tracker.truncated
+        pulses += truncated
+
+        # Clock the registers and the tracker
+        registers.cycle(RegisterInputs(wr_en=int(edge == write_edge), wr_addr=ADDR_SOFT_RESET,
+                                       wr_data=bits, truncated=truncated))
+        tracker.cycle(header_push=header_push, packet_end=packet_end,
+                      fifo_drained=int(drained or not core_rst_n), link_reset_n=core_rst_n)
+        if link_arst_n:
+            stages = [1] + stages[:-1]
+
+        # Assert the link reset at once on a new pulse
+        if registers.outputs()["soft"] & (SOFT_LINK | SOFT_DATAPATH):
+            stages = [0] * RESET_SYNC_STAGES
+            tracker.running = 0
+    return pulses, flag, registers.irq_status
