@@ -79,7 +79,7 @@
       "+test=guard264",
       "+test=registers",
       "+test=reset_afe",
-      "+test=reset_link",
+      "+test=reset_tail",
       "+test=reset_core",
       "+test=reset_pin",
       "+test=host_stop",

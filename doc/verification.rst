@@ -135,9 +135,12 @@ run that outlives its case's time limit with ``BENCH FAIL``.
        1:0 zero), the truncation flag against the bench's own record of the
        previous packet, header word 1 against the expected symbol number, and
        the last flag on the last active carrier only. A symbol may be missing
-       or cut only where the case marks it. A symbol packet cut by a link or
-       datapath reset counts as truncated, and a reset within 48 words of a
-       packet's end is an error of the case.
+       or cut only where the case marks it. A symbol packet counts as
+       truncated when a link or datapath reset clears the pins before the
+       ``host_clk`` edge after its last word. The bench finds the reset where
+       ``host_dout_valid`` falls away from a ``host_clk`` edge. A packet that
+       ends while the bench waits for that is an error of the case, because
+       the report is not defined in the few cycles after the end.
    * - Tone-map count
      - The count in header word 1 must name a map version of the symbol's
        slot whose active carriers are those in the packet. Writes completed
@@ -252,6 +255,16 @@ Runs
        return to 0, the next frame matches the model with the tone map and DC
        loop kept and its first header has bit 10 set.
      - Interface, Resets
+   * - ``reset_tail``
+     - The ``reset_link`` run with ``TRUNC_COUNT`` read after its reset, then
+       a link soft reset 16 words before the end of the 402-word packet of
+       symbol 1 of the last frame, after its last word has entered the output
+       FIFO: the packet is cut, the next header has bit 10 set,
+       ``TRUNC_COUNT`` is 2 and ``IRQ_STATUS`` bit 3 is set again. The bench
+       requires the cut in the packet's last 32 words.
+       ``design.json`` lists it in place of ``reset_link``, because the
+       sign-off takes at most 12 runs.
+     - Interface, Symbol packet and Resets
    * - ``reset_pin``
      - ``rst_n`` low for 1 us in mid-traffic: outputs low, a read command held
        on ``host_din`` across the release does not start a packet, the ``ID``
@@ -327,6 +340,12 @@ run, write them again with numpy installed::
 
    python3 tests/gen_bench_cases.py            # every run
    python3 tests/gen_bench_cases.py offset     # one run
+
+The cases of ``reset_tail`` come from their own script, which builds them
+with the classes of ``tests/gen_bench_cases.py`` and shares the samples of
+``reset_link``::
+
+   python3 tests/unit/host_link/make_chip_case.py
 
 Build the bench with Verilator and run it from the project's root::
 
@@ -473,9 +492,11 @@ What is not checked
   does not absorb, are not tested. The full input FIFO is reached only with
   register writes behind one held tone-map write. Several soft resets at once
   are not tested.
-- A link or datapath reset near the end of a symbol packet, or just after a
-  header has entered the output FIFO, is not tested, because the truncation
-  report is not defined there.
+- A link or datapath reset in the few ``core_clk`` cycles after the host
+  samples a packet's last word is not tested at the pins, since the bench
+  cannot see it there. The host link unit bench places it on both sides of
+  the boundary. A reset just after a header has entered the output FIFO is
+  not tested.
 - ``reset_pin`` relies on ``rst_n`` keeping the SRAM contents (Interface,
   Resets) and does not reload the tone map.
 - Test mode and scan are not exercised, and ``CORR_TAPS`` is checked only at

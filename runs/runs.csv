@@ -34,3 +34,4 @@ r33_release_run,2026-12-22,688db5b6e6b2,signoff --release of r33 final (same clo
 r34_spare_trial,2026-12-22,688db5b6e6b2,detailed route (make gds from an empty build folder at 87c580e; stopped),,,,0,,,64134,spare stage trial covering the globally placed cells only: 76 clusters; spare check on the clock tree database read 198.4 um from a cell above ibuf1 to the nearest cluster; replaced by r35
 r35_spare_build,2026-12-22,688db5b6e6b2,signoff of final (make gds from an empty build folder at 266ca3f; record run; make signoff at 8658855),0.140,0.000,0.014,0,0,1186004,64134,SIGNOFF OPEN (routing top_layer tool row only); 76 spare clusters (1292 cells; 19857 um2; 1.70% of the other cells); own checks 6 of 6 with spare cells and trunk width 34 of 34; spare reach 143.6 um; spare access 988 of 988; clock insertion 2.418 to 2.915 ns; clock slew at typical 114.8 ps; supply EM 66.3%; scan hold +0.029 ns
 r35_release_run,2026-12-22,688db5b6e6b2,signoff --release of r35 final (same clone at 477dbe6),0.140,0.000,0.014,0,0,1186004,64134,SIGNOFF FAIL (routing top_layer tool row: release bars allow no open item); record 21 of 21; views read back within 0.00%; 70 pads match the table
+r36_truncation_cases,2026-12-23,688db5b6e6b2,host link unit bench and chip bench on the RTL of release 1.3 (no flow stage),,,,,,,,14 new unit cases: the 12 that expect a report get none and the 2 at c1 + 7 pass; chip bench 11 of 12 runs with reset_tail failing on bit 10 and TRUNC_COUNT 1 for 2

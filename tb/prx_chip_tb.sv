@@ -490,23 +490,51 @@ module prx_chip_tb;
         packet_cut = 1'b0;
     endtask
 
-    // Mark the packet on the link as cut by a reset that starts now
-    // A link or datapath reset reports a cut symbol packet like a truncation. The chip tracks the packet only until its
-    // last word enters the 32-word output FIFO, so a reset closer than that to the end has no defined report.
-    localparam int CUT_MARGIN = 48;
+    // Mark the time at which a link or datapath reset clears the output pins, away from a host_clk edge
+    realtime host_rise_time = 0;
+    realtime link_reset_time = 0;
 
-    task automatic cut_open_packet(input bit reported);
+    always @(posedge host_clk) host_rise_time = $realtime;
+
+    always @(negedge host_dout_valid) begin
+        if (pins_checked && rst_n && $realtime != host_rise_time) link_reset_time = $realtime;
+    end
+
+    // Mark the packet on the link as cut by a reset that starts after the last nibble of its write.
+    // A symbol packet is reported as cut unless the host has sampled its last word before the reset. The report is
+    // not defined for a reset within a few host_clk cycles after that, which the bench cannot see at the pins,
+    // so a packet that ends while the bench waits for the reset is an error of the case.
+    localparam int RESET_SEEN_LIMIT = 40;
+    localparam int TAIL_WORDS = 32;
+
+    task automatic cut_open_packet(input bit reported, input bit tail = 1'b0);
         int remaining;
-        if (packet_kind != KIND_NONE && !packet_complete) begin
-            packet_cut = 1'b1;
-            if (reported && packet_kind == KIND_SYMBOL) begin
-                remaining = (packet_words < 2) ? CARRIERS : 2 + 2 * active_count - packet_words;
-                if (remaining < CUT_MARGIN)
-                    fail($sformatf("reset %0d words before the end of symbol packet %0d, too close for a defined report",
-                                   remaining, packet_record));
+        int limit;
+        if (reported && packet_kind == KIND_SYMBOL && !packet_complete) begin
+            // Wait for the reset, and see whether it comes before the host samples the last word
+            limit = host_cycle + RESET_SEEN_LIMIT;
+            while (link_reset_time == 0 && !packet_complete && host_cycle < limit)
+                @(negedge host_clk or negedge host_dout_valid);
+            if (link_reset_time == 0 && packet_complete) @(posedge host_clk or negedge host_dout_valid);
+            remaining = (packet_words < 2) ? CARRIERS : 2 + 2 * active_count - packet_words;
+            if (link_reset_time == 0 && packet_complete) begin
+                fail($sformatf("reset just after the end of symbol packet %0d, too close for a defined report",
+                               packet_record));
+            end else begin
+                note($sformatf("symbol packet %0d cut by the reset with %0d words to go", packet_record,
+                               packet_complete ? 1 : remaining));
+                if (tail && (remaining > TAIL_WORDS || packet_words < 2))
+                    fail($sformatf("reset %0d words before the end of symbol packet %0d, not in its last %0d",
+                                   remaining, packet_record, TAIL_WORDS));
+                packet_cut = 1'b1;
+                packet_complete = 1'b0;
                 previous_truncated = 1'b1;
                 truncated_count++;
             end
+        end else if (tail) begin
+            fail("no symbol packet open at the reset");
+        end else if (packet_kind != KIND_NONE && !packet_complete) begin
+            packet_cut = 1'b1;
         end
         if (!reported) previous_truncated = 1'b0;
     endtask
@@ -904,7 +932,7 @@ module prx_chip_tb;
     end
 
     // Soft resets and their port checks
-    task automatic soft_reset(input logic [2:0] bits, input logic [4:0] gain, input bit drop_read);
+    task automatic soft_reset(input logic [2:0] bits, input logic [4:0] gain, input bit drop_read, input bit tail);
         int last_nibble;
         bit pins_cleared;
         logic [15:0] value;
@@ -929,10 +957,11 @@ module prx_chip_tb;
             send_packet({4'h2, 8'h00, 52'h0}, 3, PACKET_OTHER, 0, 0);
             headers_since_read = 0;
         end
+        link_reset_time = 0;
         write_register(8'h02, {13'b0, bits});
         wait_host_idle();
         last_nibble = last_nibble_cycle;
-        if (bits[1] || bits[2]) cut_open_packet(1'b1);
+        if (bits[1] || bits[2]) cut_open_packet(1'b1, tail);
         if (drop_read && !read_answered) read_must_drop = 1'b1;
         else if (drop_read) note("the read was answered before the reset");
         if (bits[2]) reset_tone_counts();
@@ -1093,7 +1122,7 @@ module prx_chip_tb;
                         fail($sformatf("symbol packet %0d did not arrive", argument));
                 end
                 OP_SOFT_RESET: begin
-                    soft_reset(argument[2:0], argument[12:8], argument[16]);
+                    soft_reset(argument[2:0], argument[12:8], argument[16], argument[17]);
                 end
                 OP_PIN_RESET: begin
                     pin_reset(int'(argument));

@@ -438,6 +438,16 @@ during a pass. It checks:
 - a truncation by ``pass_start`` whose flag is still waiting for its header
   when a link reset arrives: the flag reaches the next header and the
   truncation is counted once
+- link and datapath soft resets near the end of a packet, 7 of each, with
+  ``SOFT_RESET`` written straight into ``prx_registers`` at a chosen
+  ``core_clk`` edge: while the word 32, 16, 2 or 1 from the end is on
+  ``host_dout`` (the last two with the last word still in the FIFO and
+  popped), sampled by the tracker at c1 + 6 and at c1 + 7, and while a
+  register reply queued behind the packet starts on ``host_dout``. The bench
+  finds c1 by watching ``u_rd_ptr_sync`` inside ``u_out_fifo``. Each case
+  checks the words received, the ``truncated`` pulses, bit 10 of the next
+  header and ``IRQ_STATUS`` against ``reset_near_end`` of the model, whose
+  expected results are in ``tests/cases/host_link_reset_tail.exp``
 - the counters read back over the link
 
 The same testbench is built a second time with the tracker reset by the link

@@ -105,6 +105,38 @@ def action_word(action):
     return 0
 
 
+# Soft resets near the end of a symbol packet. A WORD case writes SOFT_RESET
+# when the word that many from the end is on host_dout, a DRAIN case has the
+# tracker sample the reset that many edges after c1, and a REPLY case writes it
+# when a reply queued behind the packet starts on host_dout.
+ANCHOR_WORD = 0
+ANCHOR_DRAIN = 1
+ANCHOR_REPLY = 2
+TAIL_POSITIONS = [(ANCHOR_WORD, 32), (ANCHOR_WORD, 16), (ANCHOR_WORD, 2), (ANCHOR_WORD, 1),
+                  (ANCHOR_DRAIN, 6), (ANCHOR_DRAIN, 7), (ANCHOR_REPLY, 0)]
+
+# Place c1 after the last push by the drain time of a full output FIFO
+DRAIN_EDGE = 160
+
+
+def tail_cases():
+    """Return one line per case: IRQ_STATUS, SOFT_RESET bits, anchor, position,
+    words lost at the host, truncated pulses and bit 10 of the next header."""
+    lines = []
+    for bits in (link.SOFT_LINK, link.SOFT_DATAPATH):
+        for anchor, position in TAIL_POSITIONS:
+            if anchor == ANCHOR_DRAIN:
+                outcome = link.reset_near_end(bits, DRAIN_EDGE + position - 1, DRAIN_EDGE)
+                lost = 0
+            else:
+                outcome = link.reset_near_end(bits, 20)
+                lost = position
+            pulses, flag, status = outcome
+            value = status << 40 | bits << 32 | anchor << 24 | position << 16 | lost << 8 | pulses << 4 | flag
+            lines.append(f"{value:012x}\n")
+    return lines
+
+
 def snr_table(generator):
     return [generator.getrandbits(60) for _ in range(link.CARRIERS)]
 
@@ -162,7 +194,12 @@ def main():
         for start, word in packet:
             reply_lines.append(f"{start << 16 | word:05x}\n")
     (out / "host_link_replies.exp").write_text("".join(reply_lines))
-    print(f"make_vectors: {SYMBOLS} symbols, {len(packets)} packets, {len(replies)} replies")
+
+    # Soft resets near the end of a packet
+    tail = tail_cases()
+    (out / "host_link_reset_tail.exp").write_text("".join(tail))
+    print(f"make_vectors: {SYMBOLS} symbols, {len(packets)} packets, {len(replies)} replies, "
+          f"{len(tail)} resets near a packet's end")
 
 
 if __name__ == "__main__":

@@ -12,6 +12,7 @@ module tb_host_link;
     localparam int EXP_STRIDE = 2 + 2 * CARRIERS + 2;
     localparam int PACKETS_MAX = 256;
     localparam int REPLY_WORDS_MAX = 1024;
+    localparam int TAIL_CASES_MAX = 16;
 
     // Vectors from the reference model
     logic [31:0] symbol_stim [SYMBOLS * STIM_STRIDE];
@@ -20,6 +21,7 @@ module tb_host_link;
     logic [39:0] packet_stim [PACKETS_MAX];
     logic [31:0] action_exp [PACKETS_MAX];
     logic [16:0] reply_exp [REPLY_WORDS_MAX];
+    logic [47:0] tail_exp [TAIL_CASES_MAX];
 
     int errors = 0;
     int packet_count = 0;
@@ -162,12 +164,17 @@ module tb_host_link;
         .rx_drop
     );
 
+    // Write SOFT_RESET straight into the register block at a chosen core edge,
+    // since a write over the link lands with the jitter of its crossings
+    logic        direct_wr_en = 1'b0;
+    logic [15:0] direct_wr_data = '0;
+
     prx_registers u_registers (
         .clk               (core_clk),
         .rst_n             (core_rst_n),
-        .wr_en             (reg_wr_en),
-        .wr_addr           (reg_wr_addr),
-        .wr_data           (reg_wr_data),
+        .wr_en             (reg_wr_en | direct_wr_en),
+        .wr_addr           (direct_wr_en ? 8'h02 : reg_wr_addr),
+        .wr_data           (direct_wr_en ? direct_wr_data : reg_wr_data),
         .rd_en             (reg_rd_en),
         .rd_addr           (reg_rd_addr),
         .reply_valid       (reg_reply_valid),
@@ -326,6 +333,7 @@ module tb_host_link;
     logic [16:0] words [$];
     int          last_symbol = -1;
     logic        last_complete = 1'b1;
+    int          flag_expected = -1;
 
     task automatic check_packet();
         int symbol;
@@ -348,6 +356,8 @@ module tb_host_link;
                 return;
             end
             expect_flag = ~last_complete | (symbol != last_symbol + 1);
+            if (flag_expected >= 0) expect_flag = flag_expected[0];
+            flag_expected = -1;
             if (words[0][10] != expect_flag) begin
                 fail($sformatf("symbol %0d truncation flag %0d, expected %0d", symbol, words[0][10], expect_flag));
             end
@@ -491,6 +501,134 @@ module tb_host_link;
         last_symbol = first - 1;
     endtask
 
+    // Count core edges, and find the first one at which the tracker samples a link reset.
+    // The bench reads and drives the core side at falling edges, clear of the design's own updates.
+    int core_edge = 0;
+    int reset_sample_edge = -1;
+    bit reset_watch = 1'b0;
+
+    always @(posedge core_clk) core_edge++;
+
+    always @(negedge core_clk) begin
+        if (reset_watch && reset_sample_edge < 0 && !u_host_tx.running) reset_sample_edge = core_edge + 1;
+    end
+
+    // Soft resets near the end of a symbol packet
+    localparam int ANCHOR_WORD = 0;
+    localparam int ANCHOR_DRAIN = 1;
+    localparam int ANCHOR_REPLY = 2;
+
+    int tail_case_count = 0;
+    int tail_truncations = 0;
+
+    // Start at a falling edge, so that the register block takes the write at the next rising edge
+    task automatic write_soft_reset(input logic [2:0] bits);
+        direct_wr_data = {13'd0, bits};
+        direct_wr_en   = 1'b1;
+        @(negedge core_clk);
+        direct_wr_en = 1'b0;
+    endtask
+
+    task automatic tail_case(input int number, input int symbol, input int next_symbol);
+        logic [47:0] expected;
+        logic [2:0]  bits;
+        int          anchor;
+        int          position;
+        int          lost;
+        int          pulses;
+        logic [5:0]  final_pointer;
+        int          drained_edge;
+        int          length;
+        int          truncations_before;
+        int          received;
+        string       where;
+        string       kind;
+        logic [3:0]  packet [$];
+
+        expected = tail_exp[number];
+        bits     = expected[34:32];
+        anchor   = int'(expected[27:24]);
+        position = int'(expected[23:16]);
+        lost     = int'(expected[15:8]);
+        pulses   = int'(expected[7:4]);
+        length   = int'(symbol_exp[symbol * EXP_STRIDE]);
+        truncations_before = truncated_count;
+        drained_edge = -1;
+        reset_sample_edge = -1;
+        reset_watch = 1'b1;
+        restart_symbols(symbol);
+        run_pass(symbol, 300);
+
+        case (anchor)
+            ANCHOR_WORD: begin
+                // Write when the word is on host_dout
+                do @(negedge core_clk);
+                while (!(host_dout_valid && words.size() == length - position));
+                write_soft_reset(bits);
+                where = $sformatf("at word %0d from the end", position);
+            end
+            ANCHOR_DRAIN: begin
+                // Take the read pointer of the last pop and wait for its first capture, c1
+                do @(negedge core_clk);
+                while (!(host_dout_valid && words.size() == length - 1));
+                final_pointer = u_host_tx.u_out_fifo.rd_ptr_gray;
+                while (u_host_tx.u_out_fifo.u_rd_ptr_sync.stage1 != final_pointer) @(negedge core_clk);
+                drained_edge = core_edge;
+
+                // Write so that the tracker samples the reset at c1 + position
+                repeat (position - 2) @(negedge core_clk);
+                write_soft_reset(bits);
+                where = $sformatf("at c1+%0d", position);
+            end
+            default: begin
+                // Queue a register reply behind the packet, and write when it starts on host_dout
+                repeat (40) @(posedge host_clk);
+                actions_expected.push_back({4'd2, 20'd0, 8'h00});
+                expect_reply(8'h00, 16'h5052);
+                packet = {4'd2, 4'd0, 4'd0};
+                send_nibbles(packet);
+                do @(negedge core_clk);
+                while (!(host_dout_valid && host_frame_start && host_dout[15:14] == 2'b01));
+                write_soft_reset(bits);
+                where = "at the reply behind the packet";
+            end
+        endcase
+
+        // Let the reset end, then check the packet and the pulses
+        repeat (200) @(posedge core_clk);
+        reset_watch = 1'b0;
+        received = words.size();
+        if (anchor == ANCHOR_REPLY) reply_expected.delete();
+        flush_packet();
+        kind = "datapath";
+        if (bits[1]) kind = "link";
+        $display("tail case %0d: %s reset %s%s, %0d of %0d words received, %0d truncated pulses, expected %0d with bit 10 = %0d",
+                 number, kind, where,
+                 anchor == ANCHOR_DRAIN ? $sformatf(" (sampled at c1+%0d)", reset_sample_edge - drained_edge) : "",
+                 received, length, truncated_count - truncations_before, pulses, expected[0]);
+        if (received != length - lost) fail($sformatf("tail case %0d: %0d of %0d words received, expected %0d", number,
+                                                       received, length, length - lost));
+        if (truncated_count - truncations_before != pulses)
+            fail($sformatf("tail case %0d: %0d truncated pulses, expected %0d", number,
+                           truncated_count - truncations_before, pulses));
+        if (anchor == ANCHOR_DRAIN && reset_sample_edge - drained_edge != position)
+            fail($sformatf("tail case %0d: reset sampled at c1+%0d instead of c1+%0d", number,
+                           reset_sample_edge - drained_edge, position));
+        if (anchor != ANCHOR_DRAIN && reset_sample_edge < 0) fail($sformatf("tail case %0d: no reset seen", number));
+        tail_truncations += pulses;
+
+        // Bit 10 of the next header, then IRQ_STATUS read and cleared over the link
+        flag_expected = int'(expected[0]);
+        restart_symbols(next_symbol);
+        run_pass(next_symbol, 300);
+        wait_host_idle(8);
+        flush_packet();
+        if (last_symbol != next_symbol || !last_complete) fail($sformatf("tail case %0d: symbol %0d missing or incomplete",
+                                                                         number, next_symbol));
+        read_register(8'h0E, {9'd0, expected[46:40]});
+        write_register(8'h0E, 16'h007F);
+    endtask
+
     // Watchdog
     initial begin
         #50ms;
@@ -504,6 +642,7 @@ module tb_host_link;
     int replies_before;
     int drops_before;
     logic [3:0] nibbles [$];
+    int tail_symbols [4] = '{5, 15, 11, 9};
 
     initial begin
         $readmemh({`VECTORS, "/host_link_symbols.stim"}, symbol_stim);
@@ -512,6 +651,10 @@ module tb_host_link;
         $readmemh({`VECTORS, "/host_link_packets.stim"}, packet_stim);
         $readmemh({`VECTORS, "/host_link_actions.exp"}, action_exp);
         $readmemh({`VECTORS, "/host_link_replies.exp"}, reply_exp);
+        $readmemh({`VECTORS, "/host_link_reset_tail.exp"}, tail_exp);
+        for (int number = 0; number < TAIL_CASES_MAX && tail_exp[number][34:32] != 3'd0; number++) begin
+            tail_case_count = number + 1;
+        end
         for (int number = 0; number < PACKETS_MAX && packet_stim[number][39:36] != 4'd0; number++) begin
             packet_count = number + 1;
         end
@@ -718,11 +861,22 @@ module tb_host_link;
         flush_packet();
         if (last_symbol != 6 || !last_complete) fail("symbol 6 missing or incomplete");
 
+        // Link and datapath resets near the end of a packet, against the model
+        $display("phase 10: %0d soft resets near the end of a packet", tail_case_count);
+        write_register(8'h0E, 16'h007F);
+        for (int number = 0; number < tail_case_count; number++) begin
+            tail_case(number, tail_symbols[number % 4], 7);
+        end
+        if (truncated_count != 7 + tail_truncations)
+            fail($sformatf("%0d truncations after the resets near the end, expected %0d", truncated_count,
+                           7 + tail_truncations));
+
         // Counters seen by the host
-        $display("phase 10: counters");
+        $display("phase 11: counters");
         read_register(8'h10, 16'(truncated_count));
         read_register(8'h11, 16'(rx_drop_count + reply_drop_count));
-        if (truncated_count != 7) fail($sformatf("%0d truncations, expected 7", truncated_count));
+        if (truncated_count != 7 + tail_truncations)
+            fail($sformatf("%0d truncations, expected %0d", truncated_count, 7 + tail_truncations));
 
         $display("tb_host_link: %0d symbol packets (%0d complete, %0d cut), %0d replies, %0d truncations, %0d input drops, %0d reply drops",
                  symbols_received, symbols_complete, symbols_cut, replies_received, truncated_count, rx_drop_count, reply_drop_count);

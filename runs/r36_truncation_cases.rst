@@ -1,0 +1,147 @@
+Truncation cases near the end of a packet
+=========================================
+
+In release 1.3, ``packet_open`` in ``prx_host_tx`` clears when a symbol
+packet's last word enters the 32-word output FIFO. A link or datapath soft
+reset during about the last 32 words that the serializer sends therefore cuts
+the packet without a ``truncated`` pulse and without bit 10 of the next
+header. r36 adds cases for that stretch of the packet and for the boundary
+that the fix sets (Host link, Resets), and runs them on the RTL of release
+1.3 before any RTL change. The RTL of commit 4ba78bc is that of release 1.3
+(checksum ``688db5b6e6b2``, as computed by the synthesis script).
+
+What was run
+------------
+
+Both benches were built with Verilator 5.046. The host link unit bench
+(``tests/unit/host_link/run.sh``) ran with its 14 new cases, listed below. The
+chip bench (``tests/run_bench.sh``) ran all 12 runs of ``design.json``, where
+``reset_tail`` now stands in place of ``reset_link``. ``reset_link`` also ran
+on its own. Nothing else was run, and no flow stage.
+
+Cases
+-----
+
+Each unit case writes ``SOFT_RESET`` into the register block at a chosen
+``core_clk`` edge during a symbol packet of 274 to 634 words and reads back
+``IRQ_STATUS`` after the next packet. The expected pulses, bit 10 and
+``IRQ_STATUS`` come from ``reset_near_end`` in the link model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 40 16 24
+
+   * - Cases
+     - Reset
+     - Reset written or sampled
+     - Words lost
+     - Expected report
+   * - 0, 7
+     - link, datapath
+     - While the word 32 from the end is on ``host_dout``
+     - 32
+     - 1 pulse, bit 10
+   * - 1, 8
+     - link, datapath
+     - While the word 16 from the end is on ``host_dout``
+     - 16
+     - 1 pulse, bit 10
+   * - 2, 9
+     - link, datapath
+     - While the word before the last is on ``host_dout``, with the last
+       word still in the FIFO
+     - 2
+     - 1 pulse, bit 10
+   * - 3, 10
+     - link, datapath
+     - While the popped last word is on ``host_dout``
+     - 1
+     - 1 pulse, bit 10
+   * - 4, 11
+     - link, datapath
+     - Sampled by the tracker at c1 + 6
+     - 0
+     - 1 pulse, bit 10
+   * - 5, 12
+     - link, datapath
+     - Sampled by the tracker at c1 + 7
+     - 0
+     - none
+   * - 6, 13
+     - link, datapath
+     - While a register reply queued behind the packet starts on
+       ``host_dout``
+     - 0 of the packet
+     - 1 pulse, bit 10
+
+``reset_tail`` of the chip bench repeats ``reset_link`` and then writes
+``SOFT_RESET`` over the link while word 376 of the 402-word packet of symbol
+1 in the last frame is being sent. The reset cuts the packet 16 words before
+its end, and the bench expects bit 10 in the next header and ``TRUNC_COUNT``
+2.
+
+Results on the release 1.3 RTL
+------------------------------
+
+The unit bench fails. Its progress lines and first 20 errors, as printed::
+
+    phase 10: 14 soft resets near the end of a packet
+    tail case 0: link reset at word 32 from the end, 242 of 274 words received, 0 truncated pulses, expected 1 with bit 10 = 1
+    FAIL: 9398494878 ps: tail case 0: 0 truncated pulses, expected 1
+    FAIL: 9413820000 ps: symbol 7 truncation flag 0, expected 1
+    FAIL: 9413820000 ps: symbol 7 word 0 is 10230, expected 10630
+    FAIL: 9574780000 ps: reply word 1 is 00002, expected 0000a
+    tail case 1: link reset at word 16 from the end, 288 of 304 words received, 0 truncated pulses, expected 1 with bit 10 = 1
+    FAIL: 9591612153 ps: tail case 1: 0 truncated pulses, expected 1
+    FAIL: 9606940000 ps: symbol 7 truncation flag 0, expected 1
+    FAIL: 9606940000 ps: symbol 7 word 0 is 10230, expected 10630
+    FAIL: 9767900000 ps: reply word 1 is 00002, expected 0000a
+    tail case 2: link reset at word 2 from the end, 438 of 440 words received, 0 truncated pulses, expected 1 with bit 10 = 1
+    FAIL: 9790770853 ps: tail case 2: 0 truncated pulses, expected 1
+    FAIL: 9806100000 ps: symbol 7 truncation flag 0, expected 1
+    FAIL: 9806100000 ps: symbol 7 word 0 is 10230, expected 10630
+    FAIL: 9967060000 ps: reply word 1 is 00002, expected 0000a
+    tail case 3: link reset at word 1 from the end, 633 of 634 words received, 0 truncated pulses, expected 1 with bit 10 = 1
+    FAIL: 9997695909 ps: tail case 3: 0 truncated pulses, expected 1
+    FAIL: 10013020000 ps: symbol 7 truncation flag 0, expected 1
+    FAIL: 10013020000 ps: symbol 7 word 0 is 10230, expected 10630
+    FAIL: 10173980000 ps: reply word 1 is 00002, expected 0000a
+    tail case 4: link reset at c1+6 (sampled at c1+6), 274 of 274 words received, 0 truncated pulses, expected 1 with bit 10 = 1
+    FAIL: 10190254873 ps: tail case 4: 0 truncated pulses, expected 1
+    FAIL: 10205580000 ps: symbol 7 truncation flag 0, expected 1
+    FAIL: 10205580000 ps: symbol 7 word 0 is 10230, expected 10630
+    FAIL: 10366540000 ps: reply word 1 is 00002, expected 0000a
+    tail case 5: link reset at c1+7 (sampled at c1+7), 304 of 304 words received, 0 truncated pulses, expected 0 with bit 10 = 0
+    tail case 6: link reset at the reply behind the packet, 440 of 440 words received, 0 truncated pulses, expected 1 with bit 10 = 1
+    tail case 7: datapath reset at word 32 from the end, 602 of 634 words received, 0 truncated pulses, expected 1 with bit 10 = 1
+    tail case 8: datapath reset at word 16 from the end, 258 of 274 words received, 0 truncated pulses, expected 1 with bit 10 = 1
+    tail case 9: datapath reset at word 2 from the end, 302 of 304 words received, 0 truncated pulses, expected 1 with bit 10 = 1
+    tail case 10: datapath reset at word 1 from the end, 439 of 440 words received, 0 truncated pulses, expected 1 with bit 10 = 1
+    tail case 11: datapath reset at c1+6 (sampled at c1+6), 634 of 634 words received, 0 truncated pulses, expected 1 with bit 10 = 1
+    tail case 12: datapath reset at c1+7 (sampled at c1+7), 274 of 274 words received, 0 truncated pulses, expected 0 with bit 10 = 0
+    tail case 13: datapath reset at the reply behind the packet, 304 of 304 words received, 0 truncated pulses, expected 1 with bit 10 = 1
+    phase 11: counters
+    tb_host_link: 48 symbol packets (34 complete, 14 cut), 72 replies, 7 truncations, 32 input drops, 1 reply drops
+    FAIL: 50 errors
+    FAIL: tb_host_link
+
+Every case that expects a report gets none, and the two c1 + 7 cases pass.
+The bench prints only its first 20 errors, so the errors of cases 6 to 13
+show in their progress lines alone. The words lost match the cases, so the
+resets land where the cases place them. The copy with the tracker on the link
+reset was not reached, because ``run.sh`` stops at the first failure.
+
+The chip bench fails ``reset_tail`` alone, as printed::
+
+    test=reset_tail          FAIL   0.96 s
+        [ 1011.158 us] ERROR symbol 10 header word 0 is 0030, expected 0430
+        [ 1078.521 us] ERROR register 10 reads 0001, expected 0002 under mask ffff
+        [ 1079.162 us] ERROR register 0e reads 0060, expected 000a under mask 0008
+    12 runs, 1 failed, 12.93 s in all
+
+Its log places the second reset as intended::
+
+    [  975.318 us] SOFT_RESET 010
+    [  975.758 us] symbol packet 9 cut by the reset with 16 words to go
+
+The other 11 runs pass, and ``reset_link`` passes on its own (0.76 s).
