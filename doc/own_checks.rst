@@ -263,7 +263,22 @@ nearest cluster centre, in a straight line between the centres. The check
 prints the number of clusters, the cells by type, the spare area and its
 shares of the other standard cells and of the core.
 
-The self-test writes a small design of two clusters and three logic cells as
+After a metal-only revision, you give the check the revision's list of the
+spares that it connected as logic with ``--used`` (a CSV file with the
+header ``logic,instance,cell,x_um,y_um``). A listed spare must be in the plan
+and of the listed cell, and it is held to its planned place, orientation,
+FIRM status and dont_touch mark like any other spare. In place of the tie and
+unconnected rules, its output must drive at least one load and none of its
+inputs may float. A used flop keeps SCD and SCE on a tie of its own cluster,
+and its CLK must be on a net of the clock tree, which the check takes to be
+a net of type CLOCK. A spare that is not listed is held to every rule above,
+so a spare that the revision connected but left out of the list fails. The
+check prints the number of used spares in each cluster. You run it on the
+revision's final database, because the revision lifts the dont_touch marks
+of the used spares and of their tie nets while it connects them, and only
+its final stage puts them back.
+
+The self-test writes a small design of two clusters and four logic cells as
 DEF from the kit's LEF and the flow's cluster settings, and the plan beside
 it, with a list of the cells and nets that the flow would mark dont_touch,
 since a DEF does not carry the mark. The good design must pass. Nine copies
@@ -272,6 +287,17 @@ cluster's inputs all on one tie, one spare left unmarked, one spare
 removed, one input left floating, both of those at once, a spare flop's
 clock pin moved onto a clock net, a spare flop's scan input joined to a
 logic net, and a logic cell moved 205 um from every cluster.
+The self-test then connects five spares of the good design as logic (an
+inverter, a flop, the multiplexer and a NAND2 of one cluster and the buffer
+of the other) and lists them with ``--used``, and that design must pass.
+Seven copies of it must each fail: a used output that drives nothing, the
+used flop's SCE on a logic net, its CLK on a reset net, a used input left
+floating, a listed spare that the plan does not hold, a listed cell that
+differs from the database, and a connected spare left out of the list.
+``--work`` puts the logs and the self-test designs in a folder of your
+choice.
+
 ``make spare-map`` runs the same check with ``--map`` and writes
-``doc/spare_map.csv``.
+``doc/spare_map.csv``. The map's ``used`` column holds the logic name of
+each spare listed with ``--used`` and is empty for every other spare.
 
