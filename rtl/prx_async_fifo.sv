@@ -13,6 +13,7 @@ module prx_async_fifo #(
     input  logic             wr_en,
     input  logic [WIDTH-1:0] wr_data,
     output logic             wr_full,
+    output logic             wr_empty,
 
     input  logic             rd_clk,
     input  logic             rd_rst_n,
@@ -65,6 +66,9 @@ module prx_async_fifo #(
             storage[wr_ptr_bin[ADDR_BITS-1:0]] <= wr_data;
         end
     end
+
+    // Flag every written word read, as the write side sees it
+    assign wr_empty = wr_ptr_gray_next == rd_ptr_gray_sync;
 
     prx_sync #(
         .WIDTH (ADDR_BITS + 1)

@@ -145,3 +145,83 @@ Its log places the second reset as intended::
     [  975.758 us] symbol packet 9 cut by the reset with 16 words to go
 
 The other 11 runs pass, and ``reset_link`` passes on its own (0.76 s).
+
+The fix
+-------
+
+``rtl/prx_async_fifo.sv`` gains the output ``wr_empty`` after ``wr_full``,
+true when the next write pointer equals the synchronized read pointer. The
+other two instances of the FIFO leave it open. In ``rtl/prx_host_tx.sv``,
+``u_out_fifo`` drives ``fifo_drained`` from it, and the tracker gains
+``packet_draining`` and ``drain_seen[3:0]``, reset by ``por_n``.
+``packet_draining`` is set at ``packet_end`` and cleared by
+``drain_seen[3]`` or while ``running`` is 0, ``drain_seen`` shifts in
+``packet_draining & fifo_drained``, and ``reset_cut`` becomes
+``(packet_open | packet_draining) & ~running``. Nothing else changes. The RTL
+checksum becomes ``fa739df66f2c``.
+
+Results with the fix
+--------------------
+
+The host link unit bench passes, and its copy with the tracker on the link
+reset still fails as it must::
+
+    tail case 0: link reset at word 32 from the end, 242 of 274 words received, 1 truncated pulses, expected 1 with bit 10 = 1
+    tail case 1: link reset at word 16 from the end, 288 of 304 words received, 1 truncated pulses, expected 1 with bit 10 = 1
+    tail case 2: link reset at word 2 from the end, 438 of 440 words received, 1 truncated pulses, expected 1 with bit 10 = 1
+    tail case 3: link reset at word 1 from the end, 633 of 634 words received, 1 truncated pulses, expected 1 with bit 10 = 1
+    tail case 4: link reset at c1+6 (sampled at c1+6), 274 of 274 words received, 1 truncated pulses, expected 1 with bit 10 = 1
+    tail case 5: link reset at c1+7 (sampled at c1+7), 304 of 304 words received, 0 truncated pulses, expected 0 with bit 10 = 0
+    tail case 6: link reset at the reply behind the packet, 440 of 440 words received, 1 truncated pulses, expected 1 with bit 10 = 1
+    tail case 7: datapath reset at word 32 from the end, 602 of 634 words received, 1 truncated pulses, expected 1 with bit 10 = 1
+    tail case 8: datapath reset at word 16 from the end, 258 of 274 words received, 1 truncated pulses, expected 1 with bit 10 = 1
+    tail case 9: datapath reset at word 2 from the end, 302 of 304 words received, 1 truncated pulses, expected 1 with bit 10 = 1
+    tail case 10: datapath reset at word 1 from the end, 439 of 440 words received, 1 truncated pulses, expected 1 with bit 10 = 1
+    tail case 11: datapath reset at c1+6 (sampled at c1+6), 634 of 634 words received, 1 truncated pulses, expected 1 with bit 10 = 1
+    tail case 12: datapath reset at c1+7 (sampled at c1+7), 274 of 274 words received, 0 truncated pulses, expected 0 with bit 10 = 0
+    tail case 13: datapath reset at the reply behind the packet, 304 of 304 words received, 1 truncated pulses, expected 1 with bit 10 = 1
+    phase 11: counters
+    tb_host_link: 48 symbol packets (34 complete, 14 cut), 72 replies, 19 truncations, 32 input drops, 1 reply drops
+    PASS
+    run: PASS, and the tracker on the link reset fails as it must
+
+The chip bench passes all 12 runs of ``design.json``::
+
+    test=workload            PASS   0.92 s  FIGURE symbol_cycles 6096 FIGURE fft_window_start_ns 867736 FIGURE fft_window_end_ns 877736 FIGURE est_window_start_ns 902575 FIGURE est_window_end_ns 912575
+    test=guard264            PASS   0.45 s  FIGURE symbol_cycles_guard264 6183
+    test=registers           PASS   0.65 s
+    test=reset_afe           PASS   0.74 s
+    test=reset_tail          PASS   1.02 s
+    test=reset_core          PASS   0.99 s
+    test=reset_pin           PASS   1.19 s
+    test=host_stop           PASS   0.70 s
+    test=tone_map            PASS   1.69 s
+    test=impulse             PASS   0.62 s
+    test=offset              PASS   2.08 s
+    test=gain                PASS   0.63 s
+    12 runs, 0 failed, 11.69 s in all
+
+``reset_link`` passes on its own (0.58 s), and the bench's self-test catches
+all six damaged cases. The other unit benches pass: ``frontend`` (12 of 12,
+with the FIFO at 40 ns and 8.333 ns), ``registers``, ``slot_timer`` (4 of 4),
+``framer`` (4 of 4), ``estimator`` (7 of 7) and ``fft`` (9 of 9).
+
+``tests/unit/host_link/synth.sh`` maps the units at the slow corner without
+wires and passes. Against the same script on the release 1.3 files of the two
+changed modules, ``prx_host_tx`` has 884 flip-flops instead of 879, 4,447
+cells instead of 4,546, and a worst slack of 3.17 ns instead of 3.24 ns. The
+cell count moves with ABC's mapping of the whole unit, and it is not the
+size of the change.
+
+The sign-off command on the sources, ``signoff run signoff/prx_chip.toml
+--only lock,design,bench -j 4``, printed::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  bench        17 of 17 items passed, 14 s
+    SIGNOFF PARTIAL prx_chip (not signed off): 3 passed; not run: coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+
+Its bench check ran ``test=reset_tail`` among the 12 runs. With 13 runs the
+design check fails (``bench/runs: 13 runs (at most 12)``, tried on a scratch
+copy), which is why ``reset_tail`` replaces ``reset_link`` in the list.
+Coverage, mutants, gate simulation and the flow were not run.
