@@ -473,6 +473,46 @@ of every symbol (``magnitude_first``), while the reset abandons the symbol in
 progress and clears ``count_last``. The extra count is therefore overwritten
 before ``sym_info.impulse`` reads it, and no output can show the mutant.
 
+Truncation tracker
+~~~~~~~~~~~~~~~~~~
+
+The sign-off's draw of 50 mutants over the whole RTL seldom lands on the few
+lines that follow a symbol packet until the output FIFO drains, so the host
+link unit bench has mutants of its own there.
+``tests/unit/host_link/mutants.sh`` builds the bench on a copy of the RTL
+with each one and fails when a verdict differs from this list. In r36 it caught 9 of 9. Before the cases with a
+reply written at c1 + 2 and c1 + 3 were added, the mutant of ``wr_empty``
+survived and the script failed on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Mutant
+     - First case that catches it
+   * - ``packet_draining`` left out of ``reset_cut``
+     - Link reset at word 32 from the end, no pulse
+   * - ``packet_draining`` cleared by ``drain_seen[2]``
+     - Link reset sampled at c1 + 6, no pulse
+   * - ``packet_draining`` cleared by ``drain_seen[0]``
+     - Link reset sampled at c1 + 6, no pulse
+   * - ``packet_draining`` never set at ``packet_end``
+     - Link reset at word 32 from the end, no pulse
+   * - ``packet_draining`` not cleared while ``running`` is 0
+     - Link reset at word 32 from the end, 5 pulses
+   * - ``drain_seen`` loaded without ``fifo_drained``
+     - Link reset at word 16 from the end, no pulse
+   * - ``drain_seen`` shifted towards bit 0
+     - Link reset sampled at c1 + 6, no pulse
+   * - ``wr_empty`` compared with ``wr_ptr_gray`` instead of
+       ``wr_ptr_gray_next``
+     - Link reset during a reply whose first word was written at c1 + 2, no
+       pulse
+   * - ``packet_draining`` and ``drain_seen`` reset by ``core_rst_n``
+       instead of ``por_n``
+     - Link reset at word 32 from the end, no pulse, because the reset clears
+       ``packet_draining`` before the tracker samples it
+
 What is not checked
 -------------------
 

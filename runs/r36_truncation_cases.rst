@@ -225,3 +225,60 @@ Its bench check ran ``test=reset_tail`` among the 12 runs. With 13 runs the
 design check fails (``bench/runs: 13 runs (at most 12)``, tried on a scratch
 copy), which is why ``reset_tail`` replaces ``reset_link`` in the list.
 Coverage, mutants, gate simulation and the flow were not run.
+
+Mutants of the new lines
+------------------------
+
+``tests/unit/host_link/mutants.sh`` puts each mutant into a copy of the RTL,
+runs the unit bench on it without the copy that resets the tracker with the
+link, and compares the verdict with its list. Its first run listed every
+mutant as caught and failed, because comparing ``wr_empty`` with
+``wr_ptr_gray`` survived. Its lines, with the build folder written as
+``BUILD_DIR``::
+
+    empty_on_current_pointer     survived listed caught
+    FAIL: empty_on_current_pointer survived, listed as caught, see BUILD_DIR/host_link_mutants/empty_on_current_pointer.log
+    mutants: 8 of 9 caught
+    FAIL: 1 differ from the list
+
+That mutant differs from the design only when a word is written in the cycle
+that ends at c1 + 2, where the write side first sees the FIFO empty. Two link
+cases were therefore added. The bench predicts the last pop one ``host_clk``
+cycle ahead and issues a read of ``ID`` straight to the register block, so
+that the reply's first word is written at c1 + 2 or at c1 + 3, checks the
+edges it got, and resets while the reply starts on ``host_dout``. The model
+gives a report at c1 + 2 and none at c1 + 3. On the release 1.3 RTL the
+first of them fails like the other cases and the second passes::
+
+    tail case 14: link reset at the reply written at c1+2, 440 of 440 words received, 0 truncated pulses, expected 1 with bit 10 = 1
+    tail case 15: link reset at the reply written at c1+3, 634 of 634 words received, 0 truncated pulses, expected 0 with bit 10 = 0
+
+With the fix, the unit bench passes all 16 cases, and the tracker copy on
+the link reset still fails as it must::
+
+    tail case 14: link reset at the reply written at c1+2, 440 of 440 words received, 1 truncated pulses, expected 1 with bit 10 = 1
+    tail case 15: link reset at the reply written at c1+3, 634 of 634 words received, 0 truncated pulses, expected 0 with bit 10 = 0
+    tb_host_link: 52 symbol packets (38 complete, 14 cut), 74 replies, 20 truncations, 32 input drops, 1 reply drops
+    PASS
+    run: PASS, and the tracker on the link reset fails as it must
+
+The script then catches all nine mutants, as printed::
+
+    design                       passes
+    cut_without_draining         caught   listed caught   FAIL: 9398494878 ps: tail case 0: 0 truncated pulses, expected 1
+    clear_at_drain_seen_2        caught   listed caught   FAIL: 10190254873 ps: tail case 4: 0 truncated pulses, expected 1
+    clear_at_drain_seen_0        caught   listed caught   FAIL: 10190254873 ps: tail case 4: 0 truncated pulses, expected 1
+    no_set_at_packet_end         caught   listed caught   FAIL: 9398494878 ps: tail case 0: 0 truncated pulses, expected 1
+    no_clear_while_reset         caught   listed caught   FAIL: 9398494878 ps: tail case 0: 5 truncated pulses, expected 1
+    drain_seen_without_drained   caught   listed caught   FAIL: 9591612153 ps: tail case 1: 0 truncated pulses, expected 1
+    drain_seen_shifted_down      caught   listed caught   FAIL: 10190254873 ps: tail case 4: 0 truncated pulses, expected 1
+    empty_on_current_pointer     caught   listed caught   FAIL: 12166375825 ps: tail case 14: 0 truncated pulses, expected 1
+    draining_on_link_reset       caught   listed caught   FAIL: 9398494878 ps: tail case 0: 0 truncated pulses, expected 1
+    mutants: 9 of 9 caught
+    mutants: PASS
+
+``draining_on_link_reset`` resets ``packet_draining`` and ``drain_seen``
+with ``core_rst_n``. The link reset then clears ``packet_draining`` at once,
+before the tracker samples ``running`` low, and no cut after the last push is
+reported. No mutant survives. The sign-off's own mutants check was not run
+on this RTL.

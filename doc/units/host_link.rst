@@ -380,6 +380,10 @@ the first ``core_clk`` edge that captures the changed pointer, one edge later
 if that capture goes metastable. ``rd_ptr_gray_sync`` shows the pointer after
 c1 + 1, ``fifo_drained`` is then true, ``drain_seen[0]`` loads at c1 + 2,
 ``drain_seen[3]`` at c1 + 5, and ``packet_draining`` clears at c1 + 6.
+A reply whose first word is written after the pop but no later than edge
+c1 + 2 keeps ``fifo_drained`` low at that edge, so the packet is followed
+until the reply has drained as well. A reply written from c1 + 3 on leaves the
+end at c1 + 6.
 
 .. list-table::
    :header-rows: 1
@@ -444,14 +448,24 @@ during a pass. It checks:
   ``host_dout`` (the last two with the last word still in the FIFO and
   popped), sampled by the tracker at c1 + 6 and at c1 + 7, and while a
   register reply queued behind the packet starts on ``host_dout``. The bench
-  finds c1 by watching ``u_rd_ptr_sync`` inside ``u_out_fifo``. Each case
-  checks the words received, the ``truncated`` pulses, bit 10 of the next
-  header and ``IRQ_STATUS`` against ``reset_near_end`` of the model, whose
-  expected results are in ``tests/cases/host_link_reset_tail.exp``
+  finds c1 by watching ``u_rd_ptr_sync`` inside ``u_out_fifo``.
+- two link resets during a reply to a read of ``ID`` issued straight to
+  ``prx_registers``, timed so that the reply's first word is written at
+  c1 + 2, which is reported, and at c1 + 3, which is not. The bench predicts
+  c1 from the pop one ``host_clk`` cycle ahead and checks the edges it got.
+  These 16 cases check the words received, the ``truncated`` pulses, bit 10
+  of the next header and ``IRQ_STATUS`` against ``reset_near_end`` of the
+  model, whose expected results are in
+  ``tests/cases/host_link_reset_tail.exp``
 - the counters read back over the link
 
 The same testbench is built a second time with the tracker reset by the link
 reset instead of ``por_n``, and that run must fail.
+
+``tests/unit/host_link/mutants.sh`` runs the testbench on nine mutants of the
+tracker's draining logic and of ``wr_empty``, each in a copy of the RTL, and
+fails when a mutant's verdict differs from the one it lists or a copy cannot
+be run. The Verification document lists the mutants.
 
 ``tests/unit/host_link/synth.sh`` maps the three units and both FIFO sizes
 at the slow corner with the flow's ABC script and times them with OpenSTA

@@ -325,15 +325,17 @@ class TruncationTracker:
         self.running = int(bool(link_reset_n))
 
 
-def reset_near_end(bits, write_edge, drained_edge=None, header_edge=-400, next_header_edge=None):
+def reset_near_end(bits, write_edge, drained_edge=None, reply_edge=None, header_edge=-400, next_header_edge=None):
     """Return what the host sees of a soft reset near the end of a symbol packet.
 
     Edges count core clock edges from the push of the packet's last word (edge
     0). The register block takes the SOFT_RESET write of ``bits`` at
     ``write_edge``, so the tracker first sees ``running`` low one edge later.
     ``drained_edge`` is c1, the first edge that captures the read pointer after
-    the last pop, or None when the reset comes first. The result is (truncated
-    pulses, bit 10 of the next header, IRQ_STATUS before any clear).
+    the last pop, or None when the reset comes first. A reply whose first word
+    is written at ``reply_edge`` keeps the FIFO from being seen empty from that
+    edge on. The result is (truncated pulses, bit 10 of the next header,
+    IRQ_STATUS before any clear).
     """
     if next_header_edge is None:
         next_header_edge = write_edge + SOFT_PULSE_CYCLES + SOFT_SETTLE_CYCLES + 100
@@ -349,6 +351,7 @@ def reset_near_end(bits, write_edge, drained_edge=None, header_edge=-400, next_h
         link_arst_n = not registers.outputs()["soft"] & (SOFT_LINK | SOFT_DATAPATH)
         core_rst_n = stages[-1]
         drained = drained_edge is not None and edge >= drained_edge + POINTER_SYNC_STAGES
+        drained = drained and (reply_edge is None or edge < reply_edge)
         builder_cleared = builder_cleared or not core_rst_n
         header_push = int(edge == next_header_edge or (edge == header_edge and not builder_cleared))
         packet_end = int(edge == 0 and not builder_cleared)

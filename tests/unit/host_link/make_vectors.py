@@ -108,12 +108,18 @@ def action_word(action):
 # Soft resets near the end of a symbol packet. A WORD case writes SOFT_RESET
 # when the word that many from the end is on host_dout, a DRAIN case has the
 # tracker sample the reset that many edges after c1, and a REPLY case writes it
-# when a reply queued behind the packet starts on host_dout.
+# when a reply queued behind the packet starts on host_dout. A RACE case writes
+# the reply's first word that many edges after c1, and resets during the reply.
 ANCHOR_WORD = 0
 ANCHOR_DRAIN = 1
 ANCHOR_REPLY = 2
+ANCHOR_RACE = 3
 TAIL_POSITIONS = [(ANCHOR_WORD, 32), (ANCHOR_WORD, 16), (ANCHOR_WORD, 2), (ANCHOR_WORD, 1),
                   (ANCHOR_DRAIN, 6), (ANCHOR_DRAIN, 7), (ANCHOR_REPLY, 0)]
+RACE_POSITIONS = [2, 3]
+
+# Reset a RACE case well after c1, while the reply is on host_dout
+RACE_RESET_EDGE = 20
 
 # Place c1 after the last push by the drain time of a full output FIFO
 DRAIN_EDGE = 160
@@ -122,18 +128,21 @@ DRAIN_EDGE = 160
 def tail_cases():
     """Return one line per case: IRQ_STATUS, SOFT_RESET bits, anchor, position,
     words lost at the host, truncated pulses and bit 10 of the next header."""
+    cases = [(bits, anchor, position) for bits in (link.SOFT_LINK, link.SOFT_DATAPATH)
+             for anchor, position in TAIL_POSITIONS]
+    cases += [(link.SOFT_LINK, ANCHOR_RACE, position) for position in RACE_POSITIONS]
     lines = []
-    for bits in (link.SOFT_LINK, link.SOFT_DATAPATH):
-        for anchor, position in TAIL_POSITIONS:
-            if anchor == ANCHOR_DRAIN:
-                outcome = link.reset_near_end(bits, DRAIN_EDGE + position - 1, DRAIN_EDGE)
-                lost = 0
-            else:
-                outcome = link.reset_near_end(bits, 20)
-                lost = position
-            pulses, flag, status = outcome
-            value = status << 40 | bits << 32 | anchor << 24 | position << 16 | lost << 8 | pulses << 4 | flag
-            lines.append(f"{value:012x}\n")
+    for bits, anchor, position in cases:
+        lost = position if anchor == ANCHOR_WORD else 0
+        if anchor == ANCHOR_DRAIN:
+            outcome = link.reset_near_end(bits, DRAIN_EDGE + position - 1, DRAIN_EDGE)
+        elif anchor == ANCHOR_RACE:
+            outcome = link.reset_near_end(bits, DRAIN_EDGE + RACE_RESET_EDGE, DRAIN_EDGE, DRAIN_EDGE + position)
+        else:
+            outcome = link.reset_near_end(bits, 20)
+        pulses, flag, status = outcome
+        value = status << 40 | bits << 32 | anchor << 24 | position << 16 | lost << 8 | pulses << 4 | flag
+        lines.append(f"{value:012x}\n")
     return lines
 
 

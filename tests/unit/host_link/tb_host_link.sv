@@ -12,7 +12,7 @@ module tb_host_link;
     localparam int EXP_STRIDE = 2 + 2 * CARRIERS + 2;
     localparam int PACKETS_MAX = 256;
     localparam int REPLY_WORDS_MAX = 1024;
-    localparam int TAIL_CASES_MAX = 16;
+    localparam int TAIL_CASES_MAX = 24;
 
     // Vectors from the reference model
     logic [31:0] symbol_stim [SYMBOLS * STIM_STRIDE];
@@ -164,10 +164,11 @@ module tb_host_link;
         .rx_drop
     );
 
-    // Write SOFT_RESET straight into the register block at a chosen core edge,
-    // since a write over the link lands with the jitter of its crossings
+    // Write SOFT_RESET and read ID straight at the register block at a chosen core edge,
+    // since a packet over the link lands with the jitter of its crossings
     logic        direct_wr_en = 1'b0;
     logic [15:0] direct_wr_data = '0;
+    logic        direct_rd_en = 1'b0;
 
     prx_registers u_registers (
         .clk               (core_clk),
@@ -175,8 +176,8 @@ module tb_host_link;
         .wr_en             (reg_wr_en | direct_wr_en),
         .wr_addr           (direct_wr_en ? 8'h02 : reg_wr_addr),
         .wr_data           (direct_wr_en ? direct_wr_data : reg_wr_data),
-        .rd_en             (reg_rd_en),
-        .rd_addr           (reg_rd_addr),
+        .rd_en             (reg_rd_en | direct_rd_en),
+        .rd_addr           (direct_rd_en ? 8'h00 : reg_rd_addr),
         .reply_valid       (reg_reply_valid),
         .reply_addr        (reg_reply_addr),
         .reply_data        (reg_reply_data),
@@ -507,16 +508,37 @@ module tb_host_link;
     int reset_sample_edge = -1;
     bit reset_watch = 1'b0;
 
-    always @(posedge core_clk) core_edge++;
+    int reply_write_edge = -1;
+    int capture_edge [64];
+    logic [5:0] stage1_previous = '0;
+    realtime core_rise_time = 0;
+    realtime host_rise_time = 0;
+
+    always @(posedge core_clk) begin
+        core_edge++;
+        core_rise_time = $realtime;
+    end
+
+    always @(posedge host_clk) host_rise_time = $realtime;
 
     always @(negedge core_clk) begin
         if (reset_watch && reset_sample_edge < 0 && !u_host_tx.running) reset_sample_edge = core_edge + 1;
+        if (reset_watch && reply_write_edge < 0 && u_host_tx.fifo_wr_en && u_host_tx.u_builder.state == u_host_tx.u_builder.BUILD_REPLY)
+            reply_write_edge = core_edge + 1;
+        if (u_host_tx.u_out_fifo.u_rd_ptr_sync.stage1 != stage1_previous)
+            capture_edge[u_host_tx.u_out_fifo.u_rd_ptr_sync.stage1] = core_edge;
+        stage1_previous = u_host_tx.u_out_fifo.u_rd_ptr_sync.stage1;
     end
 
     // Soft resets near the end of a symbol packet
     localparam int ANCHOR_WORD = 0;
     localparam int ANCHOR_DRAIN = 1;
     localparam int ANCHOR_REPLY = 2;
+    localparam int ANCHOR_RACE = 3;
+
+    // The reply slot and the builder write a reply's first word 3 edges after the register block takes the read
+    localparam int REPLY_LATENCY = 3;
+    localparam realtime CORE_PERIOD = 8333;
 
     int tail_case_count = 0;
     int tail_truncations = 0;
@@ -543,6 +565,7 @@ module tb_host_link;
         int          received;
         string       where;
         string       kind;
+        realtime     pop_time;
         logic [3:0]  packet [$];
 
         expected = tail_exp[number];
@@ -555,6 +578,7 @@ module tb_host_link;
         truncations_before = truncated_count;
         drained_edge = -1;
         reset_sample_edge = -1;
+        reply_write_edge = -1;
         reset_watch = 1'b1;
         restart_symbols(symbol);
         run_pass(symbol, 300);
@@ -580,6 +604,33 @@ module tb_host_link;
                 write_soft_reset(bits);
                 where = $sformatf("at c1+%0d", position);
             end
+            ANCHOR_RACE: begin
+                // Predict the last pop one host cycle ahead, c1 as the first core edge after it, and
+                // time a read of ID so that the reply's first word is written at c1 + position
+                do @(negedge core_clk);
+                while (!(host_dout_valid && words.size() == length - 2));
+                pop_time = host_rise_time + 40000;
+                while (!(core_rise_time + CORE_PERIOD * (REPLY_LATENCY - position) < pop_time
+                         && pop_time <= core_rise_time + CORE_PERIOD * (REPLY_LATENCY - position + 1)))
+                    @(negedge core_clk);
+                expect_reply(8'h00, 16'h5052);
+                direct_rd_en = 1'b1;
+                @(negedge core_clk);
+                direct_rd_en = 1'b0;
+
+                // Take c1 from the edge at which the synchronizer captured the last pop
+                while (!(host_dout_valid && words.size() == length - 1)) @(negedge core_clk);
+                final_pointer = u_host_tx.u_out_fifo.rd_ptr_gray;
+                while (u_host_tx.u_out_fifo.u_rd_ptr_sync.stage1 != final_pointer) @(negedge core_clk);
+                #1;
+                drained_edge = capture_edge[final_pointer];
+
+                // Write when the reply starts on host_dout
+                do @(negedge core_clk);
+                while (!(host_dout_valid && host_frame_start && host_dout[15:14] == 2'b01));
+                write_soft_reset(bits);
+                where = $sformatf("at the reply written at c1+%0d", reply_write_edge - drained_edge);
+            end
             default: begin
                 // Queue a register reply behind the packet, and write when it starts on host_dout
                 repeat (40) @(posedge host_clk);
@@ -598,7 +649,7 @@ module tb_host_link;
         repeat (200) @(posedge core_clk);
         reset_watch = 1'b0;
         received = words.size();
-        if (anchor == ANCHOR_REPLY) reply_expected.delete();
+        if (anchor == ANCHOR_REPLY || anchor == ANCHOR_RACE) reply_expected.delete();
         flush_packet();
         kind = "datapath";
         if (bits[1]) kind = "link";
@@ -614,6 +665,9 @@ module tb_host_link;
         if (anchor == ANCHOR_DRAIN && reset_sample_edge - drained_edge != position)
             fail($sformatf("tail case %0d: reset sampled at c1+%0d instead of c1+%0d", number,
                            reset_sample_edge - drained_edge, position));
+        if (anchor == ANCHOR_RACE && reply_write_edge - drained_edge != position)
+            fail($sformatf("tail case %0d: reply written at c1+%0d instead of c1+%0d", number,
+                           reply_write_edge - drained_edge, position));
         if (anchor != ANCHOR_DRAIN && reset_sample_edge < 0) fail($sformatf("tail case %0d: no reset seen", number));
         tail_truncations += pulses;
 
