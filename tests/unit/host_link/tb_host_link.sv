@@ -671,7 +671,7 @@ module tb_host_link;
         if (anchor != ANCHOR_DRAIN && reset_sample_edge < 0) fail($sformatf("tail case %0d: no reset seen", number));
         tail_truncations += pulses;
 
-        // Bit 10 of the next header, then IRQ_STATUS read and cleared over the link
+        // Check bit 10 of the next header, then read and clear IRQ_STATUS over the link
         flag_expected = int'(expected[0]);
         restart_symbols(next_symbol);
         run_pass(next_symbol, 300);
