@@ -301,3 +301,148 @@ choice.
 ``doc/spare_map.csv``. The map's ``used`` column holds the logic name of
 each spare listed with ``--used`` and is empty for every other spare.
 
+Mask comparison
+---------------
+
+``scripts/check_masks.py`` compares the GDS of a metal-only ECO with the GDS
+of the release that it is built on. It shows that the base layers are
+untouched and lists the metal masks that must be made again. Both layouts
+are flattened from ``prx_chip`` down, through the kit cells, the SRAM
+macros, the seal ring and the fill, and every layer/datatype pair found in
+either file is compared by an XOR in KLayout's deep mode. Labels are
+compared by their string and place.
+
+You run it on the revised layout with the base release's GDS, the
+``prx_chip.gds`` view whose checksum the release record gives:
+
+.. code-block:: sh
+
+   python3 scripts/check_masks.py --base <base GDS> --revised build/flow/final/prx_chip.gds
+
+The pairs are sorted into masks by the names in the kit's KLayout layer
+properties, which are read from ``$PDK_ROOT`` at every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 55 30
+
+   * - Class
+     - Layer/datatype pairs
+     - A difference
+   * - Metal
+     - Metal1 to Metal5, Via1 to Via4, TopVia1, TopMetal1, TopVia2 and
+       TopMetal2, each with every purpose that the kit names on its layer
+       number (drawing, pin, fill, nofill, text and the others)
+     - is listed under its mask
+   * - Base
+     - every other pair, such as the wells, implants, Activ, GatPoly, Cont,
+       their fill, SalBlock, ThickGateOx, Passiv, MIM, the marker and
+       recognition layers, and any pair that the kit does not name
+     - fails the check
+
+The check fails if a base layer has a non-empty XOR or a label that is found
+in one file only. It also fails when it cannot give a verdict: a file is
+missing or cannot be read, either file has no ``prx_chip`` cell, the layer
+properties cannot be read or name no metal mask, the database units differ,
+a layer cannot be compared, a worker process stops, or the comparison runs
+past its time-out (3,600 s unless ``--timeout`` says otherwise).
+
+Each layer prints a progress line with its XOR and its time as it finishes.
+The table below is then printed and written as CSV to ``--report``
+(``build/own/masks/masks.csv`` by default), one row for each of the 13 metal
+masks and one for each base layer found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Column
+     - Contents
+   * - ``mask``
+     - Metal mask, or the kit's name of a base layer (``unknown 235/4`` for
+       a pair that the kit does not name)
+   * - ``class``
+     - ``metal`` or ``base``
+   * - ``verdict``
+     - ``same``, ``changed`` for a metal mask that differs, or ``FAIL`` for a
+       base layer that differs
+   * - ``pairs``
+     - Pairs of the mask found in either file
+   * - ``changed_pairs``
+     - Pairs that differ
+   * - ``xor_area_um2``
+     - XOR area of the changed pairs in um2
+   * - ``xor_polygons``
+     - Polygons of that XOR
+   * - ``labels_changed``
+     - Labels found in one file only
+
+The XOR area counts only what differs, so a new wire that crosses existing
+metal of its layer shows less area than its own. A change on TopMetal1,
+TopMetal2, TopVia1 or TopVia2 is listed and passes, although the Integration
+guide's *Metal-only ECO* keeps those layers unchanged. Neither can the
+flattened comparison tell a Metal1 change inside a cell's own layout from a
+Metal1 wire. You judge these rows in the table yourself.
+
+KLayout's deep mode runs the XOR of one layer on one core, so the layers are
+shared among worker processes, ``--threads`` of them (``OWN_THREADS`` by
+default, else 2). The run times below were measured on the release 1.3 GDS of
+r35 (151 MB, 808,241 instances in the top), which has the SHA-256 that the
+*Release 1.3* record gives. Both modified copies were written by KLayout
+from that GDS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 35 15
+
+   * - Revised layout
+     - Workers
+     - Result
+     - Time
+   * - The same GDS
+     - 2
+     - ``PASS``, no mask changed
+     - 150 s
+   * - The same GDS
+     - 4
+     - ``PASS``, no mask changed
+     - 94 s
+   * - The same GDS
+     - 8
+     - ``PASS``, no mask changed
+     - 63 s
+   * - A copy with one ``sg13g2_nand2_1`` of the top moved by 0.48 um
+     - 2
+     - ``FAIL`` on Activ, GatPoly, Cont and pSD, Metal1 listed
+     - 195 s
+   * - A copy with one 10 by 0.2 um Metal2 rectangle added
+     - 2
+     - ``PASS``, Metal2 listed with 1.742 um2 in 7 polygons
+     - 163 s
+
+The largest process held up to 680 MB.
+
+The self-test builds a small chip in a temporary folder from kit cells read
+at run time. It has two rows, the second flipped, of a tie, two inverters, a
+NAND, a fill cell and a flop, with Metal2 wires, Via1 cuts and a ``TEXT``
+label in the top. Each revised copy below is compared with it, and the
+self-test succeeds only when every copy gets its verdict.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Revised copy
+     - Must
+   * - Identical
+     - Pass with no mask changed
+   * - One Metal2 wire added and one Via1 cut moved by 0.48 um
+     - Pass with Metal2 and Via1 listed and no other mask
+   * - The NAND instance moved by one site (0.48 um)
+     - Fail on at least Activ, GatPoly and Cont
+   * - One GatPoly shape removed from the flop's own layout
+     - Fail on GatPoly alone
+   * - A shape added on 250/0, which the kit does not name
+     - Fail on that pair alone
+   * - The ``TEXT`` label renamed
+     - Fail on ``TEXT`` alone
