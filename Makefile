@@ -257,29 +257,96 @@ GDS_LAYOUTS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds
 FINAL := $(FLOW_BUILD)/final
 DIE_UM := 2585.0
 
+# Draw one final folder's GDS: the kit's layouts over its DEF, the seal ring, then the fill
+define draw_gds
+	klayout -zz -r flow/gds.py -rd design=prx_chip -rd in_def=$(1)/prx_chip.def -rd out_gds=$(1)/prx_chip_cells.gds \
+		-rd map_file=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_LAYOUTS)" \
+		2>&1 | tee $(2)
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+		-rd width=$(DIE_UM) -rd height=$(DIE_UM) -rd input=$(1)/prx_chip_cells.gds -rd output=$(1)/prx_chip_sealed.gds \
+		2>&1 | tee -a $(2)
+	klayout -zz -r flow/fill_frontend.py -rd input=$(1)/prx_chip_sealed.gds -rd output=$(1)/prx_chip_frontend.gds \
+		-rd top=prx_chip -rd threads=$(THREADS) 2>&1 | tee -a $(2)
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/filler.py \
+		-rd output_file=$(1)/prx_chip_metal.gds -rd no_activ $(1)/prx_chip_frontend.gds 2>&1 | tee -a $(2)
+	klayout -zz -r flow/fill_metal.py -rd input=$(1)/prx_chip_metal.gds -rd output=$(1)/prx_chip.gds \
+		-rd top=prx_chip -rd threads=$(THREADS) 2>&1 | tee -a $(2)
+endef
+
 .PHONY: gds
 gds: $(FINAL)/prx_chip.gds
 $(FINAL)/prx_chip.gds: $(FINAL)/prx_chip.odb flow/gds.py flow/fill_frontend.py flow/fill_metal.py
-	klayout -zz -r flow/gds.py -rd design=prx_chip -rd in_def=$(FINAL)/prx_chip.def -rd out_gds=$(FINAL)/prx_chip_cells.gds \
-		-rd map_file=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_LAYOUTS)" \
-		2>&1 | tee $(FLOW_BUILD)/logs/11_gds.log
-	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
-		-rd width=$(DIE_UM) -rd height=$(DIE_UM) -rd input=$(FINAL)/prx_chip_cells.gds -rd output=$(FINAL)/prx_chip_sealed.gds \
-		2>&1 | tee -a $(FLOW_BUILD)/logs/11_gds.log
-	klayout -zz -r flow/fill_frontend.py -rd input=$(FINAL)/prx_chip_sealed.gds -rd output=$(FINAL)/prx_chip_frontend.gds \
-		-rd top=prx_chip -rd threads=$(THREADS) 2>&1 | tee -a $(FLOW_BUILD)/logs/11_gds.log
-	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/filler.py \
-		-rd output_file=$(FINAL)/prx_chip_metal.gds -rd no_activ $(FINAL)/prx_chip_frontend.gds 2>&1 | tee -a $(FLOW_BUILD)/logs/11_gds.log
-	klayout -zz -r flow/fill_metal.py -rd input=$(FINAL)/prx_chip_metal.gds -rd output=$@ \
-		-rd top=prx_chip -rd threads=$(THREADS) 2>&1 | tee -a $(FLOW_BUILD)/logs/11_gds.log
+	$(call draw_gds,$(FINAL),$(FLOW_BUILD)/logs/11_gds.log)
+
+# ---------------------------------------------------------------------------
+# Release 1.4: metal-only revision of the release 1.3 base
+# ---------------------------------------------------------------------------
+# The base's final database stays as built; the revision starts from a copy of it and changes wires and vias only.
+# Its inputs are named by content, as the stages above are. The fixed RTL is synthesized on its own, for the
+# equivalence check of the patched netlist.
+
+ECO := $(BUILD)/eco
+ECO_STAMPS := $(ECO)/stamps
+ECO_COMMON := flow/settings.tcl flow/common.tcl flow/eco_settings.tcl $(SDC)
+export ECO_BUILD := $(abspath $(ECO))
+export ECO_BASE := $(abspath $(FINAL))
+
+.PHONY: eco-synth eco-patch-stage eco-route eco-final eco-gds eco base-check
+
+$(ECO_STAMPS)/synth.sum: FORCE
+	@mkdir -p $(ECO_STAMPS)
+	$(call stamp,$(sort $(wildcard rtl/*.sv)) flow/synth.tcl flow/settings.tcl flow/abc_delay.script)
+$(ECO)/synth/prx_chip.v: $(ECO_STAMPS)/synth.sum
+	@mkdir -p $(ECO)/synth/logs
+	SYNTH_RTL_DIR=$(abspath rtl) FLOW_BUILD=$(ECO)/synth $(YOSYS) -q -c flow/synth.tcl -l $(ECO)/synth/logs/1_synth.log > /dev/null
+	@cat $(ECO)/synth/reports/synth_sources.txt
+
+$(ECO_STAMPS)/patch.sum: FORCE | $(FINAL)/prx_chip.odb
+	@mkdir -p $(ECO_STAMPS)
+	$(call stamp,$(ECO_COMMON) flow/eco_patch.tcl flow/eco_timing.tcl $(FINAL)/prx_chip.odb)
+$(ECO)/1_patch.odb: $(ECO_STAMPS)/patch.sum
+	@mkdir -p $(ECO)/logs
+	$(OPENROAD) -no_init -exit -threads $(THREADS) flow/eco_patch.tcl 2>&1 | tee $(ECO)/logs/1_patch.log
+	@for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+		ECO_CORNER=$$corner $(OPENROAD) -no_init -exit -threads $(THREADS) flow/eco_timing.tcl \
+			> $(ECO)/logs/1_patch_timing_$$corner.log 2>&1 || { tail -5 $(ECO)/logs/1_patch_timing_$$corner.log; exit 1; }; \
+		grep "worst" $(ECO)/logs/1_patch_timing_$$corner.log | tail -1; \
+		grep -q "worst .* slack -" $(ECO)/logs/1_patch_timing_$$corner.log && { echo "eco: a new path misses at $$corner"; rm -f $@; exit 1; }; \
+	done; true
+
+$(ECO_STAMPS)/route.sum: FORCE | $(ECO)/1_patch.odb
+	$(call stamp,$(ECO_COMMON) flow/eco_route.tcl $(ECO)/1_patch.odb)
+$(ECO)/2_route.odb: $(ECO_STAMPS)/route.sum
+	$(OPENROAD) -no_init -exit -threads $(THREADS) flow/eco_route.tcl 2>&1 | tee $(ECO)/logs/2_route.log
+
+$(ECO_STAMPS)/final.sum: FORCE | $(ECO)/2_route.odb
+	$(call stamp,$(ECO_COMMON) flow/eco_final.tcl $(ECO)/2_route.odb)
+$(ECO)/final/prx_chip.odb: $(ECO_STAMPS)/final.sum
+	$(OPENROAD) -no_init -exit -threads $(THREADS) flow/eco_final.tcl 2>&1 | tee $(ECO)/logs/3_final.log
+
+$(ECO)/final/prx_chip.gds: $(ECO)/final/prx_chip.odb flow/gds.py flow/fill_frontend.py flow/fill_metal.py
+	$(call draw_gds,$(ECO)/final,$(ECO)/logs/4_gds.log)
+
+eco-synth: $(ECO)/synth/prx_chip.v
+eco-patch-stage: $(ECO)/1_patch.odb
+eco-route: $(ECO)/2_route.odb
+eco-final: $(ECO)/final/prx_chip.odb
+eco-gds: $(ECO)/final/prx_chip.gds
+eco: eco-synth eco-gds
+
+# The rebuilt base against release 1.3's own layout, by the checksums of its DEF, netlists and GDS
+base-check: $(FINAL)/prx_chip.gds
+	cd $(FINAL) && sha256sum --strict -c $(abspath eco/release_1_3_layout.sha256)
 
 # Hand-off views, each kind and corner in a session of its own
 # The views start from a finished final folder and never from the stage chain: a checksum of the final files stands in
-# for $(FINAL)/prx_chip.odb, whose stamp would otherwise rerun every stage behind it. Run `make final gds` first.
+# for $(RELEASE_FINAL)/prx_chip.odb, whose stamp would otherwise rerun every stage behind it. Run `make eco` first.
 VIEWS := $(FLOW_BUILD)/views
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES := func shift capture
 VIEW_FINAL := prx_chip.odb prx_chip.gds prx_chip.v prx_chip_power.v
+# Release 1.4's layout is the revision's; RELEASE_FINAL=$(FINAL) gives release 1.3's views from the base
+RELEASE_FINAL ?= $(ECO)/final
 VIEW_SIGNOFF ?= $(BUILD)/signoff/full
 VIEW_CONSTRAINTS ?= constraints
 export VIEW_CONSTRAINTS
@@ -298,7 +365,7 @@ endef
 
 define view_session
 	@mkdir -p $(VIEWS) $(FLOW_BUILD)/logs
-	$(1) VIEWS_DIR=$(VIEWS) VIEW_SOURCE=$(FINAL) $(OPENROAD) -no_init -exit -threads $(THREADS) flow/views.tcl \
+	$(1) VIEWS_DIR=$(VIEWS) VIEW_SOURCE=$(RELEASE_FINAL) $(OPENROAD) -no_init -exit -threads $(THREADS) flow/views.tcl \
 		> $(FLOW_BUILD)/logs/$(2).log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/$(2).log; exit 1; }
 	@grep '^Views:' $(FLOW_BUILD)/logs/$(2).log
 endef
@@ -314,13 +381,13 @@ views: $(VIEWS)/prx_chip.gds lef liberty spef sdc netlist
 $(VIEWS)/final.sum: FORCE
 	@mkdir -p $(VIEWS)
 	@for file in $(VIEW_FINAL); do \
-		[ -s $(FINAL)/$$file ] || { echo "views: $(FINAL)/$$file is missing, run make final gds first"; exit 1; }; \
+		[ -s $(RELEASE_FINAL)/$$file ] || { echo "views: $(RELEASE_FINAL)/$$file is missing, run make eco first"; exit 1; }; \
 	done
-	@cd $(FINAL) && sha256sum $(VIEW_FINAL) > $(abspath $@).new
+	@cd $(RELEASE_FINAL) && sha256sum $(VIEW_FINAL) > $(abspath $@).new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "views: final layout changed"; fi
 
 $(VIEWS)/prx_chip.gds $(VIEWS)/prx_chip.v $(VIEWS)/prx_chip_power.v: $(VIEWS)/%: $(VIEWS)/final.sum
-	cp $(FINAL)/$* $@
+	cp $(RELEASE_FINAL)/$* $@
 
 $(VIEWS)/prx_chip.lef: $(VIEWS)/final.sum flow/views.tcl
 	$(call view_session,VIEW=lef,view_lef)
@@ -328,7 +395,7 @@ $(VIEWS)/prx_chip.lef: $(VIEWS)/final.sum flow/views.tcl
 # SPEF is the sign-off command's own extraction, copied only when that run timed this very database
 $(VIEWS)/prx_chip_%.spef: $(VIEWS)/final.sum
 	@[ -s $(VIEW_SIGNOFF)/parasitics/$*.spef ] || { echo "views: no sign-off extraction in $(VIEW_SIGNOFF), run make signoff first"; exit 1; }
-	$(call signoff_input,$(FINAL)/prx_chip.odb)
+	$(call signoff_input,$(RELEASE_FINAL)/prx_chip.odb)
 	cp $(VIEW_SIGNOFF)/parasitics/$*.spef $@
 	@echo "views: SPEF $* copied from the sign-off extraction"
 
@@ -391,7 +458,7 @@ doc/images/placed.png: $(FLOW_BUILD)/6_dplace.odb flow/export_boxes.tcl flow/lay
 .PHONY: image-spares
 image-spares:
 	@mkdir -p doc/images $(FLOW_BUILD)/logs
-	EXPORT_ODB=$(FINAL)/prx_chip.odb EXPORT_BOXES=$(FLOW_BUILD)/final_spares.boxes \
+	EXPORT_ODB=$(RELEASE_FINAL)/prx_chip.odb EXPORT_BOXES=$(FLOW_BUILD)/final_spares.boxes \
 		$(OPENROAD) -no_init -exit flow/export_boxes.tcl > $(FLOW_BUILD)/logs/export_spares.log 2>&1
 	klayout -zz -rd boxes=$(FLOW_BUILD)/final_spares.boxes -rd png=$(FLOW_BUILD)/spares.png -rd size=700 -r flow/layout_image.py
 	cp $(FLOW_BUILD)/spares.png doc/images/spares.png
@@ -399,15 +466,15 @@ image-spares:
 # Picture of the routed chip, from the GDS
 .PHONY: image-routed image-trunk
 image-routed: doc/images/routed.png
-doc/images/routed.png: $(FINAL)/prx_chip.gds flow/routed_image.py
+doc/images/routed.png: $(RELEASE_FINAL)/prx_chip.gds flow/routed_image.py
 	@mkdir -p $(@D)
-	klayout -zz -rd gds=$(FINAL)/prx_chip.gds -rd png=$(FLOW_BUILD)/routed.png -rd size=700 -r flow/routed_image.py
+	klayout -zz -rd gds=$(RELEASE_FINAL)/prx_chip.gds -rd png=$(FLOW_BUILD)/routed.png -rd size=700 -r flow/routed_image.py
 	cp $(FLOW_BUILD)/routed.png $@
 
 # The foot of the core_clk trunk: the last trunk buffer, the balance buffers and the tap net's Metal3 and Metal4
 image-trunk: doc/images/trunk.png
-doc/images/trunk.png: $(FINAL)/prx_chip.gds flow/routed_image.py
-	klayout -zz -rd gds=$(FINAL)/prx_chip.gds -rd png=$(FLOW_BUILD)/trunk.png -rd size=700 -rd box=1282,1292,1330,1348 \
+doc/images/trunk.png: $(RELEASE_FINAL)/prx_chip.gds flow/routed_image.py
+	klayout -zz -rd gds=$(RELEASE_FINAL)/prx_chip.gds -rd png=$(FLOW_BUILD)/trunk.png -rd size=700 -rd box=1282,1292,1330,1348 \
 		-rd layers=Metal2,Metal3,Metal4 -r flow/routed_image.py
 	cp $(FLOW_BUILD)/trunk.png $@
 
@@ -425,7 +492,7 @@ FORCE:
 
 .PHONY: signoff
 # The second run takes power and IR around an estimator pass, which the EM check reads beside the peak window.
-signoff: gds
+signoff: base-check eco
 	@status=0; \
 	signoff run signoff/prx_chip.toml --out $(BUILD)/signoff/full -j $(THREADS) || status=1; \
 	signoff run signoff/prx_chip.toml --only power,ir -D window=est --out $(BUILD)/signoff/est -j $(THREADS) || status=1; \
@@ -473,7 +540,9 @@ clean:
 # Every check runs even when an earlier one fails, and the target fails if any did.
 
 OWN_THREADS ?= 2
-OWN_FINAL ?= $(FLOW_BUILD)/final/prx_chip.odb
+OWN_FINAL ?= $(RELEASE_FINAL)/prx_chip.odb
+OWN_BASE_GDS ?= $(FINAL)/prx_chip.gds
+OWN_SPARES_USED ?= $(ECO)/reports/1_patch_spares.csv
 OWN_CHAINS ?= $(FLOW_BUILD)/reports/5_1_stitch_chains.txt
 OWN_CHAIN_ORDER ?= $(FLOW_BUILD)/reports/5_1_stitch_order.txt
 OWN_SPARE_PLAN ?= $(FLOW_BUILD)/reports/5_2_spare_plan.csv
@@ -488,7 +557,8 @@ OWN_CHECKS := \
 	"supply EM|scripts/check_em.py $(OWN_EM_RUNS)" \
 	"clock insertion|scripts/check_clock_insertion.py --db $(OWN_FINAL) --signoff $(OWN_SIGNOFF)" \
 	"trunk width|scripts/check_trunk_width.py --db $(OWN_FINAL)" \
-	"spare cells|scripts/check_spares.py --db $(OWN_FINAL) --plan $(OWN_SPARE_PLAN) --chains $(OWN_CHAIN_ORDER)"
+	"spare cells|scripts/check_spares.py --db $(OWN_FINAL) --plan $(OWN_SPARE_PLAN) --chains $(OWN_CHAIN_ORDER) --used $(OWN_SPARES_USED)" \
+	"masks|scripts/check_masks.py --base $(OWN_BASE_GDS) --revised $(RELEASE_FINAL)/prx_chip.gds --report $(BUILD)/own/masks.csv"
 
 OWN_SELF_TESTS := \
 	"reset states|scripts/check_reset_x.py --self-test" \
@@ -496,7 +566,8 @@ OWN_SELF_TESTS := \
 	"supply EM|scripts/check_em.py --self-test" \
 	"clock insertion|scripts/check_clock_insertion.py --self-test" \
 	"trunk width|scripts/check_trunk_width.py --self-test" \
-	"spare cells|scripts/check_spares.py --self-test"
+	"spare cells|scripts/check_spares.py --self-test" \
+	"masks|scripts/check_masks.py --self-test"
 
 # Run each entry of a list, then print the tally and fail on any miss
 define own_run
@@ -529,7 +600,7 @@ scan-hold:
 .PHONY: spare-map
 SPARE_MAP_RUN ?=
 spare-map:
-	$(PYTHON) scripts/check_spares.py --db $(OWN_FINAL) --plan $(OWN_SPARE_PLAN) --chains $(OWN_CHAIN_ORDER) --map doc/spare_map.csv \
+	$(PYTHON) scripts/check_spares.py --db $(OWN_FINAL) --plan $(OWN_SPARE_PLAN) --chains $(OWN_CHAIN_ORDER) --used $(OWN_SPARES_USED) --map doc/spare_map.csv \
 		--run "$(SPARE_MAP_RUN)"
 
 # Router access to every spare output on a scratch copy of the final database, which is read and never written

@@ -4,15 +4,30 @@ include = "signoff/prx_chip.limits.toml"
 design = "design.json"
 patience = 4
 
-# The flow's ECO stage extracts the routed database before it is final (-D odb=...)
+# Release 1.4 is a metal-only revision of the release 1.3 base: the layout is the revision's, the RTL the fixed one.
+# The base flow's ECO stage extracts its routed database before it is final (-D odb=...).
 [vars]
-odb = "build/flow/final/prx_chip.odb"
+odb = "build/eco/final/prx_chip.odb"
+gds = "build/eco/final/prx_chip.gds"
+synth = "build/eco/synth/prx_chip.v"
+base = "build/flow/final/prx_chip.odb"
 window = "fft"
 
 [files]
-synth = "build/flow/prx_chip.v"
+synth = "$synth"
 odb = "$odb"
-gds = "build/flow/final/prx_chip.gds"
+gds = "$gds"
+
+# Only wires and vias may change against the base, and only on the revision's own nets
+# Every routing, via and top-metal layer is listed, so that a wire moved anywhere else fails. The excepted nets are
+# the new logic's nets (eco_*), the base nets that it taps or now drives (their wires are drawn again to reach the
+# spares), the spare tie nets whose loads it took, and the clock and reset nets that the spare flops joined.
+[frozen]
+start = "$base"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+except = ["eco_*"]
+reason = "Release 1.4 reports a packet cut during its last 32 words with new logic on spare cells of the release 1.3 base: the new nets, the taps of the FIFO's full compare and of the tracker, the truncation flag's net, the spares' tie nets and the clock and reset nets that the five spare flops joined are routed again, and nothing else."
 
 # Pad libraries beside the kit's cells at each locked corner
 [[corner]]
