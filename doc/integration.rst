@@ -294,9 +294,19 @@ Metal-only ECO
 The base layers carry 76 clusters of spare cells (Specification, Spare
 cells), so that a fault found after the base layers are frozen can be fixed in
 metal alone. ``doc/spare_map.csv`` lists every spare with its cell, cluster
-and place in the release layout. It is written by ``make spare-map`` from the
-final database, and the spare check of ``make own-checks`` confirms that every
-spare is there, tied and unconnected at its outputs.
+and place in the release layout, and names the logic of each spare that a
+revision has used. It is written by ``make spare-map`` from the final
+database, and the spare check of ``make own-checks`` confirms that every
+unused spare is there, tied and unconnected at its outputs, and that every
+used one drives a load with its scan pins still tied.
+
+Release 1.4 is such a revision of release 1.3 (Specification, Release 1.4
+revision). ``make eco`` runs it on the base's final database: the patch stage
+(``flow/eco_patch.tcl``) finds the taps and the spares by query and connects
+them, the route stage (``flow/eco_route.tcl``) draws the changed nets with
+every other net held, and the final stage (``flow/eco_final.tcl``) restores
+the dont_touch marks and writes the database, the DEF and the netlists, from
+which the GDS is drawn as for the base.
 
 An ECO on this base must hold the following.
 
@@ -321,25 +331,49 @@ An ECO on this base must hold the following.
 - A spare input is taken off its tie net by disconnecting it, and that tie
   net's wire is then destroyed so that the router draws it again. A tie
   cell whose net loses every pin stays in place with its output unconnected.
-- The metal fill of the GDS is drawn anew from the changed database by
-  ``make gds``, since fill that stood clear of the old wires can touch the new
-  ones.
+- The metal fill of the GDS is drawn anew from the changed database, since
+  fill that stood clear of the old wires can touch the new ones.
+- Route the changed nets with every other net held. The router moves
+  neighbouring nets, clock leaves among them, even where their wires are
+  FIXED or dont_touch, but it never touches a special net. The route stage
+  therefore detaches each other net's wire, draws the same shapes as special
+  boxes of that net for the route, and attaches the kept wire again after
+  it, then compares every held net's shapes with what they were. The
+  router's stored pin access of the base must be cleared first, or writing
+  its new access points back stops the run (DRT-0300, or a crash).
+- A spare pin under another net's Metal2 may have no access left once that
+  net is held. The patch stage passes over a spare whose connected pins are
+  less than half open under other nets' Metal2, widened by the spacing, and
+  takes the next nearest of its kind.
 - A spare flop joins its unit by its clock, reset and data pins. Connect
   ``CLK`` to the nearest leaf net of its clock that a ``clock_leaf`` or
   ``clkbuf`` buffer drives with fewer than eight loads, because the kit's
   fanout limit of eight holds on clock nets too, and count the loads again
   after each join (in r35, ``clknet_leaf_145`` had room for one flop only).
-  Connect ``RESET_B`` to the reset of its domain, so that the new register
-  resets with its unit and follows ``rst_n`` directly in test mode. The
-  reset is a tree of buffers below the domain's synchronizer (for the host
-  link's core side, ``u_tx_core_reset``, whose output net already has seven
-  loads), so join the nearest leaf of that tree with fewer than eight loads,
-  counting again after each join. A leaf further than about 300 um needs
-  the cluster's buffer. ``SCE`` and ``SCD`` may stay tied low, which leaves
+  Take the clock leaf from the branch that clocks the registers the new
+  one talks to, and never behind a clock gate: the estimator's gated clocks
+  tick only during a pass, and a leaf of another branch can be hundreds of
+  picoseconds off, which no spare can repair for hold. Time setup and hold of
+  the new paths before routing.
+  Connect ``RESET_B`` to the reset of the registers that the new one works
+  with, which is not always its unit's. The host link's truncation tracker
+  watches the link and datapath soft resets, so its registers are reset by
+  ``rst_n`` alone, through the core's ``core_rst_n`` tree (the tracker's
+  ``por_n``). A tracker register joined to the tree of the link reset
+  (``u_tx_core_reset``) would clear at the very reset that it must report.
+  Find the tree by query from the ``RESET_B`` pins of the tracker's own
+  registers, join a net of it with fewer than eight loads, and count again
+  after each join. In release 1.4 the five new flops joined ``net14391``,
+  ``net14392``, ``net14394`` and ``net14400`` of that tree. The reset tree
+  is a chain of buffers that repair built, so a net of it can lie 200 um
+  from the cluster. ``SCE`` and ``SCD`` may stay tied low, which leaves
   the flop out of the scan chains. A flop joined to a chain needs the chain
   listing and the scan shift check updated.
 - The ECO has a sign-off configuration of its own with the same limits and a
-  ``[frozen]`` table that holds the base layers to this release.
+  ``[frozen]`` table that holds the base layers to this release and every
+  routing, via and top-metal layer to it, except the ECO's own nets. For
+  release 1.4 that is ``signoff/prx_chip.toml`` itself, whose files are the
+  revision's and whose ``[frozen]`` start is the base's final database.
 
 Whether the router can reach the spares' outputs on this base was tried on
 r35's final database with ``make spare-access``, which reads the database
@@ -362,9 +396,6 @@ Known limits
 - The sample-offset loop pulls in about 90 ppm of offset between the AFE's
   sample clock and the transmitter's from the start of a frame (Estimator,
   Loop gains). Larger offsets are not followed.
-- A link or datapath soft reset in about the last 32 words of a symbol packet
-  cuts the packet without reporting it as truncated (Interface, Symbol
-  packet).
 - The guard must be 246 samples or longer. At 246 the chip takes one symbol
   every 6,096 core cycles.
 - Packet starts on ``host_din`` must be at least 16 ``host_clk`` cycles apart,

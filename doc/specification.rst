@@ -912,9 +912,8 @@ free site nearest the centre of its registers after global placement:
        bit of the packet before
    * - Host link truncation
      - ``u_host_tx.u_reader`` and the ``packet_open``, ``previous_truncated``
-       and ``truncated`` flags. ``packet_open`` clears when the last word
-       enters the output FIFO, which is why a packet cut in its last 32 words
-       is not reported; that fix is expected here and in the builder.
+       and ``truncated`` flags, where release 1.4 reports a packet cut in its
+       last 32 words (Release 1.4 revision)
    * - Estimator control
      - The pass counter, read and write steps, carrier clear and tone-map
        write of ``u_estimator``, which order every SRAM access of the pass
@@ -972,6 +971,65 @@ each of their pins is on a kept tie net, so no repair reaches them. Every
 spare is placed FIRM, so detailed placement, the clock tree and the ECO
 legalize the other cells around it. The spare stage runs after the scan
 chains are stitched, so no spare is in a chain.
+
+Release 1.4 revision
+--------------------
+
+Release 1.4 changes only wires and vias of the release 1.3 layout. Its one
+functional change is the truncation tracker's draining window (Host link unit,
+Resets): five registers and a compare of the output FIFO's pointers, which
+the revision builds from spare cells and from nets that the base already
+computes. No cell of the base is added, removed, moved or resized.
+
+The FIFO's full flag already compares the next write pointer with the
+synchronized read pointer bit by bit. Its NOR4 sees three terms that are low
+when bits 0 and 1, bit 2 and bit 3 are equal, and a NAND2 of the two top bits'
+XOR2 outputs. The new empty compare takes those five nets, so the whole
+compare costs three gates. The tracker's report takes ``running``, its
+inverse, the clear term of ``packet_open`` (low on ``packet_end``) and the
+input of the inverter that drives the ``truncated`` register, all found by
+query from the tracker's registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Logic
+     - Spare
+     - Function
+   * - ``low_equal``, ``top_equal``
+     - NOR2, NOR2
+     - Bits 0 to 2 equal, top bits equal
+   * - ``not_drained``, ``drained``
+     - NAND2, AOI21
+     - ``wr_empty``; the AOI21 has both A inputs on one net and works as a
+       NOR2, because the compare's cluster holds two NOR2 only
+   * - ``drained_near``, ``drained_far``
+     - two BUF4
+     - Carry ``wr_empty`` about 900 um west to the tracker
+   * - ``seen_first`` and ``drain_seen_0`` to ``drain_seen_3``
+     - MUX2 and four flops
+     - ``drain_seen[0]`` loads ``wr_empty`` while ``packet_draining`` is set,
+       through the multiplexer whose A0 stays on its tie
+   * - ``packet_draining``, ``held``, ``draining_next``
+     - flop, NAND2, OAI21
+     - Set by ``packet_end``, held while ``running`` and until
+       ``drain_seen[3]``
+   * - ``cut_n``, ``truncation``
+     - NAND2, MUX2
+     - The old report term passes while no draining packet is cut, and a tie
+       low passes when one is; the report's inverter takes the multiplexer's
+       output, so the ``truncated`` register's own net is not touched
+
+Each spare is the nearest free one of its kind to its anchor, the FIFO's
+compare or the tracker's ``packet_open`` register or an earlier spare, whose
+connected pins are at least half open under other nets' Metal2. The
+patch stage writes the list and each spare's furthest connection, and the
+spare map marks the used spares. Each flop's clock pin joins a leaf of the
+tracker's own ungated ``core_clk`` branch, and its reset pin a net of the
+``core_rst_n`` tree from ``rst_n`` alone, each left with at most seven loads.
+The scan pins stay on their ties, so the five flops are outside the scan
+chains.
 
 Power grid
 ----------
