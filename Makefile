@@ -60,7 +60,7 @@ TIMING_INPUTS := $(FLOW_COMMON) flow/timing.tcl $(FLOW_BUILD)/6_dplace.odb
 # Build files are named relative to the build folder and the rest relative to the checkout, so that a stage built in
 # another checkout, or with the build folder given by another path, is reused when the contents are equal.
 define stamp
-	@mkdir -p $(STAMPS)
+	@mkdir -p $(@D)
 	@sha256sum $(1) | sed -e 's|  $(abspath $(FLOW_BUILD))/|  FLOW_BUILD/|' -e 's|  $(FLOW_BUILD)/|  FLOW_BUILD/|' \
 		-e 's|  $(abspath $(BUILD))/|  BUILD/|' -e 's|  $(BUILD)/|  BUILD/|' | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
@@ -291,7 +291,7 @@ ECO_COMMON := flow/settings.tcl flow/common.tcl flow/eco_settings.tcl $(SDC)
 export ECO_BUILD := $(abspath $(ECO))
 export ECO_BASE := $(abspath $(FINAL))
 
-.PHONY: eco-synth eco-patch-stage eco-route eco-final eco-gds eco base-check
+.PHONY: eco-synth eco-patch-stage eco-route eco-final eco-gds revision base-check
 
 $(ECO_STAMPS)/synth.sum: FORCE
 	@mkdir -p $(ECO_STAMPS)
@@ -317,11 +317,13 @@ $(ECO)/1_patch.odb: $(ECO_STAMPS)/patch.sum
 $(ECO_STAMPS)/route.sum: FORCE | $(ECO)/1_patch.odb
 	$(call stamp,$(ECO_COMMON) flow/eco_route.tcl $(ECO)/1_patch.odb)
 $(ECO)/2_route.odb: $(ECO_STAMPS)/route.sum
+	@mkdir -p $(ECO)/logs
 	$(OPENROAD) -no_init -exit -threads $(THREADS) flow/eco_route.tcl 2>&1 | tee $(ECO)/logs/2_route.log
 
 $(ECO_STAMPS)/final.sum: FORCE | $(ECO)/2_route.odb
 	$(call stamp,$(ECO_COMMON) flow/eco_final.tcl $(ECO)/2_route.odb)
 $(ECO)/final/prx_chip.odb: $(ECO_STAMPS)/final.sum
+	@mkdir -p $(ECO)/logs
 	$(OPENROAD) -no_init -exit -threads $(THREADS) flow/eco_final.tcl 2>&1 | tee $(ECO)/logs/3_final.log
 
 $(ECO)/final/prx_chip.gds: $(ECO)/final/prx_chip.odb flow/gds.py flow/fill_frontend.py flow/fill_metal.py
@@ -332,7 +334,7 @@ eco-patch-stage: $(ECO)/1_patch.odb
 eco-route: $(ECO)/2_route.odb
 eco-final: $(ECO)/final/prx_chip.odb
 eco-gds: $(ECO)/final/prx_chip.gds
-eco: eco-synth eco-gds
+revision: eco-synth eco-gds
 
 # The rebuilt base against release 1.3's own layout, by the checksums of its DEF, netlists and GDS
 base-check: $(FINAL)/prx_chip.gds
@@ -340,7 +342,7 @@ base-check: $(FINAL)/prx_chip.gds
 
 # Hand-off views, each kind and corner in a session of its own
 # The views start from a finished final folder and never from the stage chain: a checksum of the final files stands in
-# for $(RELEASE_FINAL)/prx_chip.odb, whose stamp would otherwise rerun every stage behind it. Run `make eco` first.
+# for $(RELEASE_FINAL)/prx_chip.odb, whose stamp would otherwise rerun every stage behind it. Run `make revision` first.
 VIEWS := $(FLOW_BUILD)/views
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES := func shift capture
@@ -381,7 +383,7 @@ views: $(VIEWS)/prx_chip.gds lef liberty spef sdc netlist
 $(VIEWS)/final.sum: FORCE
 	@mkdir -p $(VIEWS)
 	@for file in $(VIEW_FINAL); do \
-		[ -s $(RELEASE_FINAL)/$$file ] || { echo "views: $(RELEASE_FINAL)/$$file is missing, run make eco first"; exit 1; }; \
+		[ -s $(RELEASE_FINAL)/$$file ] || { echo "views: $(RELEASE_FINAL)/$$file is missing, run make revision first"; exit 1; }; \
 	done
 	@cd $(RELEASE_FINAL) && sha256sum $(VIEW_FINAL) > $(abspath $@).new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "views: final layout changed"; fi
@@ -492,7 +494,7 @@ FORCE:
 
 .PHONY: signoff
 # The second run takes power and IR around an estimator pass, which the EM check reads beside the peak window.
-signoff: base-check eco
+signoff: base-check revision
 	@status=0; \
 	signoff run signoff/prx_chip.toml --out $(BUILD)/signoff/full -j $(THREADS) || status=1; \
 	signoff run signoff/prx_chip.toml --only power,ir -D window=est --out $(BUILD)/signoff/est -j $(THREADS) || status=1; \

@@ -301,7 +301,7 @@ unused spare is there, tied and unconnected at its outputs, and that every
 used one drives a load with its scan pins still tied.
 
 Release 1.4 is such a revision of release 1.3 (Specification, Release 1.4
-revision). ``make eco`` runs it on the base's final database: the patch stage
+revision). ``make revision`` runs it on the base's final database: the patch stage
 (``flow/eco_patch.tcl``) finds the taps and the spares by query and connects
 them, the route stage (``flow/eco_route.tcl``) draws the changed nets with
 every other net held, and the final stage (``flow/eco_final.tcl``) restores
