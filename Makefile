@@ -273,9 +273,15 @@ define draw_gds
 		-rd top=prx_chip -rd threads=$(THREADS) 2>&1 | tee -a $(2)
 endef
 
+# The GDS is drawn again when the DEF or a drawing script changes in content; the fill's tiling repeats byte for byte
+# only at the same THREADS.
+GDS_SCRIPTS := flow/gds.py flow/fill_frontend.py flow/fill_metal.py
+
 .PHONY: gds
 gds: $(FINAL)/prx_chip.gds
-$(FINAL)/prx_chip.gds: $(FINAL)/prx_chip.odb flow/gds.py flow/fill_frontend.py flow/fill_metal.py
+$(STAMPS)/gds.sum: FORCE | $(FINAL)/prx_chip.odb
+	$(call stamp,$(GDS_SCRIPTS) $(FINAL)/prx_chip.def)
+$(FINAL)/prx_chip.gds: $(STAMPS)/gds.sum
 	$(call draw_gds,$(FINAL),$(FLOW_BUILD)/logs/11_gds.log)
 
 # ---------------------------------------------------------------------------
@@ -326,7 +332,10 @@ $(ECO)/final/prx_chip.odb: $(ECO_STAMPS)/final.sum
 	@mkdir -p $(ECO)/logs
 	$(OPENROAD) -no_init -exit -threads $(THREADS) flow/eco_final.tcl 2>&1 | tee $(ECO)/logs/3_final.log
 
-$(ECO)/final/prx_chip.gds: $(ECO)/final/prx_chip.odb flow/gds.py flow/fill_frontend.py flow/fill_metal.py
+$(ECO_STAMPS)/gds.sum: FORCE | $(ECO)/final/prx_chip.odb
+	$(call stamp,$(GDS_SCRIPTS) $(ECO)/final/prx_chip.def)
+$(ECO)/final/prx_chip.gds: $(ECO_STAMPS)/gds.sum
+	@mkdir -p $(ECO)/logs
 	$(call draw_gds,$(ECO)/final,$(ECO)/logs/4_gds.log)
 
 eco-synth: $(ECO)/synth/prx_chip.v
@@ -336,9 +345,16 @@ eco-final: $(ECO)/final/prx_chip.odb
 eco-gds: $(ECO)/final/prx_chip.gds
 revision: eco-synth eco-gds
 
-# The rebuilt base against release 1.3's own layout, by the checksums of its DEF, netlists and GDS
+# The rebuilt base against release 1.3's own layout, by the checksums of its database, DEF, netlists and GDS
+BASE_LAYOUT_SUMS := eco/release_1_3_layout.sha256
+BASE_LAYOUT_FILES := prx_chip.odb prx_chip.def prx_chip.v prx_chip_power.v prx_chip.gds
 base-check: $(FINAL)/prx_chip.gds
-	cd $(FINAL) && sha256sum --strict -c $(abspath eco/release_1_3_layout.sha256)
+	cd $(FINAL) && sha256sum --strict -c $(abspath $(BASE_LAYOUT_SUMS))
+
+# Write those checksums from a base build that was shown equal to r35's own files
+.PHONY: base-sums
+base-sums: $(FINAL)/prx_chip.gds
+	cd $(FINAL) && sha256sum $(BASE_LAYOUT_FILES) > $(abspath $(BASE_LAYOUT_SUMS))
 
 # Hand-off views, each kind and corner in a session of its own
 # The views start from a finished final folder and never from the stage chain: a checksum of the final files stands in

@@ -20,6 +20,30 @@ foreach entry $keepouts {
 }
 puts "Route: [llength $keepouts] trunk obstruction strips put back"
 
+# Read the wires' patches from a DEF of the database
+# The path iterator gives wire segments and vias but not the router's RECT patches, and a held net without them let
+# new wires come too close (three Metal2 spacing markers at sign-off in r38).
+write_def $eco_dir/2_route_start.def
+set patches [dict create]
+set handle [open $eco_dir/2_route_start.def]
+set in_nets 0
+set name ""
+while {[gets $handle line] >= 0} {
+    if {!$in_nets} {
+        if {[string match "NETS *" $line]} { set in_nets 1 }
+        continue
+    }
+    if {[string match "END NETS*" $line]} break
+    if {[regexp {^\s*- (\S+)} $line -> token]} { set name [string map {\\ ""} $token] }
+    if {[string first " RECT " $line] < 0} continue
+    foreach {match layer x y x0 y0 x1 y1} [regexp -all -inline {(\S+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line] {
+        dict lappend patches $name [list $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+    }
+}
+close $handle
+file delete $eco_dir/2_route_start.def
+puts "Route: [dict size $patches] nets with [llength [join [dict values $patches]]] wire patches"
+
 # Hold every other net as special wires of its own shapes
 # Its global-route guides are dropped too, since the router reads the stored guides of every net.
 # The router moves neighbouring nets, clock leaves among them, even where their wires are FIXED or dont_touch, but it
@@ -35,6 +59,8 @@ foreach net [$block getNets] {
         continue
     }
     set shapes [trunk_shapes $net]
+    set count [llength $shapes]
+    if {[dict exists $patches [$net getName]]} { lappend shapes {*}[dict get $patches [$net getName]] }
     set special [odb::dbSWire_create $net ROUTED]
     foreach shape $shapes {
         lassign $shape layer x0 y0 x1 y1
@@ -43,7 +69,7 @@ foreach net [$block getNets] {
     $wire detach
     $net clearGuides
     $net setSpecial
-    lappend held [list $net $wire [llength $shapes]]
+    lappend held [list $net $wire $count]
 }
 foreach net $unwired { $net setSpecial }
 puts "Route: [llength $held] nets held as special wires, [llength $unwired] nets without wire held, [expr {[clock seconds] - $start}] s"
@@ -106,6 +132,38 @@ foreach obstruction [$block getObstructions] {
 }
 puts "Route: [llength $held] held wires attached again, $removed trunk obstruction strips taken out"
 if {$open || $markers || $antennas} { error "Route: $open nets not routed, $markers violations, $antennas antenna nets" }
+
+# Check the changed nets against every other net with the router's own checker, as sign-off does
+set units [$block getDbUnitsPerMicron]
+set markers_found 0
+set index 0
+foreach name $changed {
+    set net [$block findNet $name]
+    if {[$net getWire] eq "NULL"} continue
+    set shapes [trunk_shapes $net]
+    set x0 [tcl::mathfunc::min {*}[lmap shape $shapes {lindex $shape 1}]]
+    set y0 [tcl::mathfunc::min {*}[lmap shape $shapes {lindex $shape 2}]]
+    set x1 [tcl::mathfunc::max {*}[lmap shape $shapes {lindex $shape 3}]]
+    set y1 [tcl::mathfunc::max {*}[lmap shape $shapes {lindex $shape 4}]]
+    incr index
+    set file $eco_dir/reports/2_route_check_$index.rpt
+    drt::check_drc -box [list [expr {$x0 - $units}] [expr {$y0 - $units}] [expr {$x1 + $units}] [expr {$y1 + $units}]] \
+        -output_file $file -marker_name eco_check
+    if {![file exists $file]} { error "Route: the checker wrote no report for $name" }
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    file delete $file
+    foreach {match sources} [regexp -all -inline -line {^\s*srcs: (.*)$} $text] {
+        set nets [lsort -unique [lmap source [regexp -all -inline {net:\S+} $sources] {string map {\\ ""} $source}]]
+        if {[llength $nets] < 2} continue
+        if {[llength [lmap source $nets {expr {[string range $source 4 end] in $changed ? 1 : [continue]}}]] == 0} continue
+        puts "Route: checker marker between [join $nets { and }]"
+        incr markers_found
+    }
+}
+puts "Route: the checker finds $markers_found markers between a changed net and another net"
+if {$markers_found} { error "Route: $markers_found checker markers on the changed nets" }
 
 # Compare the held nets' shapes with what they were
 set moved 0
