@@ -265,8 +265,9 @@ of it. It added five cases (R4-1 to R4-5).
      - Join the nearest leaf of the domain's reset tree, and of its clock
        tree, that has fewer than eight loads, and count again after each
        join.
-     - the next job's ECO sign-off (electrical fanout)
-     - open until that ECO
+     - the revision's sign-off (electrical fanout), the patch stage's count
+       after each join
+     - see the release record of release 1.4
    * - R4-4
      - The trunk keep-out is a band 20 um either side of the gap's centre
        line, and the framer's cluster stands 16.6 um from the drawn trunk
@@ -284,6 +285,86 @@ of it. It added five cases (R4-1 to R4-5).
        edges.
      - spare check on r35 (largest distance)
      - passed on r35: 143.6 um against 150 um
+
+The plan for release 1.4, a metal-only revision of release 1.3 that reports a
+packet cut during its last 32 words (Specification, Release 1.4 revision), was
+reviewed in one round by reading. It added five cases (E1 to E5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - E1
+     - A ``[frozen]`` table that lists Metal1 to Metal5 and their vias
+       freezes the very layers that the revision rewires, and one that leaves
+       the top metals out judges too little. The router also moves
+       neighbouring nets, clock leaves among them, where hold is +0.014 ns.
+     - high
+     - ``[frozen]`` lists every routing, via and top-metal layer and keeps
+       the clock tree, with ``except`` naming only the revision's nets, the
+       base nets that it taps or joins, the tie nets that lost an input and
+       the five spare flops. The route stage holds every other net as
+       special wires and compares their shapes after the route.
+     - ``frozen`` in the revision's sign-off; r38 showed a table that
+       excepts only ``eco_*`` failing on Metal1 to Metal4
+     - see the release record
+   * - E2
+     - With the fix in ``rtl/`` a clean checkout synthesizes the fixed RTL
+       and places it anew, so the base is not release 1.3, and a GDS with
+       timestamps cannot show that a rebuilt base equals it.
+     - high
+     - The base is synthesized from ``rtl/`` less ``eco/release_1_4.patch``,
+       checked file by file against release 1.3's checksums. The GDS is
+       written without timestamps, and ``make base-check`` holds the rebuilt
+       database, DEF, netlists and GDS to release 1.3's checksums.
+     - r37 (the rebuild against r35's own files); ``base-check`` in
+       ``make signoff``
+     - passed in r37: database, DEF and netlists equal byte for byte, GDS
+       equal on every layer
+   * - E3
+     - Synthesis maps the new logic to the whole library (XNOR, NAND3,
+       AO22, MUX4, plain flops), which no cluster holds; whole fan-in cones
+       repeat logic that the base has; the compare's inputs lie at the FIFO,
+       900 um from the tracker's cluster.
+     - medium
+     - The new logic is written as 16 cells of the spare kinds only,
+       tapping the full compare's per-bit differences, with two 4x buffers
+       on the long wire. The patch stage writes each spare's furthest
+       connection, and the spare map marks the used spares.
+     - the patch stage's fit and timing reports; ``equiv`` and
+       ``electrical`` in the revision's sign-off
+     - passed in r38 (equiv 6 of 6, slew and load within limits)
+   * - E4
+     - The Integration guide joined a new register of the host link to the
+       link reset's tree (``u_tx_core_reset``). Such a register clears at
+       the reset that it must observe, and the cut is still not reported.
+     - high
+     - The new registers join nets of the ``core_rst_n`` tree, the
+       tracker's ``por_n``, found by query from the tracker's registers, and
+       the guide is corrected.
+     - the host link unit bench's mutant of the new registers on
+       ``core_rst_n`` of ``prx_host_tx``; gate simulation of the patched
+       netlist (``reset_tail``)
+     - passed: the mutant is caught (r36); gatesim 24 of 24 in r38
+   * - E5
+     - "The nearest leaf with fewer than eight loads" can be a gated leaf
+       (the estimator's clocks tick only during a pass) or one hundreds of
+       picoseconds off the launching flops, which no spare can repair for
+       hold.
+     - medium
+     - Each spare flop joins a leaf of the tracker's own branch at the
+       tree's register level, with no clock gate up to the root, and the
+       patch stage times setup and hold of the new paths before routing.
+     - the patch stage's timing at slow and fast; hold at fast in the
+       revision's sign-off
+     - passed in r38: clock arrivals within 30 ps of the tracker's
+       registers, hold +0.178 ns on the new paths before routing
 
 No review covered the slot timer with a missing or bouncing zero crossing,
 ``CORR_TAPS`` at 32 and 128 beyond cell count and latency, the logic inside

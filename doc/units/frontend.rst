@@ -109,6 +109,12 @@ the host link uses the same module with other sizes.
      - out
      - write
      - Register, set when the next write would overrun the read pointer
+   * - ``wr_empty``
+     - out
+     - write
+     - Not registered: the next write pointer equals the synchronized read
+       pointer, so every word written has been read and none is written in
+       this cycle. Only the output FIFO of the host link uses it.
    * - ``rd_clk``, ``rd_rst_n``
      - in
      - read
