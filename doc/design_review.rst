@@ -66,8 +66,9 @@ each run is named with its commit.
      - Soft resets clear themselves after a fixed count. Registers and the
        decoder are outside every soft reset. A packet starts only on a rising
        edge of ``host_din_valid``. The host's wait is specified.
-     - reset_afe, reset_link, reset_core, reset_pin
-     - passed: reset_link, reset_afe, reset_core, reset_pin
+     - reset_afe, reset_tail (which runs reset_link first), reset_core,
+       reset_pin
+     - passed: reset_tail, reset_afe, reset_core, reset_pin
    * - DR6
      - With ``host_clk`` stopped, or the link reset at carrier 300, the next
        pass either overwrote unsent carriers, which left under the old
@@ -75,8 +76,8 @@ each run is named with its commit.
      - high
      - The estimator never waits. The reader ends the packet early with a
        truncation flag and counts it. The output FIFO holds 32 words.
-     - host_stop, reset_link
-     - passed: host_stop, reset_link
+     - host_stop, reset_tail
+     - passed: host_stop, reset_tail
    * - DR7
      - A tone-map write during an estimator pass changes one symbol's
        carrier set part way, and the host cannot tell which map was used.

@@ -5,9 +5,9 @@ r38 is a series of trials of the release 1.4 revision (Specification, Release
 1.4 revision) on the final database of r35, the release 1.3 layout, read from
 r35's build folder and never written there. Each trial ran the patch stage
 (``flow/eco_patch.tcl``) into a scratch folder and then the route stage
-(``flow/eco_route.tcl``) on 6 threads, on 23 December between 00:45 and 01:50
-UTC. The last trial went on through the final stage, the GDS and a sign-off
-run of the revision. Its spares, taps and joins are the ones that the release
+(``flow/eco_route.tcl``) on 6 threads, on 23 December between 00:45 and 03:35
+UTC. Trials 8 and 9 went on through the final stage, the GDS and sign-off
+runs of the revision. Its spares, taps and joins are the ones that the release
 build repeats, because the base is the same.
 
 What the trials changed
@@ -101,6 +101,39 @@ table now lists. The mask comparison of trial 8's GDS with r35's printed
 ``PASS: no base layer differs; metal masks to cut again: Metal1, Via1,
 Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5``, in 120 s on 4 workers.
 
+A whole sign-off run of trial 8's layout (``-D`` for its database, GDS,
+the base and the fixed RTL's synthesis) passed 28 checks, ``frozen``,
+``equiv``, ``rtl``, ``gatesim``, ``lvs``, ``slack`` and ``electrical`` among
+them, with setup +0.140 ns and hold +0.014 ns as in r35, and failed on three::
+
+    FAIL  routing      4 of 6 items passed, 886 s
+            fail rules/Metal_Spacing/Metal2: 3 in .../routing/violations.txt: _040906_ and _043759_ at 2022.720 1498.352 um, net12323 and net14392 at 1346.400 1739.848 um, net14395 and net20895 at 1309.440 1989.328 um
+    FAIL  drc          3 of 4 items passed, 2147 s
+            fail rule/M2.b: 3 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 μm.' at (1346.40, 1739.85) in prx_chip, (1309.44, 1989.33) in prx_chip, (2022.72, 1498.35) in prx_chip
+    FAIL  record       20 of 21 items passed, 0 s
+            fail excepted_endpoints: 10978, recorded as 10958 (within 0.02)
+
+Each marker lay between a net that the revision drew and a held one, beside a
+RECT patch of the held net (118,152 patches on 50,265 nets). The path
+iterator that drew the held nets as special boxes gives wire segments and
+vias but not patches, so the router did not see them. The route stage now
+reads the patches from a DEF of the database and holds them too, and checks
+every changed net with the router's own checker (``drt::check_drc``), as
+sign-off does. That check, run on trial 8's final database, named exactly
+the three pairs above. The record item is the revision's excepted endpoints
+and is renewed by the release's record run.
+
+Trial 9 repeated trial 8's patch with the corrected route stage::
+
+    Route: 50265 nets with 118152 wire patches
+    Route: the router leaves 0 violations
+    Route: the checker finds 0 markers between a changed net and another net
+    Route: 47 nets routed, 296 s
+
+Its sign-off run of ``routing``, ``drc``, ``frozen``, ``antenna`` and
+``lvs`` passed all but the routing check's top-layer 'tool:' row
+(``SIGNOFF PARTIAL ... 4 passed; open: routing``).
+
 Before routing, on trial 4's patch (the same logic, with cluster 36 in place
 of clusters 28 and 48), ``equiv`` against the fixed RTL's synthesis passed 6
 of 6 items in 32 s and ``gatesim`` passed 24 of 24 in 425 s, ``reset_tail``
@@ -109,5 +142,7 @@ among them.
 Not done in r38
 ---------------
 
-Equivalence and gate simulation were not run again on trial 8's patch; the
-release build's sign-off runs both on its final netlist.
+Equivalence and gate simulation were run on trial 8's final netlist in its
+whole sign-off run, not on trial 9's, whose logic is the same; the release
+build's sign-off runs both on its own final netlist. Trial 9 had no power,
+IR or timing run.
