@@ -37,3 +37,5 @@ r35_release_run,2026-12-22,688db5b6e6b2,signoff --release of r35 final (same clo
 r36_truncation_cases,2026-12-23,688db5b6e6b2,host link unit bench and chip bench on the RTL of release 1.3 (no flow stage),,,,,,,,14 new unit cases: the 12 that expect a report get none and the 2 at c1 + 7 pass; chip bench 11 of 12 runs with reset_tail failing on bit 10 and TRUNC_COUNT 1 for 2
 r36_truncation_fix,2026-12-23,fa739df66f2c,host link unit bench and chip bench on the RTL with the tracker following the packet until the output FIFO drains; signoff --only lock design bench,,,,,,,,14 of 14 unit cases and every other unit bench pass; chip bench 12 of 12 runs with reset_tail; SIGNOFF PARTIAL with lock design and bench passed; prx_host_tx 884 flip-flops in the unit synthesis (879 in release 1.3)
 r36_tracker_mutants,2026-12-23,fa739df66f2c,host link unit bench on mutants of the tracker's new lines (no flow stage),,,,,,,,9 of 9 caught; the first run caught 8 of 9 until two cases put a reply's first write at c1 + 2 and c1 + 3
+r37_base_rebuild,2026-12-23,688db5b6e6b2,make gds from an empty build folder at 6683c2b (base from rtl/ less the release 1.4 patch),0.140,0.000,0.014,0,0,1186004,64134,database DEF and netlists equal to r35 byte for byte; GDS without timestamps equal to r35 on every layer by the mask comparison; its checksums recorded for make base-check; stages reused from another folder at 36c5209 with nothing rebuilt
+r38_eco_trials,2026-12-23,fa739df66f2c,metal-only revision trials on r35 final (patch and route stages; trial 8 and 9 through final GDS and sign-off),0.140,0.000,0.014,0,0,1186004,64134,16 spares and 47 nets; trial 8 sign-off 28 passed and routing and DRC failed on 3 Metal2 spacings beside held nets patches; trial 9 with patches held: routing DRC LVS frozen antenna pass (top_layer tool row open)
