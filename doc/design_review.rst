@@ -312,8 +312,10 @@ reviewed in one round by reading. It added five cases (E1 to E5).
        base nets that it taps or joins, the tie nets that lost an input and
        the five spare flops. The route stage holds every other net as
        special wires and compares their shapes after the route.
-     - ``frozen`` in the revision's sign-off; r38 showed a table that
-       excepts only ``eco_*`` failing on Metal1 to Metal4
+     - ``frozen`` in the revision's sign-off; in r38 a table that excepts
+       only ``eco_*`` failed on Metal1 to Metal4, and a TopMetal1 box
+       planted in a copy failed the table but passed one without the top
+       metals
      - see the release record
    * - E2
      - With the fix in ``rtl/`` a clean checkout synthesizes the fixed RTL

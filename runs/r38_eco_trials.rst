@@ -139,6 +139,19 @@ of clusters 28 and 48), ``equiv`` against the fixed RTL's synthesis passed 6
 of 6 items in 32 s and ``gatesim`` passed 24 of 24 in 425 s, ``reset_tail``
 among them.
 
+The frozen table's top metals
+-----------------------------
+
+A copy of trial 9's final database had one VDD box of 10 by 2 um added on
+TopMetal1. The committed table failed it::
+
+    FAIL  frozen       18 of 19 items passed, 97 s
+            fail layer/TopMetal1: 1 changes: VDD (wire 2000 new at 1000 1001)
+
+A scratch copy of the configuration whose ``layers`` stopped at Metal5, as a
+table of Metal1 to Metal5 and their vias would, passed the same database
+(``PASS  frozen       15 of 15 items passed``). That copy was not kept.
+
 Not done in r38
 ---------------
 
