@@ -345,9 +345,11 @@ eco-final: $(ECO)/final/prx_chip.odb
 eco-gds: $(ECO)/final/prx_chip.gds
 revision: eco-synth eco-gds
 
-# The rebuilt base against release 1.3's own layout, by the checksums of its database, DEF, netlists and GDS
+# The rebuilt base against release 1.3's own layout, by the checksums of its database, DEF and netlists
+# The GDS is drawn from that DEF by the committed scripts, but its bytes did not repeat: r39 drew r37's shapes, by the
+# mask comparison, into a file of another checksum on the same 8 threads, most likely in the fill's tiling order.
 BASE_LAYOUT_SUMS := eco/release_1_3_layout.sha256
-BASE_LAYOUT_FILES := prx_chip.odb prx_chip.def prx_chip.v prx_chip_power.v prx_chip.gds
+BASE_LAYOUT_FILES := prx_chip.odb prx_chip.def prx_chip.v prx_chip_power.v
 base-check: $(FINAL)/prx_chip.gds
 	cd $(FINAL) && sha256sum --strict -c $(abspath $(BASE_LAYOUT_SUMS))
 

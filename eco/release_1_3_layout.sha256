@@ -2,4 +2,3 @@
 d66489c5350e5dd4f05ecb345d2ee637d50cf15f90d6c5c0c349fd802afce974  prx_chip.def
 38461e76965756b0c7177bc8c27abe401ff51e25ab3a7cf3b1f02034ebb1258c  prx_chip.v
 d87425e26600a7f285def636649706e2bbf001d8426021181acbc98904a10283  prx_chip_power.v
-770a1d2470072b89c04e5a49d0385860a337f5eba0fae11a01365ebad8b24ec5  prx_chip.gds
