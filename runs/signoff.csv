@@ -8,13 +8,13 @@ prx_chip,bench_symbol_cycles_guard264,6183
 prx_chip,cell_area_um2,1.186e+06
 prx_chip,core_area_um2,3.23957e+06
 prx_chip,die_area_um2,6.68222e+06
-prx_chip,excepted_endpoints,10958
+prx_chip,excepted_endpoints,10978
 prx_chip,exceptions,17
-prx_chip,hold_slack_ns,0.013842
+prx_chip,hold_slack_ns,0.014058
 prx_chip,max_delays_ns,58.333
 prx_chip,period_ns,8.333
-prx_chip,power_mw,107.681
+prx_chip,power_mw,107.72
 prx_chip,setup_slack_ns,0.140139
-prx_chip,synth_cells,64134
-prx_chip,timed_endpoints,54498
-prx_chip,wire_length_um,2.92211e+06
+prx_chip,synth_cells,64052
+prx_chip,timed_endpoints,54528
+prx_chip,wire_length_um,2.92784e+06
