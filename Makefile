@@ -498,12 +498,12 @@ doc/images/trunk.png: $(RELEASE_FINAL)/prx_chip.gds flow/routed_image.py
 		-rd layers=Metal2,Metal3,Metal4 -r flow/routed_image.py
 	cp $(FLOW_BUILD)/trunk.png $@
 
-# The spare clusters by the tracker that the revision rewired (clusters 35 and 74), Metal1 to Metal4
+# The spare clusters by the tracker that the revision rewired (clusters 35 and 74), its new metal in red over the rest
 .PHONY: image-patch
 image-patch: doc/images/patch.png
-doc/images/patch.png: $(RELEASE_FINAL)/prx_chip.gds flow/routed_image.py
-	klayout -zz -rd gds=$(RELEASE_FINAL)/prx_chip.gds -rd png=$(FLOW_BUILD)/patch.png -rd size=700 -rd box=1180,1700,1360,1800 \
-		-rd layers=Metal1,Metal2,Metal3,Metal4 -r flow/routed_image.py
+doc/images/patch.png: $(RELEASE_FINAL)/prx_chip.gds flow/patch_image.py
+	klayout -zz -rd base=$(FINAL)/prx_chip.gds -rd revised=$(RELEASE_FINAL)/prx_chip.gds -rd png=$(FLOW_BUILD)/patch.png \
+		-rd size=700 -rd box=1150,1690,1370,1850 -r flow/patch_image.py
 	cp $(FLOW_BUILD)/patch.png $@
 
 # Pad order document, generated from the table
