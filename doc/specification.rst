@@ -1031,6 +1031,107 @@ tracker's own ungated ``core_clk`` branch, and its reset pin a net of the
 The scan pins stay on their ties, so the five flops are outside the scan
 chains.
 
+.. list-table:: Spares used by release 1.4 (r39), with each one's furthest connection
+   :header-rows: 1
+   :widths: 24 22 10 20 24
+
+   * - Logic
+     - Spare
+     - Cluster
+     - Furthest pin
+     - Distance, Manhattan
+   * - ``low_equal``
+     - ``spare_c31_nor1``
+     - 31
+     - ``_100084_/A``
+     - 136 um
+   * - ``top_equal``
+     - ``spare_c24_nor0``
+     - 24
+     - ``spare_c31_nand0/B``
+     - 332 um
+   * - ``not_drained``
+     - ``spare_c31_nand0``
+     - 31
+     - ``spare_c24_nor0/Y``
+     - 332 um
+   * - ``drained``
+     - ``spare_c31_aoi0``
+     - 31
+     - ``_100083_/X``
+     - 142 um
+   * - ``drained_near``
+     - ``spare_c31_buf0``
+     - 31
+     - ``spare_c37_buf0/A``
+     - 640 um
+   * - ``packet_draining``
+     - ``spare_c74_flop1``
+     - 74
+     - ``spare_c35_mux0/S``
+     - 213 um
+   * - ``seen_first``
+     - ``spare_c35_mux0``
+     - 35
+     - ``spare_c37_buf0/X``
+     - 558 um
+   * - ``drain_seen_0``
+     - ``spare_c35_flop1``
+     - 35
+     - ``RESET_B`` of a register on its reset net
+     - 210 um
+   * - ``drained_far``
+     - ``spare_c37_buf0``
+     - 37
+     - ``spare_c31_buf0/X``
+     - 640 um
+   * - ``drain_seen_1``
+     - ``spare_c74_flop0``
+     - 74
+     - ``spare_c35_flop1/Q``
+     - 207 um
+   * - ``drain_seen_2``
+     - ``spare_c35_flop0``
+     - 35
+     - ``RESET_B`` of a register on its reset net
+     - 331 um
+   * - ``drain_seen_3``
+     - ``spare_c48_flop1``
+     - 48
+     - ``RESET_B`` of a register on its reset net
+     - 388 um
+   * - ``held``
+     - ``spare_c74_nand1``
+     - 74
+     - ``spare_c35_mux0/S``
+     - 222 um
+   * - ``draining_next``
+     - ``spare_c35_oai0``
+     - 35
+     - ``spare_c74_nand1/Y``
+     - 208 um
+   * - ``cut_n``
+     - ``spare_c74_nand0``
+     - 74
+     - ``spare_c35_mux0/S``
+     - 226 um
+   * - ``truncation``
+     - ``spare_c28_mux0``
+     - 28
+     - ``_100166_/Y``
+     - 222 um
+
+The compare's cells lie within 150 um of the pins that they tap. ``wr_empty``
+runs about 900 um from the compare to the tracker through two 4x buffers,
+each driving 560 to 640 um of wire, and the NOR2 in cluster 24 drives 332 um.
+The tracker's part spans clusters 74 and 35, about 150 um apart. For three of
+the five flops the furthest connection is the reset net, whose buffers repair
+placed as a chain (Integration guide, Metal-only ECO). The patch stage timed every new
+path before routing, and every net of the new logic within the Liberty's
+slew, load and fanout limits at the slow corner. Cluster 36, nearest to the
+tracker after clusters 74 and 35, is left out, because its ties could not be
+drawn again beside the held nets (run r38).
+
 Power grid
 ----------
 
