@@ -93,9 +93,25 @@ These weaknesses are known and listed where they are tested:
 - The sample-offset loop pulls in up to about 90 ppm between transmitter and
   receiver clocks. At 200 ppm the first data symbol is already too far off for
   the quadrant decision (the Estimator unit page, `tests/offset_loop.py`).
-- A link or datapath reset that cuts a packet during its last 32 words, after
-  they entered the output FIFO, is not reported as a truncation
-  (the Host link unit page).
+- A link or datapath reset up to six `core_clk` edges after the tracker
+  could first see the packet's last word leave the output FIFO is reported
+  as a cut, although the host has sampled that word by then, and so is a
+  reset during a register reply queued behind the packet. The host then drops
+  a whole symbol, the safe side (the Interface document, Symbol packet).
+- The base's GDS repeats in its shapes but not in its bytes: r39 drew r37's
+  shapes, by the mask comparison, into a file of another checksum on the
+  same 8 threads. `make base-check` therefore holds the rebuilt database, DEF
+  and netlists to release 1.3's checksums and leaves the GDS to the mask
+  comparison.
+- The revision's five flops stay out of the scan chains, so stuck-at faults
+  of the new logic are not tested by scan. The `wr_empty` compare taps the
+  FIFO's next write pointer, and its path to `drain_seen[0]` had +0.743 ns
+  of setup before routing at the slow corner, the least of the new paths.
+- Spare cluster 36, nearest to the tracker after clusters 74 and 35, is left
+  out of the revision, because the router could not draw its ties again
+  beside the held nets (run r38). The chip bench runs `reset_tail` in place
+  of `reset_link`, which it contains, since the sign-off command takes at
+  most 12 bench runs.
 - One mutant survives that no input reaches, a lost reset on a register that
   is rewritten before every read (the Verification document).
 - Sign-off power and IR run on two peak windows of the workload, inside FFT
@@ -125,8 +141,8 @@ These weaknesses are known and listed where they are tested:
   branch. The ECO repairs hold to 0.03 ns on the extraction before it, and the
   final extraction read 0.016 ns less.
 - The spare reach is measured in a straight line between centres; a route
-  runs up to 1.41 times that. The spare flops stay out of the scan chains
-  until an ECO joins them.
+  runs up to 1.41 times that. The unused spare flops stay out of the scan
+  chains.
 
 ## Running it
 
@@ -134,8 +150,12 @@ The test command is `make ci`. It runs the unit testbenches, the sign-off
 command on the sources, the chip testbench, coverage and mutants, the flow
 through global placement with the floorplan and scan checks, the early
 constraint check on the placed database once its scan chains are stitched,
-and the self-tests of the project's own checks. `make signoff` builds every stage from a clean checkout to GDS and
-runs the whole sign-off, power and IR over the second window, and the
+and the self-tests of the project's own checks. `make signoff` builds every stage from a clean checkout to GDS, holds
+the rebuilt base to release 1.3's checksums (`make base-check`), builds the
+metal-only revision of release 1.4 on it (`make revision`: the fixed RTL's
+synthesis for the equivalence check, then `flow/eco_patch.tcl`,
+`flow/eco_route.tcl` and `flow/eco_final.tcl` and the revision's GDS) and
+runs the whole sign-off of the revision, power and IR over the second window, and the
 project's own checks and the scan hold report; it takes hours. Between
 global and detailed placement, the spare stage (`flow/spare.tcl`) places
 the spare clusters at free sites that it finds by query and writes their
