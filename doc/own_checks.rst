@@ -2,11 +2,11 @@ Project checks
 ==============
 
 The sign-off command judges timing, port budgets, power, IR drop, DRC and LVS
-of ``prx_chip``. Six more requirements of the Specification are
+of ``prx_chip``. Seven more requirements of the Specification are
 judged by the project's own scripts under ``scripts``: the reset states of
 the control outputs, the scan chains, supply electromigration, the
-``core_clk`` insertion delay, the width of the ``core_clk`` trunk and the
-spare cells.
+``core_clk`` insertion delay, the width of the ``core_clk`` trunk, the
+spare cells, and the masks of a metal-only revision against its base.
 Utilization, keep-outs, pin sides, macro orientations and the scan targets
 are checked by ``scripts/check_floorplan.py`` in the flow and are not
 repeated here. The chip is one flat level, so no separate flat timing check
@@ -24,13 +24,13 @@ case is kept beside it, the self-test also requires that case to pass.
 Running the checks
 ------------------
 
-You run all six on the finished layout with
+You run all seven on the finished layout with
 
 .. code-block:: sh
 
    make own-checks
 
-and all six self-tests with
+and all seven self-tests with
 
 .. code-block:: sh
 
