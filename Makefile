@@ -582,7 +582,7 @@ export OWN_THREADS
 OWN_CHECKS := \
 	"reset states|scripts/check_reset_x.py --rtl --netlist $(OWN_FINAL)" \
 	"scan shift|scripts/check_scan_shift.py --netlist $(OWN_FINAL) --chains $(OWN_CHAINS)" \
-	"supply EM|scripts/check_em.py $(OWN_EM_RUNS)" \
+	"supply EM|scripts/check_em.py $(OWN_EM_RUNS) --db $(OWN_FINAL)" \
 	"clock insertion|scripts/check_clock_insertion.py --db $(OWN_FINAL) --signoff $(OWN_SIGNOFF)" \
 	"trunk width|scripts/check_trunk_width.py --db $(OWN_FINAL)" \
 	"spare cells|scripts/check_spares.py --db $(OWN_FINAL) --plan $(OWN_SPARE_PLAN) --chains $(OWN_CHAIN_ORDER) --used $(OWN_SPARES_USED)" \

@@ -378,7 +378,8 @@ def judge_net(rows, grid, order, kinds, limits):
 
 
 # Read which window a sign-off run's power covered, and the database it read
-def read_run(folder):
+# A revision's run also reads its frozen table's start database, so --db names the one that was judged.
+def read_run(folder, wanted=None):
     report = folder / "report.json"
     if not report.is_file():
         raise CannotRun(f"{report} does not exist; run signoff with its ir check first")
@@ -394,12 +395,16 @@ def read_run(folder):
     if window is None:
         raise CannotRun(f"{report} does not say which window the power covered")
     databases = [(path, digest) for path, digest in data.get("inputs", {}).items() if path.endswith(".odb")]
+    if wanted is not None:
+        databases = [(path, digest) for path, digest in databases if Path(path) == Path(wanted)]
+        if not databases:
+            raise CannotRun(f"{report} does not name {wanted} among the databases it read")
     if len(databases) != 1:
         raise CannotRun(f"{report} names {len(databases)} databases, not one")
     return window, databases[0]
 
 
-def check_runs(runs, lef, shapes_given, timeout):
+def check_runs(runs, lef, shapes_given, timeout, wanted=None):
     order, kinds, limits = read_lef(lef)
     say(f"limits from {lef}: " + ", ".join(f"{name} {limits[name]:g}" for name in order if limits[name] is not None))
     windows = {}
@@ -407,7 +412,7 @@ def check_runs(runs, lef, shapes_given, timeout):
     failures = 0
     for name, folder in runs:
         folder = Path(folder)
-        window, (database, digest) = read_run(folder)
+        window, (database, digest) = read_run(folder, wanted)
         say(f"{name} window: {window[0]:g} ns to {window[1]:g} ns, from {folder / 'report.json'}")
         if window in windows.values():
             raise CannotRun(f"the {name} run covers the same window as another run")
@@ -468,6 +473,14 @@ def self_test(lef, timeout):
         outcomes.append(failures == 0 if passes else failures == 1)
     say(f"self-test: the grid within its limits {'passes' if outcomes[0] else 'does NOT pass'}, "
         f"the planted over-limit segment is {'caught' if outcomes[1] else 'NOT caught'}")
+    say("self-test: a database that the run did not read must stop the check")
+    try:
+        check_runs([("est", ROOT / GOOD_CASE)], lef, ROOT / CASE_SHAPES, timeout, wanted="build/other.odb")
+        outcomes.append(False)
+        say("self-test: the unread database is NOT refused")
+    except CannotRun as error:
+        outcomes.append(True)
+        say(f"self-test: the unread database is refused ({error})")
     return all(outcomes)
 
 
@@ -476,6 +489,7 @@ def main():
     parser.add_argument("runs", nargs="*", metavar="NAME=FOLDER", help="sign-off run folder of each peak window")
     parser.add_argument("--lef", help="technology LEF (default: $FLOW_HOME/platforms/ihp-sg13g2/lef/*tech*.lef)")
     parser.add_argument("--shapes", help="supply shapes already dumped, in place of the run's database")
+    parser.add_argument("--db", help="the database that every run judged, where a run read more than one")
     parser.add_argument("--self-test", action="store_true", help=f"require {GOOD_CASE} to pass and {BAD_CASE} to fail")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for the shape dump (default 1800)")
     args = parser.parse_args()
@@ -493,7 +507,7 @@ def main():
             if "=" not in entry:
                 parser.error(f"{entry} is not NAME=FOLDER")
             runs.append(tuple(entry.split("=", 1)))
-        failures = check_runs(runs, lef, args.shapes, args.timeout)
+        failures = check_runs(runs, lef, args.shapes, args.timeout, args.db)
     except CannotRun as error:
         say(f"FAIL, cannot run: {error}")
         return 1
