@@ -268,7 +268,8 @@ of it. It added five cases (R4-1 to R4-5).
        join.
      - the revision's sign-off (electrical fanout), the patch stage's count
        after each join
-     - see the release record of release 1.4
+     - passed in r39: at most 7 loads on each joined net, fanout 0 pins
+       over
    * - R4-4
      - The trunk keep-out is a band 20 um either side of the gap's centre
        line, and the framer's cluster stands 16.6 um from the drawn trunk
@@ -316,7 +317,8 @@ reviewed in one round by reading. It added five cases (E1 to E5).
        only ``eco_*`` failed on Metal1 to Metal4, and a TopMetal1 box
        planted in a copy failed the table but passed one without the top
        metals
-     - see the release record
+     - passed in r39: frozen 19 of 19, 0 cells added, removed, resized or
+       moved, 47 nets routed again
    * - E2
      - With the fix in ``rtl/`` a clean checkout synthesizes the fixed RTL
        and places it anew, so the base is not release 1.3, and a GDS with
@@ -329,7 +331,9 @@ reviewed in one round by reading. It added five cases (E1 to E5).
      - r37 (the rebuild against r35's own files); ``base-check`` in
        ``make signoff``
      - passed in r37: database, DEF and netlists equal byte for byte, GDS
-       equal on every layer
+       equal on every layer; in r39 ``base-check`` passed, and its GDS equals
+       r37's on every layer but not in bytes, so the check leaves the GDS to
+       the mask comparison
    * - E3
      - Synthesis maps the new logic to the whole library (XNOR, NAND3,
        AO22, MUX4, plain flops), which no cluster holds; whole fan-in cones
@@ -342,7 +346,8 @@ reviewed in one round by reading. It added five cases (E1 to E5).
        connection, and the spare map marks the used spares.
      - the patch stage's fit and timing reports; ``equiv`` and
        ``electrical`` in the revision's sign-off
-     - passed in r38 (equiv 6 of 6, slew and load within limits)
+     - passed in r38 and r39: equiv 6 of 6 (7,654 registers), electrical
+       28 of 28
    * - E4
      - The Integration guide joined a new register of the host link to the
        link reset's tree (``u_tx_core_reset``). Such a register clears at
@@ -354,7 +359,8 @@ reviewed in one round by reading. It added five cases (E1 to E5).
      - the host link unit bench's mutant of the new registers on
        ``core_rst_n`` of ``prx_host_tx``; gate simulation of the patched
        netlist (``reset_tail``)
-     - passed: the mutant is caught (r36); gatesim 24 of 24 in r38
+     - passed: the mutant is caught (r36); gatesim 24 of 24 in r38 and in
+       r39
    * - E5
      - "The nearest leaf with fewer than eight loads" can be a gated leaf
        (the estimator's clocks tick only during a pass) or one hundreds of
@@ -366,8 +372,9 @@ reviewed in one round by reading. It added five cases (E1 to E5).
        patch stage times setup and hold of the new paths before routing.
      - the patch stage's timing at slow and fast; hold at fast in the
        revision's sign-off
-     - passed in r38: clock arrivals within 30 ps of the tracker's
-       registers, hold +0.178 ns on the new paths before routing
+     - passed in r38 and r39: clock arrivals within 30 ps of the tracker's
+       registers, hold +0.178 ns on the new paths before routing, and
+       +0.014 ns at sign-off, r35's worst path
 
 No review covered the slot timer with a missing or bouncing zero crossing,
 ``CORR_TAPS`` at 32 and 128 beyond cell count and latency, the logic inside
