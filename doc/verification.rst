@@ -439,7 +439,7 @@ The sign-off's mutants check draws 30 mutants over all modules and 20 more in
 control logic, and a mutant is caught when a bench run fails. With 32 taps,
 before the burst in ``tone_map``, the ``zc_in`` edge in ``reset_pin`` and the
 weak frame with every carrier active in ``offset`` were added, it caught 27 of
-30 and 18 of 20. It now catches 29 of 30 and 20 of 20.
+30 and 18 of 20. It now catches 29 of 30 and 20 of 20 (r39, on the fixed RTL).
 
 .. list-table::
    :header-rows: 1
