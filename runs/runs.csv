@@ -39,3 +39,5 @@ r36_truncation_fix,2026-12-23,fa739df66f2c,host link unit bench and chip bench o
 r36_tracker_mutants,2026-12-23,fa739df66f2c,host link unit bench on mutants of the tracker's new lines (no flow stage),,,,,,,,9 of 9 caught; the first run caught 8 of 9 until two cases put a reply's first write at c1 + 2 and c1 + 3
 r37_base_rebuild,2026-12-23,688db5b6e6b2,make gds from an empty build folder at 6683c2b (base from rtl/ less the release 1.4 patch),0.140,0.000,0.014,0,0,1186004,64134,database DEF and netlists equal to r35 byte for byte; GDS without timestamps equal to r35 on every layer by the mask comparison; its checksums recorded for make base-check; stages reused from another folder at 36c5209 with nothing rebuilt
 r38_eco_trials,2026-12-23,fa739df66f2c,metal-only revision trials on r35 final (patch and route stages; trial 8 and 9 through final GDS and sign-off),0.140,0.000,0.014,0,0,1186004,64134,16 spares and 47 nets; trial 8 sign-off 28 passed and routing and DRC failed on 3 Metal2 spacings beside held nets patches; trial 9 with patches held: routing DRC LVS frozen antenna pass (top_layer tool row open)
+r39_revision_build,2026-12-23,fa739df66f2c,make revision from an empty build folder at 0d39e92 (release 1.3 base and the metal-only revision); record run; make signoff at cfffdc3,0.140,0.000,0.014,0,0,1186004,64052,SIGNOFF OPEN (routing top_layer tool row only) with frozen and equiv passed; cells added removed resized moved 0 0 0 0; 47 nets routed again on 16 spares; own checks 7 of 7 with masks (Metal1 to Metal5 and Via1 to Via4 changed; no base layer); base check OK; supply EM 66.3%; scan hold +0.029 ns
+r39_release_run,2026-12-23,fa739df66f2c,signoff --release of r39 final (same clone at f17a1f2),0.140,0.000,0.014,0,0,1186004,64052,SIGNOFF FAIL (routing top_layer tool row: release bars allow no open item); record 21 of 21; views read back within 0.00%; 70 pads match the table
