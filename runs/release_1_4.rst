@@ -29,7 +29,8 @@ What it contains
   clusters ``doc/images/patch.png``.
 - *Report excerpts of r39 (commit cfffdc3)*.
 
-The layout was built at commit 0d39e92 and judged at cfffdc3. The commits
+Release 1.4 is commit be4e637, the commit that adds this record. The layout
+was built at commit 0d39e92 and judged at cfffdc3. The commits
 between them change the base check (it leaves the GDS to the mask
 comparison), the GDS pictures, the supply EM check (``--db``), the sign-off
 record and documents, and no stage input.

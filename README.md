@@ -9,76 +9,74 @@ carrier, rotated by the conjugate of its channel estimate, to the host modem
 processor. The host configures it in-band on the same link. The chip is one
 flat level, `prx_chip`, with about 64,000 cells and nine single-port SRAMs.
 
-This is release 1.3, commit a967bfc, the layout built at commit 266ca3f by
-run r35. Its
-record, with the contents, the verdicts and the checksums of the hand-off
-views, is *Release 1.3* among the run records. Release 1.2, commit 0378d62,
-built at commit 70c68f9 by r33, release 1.1, commit 3e8b106 (tag `v1.1`
-beside it where tags are fetched; a fresh clone holds none), built at commit
-30be82d, and release 1.0, commit a238f09 (tag `v1.0`), built at commit
-47c45be, have their own.
+This is release 1.4, commit be4e637, a metal-only revision of release 1.3
+(commit a967bfc). Its base layers, every cell with the spares and the fill
+cells, are release 1.3's, rebuilt from committed files and held to release
+1.3's checksums. New wiring on 16 spare cells makes the chip report a packet
+that a link or datapath reset cuts during its last 32 words, which release
+1.3 took for a whole one (the Host link unit page, Resets). Run r39 built the
+layout at commit 0d39e92. Its record, with the contents, the verdicts, the
+changed masks and the checksums of the hand-off views, is *Release 1.4*
+among the run records. Release 1.3 (layout r35), release 1.2, commit 0378d62
+(r33), release 1.1, commit 3e8b106 (tag `v1.1` beside it where tags are
+fetched; a fresh clone holds none), and release 1.0, commit a238f09 (tag
+`v1.0`), have their own.
 
-![Routed chip, run r35](doc/images/routed.png)
+![Routed chip, run r39](doc/images/routed.png)
 
 ## Targets and results
 
-Release 1.3 is not signed off, for the routing check's top-layer item alone,
-which the sign-off command cannot judge here. Run r35 built it: `make gds` in
-a clean clone of commit 266ca3f from an empty build folder, from synthesis
-to GDS with seal ring and fill, a record run of the sign-off figures, and
-`make signoff` on the same build folder at the commit that corrected the
-clock insertion check for the spare flops, which ran no flow stage and
-printed `SIGNOFF OPEN prx_chip (not signed off): 29 passed; open:
-routing; not applicable: frozen, rebuilt, levels, faults`. The one open item is the 'tool:' row for the bond
-pads' TopMetal2 (see below). The release run of the sign-off command on the
-same layout printed `SIGNOFF FAIL prx_chip (not signed off): 29 passed;
-failed: routing`, because its bars allow no open item. The project's own
+Release 1.4 is not signed off, for the routing check's top-layer item alone,
+which the sign-off command cannot judge here. Run r39 built it: `make
+revision` in a clean clone of commit 0d39e92 from an empty build folder, which
+built the release 1.3 base from synthesis to GDS and then the revision, a
+record run of the sign-off figures, and `make signoff` on the same build
+folder at cfffdc3, which checked the base against release 1.3 and ran no flow
+stage, and printed `SIGNOFF OPEN prx_chip (not signed off): 30 passed; open: routing; not applicable: rebuilt, levels, faults`. `frozen` and `equiv` are among the passed
+checks. The one open item is the 'tool:' row for the bond pads' TopMetal2
+(see below). The release run of the sign-off command printed
+`SIGNOFF FAIL prx_chip (not signed off): 30 passed; failed: routing; not applicable: rebuilt, levels, faults`, because its bars allow no open item. The project's own
 checks all pass: reset states, scan shift, supply EM, clock insertion, trunk
-width, spare cells and scan hold. The figures below come from r35 on RTL
-`688db5b6e6b2` (*Release build with spare cells*), and the report excerpts
-from *Report excerpts of r35 (commit 266ca3f)*. The commits after 266ca3f
-change the project's checks, records, documents, pictures and the pending
-rows, and no stage input.
+width, spare cells, masks and scan hold. The figures below come from r39
+(*Release 1.4 revision build*), and the report excerpts from
+*Report excerpts of r39 (commit cfffdc3)*.
 
-Against release 1.2 (r33), the base layers carry 76 clusters of spare cells,
-so that a later fix can be a metal-only ECO. A stage of their own places
-them between global and detailed placement (`flow/spare.tcl`), ties every
-input low within its cluster and leaves every output unconnected; the
-Specification's *Spare cells* gives the plan and the Integration guide what a
-metal-only ECO on this base must hold.
+The revision changes only wires and vias (Specification, Release 1.4
+revision; Integration guide, Metal-only ECO). The base is synthesized from
+`rtl/` less `eco/release_1_4.patch`, the RTL change of this release, so that
+`rtl/` holds the fixed RTL. The RTL freeze allowed that change because the
+failing tests of r36 called for it.
 
-| Spare cells | Plan | Measured in r35 |
-|---|---|---|
-| Clusters | a staggered grid of 250 by 215 um, plus clusters at four units and for reach | 76: 46 on the grid, 4 at units, 26 for reach |
-| Cells of a cluster | 2 scan flops with reset, 2 NAND2, 2 NOR2, 2 inverters, AOI21, OAI21, MUX2, XOR2, 4x buffer, 4 low ties | 1,292 in all, none among the 64,134 synthesized cells |
-| Area | about 1 to 2% of the standard-cell area | 19,857 um2, 1.70% of the other standard cells and 0.61% of the core |
-| Reach | every standard cell within about 150 um of a cluster centre | 143.6 um at most |
-| Router access | every output reachable with the fill cells in place | 988 of 988 outputs routed, 0 violations (`make spare-access`) |
+| Revision | Measured in r39 |
+|---|---|
+| Base against release 1.3 | database, DEF and netlists equal to release 1.3's byte for byte (`make base-check`); the GDS equal to the rebuild r37's on every layer (mask comparison) |
+| Cells added, removed, resized, moved | 0, 0, 0, 0 (sign-off `frozen` figures) |
+| Nets routed again | 47: 16 new, 9 tapped or driven anew, 3 clock leaves, 4 reset nets, 15 ties, every other net held; `frozen` holds every layer up to TopMetal2 |
+| Spares used | 16: 4 in each of clusters 31, 35 and 74, 1 in each of clusters 24, 28, 37 and 48 |
+| Masks to cut again | Metal1 to Metal5 and Via1 to Via4; no base layer differs (mask comparison) |
+| Truncation cases | 16 host link unit cases, chip run `reset_tail` on the RTL and in gate simulation of the final netlist |
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner with 5% OCV | 8.333 ns, setup slack >= 0 | +0.140 ns at sign-off in func and capture (estimator pass, `product_add` into `u_pass.y_re_d`); +0.192 ns in r33 | r35 |
-| Hold, every mode and corner | >= 0 | +0.014 ns at the fast corner, every mode (`slot_snr` data pin); +0.032 ns in r33 | r35 |
-| Scan shift at 20 MHz | setup and hold >= 0 in shift | setup +18.422 ns; scan-in hold of each chain's first flop +0.029 ns at fast, +0.252 ns at slow (+0.056 and +0.319 ns in r33) | r35, `make scan-hold` |
+| Core clock, slow corner with 5% OCV | 8.333 ns, setup slack >= 0 | +0.140 ns at sign-off in func and capture (estimator pass, `product_add` into `u_pass.y_re_d`), as in r35; the revision's new paths +0.743 ns before routing | r39 |
+| Hold, every mode and corner | >= 0 | +0.014 ns at the fast corner, every mode (`slot_snr` data pin), as in r35; the new paths +0.178 ns before routing | r39 |
+| Scan shift at 20 MHz | setup and hold >= 0 in shift | setup +18.421 ns; scan-in hold of each chain's first flop +0.029 ns at fast, +0.252 ns at slow | r39, `make scan-hold` |
 | Throughput, guard 246 | at most 6,100 cycles a symbol | 6,096 | chip bench `workload`, sign-off bench check |
-| Core clock insertion from the pad | at most 3.5 ns | 2.418 to 2.915 ns at slow with the sign-off extraction | r35, own check |
-| Slew, capacitance, fanout | within the Liberty limits | met (the output pads' 10 pF board load is judged by their tables) | r35 |
-| Clock slew at typical | at most 150 ps | 114.8 ps at worst (120.3 ps in r33) | r35 |
-| Utilization, SRAMs counted | 53% | 53.1% at the floorplan, 63.1% after the tree and repair with the spares (62.5% in r33) | r35 |
+| Core clock insertion from the pad | at most 3.5 ns | 2.418 to 2.915 ns at slow with the sign-off extraction, the five new flops among the sinks | r39, own check |
+| Slew, capacitance, fanout | within the Liberty limits | met (the output pads' 10 pF board load is judged by their tables); at most 7 loads on each clock and reset net that the revision joined | r39 |
+| Clock slew at typical | at most 150 ps | 114.8 ps at worst | r39 |
+| Utilization, SRAMs counted | 53% | 53.1% at the floorplan, 63.1% after the tree and repair with the spares | r39 |
 | Die | sized by the pad ring, at most 6,682,225 um2 | 2,585 um square | pad-order table |
-| Signal routing layers | Metal1 to Metal5 | no signal wire above Metal5 (TopMetal1 and TopMetal2 wire length 0 um) | r35 |
-| Power at the peak windows | reported | 107.7 mW in FFT passes 2 to 10, 87.8 mW around an estimator pass; the spares leak 0.23 uW | r35 |
-| Static IR drop at peak power | at most 1.6% per rail | FFT window: VDD 0.41%, VSS 0.46%; estimator window: VDD 0.39%, VSS 0.46% | r35 |
-| Supply EM at 1.25 times peak | under 80% of half the LEF limit | met: at most 66.3% (VDD Metal1 via landing, FFT window); straps, via arrays, ring and pad connections lower | r35, own check |
-| Core clock trunk width | at least twice minimum | met: 34 of 34 segments at 0.4 um on Metal3 and Metal4 with 0.42 um to every other net | r35, own check |
-| DRC and LVS | clean | met: DRC with the density rules (0 markers), and LVS, pass | r35 |
-| Line and branch coverage | at least 90% | 98.9%, 96.6% | r35 sign-off |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | r35 sign-off |
-| Cells | 64,000 planned in the limits | 64,134 after synthesis, and 1,292 spares placed | r35 |
-
-Setup, hold and scan-in hold lost margin against r33 on paths whose
-buffering and clock tree followed the placement that the clusters shifted;
-*Release build with spare cells* traces each.
+| Signal routing layers | Metal1 to Metal5 | no signal wire above Metal5 (TopMetal1 and TopMetal2 wire length 0 um) | r39 |
+| Power at the peak windows | reported | 107.7 mW in FFT passes 2 to 10, 87.8 mW around an estimator pass | r39 |
+| Static IR drop at peak power | at most 1.6% per rail | FFT window: VDD 0.41%, VSS 0.46%; estimator window: VDD 0.39%, VSS 0.46% | r39 |
+| Supply EM at 1.25 times peak | under 80% of half the LEF limit | met: at most 66.3% (VDD Metal1 via landing, FFT window); straps, via arrays, ring and pad connections lower | r39, own check |
+| Core clock trunk width | at least twice minimum | met: 34 of 34 segments at 0.4 um on Metal3 and Metal4 with 0.42 um to every other net | r39, own check |
+| DRC and LVS | clean | met: DRC with the density rules, and LVS, pass | r39 |
+| Metal-only revision | base layers unchanged | `frozen` 19 of 19 against the base; no base layer differs in the GDS | r39 sign-off, mask comparison |
+| Line and branch coverage | at least 90% | 98.9%, 96.6% | r39 sign-off |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | r39 sign-off |
+| Cells | 64,000 planned in the limits | 64,134 in the base's synthesis and 64,052 in the fixed RTL's, and 1,292 spares placed, 16 of them used | r39 |
 
 ## RTL freeze and known limits
 
