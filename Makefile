@@ -29,14 +29,7 @@ all: place
 
 STAMPS := $(FLOW_BUILD)/stamps
 
-# The base layers are release 1.3's, so synthesis reads rtl/ with the release 1.4 patch taken back, checked file by
-# file against release 1.3's checksums. Release 1.4 changes only wires and vias (the metal ECO below).
-RELEASE_BASE := a967bfc
-ECO_PATCH := eco/release_1_4.patch
-BASE_RTL_SUMS := eco/release_1_3_rtl.sha256
-BASE_RTL := $(BUILD)/base/rtl
-export SYNTH_RTL_DIR := $(abspath $(BASE_RTL))
-RTL := $(addprefix $(BASE_RTL)/,$(shell cut -c67- $(BASE_RTL_SUMS))) $(if $(STANDIN_DIR),$(sort $(wildcard $(STANDIN_DIR)/*.sv)))
+RTL := $(sort $(wildcard rtl/*.sv)) $(if $(STANDIN_DIR),$(sort $(wildcard $(STANDIN_DIR)/*.sv)))
 SDC := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/settings.tcl flow/common.tcl $(SDC)
 
@@ -72,7 +65,7 @@ define openroad_stage
 	$(OPENROAD) -no_init -exit -threads $(THREADS) $(1) 2>&1 | tee $(FLOW_BUILD)/logs/$(2).log
 endef
 
-$(STAMPS)/synth.sum: FORCE base-rtl
+$(STAMPS)/synth.sum: FORCE
 	$(call stamp,$(SYNTH_INPUTS))
 $(STAMPS)/floorplan.sum: FORCE | $(FLOW_BUILD)/prx_chip.v
 	$(call stamp,$(FLOORPLAN_INPUTS))
@@ -102,28 +95,6 @@ $(STAMPS)/final.sum: FORCE | $(FLOW_BUILD)/9_1_eco.odb
 	$(call stamp,$(FINAL_INPUTS))
 $(STAMPS)/timing.sum: FORCE | $(FLOW_BUILD)/6_dplace.odb
 	$(call stamp,$(TIMING_INPUTS))
-
-# Release 1.3 RTL for the base, written afresh on every call; the synthesis stamp reads only its content
-.PHONY: base-rtl
-base-rtl:
-	@rm -rf $(BASE_RTL).new && mkdir -p $(BASE_RTL).new && cp rtl/*.sv $(BASE_RTL).new/
-	@if [ -s $(ECO_PATCH) ]; then patch -s -R -p2 -d $(BASE_RTL).new < $(ECO_PATCH) \
-		|| { echo "base-rtl: $(ECO_PATCH) does not come off rtl/"; exit 1; }; fi
-	@cd $(BASE_RTL).new && sha256sum --quiet --strict -c $(abspath $(BASE_RTL_SUMS)) \
-		|| { echo "base-rtl: rtl/ less $(ECO_PATCH) is not the RTL of release 1.3 ($(RELEASE_BASE))"; exit 1; }
-	@[ "$$(ls $(BASE_RTL).new | wc -l)" -eq "$$(wc -l < $(BASE_RTL_SUMS))" ] \
-		|| { echo "base-rtl: rtl/ less $(ECO_PATCH) has files that release 1.3 has not"; exit 1; }
-	@rm -rf $(BASE_RTL) && mv $(BASE_RTL).new $(BASE_RTL)
-	@echo "base-rtl: $$(wc -l < $(BASE_RTL_SUMS)) files of release 1.3 in $(BASE_RTL)"
-
-# The revision's patch and the base's checksums, from the release commit; run after an RTL change of release 1.4
-.PHONY: eco-patch
-eco-patch:
-	@mkdir -p eco
-	git diff $(RELEASE_BASE) -- rtl > $(ECO_PATCH)
-	@rm -rf $(BUILD)/base/release && mkdir -p $(BUILD)/base/release
-	git archive $(RELEASE_BASE) rtl | tar -x -C $(BUILD)/base/release
-	cd $(BUILD)/base/release/rtl && sha256sum *.sv > $(abspath $(BASE_RTL_SUMS))
 
 $(FLOW_BUILD)/prx_chip.v: $(STAMPS)/synth.sum
 	@mkdir -p $(FLOW_BUILD)/logs
@@ -284,89 +255,14 @@ $(STAMPS)/gds.sum: FORCE | $(FINAL)/prx_chip.odb
 $(FINAL)/prx_chip.gds: $(STAMPS)/gds.sum
 	$(call draw_gds,$(FINAL),$(FLOW_BUILD)/logs/11_gds.log)
 
-# ---------------------------------------------------------------------------
-# Release 1.4: metal-only revision of the release 1.3 base
-# ---------------------------------------------------------------------------
-# The base's final database stays as built; the revision starts from a copy of it and changes wires and vias only.
-# Its inputs are named by content, as the stages above are. The fixed RTL is synthesized on its own, for the
-# equivalence check of the patched netlist.
-
-ECO := $(BUILD)/eco
-ECO_STAMPS := $(ECO)/stamps
-ECO_COMMON := flow/settings.tcl flow/common.tcl flow/eco_settings.tcl $(SDC)
-export ECO_BUILD := $(abspath $(ECO))
-export ECO_BASE := $(abspath $(FINAL))
-
-.PHONY: eco-synth eco-patch-stage eco-route eco-final eco-gds revision base-check
-
-$(ECO_STAMPS)/synth.sum: FORCE
-	@mkdir -p $(ECO_STAMPS)
-	$(call stamp,$(sort $(wildcard rtl/*.sv)) flow/synth.tcl flow/settings.tcl flow/abc_delay.script)
-$(ECO)/synth/prx_chip.v: $(ECO_STAMPS)/synth.sum
-	@mkdir -p $(ECO)/synth/logs
-	SYNTH_RTL_DIR=$(abspath rtl) FLOW_BUILD=$(ECO)/synth $(YOSYS) -q -c flow/synth.tcl -l $(ECO)/synth/logs/1_synth.log > /dev/null
-	@cat $(ECO)/synth/reports/synth_sources.txt
-
-$(ECO_STAMPS)/patch.sum: FORCE | $(FINAL)/prx_chip.odb
-	@mkdir -p $(ECO_STAMPS)
-	$(call stamp,$(ECO_COMMON) flow/eco_patch.tcl flow/eco_timing.tcl $(FINAL)/prx_chip.odb)
-$(ECO)/1_patch.odb: $(ECO_STAMPS)/patch.sum
-	@mkdir -p $(ECO)/logs
-	$(OPENROAD) -no_init -exit -threads $(THREADS) flow/eco_patch.tcl 2>&1 | tee $(ECO)/logs/1_patch.log
-	@for corner in slow_1p08V_125C fast_1p32V_m40C; do \
-		ECO_CORNER=$$corner $(OPENROAD) -no_init -exit -threads $(THREADS) flow/eco_timing.tcl \
-			> $(ECO)/logs/1_patch_timing_$$corner.log 2>&1 || { tail -5 $(ECO)/logs/1_patch_timing_$$corner.log; exit 1; }; \
-		grep "worst" $(ECO)/logs/1_patch_timing_$$corner.log | tail -1; \
-		grep -q "worst .* slack -" $(ECO)/logs/1_patch_timing_$$corner.log && { echo "eco: a new path misses at $$corner"; rm -f $@; exit 1; }; \
-	done; true
-
-$(ECO_STAMPS)/route.sum: FORCE | $(ECO)/1_patch.odb
-	$(call stamp,$(ECO_COMMON) flow/eco_route.tcl $(ECO)/1_patch.odb)
-$(ECO)/2_route.odb: $(ECO_STAMPS)/route.sum
-	@mkdir -p $(ECO)/logs
-	$(OPENROAD) -no_init -exit -threads $(THREADS) flow/eco_route.tcl 2>&1 | tee $(ECO)/logs/2_route.log
-
-$(ECO_STAMPS)/final.sum: FORCE | $(ECO)/2_route.odb
-	$(call stamp,$(ECO_COMMON) flow/eco_final.tcl $(ECO)/2_route.odb)
-$(ECO)/final/prx_chip.odb: $(ECO_STAMPS)/final.sum
-	@mkdir -p $(ECO)/logs
-	$(OPENROAD) -no_init -exit -threads $(THREADS) flow/eco_final.tcl 2>&1 | tee $(ECO)/logs/3_final.log
-
-$(ECO_STAMPS)/gds.sum: FORCE | $(ECO)/final/prx_chip.odb
-	$(call stamp,$(GDS_SCRIPTS) $(ECO)/final/prx_chip.def)
-$(ECO)/final/prx_chip.gds: $(ECO_STAMPS)/gds.sum
-	@mkdir -p $(ECO)/logs
-	$(call draw_gds,$(ECO)/final,$(ECO)/logs/4_gds.log)
-
-eco-synth: $(ECO)/synth/prx_chip.v
-eco-patch-stage: $(ECO)/1_patch.odb
-eco-route: $(ECO)/2_route.odb
-eco-final: $(ECO)/final/prx_chip.odb
-eco-gds: $(ECO)/final/prx_chip.gds
-revision: eco-synth eco-gds
-
-# The rebuilt base against release 1.3's own layout, by the checksums of its database, DEF and netlists
-# The GDS is drawn from that DEF by the committed scripts, but its bytes did not repeat: r39 drew r37's shapes, by the
-# mask comparison, into a file of another checksum on the same 8 threads, most likely in the fill's tiling order.
-BASE_LAYOUT_SUMS := eco/release_1_3_layout.sha256
-BASE_LAYOUT_FILES := prx_chip.odb prx_chip.def prx_chip.v prx_chip_power.v
-base-check: $(FINAL)/prx_chip.gds
-	cd $(FINAL) && sha256sum --strict -c $(abspath $(BASE_LAYOUT_SUMS))
-
-# Write those checksums from a base build that was shown equal to r35's own files
-.PHONY: base-sums
-base-sums: $(FINAL)/prx_chip.gds
-	cd $(FINAL) && sha256sum $(BASE_LAYOUT_FILES) > $(abspath $(BASE_LAYOUT_SUMS))
-
 # Hand-off views, each kind and corner in a session of its own
 # The views start from a finished final folder and never from the stage chain: a checksum of the final files stands in
-# for $(RELEASE_FINAL)/prx_chip.odb, whose stamp would otherwise rerun every stage behind it. Run `make revision` first.
+# for $(RELEASE_FINAL)/prx_chip.odb, whose stamp would otherwise rerun every stage behind it. Run `make gds` first.
 VIEWS := $(FLOW_BUILD)/views
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES := func shift capture
 VIEW_FINAL := prx_chip.odb prx_chip.gds prx_chip.v prx_chip_power.v
-# Release 1.4's layout is the revision's; RELEASE_FINAL=$(FINAL) gives release 1.3's views from the base
-RELEASE_FINAL ?= $(ECO)/final
+RELEASE_FINAL ?= $(FINAL)
 VIEW_SIGNOFF ?= $(BUILD)/signoff/full
 VIEW_CONSTRAINTS ?= constraints
 export VIEW_CONSTRAINTS
@@ -401,7 +297,7 @@ views: $(VIEWS)/prx_chip.gds lef liberty spef sdc netlist
 $(VIEWS)/final.sum: FORCE
 	@mkdir -p $(VIEWS)
 	@for file in $(VIEW_FINAL); do \
-		[ -s $(RELEASE_FINAL)/$$file ] || { echo "views: $(RELEASE_FINAL)/$$file is missing, run make revision first"; exit 1; }; \
+		[ -s $(RELEASE_FINAL)/$$file ] || { echo "views: $(RELEASE_FINAL)/$$file is missing, run make gds first"; exit 1; }; \
 	done
 	@cd $(RELEASE_FINAL) && sha256sum $(VIEW_FINAL) > $(abspath $@).new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "views: final layout changed"; fi
@@ -498,14 +394,6 @@ doc/images/trunk.png: $(RELEASE_FINAL)/prx_chip.gds flow/routed_image.py
 		-rd layers=Metal2,Metal3,Metal4 -r flow/routed_image.py
 	cp $(FLOW_BUILD)/trunk.png $@
 
-# The spare clusters by the tracker that the revision rewired (clusters 35 and 74), its new metal in red over the rest
-.PHONY: image-patch
-image-patch: doc/images/patch.png
-doc/images/patch.png: $(RELEASE_FINAL)/prx_chip.gds flow/patch_image.py
-	klayout -zz -rd base=$(FINAL)/prx_chip.gds -rd revised=$(RELEASE_FINAL)/prx_chip.gds -rd png=$(FLOW_BUILD)/patch.png \
-		-rd size=700 -rd box=1150,1690,1370,1850 -r flow/patch_image.py
-	cp $(FLOW_BUILD)/patch.png $@
-
 # Pad order document, generated from the table
 doc-pads: doc/pad_order.rst
 doc/pad_order.rst: flow/pad_order.csv flow/pad_order.py
@@ -518,15 +406,41 @@ FORCE:
 # ---------------------------------------------------------------------------
 # Every check of the sign-off command on the finished layout, then the project's own checks
 
-.PHONY: signoff
-# The second run takes power and IR around an estimator pass, which the EM check reads beside the peak window.
-signoff: base-check revision
+.PHONY: signoff release-1-4-rtl power-breakdown
+# The second run takes power and IR around an estimator pass, which the EM check reads beside the peak window, with
+# that window's own power bound. The third compares release 1.4's RTL with release 2.0's synthesized netlist.
+signoff: $(FINAL)/prx_chip.gds
 	@status=0; \
 	signoff run signoff/prx_chip.toml --out $(BUILD)/signoff/full -j $(THREADS) || status=1; \
-	signoff run signoff/prx_chip.toml --only power,ir -D window=est --out $(BUILD)/signoff/est -j $(THREADS) || status=1; \
+	signoff run signoff/prx_chip_est.toml --only bench,placement,power,ir,goals -D window=est \
+		--out $(BUILD)/signoff/est -j $(THREADS) || status=1; \
+	$(MAKE) release-1-4-rtl || status=1; \
+	$(MAKE) power-breakdown || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) scan-hold || status=1; \
+	$(MAKE) gate-skew || status=1; \
 	exit $$status
+
+# Release 2.0 must load every register in every cycle in which release 1.4 loads it. Release 2.0's own equivalence
+# check cannot show that, since a too narrow enable is in its RTL and its netlist alike, so the sign-off command's RTL
+# comparison runs once more with release 1.4's RTL, taken from its commit. The synthesized netlist is read from the
+# floorplan's database, which holds it before scan.
+RELEASE_1_4 := be4e637
+RELEASE_1_4_DIR := $(BUILD)/release_1_4
+release-1-4-rtl: $(FLOW_BUILD)/2_floorplan.odb
+	@rm -rf $(RELEASE_1_4_DIR) && mkdir -p $(RELEASE_1_4_DIR)
+	git archive $(RELEASE_1_4) rtl | tar -x -C $(RELEASE_1_4_DIR)
+	$(PYTHON) -c 'import json, sys; design = json.load(open("design.json")); \
+		design["files"] = [sys.argv[1] + "/" + name for name in design["files"]]; \
+		json.dump(design, open(sys.argv[1] + "/design.json", "w"), indent=2)' $(RELEASE_1_4_DIR)
+	signoff run signoff/prx_chip.toml --only rtl -D design=$(RELEASE_1_4_DIR)/design.json \
+		-D odb=$(FLOW_BUILD)/2_floorplan.odb --out $(BUILD)/signoff/release_1_4_rtl -j $(THREADS)
+
+# Peak power by unit and group in both windows, from the two sign-off runs
+power-breakdown:
+	@mkdir -p $(BUILD)/power
+	$(PYTHON) scripts/power_breakdown.py --run $(BUILD)/signoff/full --window fft --out $(BUILD)/power
+	$(PYTHON) scripts/power_breakdown.py --run $(BUILD)/signoff/est --window est --out $(BUILD)/power
 
 # ---------------------------------------------------------------------------
 # Continuous integration
@@ -569,8 +483,6 @@ clean:
 
 OWN_THREADS ?= 2
 OWN_FINAL ?= $(RELEASE_FINAL)/prx_chip.odb
-OWN_BASE_GDS ?= $(FINAL)/prx_chip.gds
-OWN_SPARES_USED ?= $(ECO)/reports/1_patch_spares.csv
 OWN_CHAINS ?= $(FLOW_BUILD)/reports/5_1_stitch_chains.txt
 OWN_CHAIN_ORDER ?= $(FLOW_BUILD)/reports/5_1_stitch_order.txt
 OWN_SPARE_PLAN ?= $(FLOW_BUILD)/reports/5_2_spare_plan.csv
@@ -585,8 +497,7 @@ OWN_CHECKS := \
 	"supply EM|scripts/check_em.py $(OWN_EM_RUNS) --db $(OWN_FINAL)" \
 	"clock insertion|scripts/check_clock_insertion.py --db $(OWN_FINAL) --signoff $(OWN_SIGNOFF)" \
 	"trunk width|scripts/check_trunk_width.py --db $(OWN_FINAL)" \
-	"spare cells|scripts/check_spares.py --db $(OWN_FINAL) --plan $(OWN_SPARE_PLAN) --chains $(OWN_CHAIN_ORDER) --used $(OWN_SPARES_USED)" \
-	"masks|scripts/check_masks.py --base $(OWN_BASE_GDS) --revised $(RELEASE_FINAL)/prx_chip.gds --report $(BUILD)/own/masks.csv"
+	"spare cells|scripts/check_spares.py --db $(OWN_FINAL) --plan $(OWN_SPARE_PLAN) --chains $(OWN_CHAIN_ORDER)"
 
 OWN_SELF_TESTS := \
 	"reset states|scripts/check_reset_x.py --self-test" \
@@ -594,8 +505,7 @@ OWN_SELF_TESTS := \
 	"supply EM|scripts/check_em.py --self-test" \
 	"clock insertion|scripts/check_clock_insertion.py --self-test" \
 	"trunk width|scripts/check_trunk_width.py --self-test" \
-	"spare cells|scripts/check_spares.py --self-test" \
-	"masks|scripts/check_masks.py --self-test"
+	"spare cells|scripts/check_spares.py --self-test"
 
 # Run each entry of a list, then print the tally and fail on any miss
 define own_run
@@ -624,11 +534,26 @@ scan-hold:
 		tail -1 $$log; \
 	done
 
+# Skew across each clock gate's boundary on the sign-off extraction, at the slow and fast corners
+GATE_SKEW_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+
+.PHONY: gate-skew
+gate-skew:
+	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	@for corner in $(GATE_SKEW_CORNERS); do \
+		log=$(FLOW_BUILD)/logs/gate_skew_$$corner.log; \
+		GATE_SKEW_DB=$(OWN_FINAL) GATE_SKEW_SPEF_DIR=$(OWN_SIGNOFF)/parasitics GATE_SKEW_CORNER=$$corner \
+			GATE_SKEW_REPORT=$(FLOW_BUILD)/reports/final_gate_boundaries_$$corner.csv \
+			$(OPENROAD) -no_init -exit -threads $(OWN_THREADS) flow/gate_skew.tcl > $$log 2>&1 \
+			|| { grep "^Gate boundary\|rror" $$log | tail -20; exit 1; }; \
+		grep -c "^Gate boundary: u_" $$log | xargs echo "gate-skew: $$corner, gates reported:"; \
+	done
+
 # Spare cell map for a metal-only ECO, from a finished final database; it starts no stage
 .PHONY: spare-map
 SPARE_MAP_RUN ?=
 spare-map:
-	$(PYTHON) scripts/check_spares.py --db $(OWN_FINAL) --plan $(OWN_SPARE_PLAN) --chains $(OWN_CHAIN_ORDER) --used $(OWN_SPARES_USED) --map doc/spare_map.csv \
+	$(PYTHON) scripts/check_spares.py --db $(OWN_FINAL) --plan $(OWN_SPARE_PLAN) --chains $(OWN_CHAIN_ORDER) --map doc/spare_map.csv \
 		--run "$(SPARE_MAP_RUN)"
 
 # Router access to every spare output on a scratch copy of the final database, which is read and never written

@@ -115,6 +115,103 @@ proc nearest_site {x y width} {
     return [lrange $best 1 end]
 }
 
+# Find the point above a core_clk sink where its branch can be delayed
+# A gated register answers its clock gate's input, an SRAM its own clock pin, any other register the tap load above it.
+proc branch_root {iterm} {
+    if {[[[$iterm getInst] getMaster] isBlock]} { return $iterm }
+    while {1} {
+        set net [$iterm getNet]
+        if {[$net getName] eq "core_clk_tap"} { return $iterm }
+        set driver [lindex [lmap candidate [$net getITerms] {expr {[$candidate isOutputSignal] ? $candidate : [continue]}}] 0]
+        if {$driver eq ""} { return $iterm }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} { return [$inst findITerm CLK] }
+        set iterm [$inst findITerm A]
+    }
+}
+
+# Arrival of each core_clk register and SRAM at one corner in ns, by instance name
+proc sink_arrivals {corner} {
+    set arrivals {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
+        dict set arrivals [get_full_name [$pin instance]] [expr {[dict get $corners $corner] * 1e9}]
+    }
+    return $arrivals
+}
+
+# Registers behind each clock gate, by gate name
+proc gate_members {} {
+    set members {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set gate [[branch_root $iterm] getInst]
+        if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} continue
+        dict lappend members [$gate getName] [get_full_name [$pin instance]]
+    }
+    return $members
+}
+
+# Registers outside each gate's branch that launch into it or capture from it, by gate name
+proc gate_neighbours {} {
+    set neighbours {}
+    dict for {gate names} [gate_members] {
+        set own {}
+        foreach name $names { dict set own $name 1 }
+        set inputs {}
+        set outputs {}
+        foreach inst [get_cells $names] {
+            foreach pin [get_pins -of_objects $inst] {
+                set port [get_property $pin lib_pin_name]
+                if {$port eq "D"} { lappend inputs $pin }
+                if {$port eq "Q"} { lappend outputs $pin }
+            }
+        }
+        set found {}
+        if {[llength $inputs]} {
+            foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+                if {[get_property $pin direction] eq "input"} { dict set found [get_full_name [$pin instance]] 1 }
+            }
+        }
+        if {[llength $outputs]} {
+            foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
+                if {[get_property $pin direction] eq "input"} { dict set found [get_full_name [$pin instance]] 1 }
+            }
+        }
+        dict set neighbours $gate [lmap name [dict keys $found] {expr {[dict exists $own $name] ? [continue] : $name}}]
+    }
+    return $neighbours
+}
+
+# Skew across each clock gate's boundary at one corner
+# For each gate: its registers' arrivals, those of the registers outside it that its paths start or end at, and the
+# difference of the means; a positive figure means the gate's registers are clocked later than their neighbours.
+proc write_gate_boundaries {path neighbours corner} {
+    set arrivals [sink_arrivals $corner]
+    set members [gate_members]
+    set handle [open $path w]
+    puts $handle "gate,registers,neighbours,min_ns,mean_ns,max_ns,neighbour_min_ns,neighbour_mean_ns,neighbour_max_ns,skew_ns"
+    dict for {gate names} $members {
+        set own [lmap name $names {dict get $arrivals $name}]
+        set others [lmap name [expr {[dict exists $neighbours $gate] ? [dict get $neighbours $gate] : {}}] {
+            expr {[dict exists $arrivals $name] ? [dict get $arrivals $name] : [continue]}
+        }]
+        set own_mean [expr {[tcl::mathop::+ {*}$own] / [llength $own]}]
+        if {[llength $others]} {
+            set other_mean [expr {[tcl::mathop::+ {*}$others] / [llength $others]}]
+            set other_figures [format "%.3f,%.3f,%.3f" [tcl::mathfunc::min {*}$others] $other_mean [tcl::mathfunc::max {*}$others]]
+            set skew [format "%.3f" [expr {$own_mean - $other_mean}]]
+        } else {
+            set other_figures ",,"
+            set skew ""
+        }
+        set line [format "%s,%d,%d,%.3f,%.3f,%.3f,%s,%s" $gate [llength $own] [llength $others] \
+            [tcl::mathfunc::min {*}$own] $own_mean [tcl::mathfunc::max {*}$own] $other_figures $skew]
+        puts $handle $line
+        puts "Gate boundary: $line"
+    }
+    close $handle
+}
+
 # Clock arrival at the registers and SRAMs of each clock, per corner, from the sign-off SDC helper's latencies
 proc write_clock_arrivals {path} {
     set macros [::clock_arrival::macros]

@@ -78,12 +78,34 @@ foreach net $trunk_nets {
 }
 puts "Clock tree: trunk nets [join [lmap net $trunk_nets {$net getName}] {, }] at $trunk_ndr_scale times width and spacing"
 
+# Place each clock gate at the centroid of its registers
+# The gate is the root of its own subtree, so a gate left where the placer put it, near its enable's driver, gives the
+# subtree a long first wire.
+set gate_master sg13g2_slgcp_1
+set gates [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq $gate_master ? $inst : [continue]}}]
+foreach gate $gates {
+    lassign {0 0 0} sum_x sum_y count
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [center [$iterm getInst]] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+    }
+    if {$count == 0} continue
+    set width [[$gate getMaster] getWidth]
+    lassign [nearest_site [expr {$sum_x / $count - $width / 2}] [expr {$sum_y / $count}] $width] x y orient
+    $gate setOrient $orient
+    $gate setLocation $x $y
+    puts [format "Clock tree: gate %s at %.1f %.1f um, centroid of %d registers" [$gate getName] \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $count]
+}
+legalize
+
 # Build the trees below the core_clk tap, its clock gates and the AFE and host pads
 set tree_nets [list core_clk_tap]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
-        lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
-    }
+foreach gate $gates {
+    lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
 }
 foreach pad {pad_afe_clk pad_host_clk} {
     lappend tree_nets [[[[$block findInst $pad] findITerm p2c] getNet] getName]
@@ -93,7 +115,7 @@ clock_tree_synthesis -clk_nets $tree_nets \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter_um \
     -distance_between_buffers $cts_buffer_distance_um \
-    -repair_clock_nets -apply_ndr none
+    -repair_clock_nets -apply_ndr none {*}$cts_dummy_load_args
 
 # Split any clock buffer that drives more than the kit's fanout limit
 # The tree builder left one root (u_estimator.odd_clk) driving 16 buffers in r08.
@@ -145,20 +167,6 @@ set ::clock_tree_built 1
 read_sdc_strict [dict get $mode_sdc flow]
 estimate_parasitics -placement
 
-# Find the point above a core_clk sink where its branch can be delayed
-# A gated register answers its clock gate's input, an SRAM its own clock pin, any other register the tap load above it.
-proc branch_root {iterm} {
-    if {[[[$iterm getInst] getMaster] isBlock]} { return $iterm }
-    while {1} {
-        set net [$iterm getNet]
-        if {[$net getName] eq "core_clk_tap"} { return $iterm }
-        set driver [lindex [lmap candidate [$net getITerms] {expr {[$candidate isOutputSignal] ? $candidate : [continue]}}] 0]
-        set inst [$driver getInst]
-        if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} { return [$inst findITerm CLK] }
-        set iterm [$inst findITerm A]
-    }
-}
-
 # Mean slow-corner arrival of each core_clk branch in ns
 proc branch_arrivals {corner} {
     set sums {}
@@ -169,34 +177,49 @@ proc branch_arrivals {corner} {
     return [dict map {root values} $sums {list [llength $values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]}]
 }
 
-# Delay the early branches, a round at a time, until each is within a tolerance of the latest register branch
-# The target is taken once, from the tree as built, because each round's buffers load the tree and move every branch a little.
+# Delay the early branches, a round at a time, until each is within a tolerance of its target
+# An ungated branch and an SRAM aim at the latest register branch, taken once from the tree as built, because each
+# round's buffers load the tree and move every branch a little. A gated branch aims at the mean arrival of the
+# registers that launch into it and capture from it, since a path across the gate's boundary sees that skew and not
+# the spread of branch means (r39's worst path crossed into the odd gate's branch with 0.41 ns of it).
 set balance_corner [lindex $repair_corners 0]
+set neighbours [gate_neighbours]
 set target 0.0
 dict for {root figures} [branch_arrivals $balance_corner] {
     if {![[[$root getInst] getMaster] isBlock]} { set target [expr {max($target, [lindex $figures 1])}] }
 }
 for {set round 1} {$round <= $balance_rounds} {incr round} {
     set branches [branch_arrivals $balance_corner]
+    set arrivals [sink_arrivals $balance_corner]
     set delayed 0
     dict for {root figures} $branches {
         lassign $figures sinks mean
-        if {$target - $mean <= $balance_tolerance_ns} continue
+        set branch_target $target
+        set gate [$root getInst]
+        if {[[$gate getMaster] getName] eq $gate_master && [dict exists $neighbours [$gate getName]]} {
+            set times [lmap name [dict get $neighbours [$gate getName]] {
+                expr {[dict exists $arrivals $name] ? [dict get $arrivals $name] : [continue]}
+            }]
+            if {[llength $times] == 0} continue
+            set branch_target [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        }
+        if {$branch_target - $mean <= $balance_tolerance_ns} continue
         set pin_name [[$root getInst] getName]/[[$root getMTerm] getName]
-        set count [expr {max(1, int(round(($target - $mean) / $balance_step_ns)))}]
+        set count [expr {max(1, int(round(($branch_target - $mean) / $balance_step_ns)))}]
         for {set buffer 0} {$buffer < $count} {incr buffer} {
             set name core_clk_balance_${round}_${delayed}_$buffer
             insert_buffer -buffer_cell $balance_buffer -net [get_nets [[$root getNet] getName]] -load_pins [get_pins $pin_name] \
                 -buffer_name $name -net_name ${name}_net
         }
         puts [format "Clock tree: round %d puts %d buffers before %s (%d sinks, %.3f ns against %.3f)" \
-            $round $count $pin_name $sinks $mean $target]
+            $round $count $pin_name $sinks $mean $branch_target]
         incr delayed
     }
     if {!$delayed} break
     legalize
     estimate_parasitics -placement
 }
+write_gate_boundaries $build_dir/reports/7_cts_gate_boundaries.csv $neighbours $balance_corner
 write_clock_arrivals $build_dir/reports/7_cts_arrivals.txt
 report_clock_skew -setup -digits 3
 report_clock_latency -digits 3

@@ -214,7 +214,10 @@ set core_insertion_limit_ns 3.5
 # ones on these buffers, so 0.18 ns at slow leaves about a fifth in hand.
 set clock_slew_target_ns 0.18
 
-# Branches behind the clock gates, and the SRAMs, are delayed to the latest register branch at the slow corner
+# The tree builder's dummy loads (217 clkload cells, 2.5 mW in r39) are left out. Branches are balanced by delay
+# buffers instead: the ungated branches and the SRAMs to the latest register branch, each gated branch to the mean of
+# the registers that launch into it and capture from it, at the slow corner.
+set cts_dummy_load_args {-dont_use_dummy_load}
 set balance_buffer sg13g2_buf_4
 set balance_tolerance_ns 0.08
 set balance_step_ns 0.15

@@ -7,7 +7,7 @@ set report_dir $build_dir/reports
 file mkdir $out_dir $report_dir
 
 # Collect the RTL, package first
-# The layout's base is built from the sources that make gives in SYNTH_RTL_DIR, since a metal-only revision keeps it.
+# A build from another copy of the sources names it in SYNTH_RTL_DIR.
 set rtl_dir [expr {[info exists ::env(SYNTH_RTL_DIR)] && $::env(SYNTH_RTL_DIR) ne "" ? $::env(SYNTH_RTL_DIR) : "$project_dir/rtl"}]
 set rtl_files [list $rtl_dir/prx_pkg.sv]
 foreach path [lsort [glob $rtl_dir/*.sv]] {

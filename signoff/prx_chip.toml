@@ -1,42 +1,21 @@
 # Sign-off configuration of prx_chip
 
 include = "signoff/prx_chip.limits.toml"
-design = "design.json"
+design = "$design"
 patience = 4
 
-# Release 1.4 is a metal-only revision of the release 1.3 base: the layout is the revision's, the RTL the fixed one.
-# The base flow's ECO stage extracts its routed database before it is final (-D odb=...).
+# The flow's ECO stage extracts the routed database before it is final (-D odb=...), and the comparison of release
+# 1.4's RTL with release 2.0's synthesized netlist reads another design file (-D design=...).
 [vars]
-odb = "build/eco/final/prx_chip.odb"
-gds = "build/eco/final/prx_chip.gds"
-synth = "build/eco/synth/prx_chip.v"
-base = "build/flow/final/prx_chip.odb"
+design = "design.json"
+odb = "build/flow/final/prx_chip.odb"
+gds = "build/flow/final/prx_chip.gds"
 window = "fft"
 
 [files]
-synth = "$synth"
+synth = "build/flow/prx_chip.v"
 odb = "$odb"
 gds = "$gds"
-
-# Only wires and vias may change against the base, and only on the revision's own nets
-# Every routing, via and top-metal layer is listed, so that a wire moved anywhere else fails, and the clock tree is
-# kept but for the five spare flops that join it. The names are the base's, which a rebuild of release 1.3 repeats.
-[frozen]
-start = "$base"
-keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = [
-    # the new logic's nets and the spare flops that its registers are built from
-    "eco_*", "spare_c35_flop0", "spare_c35_flop1", "spare_c48_flop1", "spare_c74_flop0", "spare_c74_flop1",
-    # the FIFO compare's per-bit differences, running, its inverse, packet_end's clear term and the report's term
-    "_043758_", "_043759_", "_043760_", "_043761_", "_043763_", "u_core.u_host_tx.running", "_043834_", "_040976_", "_043835_",
-    # the core_clk leaves and the core_rst_n nets that the spare flops joined
-    "clknet_leaf_179_core_clk_tap_regs", "clknet_leaf_220_core_clk_tap_regs", "clknet_leaf_296_core_clk_tap_regs",
-    "net14391", "net14392", "net14394", "net14395",
-    # the tie nets whose spare inputs the new logic took
-    "spare_c*_low*",
-]
-reason = "Release 1.4 reports a packet cut during its last 32 words with new logic on 16 spare cells of the release 1.3 base. Its own nets are new; the base nets that it taps gain a load and are routed again; the five spare flops join three core_clk leaves and four nets of the core_rst_n tree, which are routed again with them; and the tie nets that lost a spare input are routed again. Every other net is held, so no other wire may change."
 
 # Pad libraries beside the kit's cells at each locked corner
 [[corner]]
@@ -184,3 +163,9 @@ sources.VSS = [
 # The kit's extra DRC rules take over an hour on this die; a release of over 10,000 cells leaves them out too
 [decks]
 extra_rules = false
+
+# Release 2.0's peak power in the FFT window, 20% under release 1.4's 107.7 mW
+# The estimator window's bound (74.6 mW) stands in prx_chip_est.toml, whose run takes that window.
+[[goal]]
+figure = "power_mw"
+max = 86.1
