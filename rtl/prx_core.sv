@@ -206,6 +206,7 @@ module prx_core
     prx_framer u_framer (
         .clk               (core_clk),
         .rst_n             (dp_rst_n),
+        .scan_en,
         .s_valid           (interp_valid),
         .s_data            (interp_data),
         .s_ovr             (interp_ovr),
@@ -378,6 +379,7 @@ module prx_core
     prx_slot_timer u_slot_timer (
         .clk          (core_clk),
         .rst_n        (core_rst_n),
+        .scan_en,
         .zc_in,
         .slot,
         .mains_period,
@@ -402,6 +404,7 @@ module prx_core
     prx_host_tx u_host_tx (
         .core_clk,
         .core_rst_n       (tx_core_rst_n),
+        .scan_en,
         .por_n            (core_rst_n),
         .host_clk,
         .host_rst_n       (tx_host_rst_n),
@@ -457,6 +460,7 @@ module prx_core
     prx_registers u_registers (
         .clk                (core_clk),
         .rst_n              (core_rst_n),
+        .scan_en,
         .wr_en              (reg_wr_en),
         .wr_addr            (reg_wr_addr),
         .wr_data            (reg_wr_data),

@@ -5,6 +5,7 @@ module prx_framer
 (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     input  logic        s_valid,
     input  logic [11:0] s_data,

@@ -5,6 +5,7 @@ module prx_host_tx
 (
     input  logic         core_clk,
     input  logic         core_rst_n,
+    input  logic         scan_en,
     input  logic         por_n,
     input  logic         host_clk,
     input  logic         host_rst_n,

@@ -3,6 +3,7 @@
 module prx_registers (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     input  logic        wr_en,
     input  logic [7:0]  wr_addr,

@@ -3,6 +3,7 @@
 module prx_slot_timer (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        zc_in,
     output logic [2:0]  slot,
     output logic [21:0] mains_period,
