@@ -439,8 +439,10 @@ release-1-4-rtl: $(FLOW_BUILD)/2_floorplan.odb
 # Peak power by unit and group in both windows, from the two sign-off runs
 power-breakdown:
 	@mkdir -p $(BUILD)/power
-	$(PYTHON) scripts/power_breakdown.py --run $(BUILD)/signoff/full --window fft --out $(BUILD)/power
-	$(PYTHON) scripts/power_breakdown.py --run $(BUILD)/signoff/est --window est --out $(BUILD)/power
+	$(PYTHON) scripts/power_breakdown.py $(BUILD)/signoff/full --out $(BUILD)/power/fft
+	$(PYTHON) scripts/power_breakdown.py $(BUILD)/signoff/est --out $(BUILD)/power/est
+	$(PYTHON) scripts/power_breakdown.py --compare runs/power/r39_fft $(BUILD)/power/fft
+	$(PYTHON) scripts/power_breakdown.py --compare runs/power/r39_est $(BUILD)/power/est
 
 # ---------------------------------------------------------------------------
 # Continuous integration
@@ -505,7 +507,9 @@ OWN_SELF_TESTS := \
 	"supply EM|scripts/check_em.py --self-test" \
 	"clock insertion|scripts/check_clock_insertion.py --self-test" \
 	"trunk width|scripts/check_trunk_width.py --self-test" \
-	"spare cells|scripts/check_spares.py --self-test"
+	"spare cells|scripts/check_spares.py --self-test" \
+	"masks|scripts/check_masks.py --self-test" \
+	"power breakdown|scripts/power_breakdown.py --self-test"
 
 # Run each entry of a list, then print the tally and fail on any miss
 define own_run

@@ -376,6 +376,90 @@ reviewed in one round by reading. It added five cases (E1 to E5).
        registers, hold +0.178 ns on the new paths before routing, and
        +0.014 ns at sign-off, r35's worst path
 
+The plan for release 2.0, an all-layer revision of release 1.4 that lowers peak
+power by clock gating (Specification, Clock gating), was reviewed in one round
+by reading. It added four cases (P1 to P4). The review did not check whether
+the power targets are reachable from per-instance figures, clock insertion
+with the new gated branches, the ``afe_clk`` side, IR, EM, DRC and LVS beyond
+their present margins, or the retirement of the release 1.4 revision stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - P1
+     - The estimator is not idle in the FFT window. The carrier reader drains
+       the previous packet through estimator registers (``staged_grant``,
+       ``chan_est`` reads, ``staged_tag``, ``staged_valid``), and pass 10
+       hands over ``p10_accept``, ``p10_tag`` and the sample-offset sums while
+       ``est_busy`` is 0. Gated on the busy flag, the reader's reads never
+       return, every packet is cut and the offset correction is lost. The
+       correlator's gain handshake must clock through an AFE soft reset with
+       no sample strobe, and the registers unit loads on reads, counters and
+       interrupt bits as well as host writes.
+     - high
+     - Groups are read from each register's own load condition in the
+       release 1.4 RTL. Registers that serve another unit, handshakes, read
+       replies, counters and interrupt bits get their own enable or stay
+       ungated.
+     - the register-by-register comparison with release 1.4 on every chip
+       and unit case, ``reset_afe`` among them
+     - open
+   * - P2
+     - The correlator's and interpolator's two-stage multipliers run on the
+       ungated clock between sample edges. Gated on the sample strobe,
+       ``power_change`` and ``energy`` lag two samples and the frame decision
+       moves. Gating each stage on its own delayed strobe puts each 6.8 ns
+       multiply between separately built clock subtrees. r39's worst path
+       (+0.140 ns) already runs from the ungated ``product_add`` into
+       ``u_pass.y_re_d`` behind the odd gate with 0.41 ns of skew, although
+       the tree balances branch means to 0.08 ns.
+     - high
+     - A multiplier's operand register and both stages share one gate,
+       enabled by the OR of their registered valids, or have none. The tree
+       balances each gated branch against the registers that launch into it
+       and capture from it, and the skew across each gate's boundary is
+       reported after the tree and on the routed chip.
+     - the register comparison through frame detection; the boundary skew
+       report at CTS and after routing; setup at slow in sign-off
+     - open
+   * - P3
+     - An enable narrower than a register's load condition, in a case that
+       the twelve locked chip runs do not reach, passes every check of
+       release 1.4: ``equiv`` compares release 2.0's netlist with release
+       2.0's RTL, which hold the same narrow enable, and gate simulation and
+       mutants use the locked bench. A rule of one clock edge per strobe also
+       fails good gates, since the estimator's even and odd gates stop every
+       other cycle while it works, and the FIFO's stage gate runs during pass
+       10 with ``est_busy`` low.
+     - high
+     - The sign-off command's RTL comparison also runs with release 1.4's
+       RTL, taken from its commit, against release 2.0's synthesized netlist.
+       A lockstep bench runs both RTLs on every chip and unit case with
+       ``scan_en`` at 0 and compares every register each core cycle. Each
+       unit bench compares every new gate's clock edges with the count that
+       the gating plan gives it.
+     - the RTL comparison with release 1.4; the lockstep bench, and a
+       mutant with a narrowed enable that it catches
+     - open
+   * - P4
+     - Most of the host input side is on ``host_clk`` (512 of its 618 clock
+       sinks are input FIFO storage). A gate there adds its own delay (0.29
+       to 0.43 ns at slow in r31 and r32) in front of those flops only, while
+       the tree balances ``core_clk`` branches alone, and the first flop of
+       scan chain 15 has +0.029 ns of scan-in hold at fast. The saving is
+       about 1 mW.
+     - medium
+     - ``host_clk`` and ``afe_clk`` registers stay ungated.
+     - scan-in hold at fast and slow in the release 2.0 sign-off
+     - open
+
 No review covered the slot timer with a missing or bouncing zero crossing,
 ``CORR_TAPS`` at 32 and 128 beyond cell count and latency, the logic inside
 the crossings, or how sign-off places IR sources on the VSS pads.

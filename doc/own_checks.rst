@@ -2,15 +2,16 @@ Project checks
 ==============
 
 The sign-off command judges timing, port budgets, power, IR drop, DRC and LVS
-of ``prx_chip``. Seven more requirements of the Specification are
-judged by the project's own scripts under ``scripts``: the reset states of
-the control outputs, the scan chains, supply electromigration, the
-``core_clk`` insertion delay, the width of the ``core_clk`` trunk, the
-spare cells, and the masks of a metal-only revision against its base.
-Utilization, keep-outs, pin sides, macro orientations and the scan targets
-are checked by ``scripts/check_floorplan.py`` in the flow and are not
-repeated here. The chip is one flat level, so no separate flat timing check
-applies.
+of ``prx_chip``. Six more requirements of the Specification are judged on
+every build by the project's own scripts under ``scripts``: the reset states
+of the control outputs, the scan chains, supply electromigration, the
+``core_clk`` insertion delay, the width of the ``core_clk`` trunk and the
+spare cells. A seventh script compares the masks of a metal-only revision
+with its base. Release 2.0 is an all-layer build, so ``make own-checks`` does
+not run it, and only its self-test runs in CI. Utilization, keep-outs, pin
+sides, macro orientations and the scan targets are checked by
+``scripts/check_floorplan.py`` in the flow and are not repeated here. The
+chip is one flat level, so no separate flat timing check applies.
 
 Each script prints its progress and a closing ``PASS`` or ``FAIL`` line, and
 exits with 1 on a miss. A script that cannot run (a missing file, tool or
@@ -300,6 +301,99 @@ choice.
 ``make spare-map`` runs the same check with ``--map`` and writes
 ``doc/spare_map.csv``. The map's ``used`` column holds the logic name of
 each spare listed with ``--used`` and is empty for every other spare.
+
+Power breakdown
+---------------
+
+``scripts/power_breakdown.py`` splits the power of one sign-off run by group,
+by unit and by clock tree, so that you can compare the peak windows of two
+releases. It is a report, not a check of a limit, and it is not part of
+``make own-checks``. It reads the run's power table
+(``power/instances.tsv``), the report's figures (``report.json``), the flat
+netlist that the run judged (``layout/final.v``) and the Liberty files that
+``power/power.tcl`` names.
+
+.. code-block:: sh
+
+   python3 scripts/power_breakdown.py build/signoff/full --out runs/power/r39_fft
+   python3 scripts/power_breakdown.py build/signoff/est --out runs/power/r39_est
+   python3 scripts/power_breakdown.py --compare runs/power/r39_fft runs/power/r39_est
+
+Every instance of the power table is placed in exactly one group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Group
+     - Contains
+   * - ``clock:<root>``
+     - The buffers and inverters, dummy loads included, that are reached
+       from a clock root through buffers and inverters only. A root is the
+       port behind a clock pad (``core_clk``, ``afe_clk``, ``host_clk``) or a
+       clock gate (``sg13g2_slgcp_1``, named by its instance), and the gate
+       itself is counted in its own subtree.
+   * - ``registers``
+     - Cells with a flip-flop or latch in Liberty, the spare flops included
+   * - ``logic``
+     - Every other cell with an output
+   * - ``sram``
+     - The ``RM_IHPSG13_1P_512x*`` macros
+   * - ``pads``
+     - The pad ring (``sg13g2_IOPad*``, pad fillers, corners, bond pads),
+       the clock pads included
+   * - ``fill_tap_tie``
+     - Fill, decap and antenna cells, which have no output, and tie cells
+
+The unit of a register, clock gate, SRAM or any cell with a hierarchical name
+is the instance below ``u_core`` (``u_fft``, ``u_estimator``, or ``chan_est``
+for that SRAM and its wrapper). A clock tree cell takes the unit of its root,
+which is ``top`` for a tree from a pad. Pads and fill cells are ``top``. A
+cell with a flat name (``_012345_``, ``hold*``, ``place*``) takes the unit that
+holds most of the registers, clock gates and SRAMs in its fan-out cone,
+followed through logic and each counted once. A tie goes to the first unit
+in alphabetical order, an output pad counts as ``top``, and a cell that
+reaches nothing is ``top``.
+
+The script writes four CSV tables with the prefix that you give and prints
+them as text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Table
+     - Columns
+   * - ``_groups.csv``
+     - ``group``, ``cells``, ``mw``, ``share_pct``
+   * - ``_units.csv``
+     - ``unit``, ``group``, ``cells``, ``mw``
+   * - ``_trees.csv``
+     - ``tree``, ``parent``, ``unit``, ``sinks`` (register and SRAM clock
+       pins), ``registers``, ``srams``, ``gates``, ``buffers``,
+       ``dummy_loads``, ``mw`` and ``sink_mw`` (the power of the sinks)
+   * - ``_figures.csv``
+     - Each figure of the report's power check beside the sum of the
+       matching groups, the difference and the rule that explains it
+
+The groups must add up to the report's ``power_mw`` within 0.1 %. The script
+prints ``FAIL`` with the reason, exits with 1 and writes no table when a file
+is missing or a line of the power table or netlist cannot be parsed. It does
+the same when the table lacks a column or has an extra one, when a cell is in
+no Liberty file and not of the pad ring, when an instance of the table is
+missing from the netlist (fill and pad ring cells aside) or the other way
+round, when a cell with a clock pin is neither a register, a gate nor a 512x
+SRAM, when there is a combinational loop, and when the total is off.
+
+The self-test runs the script on ``tests/own/power_breakdown/good``, a small
+chip with three clock pads, a trunk buffer, a dummy load, a clock gate, eight
+flops, a SRAM and six flat logic cells. It must pass and reproduce the four
+``expected_*.csv`` tables. Ten damaged copies must each fail for their own
+reason: a missing column, an extra column, an unknown cell, a truncated
+line, a table without its last line end, an unparsed netlist statement, a
+missing netlist, a missing Liberty file, a logic cell missing from the
+netlist and a report total 1 % high. On r39 the script takes 6 to 8 s for
+each window of 192,498 instances.
 
 Mask comparison
 ---------------

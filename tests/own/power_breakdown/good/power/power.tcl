@@ -1,0 +1,2 @@
+set ::so::libs [list "cells.lib"]
+foreach lib $::so::libs { read_liberty $lib }
