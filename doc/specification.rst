@@ -1132,6 +1132,875 @@ slew, load and fanout limits at the slow corner. Cluster 36, nearest to the
 tracker after clusters 74 and 35, is left out, because its ties could not be
 drawn again beside the held nets (run r38).
 
+Clock gating
+------------
+
+Release 2.0 stops the clock of registers that have nothing to load. Release
+1.4 drew 107.7 mW in the FFT window and 87.8 mW in the estimator window (run
+r39). The power breakdown of that run (``runs/power``) splits it so:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Group
+     - FFT window (mW)
+     - Estimator window (mW)
+   * - Ungated ``core_clk`` tree (1,465 cells)
+     - 26.8
+     - 26.8
+   * - Subtrees of the six clock gates
+     - 6.5
+     - 3.7
+   * - ``afe_clk`` and ``host_clk`` trees
+     - 1.1
+     - 1.1
+   * - Registers (7,801)
+     - 33.4
+     - 28.9
+   * - SRAMs
+     - 16.8
+     - 20.1
+   * - Output pads (10 pF board load)
+     - 11.3
+     - 0.6
+   * - Other logic
+     - 12.0
+     - 6.7
+
+Release 2.0 must draw at most 86.1 mW in the FFT window and at most 74.6 mW
+in the estimator window, 20% and 15% below release 1.4, on the same
+workload at 120 MHz. The chip bench and its cases are locked, so the
+workload and its windows stay as they are.
+
+Two things take the clock's share. Most registers are clocked every cycle
+but load far less often, and the tree that clocks them was built of
+``sg13g2_buf_16`` throughout (1,653 of them in r39, 32 mW). Release 2.0
+therefore gates register groups in the RTL and builds its leaves of smaller
+buffers (Clock tree with gates, below).
+
+Rules
+~~~~~
+
+A group is a set of registers whose own load condition in the release 1.4
+RTL is the same signal. The group is read from each register's enable, not
+from what its unit is thought to be doing. The gate's enable must be true in
+every cycle in which any register of the group loads in release 1.4. It may
+be wider, and a register under a wider enable keeps its own load condition.
+
+- Gates are placed on ``core_clk`` only. ``host_clk`` and ``afe_clk``
+  registers stay ungated, because they run at 25 MHz, the saving is about
+  1 mW, and the first flop of scan chain 15 (``host_clk``) has the least
+  scan-in hold of the chip.
+- Registers that serve another unit while their own unit is idle get their
+  own enable or stay ungated. These are the carrier reader's ``chan_est``
+  reads and staging, the pass-10 hand-over and the sample-offset sums in the
+  estimator, the correlator's gain handshake, which must clock through an
+  AFE soft reset with no sample strobe, and register reads, counters and
+  interrupt bits in the registers unit.
+- A two-stage multiplier, its operand register and both stages, share one
+  gate enabled by the OR of their registered valids, or have none. No
+  multiply path runs between separately built clock subtrees.
+- The first two stages of every synchronizer, the FIFOs' pointer crossings,
+  the reset synchronizers and every register whose clear or load must happen
+  while its group is otherwise idle are never gated, unless the enable
+  includes that clear.
+- Each enable comes from a register or a short cone of registers, because
+  the gate latches it while the clock is low and takes its clock earlier
+  than its registers.
+- Groups of fewer than about 16 registers keep their enable multiplexer.
+- Every gate is a ``prx_clock_gate`` with ``scan_en`` on its test input, so
+  every register shifts in scan mode and capture times the functional
+  enables.
+
+Gating plan
+~~~~~~~~~~~
+
+The tables below give every new gate by unit. Register counts are those of
+the release 1.4 netlist. A saving is the group's release 1.4 register power
+in the window plus 3 uW per register for its share of the tree, times the
+share of the window in which the gate is closed. The figures are estimates
+from r39's power tables, made before the tree was built of smaller leaves,
+which lowers each register's tree share. The run figures are in the release
+record.
+
+Estimator
+^^^^^^^^^
+
+The estimator gets ten new gates. Each covers registers whose release 1.4
+load condition is one signal, or a few signals that the enable covers, and
+registers under a wider enable keep their own condition as a hold. No gate
+depends on ``est_busy`` alone, because the carrier reader, the pass-10
+hand-over and the sample-offset sums work while it is low. Savings use the
+release 1.4 register power of the group plus 3 uW per register, times the
+share of the window in which the gate is closed. In the FFT window no pass,
+pass-10 carrier, correction, tone-map write or SNR clear occurs, so every new
+gate is closed throughout. The unit testbench counts the edges of each gate
+in three phases (gap, pass 10, pass) and requires the exact count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 14 16 12 8 18
+
+   * - Gate
+     - Registers
+     - Load condition (release 1.4)
+     - Enable, from
+     - Closed
+     - Saving FFT / est (mW)
+     - Edges in the unit testbench (exact)
+   * - ``u_core.u_estimator.u_symbol_gate``
+     - ``sym`` (20)
+     - ``pass_request``
+     - ``pass_request = fft_done & ~est_busy``, from ``u_fft.fft_done`` and
+       ``est_busy``
+     - FFT all cycles, est all but 1 of 1,200
+     - 0.16 / 0.16
+     - One per pass, in the cycle of ``fft_done`` (pass phase)
+   * - ``u_core.u_estimator.u_header_gate``
+     - ``header_info`` (27)
+     - ``pass_start``
+     - ``pass_start`` (register)
+     - FFT all, est all but 1
+     - 0.22 / 0.22
+     - One per pass, the cycle after ``fft_done`` (pass)
+   * - ``u_core.u_estimator.u_map_write_gate``
+     - ``write_count`` (48), ``tone_map_wdata`` (5), ``tone_map_wmask`` (6)
+     - ``tone_map_write``
+     - ``tm_wr_req & tone_map_open & ~est_busy``, from
+       ``u_host_rx.u_decoder.tm_wr_req``, ``tone_map_open``, ``est_busy``
+       (wider by ``p10_issue`` and the slot check)
+     - FFT all, est all
+     - 0.48 / 0.48
+     - One per cycle with ``tm_wr_req`` while the map is open outside the
+       pass: the acknowledged writes in the gap, at most one per pass 10,
+       none in the pass
+   * - ``u_core.u_estimator.u_chan_write_gate``
+     - ``chan_est_wdata`` (64)
+     - ``write_step``
+     - ``est_busy & pass_cycle[0]`` (the enable of ``u_odd_gate``), wider
+       by five odd cycles per pass
+     - FFT all, est 683 of 1,200 (57%)
+     - 0.53 / 0.30
+     - 517 per pass (pass), none elsewhere
+   * - ``u_core.u_estimator.u_snr_data_gate``
+     - ``slot_snr_wdata`` (10), ``slot_snr_wmask`` (7)
+     - ``snr_write_step``, ``clear_step``
+     - ``(est_busy & pass_cycle[0] & update_estimate) | snr_clear_busy``,
+       from ``est_busy``, ``pass_cycle[0]``, ``sym`` and
+       ``snr_clear_busy`` (three levels)
+     - FFT all, est all (no SNR symbol, no clear)
+     - 0.14 / 0.14
+     - One per odd pass cycle of an SNR symbol and one per cycle of
+       ``snr_clear_busy``, each cycle once (any phase)
+   * - ``u_core.u_estimator.u_accumulate.u_sums_gate``
+     - ``error_sum`` (36), ``gain_sum`` (42)
+     - ``valid[7]``
+     - ``valid[7]`` (register)
+     - FFT all, est about 92% (the last pass-10 carriers reach the sums at
+       the window's start)
+     - 0.65 / 0.60
+     - One per pass-10 carrier, 7 cycles after its hand-over: 512 per
+       symbol over pass 10 and pass, none in the gap
+   * - ``u_core.u_estimator.u_correction.u_tau_gate``
+     - ``tau`` (24)
+     - ``divide_done``
+     - ``divide_done`` (register ``u_divider.done``)
+     - FFT all, est all
+     - 0.20 / 0.20
+     - One per correction, 34 cycles after ``fft_done`` (pass)
+   * - ``u_core.u_estimator.u_correction.u_offset_gate``
+     - ``offset_symbol`` (8), ``offset_kick`` (24), ``offset_delta`` (24)
+     - ``tau_valid``
+     - ``tau_valid`` (register)
+     - FFT all, est all
+     - 0.46 / 0.46
+     - One per correction, 35 cycles after ``fft_done`` (pass)
+   * - ``u_core.u_estimator.u_correction.u_delta_gate``
+     - ``delta_previous`` (24)
+     - ``tau_valid``, clear on ``taken & sym.first_of_frame``
+     - ``tau_valid | (taken & sym.first_of_frame)``, from ``tau_valid``,
+       ``settle`` and ``sym`` (three levels)
+     - FFT all, est all
+     - 0.20 / 0.20
+     - One per correction, and one 8 cycles after ``fft_done`` of a
+       ``first_of_frame`` symbol (pass)
+   * - ``u_core.u_estimator.u_correction.u_divider.u_divide_gate``
+     - ``remainder`` (42), ``quotient`` (24), ``negative``, ``overflow``
+     - ``start``, ``busy`` with ``step``
+     - ``taken | busy``, from ``settle`` and ``busy``
+     - FFT all, est all but 1
+     - 0.56 / 0.56
+     - One 8 cycles after each ``fft_done`` and 25 per division (pass)
+
+The ten gates cover 437 registers and save about 3.6 mW in the FFT window
+and 3.3 mW in the estimator window. With ``u_even_gate``, ``u_odd_gate`` and
+``u_stage_gate`` (660 registers, unchanged), 1,097 of the 1,879 registers
+have no clock in the FFT window. In the estimator window the pass registers
+run as before, and the saving comes from the groups that load only on
+symbol events, writes and corrections, with 57% of the cycles of
+``chan_est_wdata``.
+
+The products and the pass-10 pipeline of ``u_accumulate`` get their own
+gates (next section). The following stay on ``core_clk`` without a gate:
+
+* The carrier reader and the hand-over: ``chan_est_addr`` (9, loads on
+  ``staged_grant`` and ``p10_accept`` with ``est_busy`` low), ``staged_tag``,
+  ``staged_valid``, ``snr_tag``, ``snr_valid`` and ``p10_tag``, which load in
+  every cycle.
+* Other registers that load in every cycle: the pin enables,
+  ``pass_start``, ``pass_done``, ``product_add``, ``tau_valid``,
+  ``offset_valid`` and the divider's ``done``.
+* Groups of fewer than 16 registers: the other memory addresses,
+  ``pass_cycle`` with ``est_busy``, ``signs_state`` (reloads in every idle
+  cycle), ``clear_carrier`` with ``snr_clear_busy``, ``tone_map_open``,
+  ``restart``, ``settle``, and the divider's ``busy`` and ``step``.
+
+The estimator has no synchronizer and no register on ``afe_clk`` or
+``host_clk``.
+
+Estimator products and pass-10 pipeline
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Two more gates cover the shared products and the pass-10 pipeline of the
+sample-offset sums. In release 1.4 these 667 registers have no load
+condition and take ``p10_out_data``, ``p10_out_carrier`` and the products in
+every cycle, but their values are used only while a pass or a pass-10
+carrier is in them. Under the rule for pipeline registers that are read only
+under a registered valid, they hold their value while their valid chain is
+empty, and these registers alone may differ from release 1.4 while idle.
+Every register that reads them, and every output, equals release 1.4 in
+every cycle. Each gate clocks the operand registers and both stages of its
+multipliers, enabled by the OR of their registered valids, so every product
+forms on one clock. Savings use the release 1.4 register power of the group
+plus 3 uW per register, times the share of the window in which the gate is
+closed, and the shares were counted on the enables in the workload run of
+the chip testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 12 18 12 8 18
+
+   * - Gate
+     - Registers
+     - Load condition (release 1.4)
+     - Enable, from
+     - Closed
+     - Saving FFT / est (mW)
+     - Edges in the unit testbench (exact)
+   * - ``u_core.u_estimator.u_products_gate``
+     - ``u_products``: ``first_a``, ``first_b``, ``second_a``,
+       ``second_b``, ``third_a``, ``third_b`` (99) and the stages of
+       ``u_first``, ``u_second``, ``u_third`` (252), 351 in all
+     - None (every cycle)
+     - ``est_busy | (|p10_tag[10:1]) | p10_out_valid | valid[1] | valid[2]``,
+       from ``est_busy``, ``p10_tag``, ``u_fft.p10_out_valid`` and
+       ``u_accumulate.valid`` (two levels)
+     - FFT all 1,200 cycles, est 75 of 1,200 (6%)
+     - 3.58 / 0.21
+     - One per cycle of the pass and of ``fft_done`` (1,036 per pass), one
+       per pass-10 cycle with a hand-over tag, an output or an output in the
+       two cycles before, none in the gap
+   * - ``u_core.u_estimator.u_accumulate.u_pipeline_gate``
+     - ``carrier[1:5]`` (43), ``z_real``, ``z_imag`` (34), ``error`` (18),
+       ``gain`` (16) and the stages of ``u_carrier_square``,
+       ``u_carrier_error``, ``u_square_gain`` (205), 316 in all
+     - None (every cycle)
+     - ``p10_out_valid | (|valid[6:1])``, from ``u_fft.p10_out_valid`` and
+       ``valid`` (two levels)
+     - FFT all, est 1,105 of 1,200 (92%)
+     - 3.28 / 2.68
+     - One per cycle with a pass-10 output in it or in the six cycles
+       before, 518 to 3,584 per pass-10 round, none in the gap
+
+Together they save about 6.9 mW in the FFT window and 2.9 mW in the
+estimator window. With the ten gates of the first step (3.6 and 3.3 mW) the
+estimator saves about 10.4 mW and 6.2 mW, and 1,764 of its 1,879 registers
+have no clock in the FFT window. The estimator window holds the last 89
+pass-10 outputs, ``fft_done`` and a pass of 1,035 cycles, so the products
+gate is open in all but the last 75 cycles and the pipeline gate in the
+first 95.
+
+The products in a pass cycle ``c`` are those of release 1.4 when the gate
+was open in ``c - 3``, ``c - 2`` and ``c - 1``. The pass latches them from its
+first cycle, so the enable must cover the three cycles before the pass.
+These lie within the last hand-over, because ``fft_done`` comes at most two
+cycles after the last pass-10 output (the FFT takes one), and the tags of
+that carrier and its two stage valids keep the gate open from ten cycles
+before the output to two cycles after it. ``p10_out_valid`` stands for
+``p10_tag[11]``, which equals it.
+
+Readers of the allowed registers, with the condition under which each one
+takes the value:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - Registers
+     - Valid chain
+     - Readers and when they read
+   * - ``u_products`` operands (``first_*``, ``second_*``, ``third_*``)
+     - ``est_busy`` or ``p10_out_valid``
+     - Only the first stages of ``u_first``, ``u_second`` and ``u_third``,
+       on the same gate
+   * - ``u_products`` stage 1 (``partial_low``, ``partial_high``)
+     - ``est_busy`` or ``valid[1]``
+     - Only the second stages, on the same gate
+   * - ``u_first.product``, ``u_second.product`` (through
+       ``product_combined``)
+     - ``est_busy`` or ``valid[2]``
+     - ``u_pass.y_re_d`` on ``even_clk`` (``est_busy & ~pass_cycle[0]``,
+       pass cycles 0 to 1,034), ``chan_est_wdata`` through
+       ``chan_est_word`` under ``write_step`` (odd pass cycles 11 to
+       1,033), and ``u_accumulate.z_imag`` (allowed)
+   * - ``u_first.product``, ``u_third.product`` (through
+       ``product_real``)
+     - ``valid[2]``
+     - ``u_accumulate.z_real`` only (allowed)
+   * - ``u_accumulate.carrier[1:5]``
+     - ``p10_out_valid``, ``valid[1:4]``
+     - The next carrier stage, ``u_carrier_square`` (``carrier[3]``) and
+       ``u_carrier_error`` (``carrier[5]``), all allowed
+   * - ``u_accumulate.z_real``, ``z_imag``
+     - ``valid[3]``
+     - ``error`` and ``gain`` only (allowed)
+   * - ``u_accumulate.error``, ``gain``
+     - ``valid[4]``
+     - The first stages of ``u_carrier_error`` and ``u_square_gain``
+       (allowed)
+   * - ``u_carrier_square`` stages
+     - ``valid[3:4]``
+     - Its second stage, and ``u_square_gain`` from ``carrier_square``
+       (allowed)
+   * - ``u_carrier_error``, ``u_square_gain`` stages
+     - ``valid[5:6]``
+     - Their second stages, then ``error_sum`` and ``gain_sum`` only under
+       ``valid[7]`` (``u_sums_gate``, and ``if (valid[7])`` in release 1.4)
+
+No other register, output or port reads them. ``u_pass.y_re_d`` loads in
+every even pass cycle, including cycles 0 to 8 and 1,034 that carry no
+carrier. It still equals release 1.4, because the enable covers the whole
+pass and the three cycles before it. It is therefore not on the allowed
+list.
+
+The following stay on ``core_clk`` without a gate in the two units:
+``u_accumulate.valid`` (7, the valid chain that drives both enables, and it
+must shift in zeros) and ``restart`` (1, loads on ``taken`` while the
+pipeline is empty).
+
+Front end
+^^^^^^^^^
+
+The correlator and the interpolator load at the sample rate, one
+``core_clk`` cycle in 4.8, in both windows. A multiplier and its operand
+registers sit on one gate that opens when an operand loads and for the two
+cycles after it, while the product forms, so these gates close for 1.8
+cycles in 4.8 at most. Every other group closes on its own load condition.
+``u_sample_gate`` and ``u_buffer_gate`` keep their enables.
+``u_sample_gate`` hands ``power_diff``, ``power_sum`` and the tree root to
+``u_product_gate``, so it clocks 614 registers instead of 658.
+
+Register counts are those of the release 1.4 netlist. The closed share is
+measured in the unit benches at the chip's sample spacing, and the saving is
+(register power + 3 uW per register) x closed share, from the release 1.4
+sign-off tables. Both windows carry the same sample stream and neither
+carries a correction, so the figures are the same in both. Every count that
+the benches check is exact. The benches evaluate each gate's enable rule
+before every rising edge and compare the result with the edges counted on
+the gate's ``gclk``, phase by phase: reset, stream and drain for
+``tb_interpolator``, and reset, stream, AFE reset or datapath reset, and
+resume for ``tb_frontend_chain``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 18 8 8 22
+
+   * - Gate (under ``u_core``)
+     - Registers
+     - Release 1.4 load condition
+     - Enable, from
+     - Closed
+     - Saving, FFT / est. (mW)
+     - Edges counted by the unit bench
+   * - ``u_correlator.u_product_gate``
+     - 199: ``u_power_mult`` and ``u_energy_mult`` stages (155), with their
+       operand registers ``power_diff``, ``power_sum`` and
+       ``u_tree.g_level[5].node`` (44, from ``u_sample_gate``)
+     - Stages free-running, operands ``accept``
+     - ``accept | product_valid[0] | product_valid[1]``. ``accept`` comes
+       from ``read_wait`` and the FIFO's ``rd_empty``. ``product_valid`` is
+       new, ``accept`` delayed by one and two cycles, set by the datapath
+       reset
+     - 38%, both windows
+     - 0.34 / 0.34 (0.47 on the stages less 0.13 for the moved operands)
+     - Three per accepted sample (its cycle and the two after), and every
+       cycle of a datapath reset and the two after it
+   * - ``u_correlator.u_search_gate``
+     - 43: ``search_index``, ``best_index``, ``best_energy``
+     - ``decide`` and a peak search or a hit, outside ``busy_fall``
+     - ``decide`` = ``accept & (fill == DECISION_LAG)``
+     - 79%
+     - 0.28 / 0.28
+     - One per accepted sample from the (L + 1)th after the datapath reset
+       (L = 4, or 5 above 64 taps)
+   * - ``u_interpolator.u_pending_gate``
+     - 56: ``pending_symbol``, ``pending_kick``, ``pending_delta``
+     - ``offset_valid``
+     - ``offset_valid``, a register in ``u_estimator.u_correction``
+     - 100%
+     - 0.46 / 0.46
+     - One per ``offset_valid`` cycle
+   * - ``u_interpolator.u_fetch_gate``
+     - 38: ``sample_m``, ``sample_0``, ``sample_1``
+     - ``stage_valid[0]``, ``[1]``, ``[2]`` (three groups of 12 to 14)
+     - ``stage_valid[0] | stage_valid[1] | stage_valid[2]``
+     - 38%
+     - 0.12 / 0.12
+     - One per cycle with any of ``stage_valid[2:0]``
+   * - ``u_interpolator.u_stage3_gate``
+     - 30: ``sample_2``, ``f_index``, ``f_mu``
+     - ``stage_valid[3]``
+     - ``stage_valid[3]``
+     - 79%
+     - 0.19 / 0.19
+     - One per cycle with ``stage_valid[3]``
+   * - ``u_interpolator.u_stage4_gate``
+     - 43: ``f_c1``, ``f_c2``, ``f_x0``, ``f_ovr``, ``f_start``
+     - ``stage_valid[4]``
+     - ``stage_valid[4]``
+     - 79%
+     - 0.27 / 0.27
+     - One per cycle with ``stage_valid[4]``
+   * - ``u_interpolator.u_horner1_gate``
+     - 85: ``u_mult1`` stages (58), operands ``f_c3`` and ``f_mu12``
+     - Stages free-running, ``f_mu12`` ``stage_valid[3]``, ``f_c3``
+       ``stage_valid[4]``
+     - ``stage_valid[3] | stage_valid[4] | product1_valid[0] |
+       product1_valid[1]``. ``product1_valid`` is new, the operand loads
+       delayed by one and two cycles, set by reset and not cleared by a
+       replay
+     - 17%
+     - 0.12 / 0.12
+     - One per cycle with ``stage_valid[3]`` or ``[4]`` in it or in either
+       of the two cycles before, and every reset cycle and the two after
+   * - ``u_interpolator.u_stage7_gate``
+     - 45: ``a_c1``, ``a_x0``, ``a_ovr``, ``a_start``, ``a_index``, ``a_mu``
+     - ``stage_valid[7]``
+     - ``stage_valid[7]``
+     - 79%
+     - 0.28 / 0.28
+     - One per cycle with ``stage_valid[7]``
+   * - ``u_interpolator.u_horner2_gate``
+     - 86: ``u_mult2`` stages (58), operands ``a_sum`` and ``a_mu12``
+     - Stages free-running, operands ``stage_valid[7]``
+     - ``stage_valid[7] | product2_valid[0] | product2_valid[1]``, as above
+     - 38%
+     - 0.27 / 0.27
+     - As for ``u_horner1_gate``, on ``stage_valid[7]``
+   * - ``u_interpolator.u_stage10_gate``
+     - 32: ``b_x0``, ``b_ovr``, ``b_start``, ``b_index``, ``b_mu``
+     - ``stage_valid[10]``
+     - ``stage_valid[10]``
+     - 79%
+     - 0.20 / 0.20
+     - One per cycle with ``stage_valid[10]``
+   * - ``u_interpolator.u_horner3_gate``
+     - 88: ``u_mult3`` stages (60), operands ``b_sum`` and ``b_mu12``
+     - Stages free-running, operands ``stage_valid[10]``
+     - ``stage_valid[10] | product3_valid[0] | product3_valid[1]``, as above
+     - 38%
+     - 0.27 / 0.27
+     - As for ``u_horner1_gate``, on ``stage_valid[10]``
+   * - ``u_interpolator.u_emit_gate``
+     - 37: ``last_mu``, ``o_data``, ``o_ovr``
+     - ``emit``
+     - ``stage_valid[13]``
+     - 79%
+     - 0.24 / 0.24
+     - One per cycle with ``stage_valid[13]`` (outputs and replays)
+   * - ``u_interpolator.u_issue_gate``
+     - 30: ``issue_index``, ``issue_mu``, ``kick_armed``
+     - ``issue`` or ``replay``
+     - ``(issue_gap == 0) | stage_valid[13]``
+     - 60%
+     - 0.15 / 0.15
+     - One per cycle with ``issue_gap`` at 0 or ``stage_valid[13]``
+   * - ``u_interpolator.u_replay_gate``
+     - 48: ``delta``, ``kick_delta``
+     - ``replay`` (``kick_delta`` only without ``fall_seen``)
+     - ``stage_valid[13] & (fall_seen | boundary_seen)``
+     - 100%, FFT window, nearly 100% in the estimator window (one symbol
+       boundary per symbol)
+     - 0.39 / 0.39
+     - One per cycle with ``stage_valid[13]`` and ``fall_seen`` or
+       ``boundary_seen``
+
+The expected saving is 0.62 mW in the correlator and 2.97 mW in the
+interpolator, 3.6 mW in each window. The 14 new gates and the 8 new valid
+registers cost about 0.1 mW of it. ``f_mu12``, ``a_mu12`` and ``b_mu12`` no
+longer share flip-flops with the top bits of ``f_mu``, ``a_mu`` and ``b_mu``,
+which are on other gates, so the interpolator gains 33 flip-flops (917 in
+unit synthesis, 875 before).
+
+What stays ungated in the front end, and why:
+
+- The correlator's gain register, the core side of the gain handshake
+  (``gain_req``, ``gain_data``, ``gain_acked``, ``resend``, ``busy_q``)
+  and the ``u_ack_sync`` synchronizer. They must clock through an AFE soft
+  reset, when there is no sample strobe, and together they are only 21
+  registers.
+- ``threshold_reg`` (8), ``u_ratio_mult`` (16) and ``u_limit_mult`` (107).
+  ``threshold_reg`` loads the ``THRESHOLD`` register in every cycle and
+  has no valid. The ratio product is the limit multiplier's second operand,
+  so all three would need one gate whose enable contains an 8-bit compare
+  with the register bank's output. They stay on the free clock, which the
+  multiplier rule allows. Gated like the product gate, they would save
+  about 0.3 mW more.
+- Small groups in the correlator: ``read_wait``, ``fill``, ``agc_phase``,
+  ``armed_flag``, ``searching``, ``frame_active_q``, ``frame_detected``,
+  ``tag_countdown``, ``tag_sent``, ``o_valid``, ``o_frame_start`` and the
+  new ``product_valid``.
+- The interpolator's ``stage_valid`` (shifts in every cycle), ``issue_gap``
+  (counts), ``write_ptr`` (5), ``pending_valid``, ``frame_active_q``,
+  ``fall_seen``, ``boundary_seen``, ``boundary_index`` (8), ``o_valid``,
+  ``o_frame_start`` and the new ``product1_valid`` to ``product3_valid``.
+- ``last_index`` (5) in the interpolator. Its reset value is all ones, and a
+  simulator that starts with ``rst_n`` already low applies an asynchronous
+  reset only at a clock edge. On ``u_emit_gate`` it would hold zero until
+  the first output, and the lockstep comparison would fail.
+- Everything on ``afe_clk`` (``prx_afe_capture``, the FIFO's write side)
+  and the sample FIFO's pointer synchronizers.
+
+FFT, framer and slot timer
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each gate's enable holds the load condition of every register in its group
+(the OR of the registers behind those conditions), so a load in release 1.4
+always finds the gate open. Where the enable is wider than a register's own
+condition, the register keeps its ``if``. Register counts are those of the
+release 1.4 netlist, and savings use the sign-off tables of release 1.4 with
+3 uW of clock tree per register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 16 14 8 8 12
+
+   * - Gate
+     - Registers
+     - Load condition in release 1.4
+     - Enable, from
+     - Closed
+     - FFT window (mW)
+     - Estimator window (mW)
+     - Unit bench edges (exact)
+   * - ``u_core.u_fft.u_info_gate``
+     - 20: ``fft_info``
+     - ``sym_ready``
+     - ``sym_ready`` (framer register)
+     - Every cycle but ``sym_ready``, 100% and 99.9%
+     - 0.16
+     - 0.16
+     - One per ``sym_ready``, none while idle
+   * - ``u_core.u_fft.u_sequence_gate``
+     - 20: ``issue_active``, ``issue_index``, ``next_pending``,
+       ``write_index``
+     - ``sym_ready``, ``issue_fire``, ``start_next``, ``pass_draining``,
+       ``stage_valid[7]``
+     - ``sym_ready | issue_active | next_pending | stage_valid[7]``
+       (registers)
+     - While the FFT is idle, 0% in the FFT window and 72% in the estimator
+       window
+     - 0.00
+     - 0.12
+     - 5,211 per symbol, plus one per cycle with ``next_pending`` and one per
+       pass-10 cycle without ``p10_grant``, less the pass-10 bubbles in the
+       eight cycles before the last issue. None while idle
+   * - ``u_core.u_fft.u_ibuf_data_gate``
+     - 12: ``ibuf_write_data``
+     - ``ib_wr_en``
+     - ``ib_wr_en`` (framer register)
+     - Between framer writes, 83%
+     - 0.08
+     - 0.08
+     - One per framer write
+   * - ``u_core.u_framer.u_sample_gate``
+     - 60: ``guard_left``, ``useful_index``, ``useful_final``,
+       ``symbol_index``, ``symbol_final``, ``ib_wr_addr``, ``ib_wr_data``,
+       ``symbol_gain``, ``symbol_slot``
+     - ``accepted``, ``useful``, ``starting``, ``symbol_end``, each implying
+       ``s_valid``
+     - ``s_valid`` (interpolator ``o_valid``)
+     - Between samples, 79%
+     - 0.38
+     - 0.37
+     - One per sample strobe, in and between frames
+   * - ``u_core.u_framer.u_frame_gate``
+     - 20: ``frame_guard``, ``frame_last_index``, ``frame_training_log2``
+     - ``starting``
+     - ``starting``, an AND of ``s_valid``, ``s_frame_start``,
+       ``frame_active`` and ``afe_rst_busy`` (registers)
+     - Always while a frame is active, 100%
+     - 0.17
+     - 0.17
+     - One per frame start, none within frames
+   * - ``u_core.u_framer.u_symbol_gate``
+     - 25: ``sym_next_index``, ``finished_index``, ``finished_training``,
+       ``finished_gain``, ``finished_slot``
+     - ``symbol_end``
+     - ``s_valid & frame_active & useful_final & ~afe_rst_busy``
+       (registers)
+     - Every cycle but the last sample of a symbol, 100% and 99.9%
+     - 0.21
+     - 0.20
+     - One per symbol end (``sym_boundary``), none between frames
+   * - ``u_core.u_framer.u_info_gate``
+     - 19: ``sym_info`` (20 bits, two merged)
+     - ``count_last``
+     - ``count_last`` (register)
+     - Every cycle but one per symbol, 100% and 99.9%
+     - 0.16
+     - 0.15
+     - One per ``sym_ready``
+
+Together the gates should save about 1.15 mW in the FFT window and 1.25 mW
+in the estimator window, less a few microwatts for the seven gate cells. The
+FFT saves little in its own window because its counters run through passes 2
+to 10. ``u_ibuf_data_gate`` has 12 registers, fewer than the usual 16, and is
+kept because it stays closed 83% of the time in both windows.
+
+These registers stay on the ungated clock:
+
+- FFT datapath (978 registers) on the existing ``u_pipe_gate``, enabled by
+  ``busy``. It holds the read request, twiddle path, butterfly and its four
+  ``prx_mult`` multipliers with their operand registers (``diff_*``,
+  ``twiddle_re``, ``twiddle_im``), the write rows, the write data and
+  ``p10_out_carrier`` and ``p10_out_data``. The multipliers, their operands
+  and both stages are all under this one gate, as the rule requires. These
+  registers load in every busy cycle in release 1.4, so the gate cannot be
+  narrowed.
+- FFT pin registers (enables, write enables and addresses of the six
+  memories), ``estimator_select``, ``read_valid``, ``stage_valid``,
+  ``p10_out_valid``, ``final_write`` and ``fft_done``. They load in every
+  cycle. The set B addresses and enables and ``estimator_select`` also carry
+  the estimator's reads while the FFT is idle.
+- ``busy`` and ``b_owned`` in the FFT, and ``frame_active`` and ``hit_count``
+  (11 registers) in the framer, which are groups too small for a gate.
+- Registers that reset to 1: ``issue_pass`` and ``write_pass`` (8) in the
+  FFT, ``frame_guard_zero`` and ``guard_empty`` in the framer. In RTL
+  simulation a register behind a closed gate takes its asynchronous reset
+  only from a falling edge of ``rst_n``, and the chip testbench holds
+  ``rst_n`` low from time zero, so these registers would keep 0 until their
+  first load and differ from release 1.4 in the lockstep comparison. They
+  keep their hold multiplexers, which costs about 0.05 mW in the estimator
+  window.
+- Framer settings (``guard_setting``, ``guard_setting_zero``,
+  ``last_index_setting``, ``level_setting``), the impulse pipeline
+  (``sample_*``, ``magnitude*``, ``count_last``) and ``ib_wr_en``,
+  ``sym_boundary`` and ``sym_ready``. They load in every cycle.
+- Slot timer ``elapsed`` and ``phase``, which count every cycle, and
+  ``slot_count`` (3 registers).
+- Slot timer ``mains_period``, ``first_seen`` and ``second_seen``. They load
+  only on accepted zero crossings, but ``mains_period`` is the operand
+  register of ``u_slot_mult``, whose two stages load in every cycle and have
+  no valid bit. The multiplier rule then leaves the whole group ungated, so
+  about 0.78 mW per window stays (0.20 mW for the period group and 0.58 mW
+  for the multiplier).
+- The ``zc_in`` synchronizer (``u_zc_sync``) and ``zc_previous``.
+
+None of the three units has registers on ``host_clk`` or ``afe_clk``.
+
+Host link and register block
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Seven gates are added, three in ``prx_host_tx`` and four in
+``prx_registers``. The closed shares are the gates' measured edges in the
+windows of the workload run (1,200 core cycles each) on the RTL. The saving
+of each gate is (register power of its group in the window + 3 uW per
+register) x closed share, from the release 1.4 sign-off tables. The figures
+leave out the gate cells themselves and the one new register
+(``u_registers.running``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 16 16 12 8 8 14
+
+   * - Gate (from ``u_core``)
+     - Registers
+     - Release 1.4 load condition
+     - Enable, driven by
+     - Closed, FFT / estimator window
+     - Saving FFT, mW
+     - Saving est., mW
+     - Unit bench edges
+   * - ``u_host_tx.u_reader.u_queue_gate``
+     - ``queue`` (124)
+     - ``queue_push`` (``staged_valid & accept & staged_data[31]``), each
+       entry at ``queue_wr_ptr``
+     - ``staged_valid & accept``: the estimator's ``staged_valid`` register
+       and the reader's ``state``
+     - 89.6% / 97.9% (open once per carrier read)
+     - 0.79
+     - 0.99
+     - ``tb_host_link``: 512 per symbol read, exact in phases without a cut
+       (phase 2: 3,072, phase 5: 1,024). With a cut, at least 512 per
+       complete symbol and at most 512 per pass. 50 in the scan phase
+   * - ``u_host_tx.u_builder.u_hold_gate``
+     - ``hold`` (31)
+     - ``take``
+     - ``take``: from the builder's ``state``, ``hold_valid`` and
+       ``hold_second``, the reader's ``queue_count``, ``u_out_fifo.wr_full``
+       and the estimator's ``pass_start``
+     - 89.6% / 98.2% (open once per active carrier)
+     - 0.21
+     - 0.25
+     - ``tb_host_link``: one per active carrier, exact in phases without a
+       cut (phase 2: 1,416, phase 5: 902). With a cut, at least the active
+       carriers of the complete symbols and at most those of every symbol.
+       50 in the scan phase
+   * - ``u_host_tx.u_reply.u_data_gate``
+     - ``data`` (64)
+     - ``data[63:48]``: register reply to an empty slot, or ``snr_valid``
+       while waiting. ``data[47:0]``: ``snr_valid`` while waiting
+     - ``reg_reply_valid | snr_valid``: ``u_registers.reply_valid`` and the
+       estimator's ``snr_valid`` register
+     - 100% / 100% (host reads only)
+     - 0.52
+     - 0.53
+     - ``tb_host_link``: one per cycle with ``reg_reply_valid`` or
+       ``snr_valid``, exact (phase 1: 50). 50 in the scan phase
+   * - ``u_registers.u_config_gate``
+     - ``rx_enable`` to ``rotate_shift``, ``irq_enable`` (114)
+     - ``wr_en`` to the register's address
+     - ``wr_en | ~running``: the decoder's ``reg_wr_en`` register and the new
+       ``running``
+     - 100% / 100%
+     - 0.94
+     - 0.94
+     - One per write, plus one per cycle with ``rst_n`` low and one after
+       its release, exact. ``tb_host_link``: reset 49, phase 1: 17.
+       ``tb_registers``: per 200 blocks. 50 in each scan check
+   * - ``u_registers.u_trunc_count_gate``
+     - ``trunc_count`` (16)
+     - ``truncated & (trunc_count != 16'hFFFF)``
+     - ``truncated | ~running``: ``u_host_tx.truncated`` and ``running``
+     - 100% / 100%
+     - 0.13
+     - 0.13
+     - One per ``truncated`` pulse plus the reset edges, exact
+       (``tb_host_link`` phase 4: 3)
+   * - ``u_registers.u_frame_count_gate``
+     - ``frame_count`` (16)
+     - ``frame_detected``
+     - ``frame_detected | ~running``: the correlator's ``frame_detected``
+       and ``running``
+     - 100% / 100%
+     - 0.13
+     - 0.13
+     - One per ``frame_detected`` cycle plus the reset edges, exact (only the
+       reset edges in ``tb_host_link``)
+   * - ``u_registers.u_reply_gate``
+     - ``reply_addr``, ``reply_data`` (24)
+     - ``rd_en``
+     - ``rd_en | ~running``: the decoder's ``reg_rd_en`` and ``running``
+     - 100% / 100%
+     - 0.20
+     - 0.20
+     - One per read plus the reset edges, exact (``tb_host_link`` phase 1:
+       43)
+
+Together the seven gates save about 2.9 mW in the FFT window and 3.2 mW in
+the estimator window. ``running`` is cleared by ``rst_n`` and set at every
+edge after its release, so the register block's gates are open while
+``rst_n`` is asserted and for one edge after. Without it, a simulation whose
+``rst_n`` is low from time zero has no falling edge, and the gated
+configuration registers keep their initial values instead of the reset
+values (the chip bench's ``registers`` run fails that way).
+
+The largest group of the link stays ungated. The 544 storage registers of
+``u_host_tx.u_out_fifo`` load only on writes and take 2.31 mW in the FFT
+window and 2.79 mW in the estimator window, but they sit in
+``prx_async_fifo``, which also serves the sample FIFO and the host input
+FIFO. A gate on the storage alone, enabled by the builder's activity and
+``~wr_full``, would save about 3.1 mW and 4.2 mW more. It is left for a
+later release, because the targets are met without a change to the shared
+crossing.
+
+The following stay ungated:
+
+- ``u_host_tx``: the truncation tracker (nine registers on ``por_n``.
+  ``running``, ``truncated`` and ``drain_seen`` load every cycle, and
+  ``packet_open`` and ``packet_draining`` clear while ``running`` is 0), the
+  control
+  registers of the reader (21), the builder (6) and the reply slot (16),
+  whose groups are all below 16 registers or load every idle cycle
+  (``index``, ``reply_drop``), and the write side of ``u_out_fifo``
+  (pointers and ``wr_full`` load every cycle, and ``u_rd_ptr_sync`` is a
+  pointer crossing).
+- ``u_host_tx`` on ``host_clk``: the serializer and the read side of
+  ``u_out_fifo``. All of ``u_host_rx``.
+- ``u_registers``: ``drop_count`` (loads its saturating sum every cycle and
+  has no enable in release 1.4), ``irq_status`` and ``irq`` (every cycle),
+  ``reply_valid`` (every cycle), the three soft reset counters with their
+  pulse registers (three groups of 8, each counting through its own pulse),
+  the SNR clear registers (3) and ``running``.
+
+Clock tree with gates
+~~~~~~~~~~~~~~~~~~~~~
+
+Each clock gate is the root of its own subtree. Before the tree is built,
+the gate is placed at the centroid of its registers, so that the subtree
+starts in the middle of its loads. The tree builder then builds the
+``core_clk`` tree below the trunk's tap and one subtree below each gate.
+
+The leaves are ``sg13g2_buf_4``. A leaf drives at most eight registers
+within 60 um, and the slew pass after timing repair upsizes any leaf whose
+registers see more than 0.18 ns at the slow corner. The tree builder's dummy
+loads are left out, because the balancing below delays whole branches with
+buffers and the dummy loads took 2.5 mW in release 1.4.
+
+The branches are balanced at the slow corner after the tree is built. An
+ungated branch and an SRAM are delayed to the latest register branch, as in
+release 1.4. A gated branch is delayed to the mean arrival of the registers
+outside it that launch into it or capture from it, found by tracing the
+timing graph from its registers' data and output pins. Branch means alone
+can hide the skew that a path across a gate's boundary sees: release 1.4's
+worst path ran from the ungated ``product_add`` into ``u_pass.y_re_d``
+behind the odd gate with 0.41 ns of skew, while the branch means agreed to
+0.08 ns.
+
+The skew across each gate's boundary is written after the tree
+(``7_cts_gate_boundaries.csv``) and on the routed chip with the sign-off
+extraction at the slow and fast corners (``make gate-skew``). Each row gives
+the gate's registers and their neighbours, the minimum, mean and maximum
+arrival of each, and the difference of the means.
+
+Checks
+~~~~~~
+
+Release 2.0 must load every register in every cycle in which release 1.4
+loads it. Release 2.0's own equivalence check cannot show that, because a
+too narrow enable is in its RTL and its netlist alike. Three checks cover
+it.
+
+- ``make release-1-4-rtl`` runs the sign-off command's RTL comparison with
+  release 1.4's RTL, taken from its commit into the build folder, against
+  release 2.0's synthesized netlist. Every register's next state, clock and
+  reset is compared from matching states.
+- ``make lockstep`` runs release 1.4's RTL beside release 2.0's on every
+  chip bench case and every unit case, with ``scan_en`` at 0, and compares
+  every register of both after each core clock edge. It covers what the
+  comparison cannot decide, and the allowed differences are listed with
+  their reasons in ``tests/lockstep``.
+- Each unit bench counts every new gate's clock edges in each phase of its
+  run and compares them with the count that the tables above give. A gate
+  that never closes is invisible to function, and this count finds it.
+
+The locked chip bench runs unchanged on the RTL and in gate simulation of
+the final netlist, and the scan shift simulation passes through every chain
+with the gates in it. Release 1.4's five registers of the truncation fix are
+ordinary registers of the chains in release 2.0.
+
 Power grid
 ----------
 
