@@ -111,7 +111,7 @@ foreach pad {pad_afe_clk pad_host_clk} {
     lappend tree_nets [[[[$block findInst $pad] findITerm p2c] getNet] getName]
 }
 clock_tree_synthesis -clk_nets $tree_nets \
-    -buf_list $cts_buffers -root_buf $cts_root_buffer \
+    -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_buffer $cts_sink_buffer \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter_um \
     -distance_between_buffers $cts_buffer_distance_um \

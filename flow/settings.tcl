@@ -205,6 +205,10 @@ set trunk_step_um 180.0
 set trunk_ndr_scale 2
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
+# The tree builder takes the largest buffer of the list for its leaves unless told, and r39's tree held 1,653
+# sg13g2_buf_16, 32 mW of its 34.3 mW of clock power. A leaf drives at most eight registers within 60 um, which a 4x
+# buffer serves; the slew pass after repair upsizes any leaf that misses the slew target.
+set cts_sink_buffer sg13g2_buf_4
 set cts_cluster_size 8
 set cts_cluster_diameter_um 60
 set cts_buffer_distance_um 200
