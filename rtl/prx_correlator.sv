@@ -66,6 +66,9 @@ module prx_correlator
     logic                            accept;
     logic [1:0]                      read_wait;
     logic                            sample_clk;
+    logic                            product_clk;
+    logic                            search_clk;
+    logic [1:0]                      product_valid;
     logic signed [11:0]              window [WINDOW_LENGTH];
     logic [CORR_DELAY:0]             ovr_line;
     logic signed [11:0]              taps [CORR_TAPS];
@@ -115,7 +118,7 @@ module prx_correlator
     logic                            agc_step;
 
     // Pop at most one sample every four cycles
-    // The spacing keeps the free-running multipliers settled between sample edges and gives the interpolator its input rate.
+    // The spacing keeps the multipliers settled between sample edges and gives the interpolator its input rate.
     assign accept     = ~fifo_empty & (read_wait == 2'd0);
     assign fifo_rd_en = accept;
 
@@ -156,28 +159,53 @@ module prx_correlator
         assign taps[index] = window[CORR_TAPS-1-index];
     end
 
+    // Clock the power and energy multipliers with their operand registers
+    // The gate stays open for the two cycles in which the products form, and through the datapath reset so that the unreset stages settle on the cleared operands.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            product_valid <= '1;
+        end else begin
+            product_valid <= {product_valid[0], accept};
+        end
+    end
+
+    prx_clock_gate u_product_gate (
+        .clk     (clk),
+        .enable  (accept | product_valid[0] | product_valid[1]),
+        .scan_en (scan_en),
+        .gclk    (product_clk)
+    );
+
     prx_correlator_tree #(
         .TAPS   (CORR_TAPS),
         .SIGNS  (SIGNS),
         .LEVELS (LEVELS)
     ) u_tree (
-        .clk   (sample_clk),
-        .rst_n (rst_n),
-        .taps  (taps),
-        .sum   (correlation)
+        .clk       (sample_clk),
+        .root_clk  (product_clk),
+        .root_load (accept),
+        .rst_n     (rst_n),
+        .taps      (taps),
+        .sum       (correlation)
     );
 
     // Slide the power window by the difference of two squares
     // The operands lag the window by POWER_LAG samples so that the power lines up with the correlation at the decision.
-    always_ff @(posedge sample_clk or negedge rst_n) begin
+    always_ff @(posedge product_clk or negedge rst_n) begin
         if (!rst_n) begin
             power_diff <= '0;
             power_sum  <= '0;
-            power      <= '0;
-        end else begin
+        end else if (accept) begin
             power_diff <= 13'(window[POWER_LAG]) - 13'(window[POWER_LAG+CORR_TAPS]);
             power_sum  <= 13'(window[POWER_LAG]) + 13'(window[POWER_LAG+CORR_TAPS]);
-            power      <= power_next[POWER_WIDTH-1:0];
+        end
+    end
+
+    always_ff @(posedge sample_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            power <= '0;
+        end else begin
+            power <= power_next[POWER_WIDTH-1:0];
         end
     end
 
@@ -185,7 +213,7 @@ module prx_correlator
         .A_WIDTH (13),
         .B_WIDTH (13)
     ) u_power_mult (
-        .clk     (clk),
+        .clk     (product_clk),
         .a       (power_diff),
         .b       (power_sum),
         .product (power_change)
@@ -232,7 +260,7 @@ module prx_correlator
         .A_WIDTH (SUM_WIDTH),
         .B_WIDTH (SUM_WIDTH)
     ) u_energy_mult (
-        .clk     (clk),
+        .clk     (product_clk),
         .a       (correlation),
         .b       (correlation),
         .product (energy)
@@ -272,9 +300,6 @@ module prx_correlator
             frame_active_q <= 1'b0;
             armed_flag     <= 1'b1;
             searching      <= 1'b0;
-            search_index   <= '0;
-            best_index     <= '0;
-            best_energy    <= '0;
             frame_detected <= 1'b0;
         end else begin
             frame_active_q <= frame_active;
@@ -287,22 +312,42 @@ module prx_correlator
                     armed_flag <= 1'b1;
                 end
                 if (decide && searching) begin
-                    search_index <= search_index + 1'b1;
-                    if (better) begin
-                        best_energy <= energy;
-                        best_index  <= search_index;
-                    end
                     if (search_last) begin
                         searching      <= 1'b0;
                         frame_detected <= 1'b1;
                     end
                 end else if (decide && armed && hit) begin
-                    armed_flag   <= 1'b0;
-                    searching    <= 1'b1;
-                    search_index <= PEAK_BITS'(1);
-                    best_index   <= '0;
-                    best_energy  <= energy;
+                    armed_flag <= 1'b0;
+                    searching  <= 1'b1;
                 end
+            end
+        end
+    end
+
+    // Clock the peak search only at decisions
+    prx_clock_gate u_search_gate (
+        .clk     (clk),
+        .enable  (decide),
+        .scan_en (scan_en),
+        .gclk    (search_clk)
+    );
+
+    always_ff @(posedge search_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            search_index <= '0;
+            best_index   <= '0;
+            best_energy  <= '0;
+        end else if (!busy_fall) begin
+            if (decide && searching) begin
+                search_index <= search_index + 1'b1;
+                if (better) begin
+                    best_energy <= energy;
+                    best_index  <= search_index;
+                end
+            end else if (decide && armed && hit) begin
+                search_index <= PEAK_BITS'(1);
+                best_index   <= '0;
+                best_energy  <= energy;
             end
         end
     end

@@ -6,6 +6,8 @@ module prx_correlator_tree #(
     parameter int           LEVELS = 6
 ) (
     input  logic                       clk,
+    input  logic                       root_clk,
+    input  logic                       root_load,
     input  logic                       rst_n,
     input  logic signed [11:0]         taps [TAPS],
     output logic signed [LEVELS+12:0]  sum
@@ -38,7 +40,16 @@ module prx_correlator_tree #(
             end
 
             // Register after every second level and after the root
-            if (level % 2 == 0 || level == LEVELS) begin : g_stage
+            // The root is the energy multiplier's operand register, so it is clocked with that multiplier.
+            if (level == LEVELS) begin : g_root
+                always_ff @(posedge root_clk or negedge rst_n) begin
+                    if (!rst_n) begin
+                        node <= '{default: '0};
+                    end else if (root_load) begin
+                        node <= pair_sum;
+                    end
+                end
+            end else if (level % 2 == 0) begin : g_stage
                 always_ff @(posedge clk or negedge rst_n) begin
                     if (!rst_n) begin
                         node <= '{default: '0};

@@ -123,6 +123,16 @@ module prx_estimator
     logic         odd_clk;
     logic         even_enable;
     logic         odd_enable;
+    logic         symbol_clk;
+    logic         header_clk;
+    logic         map_write_enable;
+    logic         map_write_clk;
+    logic         chan_write_clk;
+    logic         snr_data_enable;
+    logic         snr_data_clk;
+    logic         products_enable;
+    logic         products_clk;
+    logic [2:1]   stage_valid;
     logic [31:0]  pass_x;
     logic [31:0]  pass_h;
     logic [63:0]  chan_est_word;
@@ -158,20 +168,33 @@ module prx_estimator
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (pass_request) begin
-            sym <= fft_info;
-        end
+    // Symbol register
+    prx_clock_gate u_symbol_gate (
+        .clk,
+        .enable  (pass_request),
+        .scan_en,
+        .gclk    (symbol_clk)
+    );
+
+    always_ff @(posedge symbol_clk) begin
+        sym <= fft_info;
     end
 
     assign load_estimate   = sym.training & sym.first_training;
     assign update_estimate = sym.training & ~sym.first_training & ~sym.impulse;
 
     // Report the symbol and the map's write count at the pass start
-    always_ff @(posedge clk or negedge rst_n) begin
+    prx_clock_gate u_header_gate (
+        .clk,
+        .enable  (pass_start),
+        .scan_en,
+        .gclk    (header_clk)
+    );
+
+    always_ff @(posedge header_clk or negedge rst_n) begin
         if (!rst_n) begin
             header_info <= '0;
-        end else if (pass_start) begin
+        end else begin
             header_info.sym            <= sym;
             header_info.tone_map_count <= (sym.slot < 3'd6) ? write_count[sym.slot] : 8'd0;
         end
@@ -227,7 +250,19 @@ module prx_estimator
 
     assign tone_map_write = tm_wr_ack & (tm_wr_slot < 3'd6);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Write counts and tone-map data, clocked for a pending write while the
+    // map is open. The enable leaves out p10_issue, which comes back through
+    // the FFT, and the slot, so the registers keep their own condition.
+    assign map_write_enable = tm_wr_req & tone_map_open & ~est_busy;
+
+    prx_clock_gate u_map_write_gate (
+        .clk,
+        .enable  (map_write_enable),
+        .scan_en,
+        .gclk    (map_write_clk)
+    );
+
+    always_ff @(posedge map_write_clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int slot = 0; slot < 6; slot++) begin
                 write_count[slot] <= '0;
@@ -258,6 +293,17 @@ module prx_estimator
         end else if (p10_accept) begin
             chan_est_addr <= p10_issue_carrier;
         end
+    end
+
+    // Write data, clocked in odd pass cycles
+    prx_clock_gate u_chan_write_gate (
+        .clk,
+        .enable  (odd_enable),
+        .scan_en,
+        .gclk    (chan_write_clk)
+    );
+
+    always_ff @(posedge chan_write_clk) begin
         if (write_step) begin
             chan_est_wdata <= chan_est_word;
         end
@@ -282,7 +328,12 @@ module prx_estimator
         if (read_step) begin
             tone_map_addr <= read_carrier;
         end else if (tone_map_write) begin
-            tone_map_addr  <= tm_wr_carrier;
+            tone_map_addr <= tm_wr_carrier;
+        end
+    end
+
+    always_ff @(posedge map_write_clk) begin
+        if (tone_map_write) begin
             tone_map_wdata <= {16'd0, {6{tm_wr_entry[7], 3'b000, tm_wr_entry[3:0]}}};
             tone_map_wmask <= {16'hffff, 48'(8'hff) << {tm_wr_slot, 3'd0}};
         end
@@ -319,13 +370,29 @@ module prx_estimator
         if (read_step) begin
             slot_snr_addr <= read_carrier;
         end else if (snr_write_step) begin
-            slot_snr_addr  <= write_carrier;
-            slot_snr_wdata <= {4'd0, {6{accumulator}}};
-            slot_snr_wmask <= snr_field_mask;
+            slot_snr_addr <= write_carrier;
         end else if (snr_grant) begin
             slot_snr_addr <= snr_carrier;
         end else if (clear_step) begin
-            slot_snr_addr  <= clear_carrier;
+            slot_snr_addr <= clear_carrier;
+        end
+    end
+
+    // Write data, clocked in odd cycles of an SNR pass and throughout a clear
+    assign snr_data_enable = (odd_enable & update_estimate) | snr_clear_busy;
+
+    prx_clock_gate u_snr_data_gate (
+        .clk,
+        .enable  (snr_data_enable),
+        .scan_en,
+        .gclk    (snr_data_clk)
+    );
+
+    always_ff @(posedge snr_data_clk) begin
+        if (snr_write_step) begin
+            slot_snr_wdata <= {4'd0, {6{accumulator}}};
+            slot_snr_wmask <= snr_field_mask;
+        end else if (clear_step) begin
             slot_snr_wdata <= '0;
             slot_snr_wmask <= '1;
         end
@@ -420,8 +487,22 @@ module prx_estimator
         .accumulator
     );
 
-    prx_estimator_products u_products (
+    // Shared products, clocked through the pass and the pass-10 hand-over.
+    // The pass latches the products from its first cycle, which come from
+    // operands loaded up to three cycles before it, so the enable takes the
+    // hand-over tags as well as the pass-10 output and its first two stages.
+    // p10_out_valid stands for the last tag, which equals it.
+    assign products_enable = est_busy | (|p10_tag[P10_LATENCY-1:1]) | p10_out_valid | (|stage_valid);
+
+    prx_clock_gate u_products_gate (
         .clk,
+        .enable  (products_enable),
+        .scan_en,
+        .gclk    (products_clk)
+    );
+
+    prx_estimator_products u_products (
+        .clk                (products_clk),
         .first_load,
         .second_load,
         .pass_x,
@@ -451,6 +532,7 @@ module prx_estimator
         .product_real,
         .p10_x,
         .p10_h,
+        .stage_valid,
         .numerator,
         .denominator
     );
@@ -458,6 +540,7 @@ module prx_estimator
     prx_estimator_correction u_correction (
         .clk,
         .rst_n,
+        .scan_en,
         .symbol_done        (pass_request),
         .sym,
         .offset_enable,

@@ -14,6 +14,7 @@ module prx_estimator_accumulate (
     input  logic signed [32:0] product_real,
     output logic [31:0]        p10_x,
     output logic [31:0]        p10_h,
+    output logic [2:1]         stage_valid,
     output logic signed [47:0] numerator,
     output logic [47:0]        denominator
 );
@@ -44,6 +45,9 @@ module prx_estimator_accumulate (
     logic signed [35:0] error_sum;
     logic [41:0]        gain_sum;
     logic               restart;
+    logic               sums_clk;
+    logic               pipeline_enable;
+    logic               pipeline_clk;
 
     // Delay the estimate read at issue until its carrier comes out of the FFT
     prx_estimator_fifo u_delay (
@@ -56,8 +60,20 @@ module prx_estimator_accumulate (
 
     assign p10_x = p10_out_data;
 
+    // Clock the carrier pipeline only while a pass-10 carrier is in it. Its
+    // registers hold between carriers, because only the sums read the
+    // pipeline, under valid[7], and valid[7] itself needs no pipeline edge.
+    assign pipeline_enable = p10_out_valid | (|valid[6:1]);
+
+    prx_clock_gate u_pipeline_gate (
+        .clk,
+        .enable (pipeline_enable),
+        .scan_en,
+        .gclk   (pipeline_clk)
+    );
+
     // Follow each carrier through the shared products
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pipeline_clk) begin
         carrier[1] <= p10_out_carrier;
         for (int stage = 2; stage <= 5; stage++) begin
             carrier[stage] <= carrier[stage-1];
@@ -72,8 +88,10 @@ module prx_estimator_accumulate (
         end
     end
 
+    assign stage_valid = valid[2:1];
+
     // Z = X conj(H) >>> 9, each part saturated to 17 bits
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pipeline_clk) begin
         z_real <= saturate17(product_real);
         z_imag <= saturate17(product_combined);
     end
@@ -85,7 +103,7 @@ module prx_estimator_accumulate (
     assign imag_size = magnitude(z_imag);
     assign size_sum  = 18'(real_size) + 18'(imag_size);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pipeline_clk) begin
         if (z_real[16] == z_imag[16]) begin
             error <= 18'(real_size) - 18'(imag_size);
         end else begin
@@ -96,21 +114,21 @@ module prx_estimator_accumulate (
 
     // Weight the error by k and the gain by k^2
     prx_mult #(.A_WIDTH(10), .B_WIDTH(10)) u_carrier_square (
-        .clk,
+        .clk     (pipeline_clk),
         .a       ({1'b0, carrier[3]}),
         .b       ({1'b0, carrier[3]}),
         .product (carrier_square)
     );
 
     prx_mult #(.A_WIDTH(18), .B_WIDTH(10)) u_carrier_error (
-        .clk,
+        .clk     (pipeline_clk),
         .a       (error),
         .b       ({1'b0, carrier[5]}),
         .product (carrier_error)
     );
 
     prx_mult #(.A_WIDTH(17), .B_WIDTH(19)) u_square_gain (
-        .clk,
+        .clk     (pipeline_clk),
         .a       ({1'b0, gain}),
         .b       ({1'b0, carrier_square[17:0]}),
         .product (square_gain)
@@ -121,19 +139,29 @@ module prx_estimator_accumulate (
     // it takes the sums. |num| stays below 2**33 and den below 2**42.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            restart <= 1'b0;
+        end else if (taken) begin
+            restart <= 1'b1;
+        end else if (valid[7]) begin
+            restart <= 1'b0;
+        end
+    end
+
+    // Clock the sums only for a carrier that reaches them
+    prx_clock_gate u_sums_gate (
+        .clk,
+        .enable (valid[7]),
+        .scan_en,
+        .gclk   (sums_clk)
+    );
+
+    always_ff @(posedge sums_clk or negedge rst_n) begin
+        if (!rst_n) begin
             error_sum <= '0;
             gain_sum  <= '0;
-            restart   <= 1'b0;
         end else begin
-            if (taken) begin
-                restart <= 1'b1;
-            end else if (valid[7]) begin
-                restart <= 1'b0;
-            end
-            if (valid[7]) begin
-                error_sum <= (restart ? 36'd0 : error_sum) + 36'(carrier_error);
-                gain_sum  <= (restart ? 42'd0 : gain_sum) + 42'(square_gain[33:0]);
-            end
+            error_sum <= (restart ? 36'd0 : error_sum) + 36'(carrier_error);
+            gain_sum  <= (restart ? 42'd0 : gain_sum) + 42'(square_gain[33:0]);
         end
     end
 

@@ -5,6 +5,7 @@ module prx_estimator_correction
 (
     input  logic               clk,
     input  logic               rst_n,
+    input  logic               scan_en,
     input  logic               symbol_done,
     input  sym_info_t          sym,
     input  logic               offset_enable,
@@ -33,6 +34,10 @@ module prx_estimator_correction
     logic signed [23:0] integral_step;
     logic signed [24:0] delta_sum;
     logic signed [23:0] delta_next;
+    logic               tau_clk;
+    logic               offset_clk;
+    logic               delta_enable;
+    logic               delta_clk;
 
     // Wait for the last pass-10 carrier to reach the sums
     always_ff @(posedge clk or negedge rst_n) begin
@@ -53,6 +58,8 @@ module prx_estimator_correction
     prx_estimator_divider u_divider (
         .clk,
         .rst_n,
+        .scan_en,
+        .taken,
         .start,
         .numerator,
         .denominator,
@@ -71,13 +78,18 @@ module prx_estimator_correction
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (divide_done) begin
-            if (!negative) begin
-                tau <= (overflow | quotient[23]) ? 24'sh7fffff : quotient;
-            end else begin
-                tau <= (overflow | (quotient[23] & (quotient[22:0] != 23'd0))) ? 24'sh800000 : -quotient;
-            end
+    prx_clock_gate u_tau_gate (
+        .clk,
+        .enable (divide_done),
+        .scan_en,
+        .gclk   (tau_clk)
+    );
+
+    always_ff @(posedge tau_clk) begin
+        if (!negative) begin
+            tau <= (overflow | quotient[23]) ? 24'sh7fffff : quotient;
+        end else begin
+            tau <= (overflow | (quotient[23] & (quotient[22:0] != 23'd0))) ? 24'sh800000 : -quotient;
         end
     end
 
@@ -88,23 +100,49 @@ module prx_estimator_correction
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            delta_previous <= '0;
-            offset_valid   <= 1'b0;
-            offset_symbol  <= '0;
-            offset_kick    <= '0;
-            offset_delta   <= '0;
+            offset_valid <= 1'b0;
         end else begin
             offset_valid <= tau_valid;
-            if (taken && sym.first_of_frame) begin
-                delta_previous <= '0;
-            end else if (tau_valid) begin
-                delta_previous <= delta_next;
-            end
-            if (tau_valid) begin
-                offset_symbol <= sym.index + 8'd2;
-                offset_kick   <= tau >>> kick_shift;
-                offset_delta  <= delta_next;
-            end
+        end
+    end
+
+    // Integral, cleared by the first symbol of a frame
+    assign delta_enable = tau_valid | (taken & sym.first_of_frame);
+
+    prx_clock_gate u_delta_gate (
+        .clk,
+        .enable (delta_enable),
+        .scan_en,
+        .gclk   (delta_clk)
+    );
+
+    always_ff @(posedge delta_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            delta_previous <= '0;
+        end else if (taken && sym.first_of_frame) begin
+            delta_previous <= '0;
+        end else begin
+            delta_previous <= delta_next;
+        end
+    end
+
+    // Outputs
+    prx_clock_gate u_offset_gate (
+        .clk,
+        .enable (tau_valid),
+        .scan_en,
+        .gclk   (offset_clk)
+    );
+
+    always_ff @(posedge offset_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            offset_symbol <= '0;
+            offset_kick   <= '0;
+            offset_delta  <= '0;
+        end else begin
+            offset_symbol <= sym.index + 8'd2;
+            offset_kick   <= tau >>> kick_shift;
+            offset_delta  <= delta_next;
         end
     end
 

@@ -3,6 +3,8 @@
 module prx_estimator_divider (
     input  logic               clk,
     input  logic               rst_n,
+    input  logic               scan_en,
+    input  logic               taken,
     input  logic               start,
     input  logic signed [47:0] numerator,
     input  logic [47:0]        denominator,
@@ -24,6 +26,8 @@ module prx_estimator_divider (
     logic [20:0] high_difference;
     logic [42:0] difference;
     logic        fits;
+    logic        divide_enable;
+    logic        divide_clk;
 
     assign magnitude = numerator[47] ? 34'(-numerator) : 34'(numerator);
 
@@ -59,7 +63,19 @@ module prx_estimator_divider (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Clock the datapath from the cycle that takes the sums to the last step.
+    // The enable uses taken rather than start, because start waits on the
+    // 42-bit test of den.
+    assign divide_enable = taken | busy;
+
+    prx_clock_gate u_divide_gate (
+        .clk,
+        .enable (divide_enable),
+        .scan_en,
+        .gclk   (divide_clk)
+    );
+
+    always_ff @(posedge divide_clk) begin
         if (start) begin
             negative  <= numerator[47];
             remainder <= {1'b0, magnitude, 7'd0};

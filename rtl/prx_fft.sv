@@ -91,16 +91,32 @@ module prx_fft
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             busy     <= 1'b0;
-            fft_info <= '0;
             fft_done <= 1'b0;
         end else begin
             fft_done <= final_write;
             if (sym_ready) begin
-                busy     <= 1'b1;
-                fft_info <= sym_info;
+                busy <= 1'b1;
             end else if (fft_done) begin
                 busy <= 1'b0;
             end
+        end
+    end
+
+    // Symbol description, clocked only by sym_ready
+    logic info_clk;
+
+    prx_clock_gate u_info_gate (
+        .clk,
+        .enable  (sym_ready),
+        .scan_en,
+        .gclk    (info_clk)
+    );
+
+    always_ff @(posedge info_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fft_info <= '0;
+        end else begin
+            fft_info <= sym_info;
         end
     end
 
@@ -114,19 +130,34 @@ module prx_fft
     logic       next_pending;
     logic       pass_draining;
     logic       start_next;
+    logic       read_valid;
+    logic [8:0] stage_valid;
 
     assign issue_fire = issue_active & (issue_pass != LAST_PASS | p10_grant);
     assign start_next = (pass_draining | next_pending) & ~(issue_pass == 4'd1 & est_busy);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Sequencer clock, from sym_ready until the last butterfly reaches stage 7
+    // The enable holds a register behind every load term of the issue and write counters. issue_fire needs
+    // issue_active, and start_next and pass_draining need next_pending or stage_valid[7].
+    logic sequence_enable;
+    logic sequence_clk;
+
+    assign sequence_enable = sym_ready | issue_active | next_pending | stage_valid[7];
+
+    prx_clock_gate u_sequence_gate (
+        .clk,
+        .enable  (sequence_enable),
+        .scan_en,
+        .gclk    (sequence_clk)
+    );
+
+    always_ff @(posedge sequence_clk or negedge rst_n) begin
         if (!rst_n) begin
             issue_active <= 1'b0;
-            issue_pass   <= 4'd1;
             issue_index  <= '0;
             next_pending <= 1'b0;
         end else if (sym_ready) begin
             issue_active <= 1'b1;
-            issue_pass   <= 4'd1;
             issue_index  <= '0;
             next_pending <= 1'b0;
         end else begin
@@ -138,11 +169,23 @@ module prx_fft
             end
             if (start_next) begin
                 issue_active <= 1'b1;
-                issue_pass   <= issue_pass + 4'd1;
                 next_pending <= 1'b0;
             end else if (pass_draining) begin
                 next_pending <= 1'b1;
             end
+        end
+    end
+
+    // Keep the pass numbers on clk, because they reset to 1
+    // A register behind a closed gate takes its asynchronous reset only from a falling edge of rst_n in simulation,
+    // and the chip testbench holds rst_n low from time zero.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            issue_pass <= 4'd1;
+        end else if (sym_ready) begin
+            issue_pass <= 4'd1;
+        end else if (start_next) begin
+            issue_pass <= issue_pass + 4'd1;
         end
     end
 
@@ -177,9 +220,6 @@ module prx_fft
     end
 
     // Valid bits, stage 0 holds the read request at the pins and stage 9 the write request
-    logic       read_valid;
-    logic [8:0] stage_valid;
-
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_valid  <= 1'b0;
@@ -268,18 +308,23 @@ module prx_fft
     logic [3:0] write_pass;
     logic [8:0] write_index;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge sequence_clk or negedge rst_n) begin
         if (!rst_n) begin
-            write_pass  <= 4'd1;
             write_index <= '0;
         end else if (sym_ready) begin
-            write_pass  <= 4'd1;
             write_index <= '0;
         end else if (stage_valid[7]) begin
             write_index <= write_index + 9'd1;
-            if (write_index == 9'd511) begin
-                write_pass <= write_pass + 4'd1;
-            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_pass <= 4'd1;
+        end else if (sym_ready) begin
+            write_pass <= 4'd1;
+        end else if (stage_valid[7] && write_index == 9'd511) begin
+            write_pass <= write_pass + 4'd1;
         end
     end
 
@@ -403,9 +448,20 @@ module prx_fft
             fft_b0_addr <= est_b_rd_addr[9:1];
             fft_b1_addr <= est_b_rd_addr[9:1];
         end
-        if (ib_wr_en) begin
-            ibuf_write_data <= ib_wr_data[15:4];
-        end
+    end
+
+    // Framer write data, clocked only by ib_wr_en
+    logic ibuf_data_clk;
+
+    prx_clock_gate u_ibuf_data_gate (
+        .clk,
+        .enable  (ib_wr_en),
+        .scan_en,
+        .gclk    (ibuf_data_clk)
+    );
+
+    always_ff @(posedge ibuf_data_clk) begin
+        ibuf_write_data <= ib_wr_data[15:4];
     end
 
     assign ibuf0_wdata = {ibuf_write_data, 4'b0000};

@@ -82,49 +82,111 @@ module prx_framer
     assign symbol_end         = useful & frame_active & useful_final;
     assign frame_end          = symbol_end & symbol_final;
 
+    // Clock gates for samples, frame starts and symbol ends
+    // The symbol gate opens on every sample that can end a symbol, and symbol_end still selects the load, because
+    // its full cone through useful is too deep for a gate enable.
+    logic symbol_enable;
+    logic sample_clk;
+    logic frame_clk;
+    logic symbol_clk;
+
+    assign symbol_enable = s_valid & frame_active & useful_final & ~afe_rst_busy;
+
+    prx_clock_gate u_sample_gate (
+        .clk,
+        .enable  (s_valid),
+        .scan_en,
+        .gclk    (sample_clk)
+    );
+
+    prx_clock_gate u_frame_gate (
+        .clk,
+        .enable  (starting),
+        .scan_en,
+        .gclk    (frame_clk)
+    );
+
+    prx_clock_gate u_symbol_gate (
+        .clk,
+        .enable  (symbol_enable),
+        .scan_en,
+        .gclk    (symbol_clk)
+    );
+
+    // Frame state
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            frame_active        <= 1'b0;
-            frame_guard         <= '0;
-            frame_guard_zero    <= 1'b1;
-            frame_last_index    <= '0;
-            frame_training_log2 <= '0;
-            guard_left          <= '0;
-            guard_empty         <= 1'b1;
-            useful_index        <= '0;
-            useful_final        <= 1'b0;
-            symbol_index        <= '0;
-            symbol_final        <= 1'b0;
+            frame_active <= 1'b0;
         end else begin
             if (starting) begin
-                frame_active        <= 1'b1;
-                frame_guard         <= guard_setting;
-                frame_guard_zero    <= guard_setting_zero;
-                frame_last_index    <= last_index_setting;
-                frame_training_log2 <= training_log2;
-                useful_index        <= 10'd0;
-                useful_final        <= 1'b0;
-                symbol_index        <= 8'd0;
-                symbol_final        <= last_index_setting == 8'd0;
+                frame_active <= 1'b1;
             end
             if (afe_rst_busy | frame_end) begin
                 frame_active <= 1'b0;
             end
+        end
+    end
+
+    always_ff @(posedge frame_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_guard         <= '0;
+            frame_last_index    <= '0;
+            frame_training_log2 <= '0;
+        end else begin
+            frame_guard         <= guard_setting;
+            frame_last_index    <= last_index_setting;
+            frame_training_log2 <= training_log2;
+        end
+    end
+
+    // Position in the frame
+    always_ff @(posedge sample_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            guard_left   <= '0;
+            useful_index <= '0;
+            useful_final <= 1'b0;
+            symbol_index <= '0;
+            symbol_final <= 1'b0;
+        end else begin
+            if (starting) begin
+                useful_index <= 10'd0;
+                useful_final <= 1'b0;
+                symbol_index <= 8'd0;
+                symbol_final <= last_index_setting == 8'd0;
+            end
             if (accepted && !useful) begin
-                guard_left  <= current_guard_left - 10'd1;
-                guard_empty <= current_guard_left == 10'd1;
+                guard_left <= current_guard_left - 10'd1;
             end else if (symbol_end) begin
                 guard_left   <= frame_guard;
-                guard_empty  <= frame_guard_zero;
                 useful_index <= 10'd0;
                 useful_final <= 1'b0;
                 symbol_index <= symbol_index + 8'd1;
                 symbol_final <= symbol_index + 8'd1 == frame_last_index;
             end else if (useful) begin
                 guard_left   <= 10'd0;
-                guard_empty  <= 1'b1;
                 useful_index <= frame_active ? useful_index + 10'd1 : 10'd1;
                 useful_final <= frame_active && useful_index == 10'd1022;
+            end
+        end
+    end
+
+    // Keep the flags that reset to 1 on clk
+    // A register behind a closed gate takes its asynchronous reset only from a falling edge of rst_n in simulation,
+    // and the chip testbench holds rst_n low from time zero.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_guard_zero <= 1'b1;
+            guard_empty      <= 1'b1;
+        end else begin
+            if (starting) begin
+                frame_guard_zero <= guard_setting_zero;
+            end
+            if (accepted && !useful) begin
+                guard_empty <= current_guard_left == 10'd1;
+            end else if (symbol_end) begin
+                guard_empty <= frame_guard_zero;
+            end else if (useful) begin
+                guard_empty <= 1'b1;
             end
         end
     end
@@ -140,11 +202,14 @@ module prx_framer
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge sample_clk) begin
         if (useful) begin
             ib_wr_addr <= frame_active ? useful_index : 10'd0;
             ib_wr_data <= {s_data, 4'b0000};
         end
+    end
+
+    always_ff @(posedge symbol_clk) begin
         if (symbol_end) begin
             sym_next_index <= symbol_index + 8'd1;
         end
@@ -154,7 +219,7 @@ module prx_framer
     logic [4:0] symbol_gain;
     logic [2:0] symbol_slot;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge sample_clk) begin
         if (useful && (!frame_active || useful_index == 10'd0)) begin
             symbol_gain <= gain_acked;
             symbol_slot <= slot;
@@ -167,7 +232,7 @@ module prx_framer
     logic [4:0] finished_gain;
     logic [2:0] finished_slot;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge symbol_clk) begin
         if (symbol_end) begin
             finished_index    <= symbol_index;
             finished_training <= (symbol_index >> frame_training_log2) == 8'd0;
@@ -219,21 +284,34 @@ module prx_framer
     end
 
     // Hand the symbol to the FFT
+    logic info_clk;
+
+    prx_clock_gate u_info_gate (
+        .clk,
+        .enable  (count_last),
+        .scan_en,
+        .gclk    (info_clk)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sym_ready <= 1'b0;
-            sym_info  <= '0;
         end else begin
             sym_ready <= count_last;
-            if (count_last) begin
-                sym_info.first_of_frame <= finished_index == 8'd0;
-                sym_info.training       <= finished_training;
-                sym_info.first_training <= finished_index == 8'd0;
-                sym_info.index          <= finished_index;
-                sym_info.gain           <= finished_gain;
-                sym_info.slot           <= finished_slot;
-                sym_info.impulse        <= impulse_count != 10'd0 && hit_count >= 11'(impulse_count);
-            end
+        end
+    end
+
+    always_ff @(posedge info_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sym_info <= '0;
+        end else begin
+            sym_info.first_of_frame <= finished_index == 8'd0;
+            sym_info.training       <= finished_training;
+            sym_info.first_training <= finished_index == 8'd0;
+            sym_info.index          <= finished_index;
+            sym_info.gain           <= finished_gain;
+            sym_info.slot           <= finished_slot;
+            sym_info.impulse        <= impulse_count != 10'd0 && hit_count >= 11'(impulse_count);
         end
     end
 

@@ -73,6 +73,7 @@ module prx_host_tx
     prx_host_tx_reader u_reader (
         .clk            (core_clk),
         .rst_n          (core_rst_n),
+        .scan_en,
         .est_busy,
         .arm            (reader_arm),
         .abort          (reader_abort),
@@ -90,6 +91,7 @@ module prx_host_tx
     prx_host_tx_reply u_reply (
         .clk              (core_clk),
         .rst_n            (core_rst_n),
+        .scan_en,
         .est_busy,
         .reg_reply_valid,
         .reg_reply_addr,
@@ -112,6 +114,7 @@ module prx_host_tx
     prx_host_tx_builder u_builder (
         .clk           (core_clk),
         .rst_n         (core_rst_n),
+        .scan_en,
         .pass_start,
         .pass_done,
         .header_info,

@@ -5,6 +5,7 @@ module prx_host_tx_builder
 (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
     input  logic         pass_start,
     input  logic         pass_done,
     input  header_info_t header_info,
@@ -53,6 +54,7 @@ module prx_host_tx_builder
     logic         take;
     logic [15:0]  head0;
     logic [15:0]  head1;
+    logic         hold_clk;
 
     // Cut the symbol packet when the next pass starts before it is complete
     assign in_symbol    = (state == BUILD_HEAD0) | (state == BUILD_HEAD1) | (state == BUILD_BODY);
@@ -190,7 +192,15 @@ module prx_host_tx_builder
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Clock the carrier in hand on takes only
+    prx_clock_gate u_hold_gate (
+        .clk,
+        .enable  (take),
+        .scan_en,
+        .gclk    (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
         if (take) begin
             hold <= carrier_data;
         end

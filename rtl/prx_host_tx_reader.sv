@@ -3,6 +3,7 @@
 module prx_host_tx_reader (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        est_busy,
     input  logic        arm,
     input  logic        abort,
@@ -38,6 +39,8 @@ module prx_host_tx_reader (
     logic        accept;
     logic        queue_push;
     logic [3:0]  occupancy;
+    logic        queue_enable;
+    logic        queue_clk;
 
     // Keep requests in flight plus queued words within the queue depth
     assign occupancy  = {1'b0, in_flight} + {1'b0, queue_count};
@@ -92,7 +95,18 @@ module prx_host_tx_reader (
     end
 
     // Hold returned carriers
-    always_ff @(posedge clk) begin
+    // The enable leaves out the active bit, which comes straight from the chan_est macro, so every returned word of
+    // the symbol being read opens the gate.
+    assign queue_enable = staged_valid & accept;
+
+    prx_clock_gate u_queue_gate (
+        .clk,
+        .enable  (queue_enable),
+        .scan_en,
+        .gclk    (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
         if (queue_push) begin
             queue[queue_wr_ptr] <= staged_data[30:0];
         end

@@ -3,6 +3,7 @@
 module prx_host_tx_reply (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        est_busy,
 
     input  logic        reg_reply_valid,
@@ -39,6 +40,8 @@ module prx_host_tx_reply (
     logic [63:0] data;
     logic [2:0]  index;
     logic [15:0] payload;
+    logic        data_enable;
+    logic        data_clk;
 
     // Fill the slot from a register reply or an SNR read
     always_ff @(posedge clk or negedge rst_n) begin
@@ -87,7 +90,16 @@ module prx_host_tx_reply (
     end
 
     // Keep the reply data, register value in the top word
-    always_ff @(posedge clk) begin
+    assign data_enable = reg_reply_valid | snr_valid;
+
+    prx_clock_gate u_data_gate (
+        .clk,
+        .enable  (data_enable),
+        .scan_en,
+        .gclk    (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
         if ((state == SLOT_EMPTY) & reg_reply_valid) begin
             data[63:48] <= reg_reply_data;
         end else if ((state == SLOT_WAIT) & snr_valid) begin

@@ -37,6 +37,21 @@ module prx_interpolator (
     } sample_t;
 
     logic                     buffer_clk;
+    logic                     issue_clk;
+    logic                     replay_clk;
+    logic                     emit_clk;
+    logic                     pending_clk;
+    logic                     fetch_clk;
+    logic                     stage3_clk;
+    logic                     stage4_clk;
+    logic                     stage7_clk;
+    logic                     stage10_clk;
+    logic                     horner1_clk;
+    logic                     horner2_clk;
+    logic                     horner3_clk;
+    logic [1:0]               product1_valid;
+    logic [1:0]               product2_valid;
+    logic [1:0]               product3_valid;
     sample_t                  buffer [DEPTH];
     logic [BUFFER_BITS:0]     write_ptr;
 
@@ -187,17 +202,31 @@ module prx_interpolator (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            pending_valid  <= 1'b0;
+            pending_valid <= 1'b0;
+        end else if (offset_valid) begin
+            pending_valid <= 1'b1;
+        end else if (replay) begin
+            pending_valid <= 1'b0;
+        end
+    end
+
+    // Store a correction only when the estimator sends one
+    prx_clock_gate u_pending_gate (
+        .clk     (clk),
+        .enable  (offset_valid),
+        .scan_en (scan_en),
+        .gclk    (pending_clk)
+    );
+
+    always_ff @(posedge pending_clk or negedge rst_n) begin
+        if (!rst_n) begin
             pending_symbol <= '0;
             pending_kick   <= '0;
             pending_delta  <= '0;
-        end else if (offset_valid) begin
-            pending_valid  <= 1'b1;
+        end else begin
             pending_symbol <= offset_symbol;
             pending_kick   <= offset_kick;
             pending_delta  <= offset_delta;
-        end else if (replay) begin
-            pending_valid  <= 1'b0;
         end
     end
 
@@ -228,37 +257,79 @@ module prx_interpolator (
     assign replay = stage_valid[LATENCY-1] & (fall_seen | correction_due);
     assign emit   = stage_valid[LATENCY-1] & ~replay;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Clock the position at issues and replays, the step at replays and the last position at outputs
+    // The issue and replay conditions are too deep for a gate enable, so each gate takes the registers they are built from, and the registers keep their own conditions.
+    prx_clock_gate u_issue_gate (
+        .clk     (clk),
+        .enable  ((issue_gap == 2'd0) | stage_valid[LATENCY-1]),
+        .scan_en (scan_en),
+        .gclk    (issue_clk)
+    );
+
+    prx_clock_gate u_replay_gate (
+        .clk     (clk),
+        .enable  (stage_valid[LATENCY-1] & (fall_seen | boundary_seen)),
+        .scan_en (scan_en),
+        .gclk    (replay_clk)
+    );
+
+    prx_clock_gate u_emit_gate (
+        .clk     (clk),
+        .enable  (stage_valid[LATENCY-1]),
+        .scan_en (scan_en),
+        .gclk    (emit_clk)
+    );
+
+    always_ff @(posedge issue_clk or negedge rst_n) begin
         if (!rst_n) begin
             issue_index <= '1;
             issue_mu    <= '0;
-            delta       <= '0;
             kick_armed  <= 1'b0;
-            kick_delta  <= '0;
-            last_index  <= '1;
-            last_mu     <= '0;
         end else if (replay) begin
             issue_index <= last_index;
             if (fall_seen) begin
                 issue_mu   <= '0;
-                delta      <= '0;
                 kick_armed <= 1'b0;
             end else begin
                 issue_mu   <= last_mu;
-                delta      <= pending_delta;
                 kick_armed <= 1'b1;
+            end
+        end else if (issue) begin
+            issue_index <= next_index;
+            issue_mu    <= position_sum[23:0];
+            kick_armed  <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge replay_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            delta      <= '0;
+            kick_delta <= '0;
+        end else if (replay) begin
+            if (fall_seen) begin
+                delta <= '0;
+            end else begin
+                delta      <= pending_delta;
                 kick_delta <= pending_step;
             end
-        end else begin
-            if (issue) begin
-                issue_index <= next_index;
-                issue_mu    <= position_sum[23:0];
-                kick_armed  <= 1'b0;
-            end
-            if (emit) begin
-                last_index <= b_index;
-                last_mu    <= b_mu;
-            end
+        end
+    end
+
+    always_ff @(posedge emit_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            last_mu <= '0;
+        end else if (emit) begin
+            last_mu <= b_mu;
+        end
+    end
+
+    // Keep last_index on the free clock
+    // Its reset value is all ones, and a simulator that starts with rst_n already low applies an asynchronous reset only at a clock edge.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            last_index <= '1;
+        end else if (emit) begin
+            last_index <= b_index;
         end
     end
 
@@ -279,7 +350,14 @@ module prx_interpolator (
 
     assign fetched = buffer[fetch_address];
 
-    always_ff @(posedge clk) begin
+    prx_clock_gate u_fetch_gate (
+        .clk     (clk),
+        .enable  (stage_valid[0] | stage_valid[1] | stage_valid[2]),
+        .scan_en (scan_en),
+        .gclk    (fetch_clk)
+    );
+
+    always_ff @(posedge fetch_clk) begin
         if (stage_valid[0]) begin
             sample_m <= fetched;
         end
@@ -289,29 +367,100 @@ module prx_interpolator (
         if (stage_valid[2]) begin
             sample_1 <= fetched;
         end
-        if (stage_valid[3]) begin
-            sample_2 <= fetched;
+    end
+
+    // Clock each pipeline stage only when its output moves through it
+    prx_clock_gate u_stage3_gate (
+        .clk     (clk),
+        .enable  (stage_valid[3]),
+        .scan_en (scan_en),
+        .gclk    (stage3_clk)
+    );
+
+    prx_clock_gate u_stage4_gate (
+        .clk     (clk),
+        .enable  (stage_valid[4]),
+        .scan_en (scan_en),
+        .gclk    (stage4_clk)
+    );
+
+    prx_clock_gate u_stage7_gate (
+        .clk     (clk),
+        .enable  (stage_valid[7]),
+        .scan_en (scan_en),
+        .gclk    (stage7_clk)
+    );
+
+    prx_clock_gate u_stage10_gate (
+        .clk     (clk),
+        .enable  (stage_valid[10]),
+        .scan_en (scan_en),
+        .gclk    (stage10_clk)
+    );
+
+    always_ff @(posedge stage3_clk) begin
+        sample_2 <= fetched;
+    end
+
+    // Clock each Horner multiplier with its operand registers
+    // The gate opens when an operand loads and for the two cycles after, in which the product forms. The valids are set by reset and are not cleared by a replay, so that the unreset stages still settle on operands that are already loaded.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            product1_valid <= '1;
+            product2_valid <= '1;
+            product3_valid <= '1;
+        end else begin
+            product1_valid <= {product1_valid[0], stage_valid[3] | stage_valid[4]};
+            product2_valid <= {product2_valid[0], stage_valid[7]};
+            product3_valid <= {product3_valid[0], stage_valid[10]};
         end
     end
+
+    prx_clock_gate u_horner1_gate (
+        .clk     (clk),
+        .enable  (stage_valid[3] | stage_valid[4] | product1_valid[0] | product1_valid[1]),
+        .scan_en (scan_en),
+        .gclk    (horner1_clk)
+    );
+
+    prx_clock_gate u_horner2_gate (
+        .clk     (clk),
+        .enable  (stage_valid[7] | product2_valid[0] | product2_valid[1]),
+        .scan_en (scan_en),
+        .gclk    (horner2_clk)
+    );
+
+    prx_clock_gate u_horner3_gate (
+        .clk     (clk),
+        .enable  (stage_valid[10] | product3_valid[0] | product3_valid[1]),
+        .scan_en (scan_en),
+        .gclk    (horner3_clk)
+    );
 
     // Form the cubic's coefficients
     assign coeff2 = 16'(sample_m.data) * 16'sd2 - 16'(sample_0.data) * 16'sd5 + 16'(sample_1.data) * 16'sd4 - 16'(sample_2.data);
     assign coeff3 = 16'(sample_2.data) - 16'(sample_m.data) + 16'(sample_0.data) * 16'sd3 - 16'(sample_1.data) * 16'sd3;
 
     // Take the position before the next issue can replace it
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage3_clk) begin
+        f_index <= issue_index;
+        f_mu    <= issue_mu;
+    end
+
+    always_ff @(posedge stage4_clk) begin
+        f_c1    <= 13'(sample_1.data) - 13'(sample_m.data);
+        f_c2    <= coeff2;
+        f_x0    <= sample_0.data;
+        f_ovr   <= sample_0.ovr;
+        f_start <= sample_0.frame_start;
+    end
+
+    always_ff @(posedge horner1_clk) begin
         if (stage_valid[3]) begin
-            f_mu12  <= issue_mu[23:12];
-            f_index <= issue_index;
-            f_mu    <= issue_mu;
+            f_mu12 <= issue_mu[23:12];
         end
         if (stage_valid[4]) begin
-            f_c1    <= 13'(sample_1.data) - 13'(sample_m.data);
-            f_c2    <= coeff2;
-            f_c3    <= coeff3;
-            f_x0    <= sample_0.data;
-            f_ovr   <= sample_0.ovr;
-            f_start <= sample_0.frame_start;
+            f_c3 <= coeff3;
         end
     end
 
@@ -320,7 +469,7 @@ module prx_interpolator (
         .A_WIDTH (17),
         .B_WIDTH (13)
     ) u_mult1 (
-        .clk     (clk),
+        .clk     (horner1_clk),
         .a       (17'(f_c3)),
         .b       ({1'b0, f_mu12}),
         .product (product1)
@@ -328,17 +477,20 @@ module prx_interpolator (
 
     assign term1 = product1[29:12];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge horner2_clk) begin
         if (stage_valid[7]) begin
-            a_sum   <= 17'(term1) + 17'(f_c2);
-            a_c1    <= f_c1;
-            a_x0    <= f_x0;
-            a_ovr   <= f_ovr;
-            a_start <= f_start;
-            a_mu12  <= f_mu12;
-            a_index <= f_index;
-            a_mu    <= f_mu;
+            a_sum  <= 17'(term1) + 17'(f_c2);
+            a_mu12 <= f_mu12;
         end
+    end
+
+    always_ff @(posedge stage7_clk) begin
+        a_c1    <= f_c1;
+        a_x0    <= f_x0;
+        a_ovr   <= f_ovr;
+        a_start <= f_start;
+        a_index <= f_index;
+        a_mu    <= f_mu;
     end
 
     // Horner stage 2: b = (a + c2) mu >>> 12, then b + c1
@@ -346,7 +498,7 @@ module prx_interpolator (
         .A_WIDTH (17),
         .B_WIDTH (13)
     ) u_mult2 (
-        .clk     (clk),
+        .clk     (horner2_clk),
         .a       (a_sum),
         .b       ({1'b0, a_mu12}),
         .product (product2)
@@ -354,16 +506,19 @@ module prx_interpolator (
 
     assign term2 = product2[29:12];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge horner3_clk) begin
         if (stage_valid[10]) begin
-            b_sum   <= 17'(term2) + 17'(a_c1);
-            b_x0    <= a_x0;
-            b_ovr   <= a_ovr;
-            b_start <= a_start;
-            b_mu12  <= a_mu12;
-            b_index <= a_index;
-            b_mu    <= a_mu;
+            b_sum  <= 17'(term2) + 17'(a_c1);
+            b_mu12 <= a_mu12;
         end
+    end
+
+    always_ff @(posedge stage10_clk) begin
+        b_x0    <= a_x0;
+        b_ovr   <= a_ovr;
+        b_start <= a_start;
+        b_index <= a_index;
+        b_mu    <= a_mu;
     end
 
     // Horner stage 3: c = (b + c1) mu >>> 12, then round c / 2 + x0
@@ -371,7 +526,7 @@ module prx_interpolator (
         .A_WIDTH (17),
         .B_WIDTH (13)
     ) u_mult3 (
-        .clk     (clk),
+        .clk     (horner3_clk),
         .a       (b_sum),
         .b       ({1'b0, b_mu12}),
         .product (product3)
@@ -397,15 +552,19 @@ module prx_interpolator (
         if (!rst_n) begin
             o_valid       <= 1'b0;
             o_frame_start <= 1'b0;
-            o_data        <= '0;
-            o_ovr         <= 1'b0;
         end else begin
             o_valid       <= emit;
             o_frame_start <= emit & b_start;
-            if (emit) begin
-                o_data <= y;
-                o_ovr  <= b_ovr;
-            end
+        end
+    end
+
+    always_ff @(posedge emit_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            o_data <= '0;
+            o_ovr  <= 1'b0;
+        end else if (emit) begin
+            o_data <= y;
+            o_ovr  <= b_ovr;
         end
     end
 

@@ -95,9 +95,32 @@ module prx_registers (
     logic        clear_busy_prev;
     logic        clear_done;
     logic [15:0] read_value;
+    logic        running;
+    logic        config_clk;
+    logic        trunc_count_clk;
+    logic        frame_count_clk;
+    logic        reply_clk;
 
-    // Configuration registers
+    // Show the reset to the clock gates as data
+    // Every gate stays open while rst_n is asserted and for one edge after, so that the gated registers take their
+    // reset values in simulation too, where rst_n may have no falling edge at time zero.
     always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            running <= 1'b0;
+        end else begin
+            running <= 1'b1;
+        end
+    end
+
+    // Configuration registers, clocked on host writes
+    prx_clock_gate u_config_gate (
+        .clk,
+        .enable  (wr_en | ~running),
+        .scan_en,
+        .gclk    (config_clk)
+    );
+
+    always_ff @(posedge config_clk or negedge rst_n) begin
         if (!rst_n) begin
             rx_enable         <= 1'b0;
             agc_enable        <= 1'b0;
@@ -219,19 +242,45 @@ module prx_registers (
     // Event counters
     assign drop_sum = {1'b0, drop_count} + {15'd0, rx_drop} + {15'd0, reply_drop};
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Truncation count, clocked on truncated
+    prx_clock_gate u_trunc_count_gate (
+        .clk,
+        .enable  (truncated | ~running),
+        .scan_en,
+        .gclk    (trunc_count_clk)
+    );
+
+    always_ff @(posedge trunc_count_clk or negedge rst_n) begin
         if (!rst_n) begin
             trunc_count <= '0;
-            drop_count  <= '0;
-            frame_count <= '0;
+        end else if (truncated & (trunc_count != 16'hFFFF)) begin
+            trunc_count <= trunc_count + 16'd1;
+        end
+    end
+
+    // Drop count
+    // It loads its saturating sum in every cycle and has no enable of its own, so it stays on the free-running clock.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            drop_count <= '0;
         end else begin
-            if (truncated & (trunc_count != 16'hFFFF)) begin
-                trunc_count <= trunc_count + 16'd1;
-            end
             drop_count <= drop_sum[16] ? 16'hFFFF : drop_sum[15:0];
-            if (frame_detected) begin
-                frame_count <= frame_count + 16'd1;
-            end
+        end
+    end
+
+    // Frame count, clocked on frame_detected
+    prx_clock_gate u_frame_count_gate (
+        .clk,
+        .enable  (frame_detected | ~running),
+        .scan_en,
+        .gclk    (frame_count_clk)
+    );
+
+    always_ff @(posedge frame_count_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_count <= '0;
+        end else if (frame_detected) begin
+            frame_count <= frame_count + 16'd1;
         end
     end
 
@@ -284,14 +333,26 @@ module prx_registers (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             reply_valid <= 1'b0;
-            reply_addr  <= '0;
-            reply_data  <= '0;
         end else begin
             reply_valid <= rd_en;
-            if (rd_en) begin
-                reply_addr <= rd_addr;
-                reply_data <= read_value;
-            end
+        end
+    end
+
+    // Reply address and value, clocked on reads
+    prx_clock_gate u_reply_gate (
+        .clk,
+        .enable  (rd_en | ~running),
+        .scan_en,
+        .gclk    (reply_clk)
+    );
+
+    always_ff @(posedge reply_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reply_addr <= '0;
+            reply_data <= '0;
+        end else if (rd_en) begin
+            reply_addr <= rd_addr;
+            reply_data <= read_value;
         end
     end
 

@@ -659,10 +659,149 @@ The registers of ``prx_estimator_pass`` hold each carrier for two cycles.
 They run on two clocks from ``prx_clock_gate``, one enabled in even pass
 cycles and one in odd pass cycles, with ``scan_en`` on the gates' test
 input, and have no reset. The hand-over delay line runs on a third gate,
-enabled while an estimate is on its way. Everything else runs on ``clk``. Pin-register
-enables, valid bits, counters, ``num``, ``den``, ``delta_previous`` and the
-outputs are reset by ``rst_n``. A reset clears the write counts,
-``delta_previous``, ``num`` and ``den``. It keeps the memory contents.
+enabled while an estimate is on its way. The registers that load only on
+rare events, the shared products and the pass-10 pipeline run on the gates
+of the next section, and everything else runs on ``clk``. Pin-register enables, valid bits, counters, ``num``, ``den``,
+``delta_previous`` and the outputs are reset by ``rst_n``. A reset clears the
+write counts, ``delta_previous``, ``num`` and ``den``. It keeps the memory
+contents.
+
+Clock gating
+------------
+
+A register group is the set of registers that load on the same condition in
+release 1.4. Each group of 16 registers or more that loads only on events
+has its own ``prx_clock_gate``, named ``u_<group>_gate``, with ``scan_en`` on
+its test input. The enable is true in every cycle in which a register of
+the group loads. Where it is wider than a register's own condition, the
+register keeps that condition as a hold, so every register loads in exactly
+the cycles in which it loaded in release 1.4. Every enable comes from
+registers through at most three gate levels, because the gate latches it
+while the clock is low and its clock arrives ahead of the registers' clocks.
+
+The shared products and the pass-10 pipeline of the sums are the exception.
+In release 1.4 they load in every cycle, but only a pass or a pass-10
+carrier uses their values, so their gates open only while a pass runs or a
+carrier is in them, and the registers hold in between. Each gate clocks the
+operand registers and both stages of their multipliers, so every product
+forms on one clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 20 36
+
+   * - Gate
+     - Registers
+     - Load condition
+     - Enable
+   * - ``u_symbol_gate``
+     - ``sym`` (20)
+     - ``pass_request``
+     - ``pass_request``
+   * - ``u_header_gate``
+     - ``header_info`` (27)
+     - ``pass_start``
+     - ``pass_start``
+   * - ``u_map_write_gate``
+     - ``write_count`` (48), ``tone_map_wdata`` (5), ``tone_map_wmask`` (6)
+     - ``tone_map_write``
+     - ``tm_wr_req & tone_map_open & ~est_busy``
+   * - ``u_chan_write_gate``
+     - ``chan_est_wdata`` (64)
+     - ``write_step``
+     - ``est_busy & pass_cycle[0]``, the enable of ``u_odd_gate``
+   * - ``u_snr_data_gate``
+     - ``slot_snr_wdata`` (10), ``slot_snr_wmask`` (7)
+     - ``snr_write_step``, ``clear_step``
+     - ``(est_busy & pass_cycle[0] & update_estimate) | snr_clear_busy``
+   * - ``u_accumulate.u_sums_gate``
+     - ``error_sum`` (36), ``gain_sum`` (42)
+     - ``valid[7]``
+     - ``valid[7]``
+   * - ``u_correction.u_tau_gate``
+     - ``tau`` (24)
+     - ``divide_done``
+     - ``divide_done``
+   * - ``u_correction.u_offset_gate``
+     - ``offset_symbol`` (8), ``offset_kick`` (24), ``offset_delta`` (24)
+     - ``tau_valid``
+     - ``tau_valid``
+   * - ``u_correction.u_delta_gate``
+     - ``delta_previous`` (24)
+     - ``tau_valid``, clear on ``taken & first_of_frame``
+     - ``tau_valid | (taken & sym.first_of_frame)``
+   * - ``u_correction.u_divider.u_divide_gate``
+     - ``remainder`` (42), ``quotient`` (24), ``negative``, ``overflow``
+     - ``start``, ``busy``
+     - ``taken | busy``
+   * - ``u_products_gate``
+     - ``u_products`` operands (99) and the stages of its three
+       multipliers (252)
+     - Every cycle
+     - ``est_busy | (|p10_tag[10:1]) | p10_out_valid | valid[1] | valid[2]``
+   * - ``u_accumulate.u_pipeline_gate``
+     - ``carrier`` (43), ``z_real``, ``z_imag`` (34), ``error`` (18),
+       ``gain`` (16) and the stages of its three multipliers (205)
+     - Every cycle
+     - ``p10_out_valid | (|valid[6:1])``
+
+The counts are flip-flops after synthesis. The tone-map enable leaves out
+``p10_issue``, which comes back through the FFT, and the slot check. The
+divider's enable takes ``taken`` rather than ``start``, because ``start``
+waits on the 42-bit test of ``den``.
+
+The carrier reader and pass 10 work while ``est_busy`` is low, so no gate
+depends on ``est_busy`` alone. The reader's path (``chan_est_addr``,
+``staged_tag``, ``staged_valid``) and the hand-over (``p10_tag``) stay on
+``clk``, and the sums have their own gate on the carriers that reach them.
+The following registers also stay on ``clk``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Registers
+     - Count
+     - Reason
+   * - ``u_accumulate.valid``
+     - 7
+     - The valid chain of pass 10, which drives both pipeline enables and
+       must shift in zeros
+   * - Pin enables, ``pass_start``, ``pass_done``, ``product_add``, the read
+       tags and valids, ``tau_valid``, ``offset_valid``, the divider's
+       ``done``
+     - 29
+     - Load in every cycle
+   * - Addresses, ``pass_cycle``, ``est_busy``, ``signs_state``,
+       ``clear_carrier``, ``snr_clear_busy``, ``tone_map_open``,
+       ``restart``, ``settle``, the divider's ``busy`` and ``step``
+     - 79
+     - Groups of fewer than 16 registers, which keep their hold
+
+The products and pipeline registers are the only ones that differ from
+release 1.4, and only while their gate is closed. Each of them is read
+only by registers of the same two groups, by ``u_pass.y_re_d`` and
+``chan_est_wdata`` in the pass, or by ``error_sum`` and ``gain_sum`` under
+``valid[7]``. Every reader therefore sees the value of release 1.4. A product
+in a cycle ``c`` is that of release 1.4 when the gate was open in
+``c - 3`` to ``c - 1``. The pass latches ``y_re_d`` from its first cycle, and
+the three cycles before it are covered by the hand-over tags and stage
+valids of the last pass-10 carrier. This holds because ``fft_done`` comes at
+most two cycles after the last pass-10 output (the FFT takes one), and you
+must keep to that limit if you change the FFT.
+
+The gates are closed whenever their events are absent. In the FFT window of
+the workload no pass, pass-10 carrier, correction or tone-map write occurs,
+so all twelve are closed and, with the pass and delay-line gates, 1,764 of
+the 1,879 registers have no clock. In the estimator window
+``u_chan_write_gate`` opens in 517 of the 1,200 cycles and the products gate
+in all but the last 75, through the last 89 pass-10 outputs and the pass.
+The pipeline gate opens for 95 cycles, the sums gate for the last pass-10
+carriers, and the symbol, header and divider gates for one cycle each.
+
+If you change the condition on which one of these registers loads, you must
+widen its gate's enable with it. The testbench's edge counts (below) show
+where each gate opens.
 
 Reference model and tests
 -------------------------
@@ -682,7 +821,11 @@ testbench with Verilator, its assertions on, and the kit's SRAM models. It
 runs the testbench with three random seeds, then once more with a corrupted
 correction and a corrupted SNR word, which must both be reported, and once
 with the pass-10 outputs 12 cycles after their issue, which must trip
-``p10_output_latency``. It closes with ``estimator: N passed, N failed``.
+``p10_output_latency``. Three more runs must fail the edge count below, one
+that expects an extra edge of ``u_chan_write_gate`` (``+gate_skew=1``), one
+built with the enable of ``u_symbol_gate`` tied high and one built with the
+stage valids left out of the enable of ``u_products_gate``. It closes with
+``estimator: N passed, N failed``.
 Set ``BUILD_DIR`` to build somewhere other than ``build/unit_est``.
 
 The testbench runs 29 symbols (the last one 70 times) in six frames. Five
@@ -691,8 +834,9 @@ and 15, and one frame carries training and QPSK data at the training level of
 a full-scale symbol with the reset values of ``ROTATE_SHIFT`` and
 ``OFFSET_GAIN``. A model
 of set B answers reads after three cycles, and a model of pass 10 issues the
-carriers in butterfly order with random gaps and hands each over 11 cycles
-after its issue. After every pass it compares all 512 words of ``chan_est``
+carriers in butterfly order with random gaps, hands each over 11 cycles
+after its issue and raises ``fft_done`` zero to two cycles after the last
+output. After every pass it compares all 512 words of ``chan_est``
 and ``slot_snr`` with the model. It also checks:
 
 * the header at ``pass_done`` and the timing of ``pass_start``,
@@ -707,16 +851,67 @@ and ``slot_snr`` with the model. It also checks:
   to ``pass_done``, with writes arriving in the gap, during pass 10 and in
   mid-pass;
 * an SNR clear that pauses across a pass, and accumulators that saturate at
-  1,023.
+  1,023;
+* the clock edges of every gate of Clock gating, in each of three phases.
+
+The pass phase runs from the cycle of ``fft_done`` to the last cycle of
+``est_busy``, pass 10 from the start of the pass-10 model to the cycle before
+``fft_done``, and the gap covers the rest. Each edge is counted in the phase
+of the cycle whose enable it takes. The testbench forms the expected edges
+from its own pass timing, requests and vectors, and requires the exact count
+in every phase:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Gate
+     - Expected edges
+   * - ``u_symbol_gate``
+     - One per pass, in the cycle of ``fft_done``
+   * - ``u_header_gate``
+     - One per pass, in the next cycle
+   * - ``u_map_write_gate``
+     - One per cycle with ``tm_wr_req`` while the map is open and no pass
+       runs. That is one per acknowledged write, and at most one more per
+       pass 10 for a request that meets its first issue
+   * - ``u_chan_write_gate``
+     - 517 per pass, in the odd pass cycles
+   * - ``u_snr_data_gate``
+     - One per odd pass cycle of an SNR symbol and one per cycle of
+       ``snr_clear_busy``, a cycle with both counting once
+   * - ``u_accumulate.u_sums_gate``
+     - One per pass-10 carrier, seven cycles after its hand-over, so 512 per
+       symbol over pass 10 and the pass
+   * - ``u_correction.u_tau_gate``
+     - One per correction, 34 cycles after ``fft_done``
+   * - ``u_correction.u_offset_gate``
+     - One per correction, 35 cycles after ``fft_done``
+   * - ``u_correction.u_delta_gate``
+     - One per correction, 35 cycles after ``fft_done``, and one 8 cycles
+       after the ``fft_done`` of a ``first_of_frame`` symbol
+   * - ``u_correction.u_divider.u_divide_gate``
+     - One 8 cycles after every ``fft_done``, and 25 more per division
+   * - ``u_products_gate``
+     - One per cycle of the pass and of ``fft_done``, 1,036 per pass, and
+       one per pass-10 cycle with an issue in the ten cycles before, an
+       output, or an output in the two cycles before. None in the gap
+   * - ``u_accumulate.u_pipeline_gate``
+     - One per cycle with a pass-10 output in it or in the six cycles
+       before, 518 to 3,584 per pass 10. None in the gap
+
+It also checks the totals of the run against the number of passes,
+corrections, frame starts, acknowledged writes, SNR passes and clears.
 
 ``tests/unit/estimator/synth.sh`` synthesizes the unit and the slot timer
 with Yosys at the slow corner, using the chip flow's ABC script, into
 ``build/unit_est/synth``, and times them with OpenSTA without wires, at
 1 ns of outside delay on every port. It fails if either unit misses the core
-clock. The estimator maps to 17,448 cells, of which the six multipliers are
-about 8,900, and has 0.51 ns of setup slack, on the path from
-``product_add`` through the shared adder and the rotation's saturation to
-``chan_est_wdata``. Forming both sums in pass 10 from decision-directed
+clock. The estimator maps to 16,982 cells, of which the six multipliers are
+about 8,900, and has 0.33 ns of setup slack. The worst path ends at
+``chan_est_wdata``, from ``product_add`` through the shared adder and the
+rotation's saturation.
+Every clock-gate enable has more than 6 ns of slack. Forming both sums in pass 10 from decision-directed
 terms costs 2,445 cells more than the estimate that compared the carriers
 with the channel estimate alone and formed ``den`` in the pass. Forming ``Z``
 from three products on the pass's multipliers saves the fourth 16 x 16

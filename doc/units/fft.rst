@@ -80,7 +80,7 @@ datapath reset.
    * - ``scan_en``
      - in
      - 1
-     - Test input of the pipeline clock gate
+     - Test input of the clock gates
 
 A complex word is 32 bits, ``{re[15:0], im[15:0]}``, both parts in two's
 complement.
@@ -325,17 +325,83 @@ ignores the assertions.
 Clocks and reset
 ----------------
 
-The datapath registers (read rows, twiddle path, butterfly, write rows, write
-data and the pass-10 carrier and data) run on a clock gated by
-``prx_clock_gate``, enabled by ``fft_busy``, with ``scan_en`` on the gate's
-test input. The control, the valid bits, ``fft_done``, ``fft_info``, the
-enables, write enables and addresses of all pin registers, and the bank select
-of estimator reads run on ``clk``. These pin registers also carry framer
-writes and estimator reads while the FFT is idle. The registers on the gated
-clock have no reset.
+Every register runs on ``clk``, most of them behind one of the clock gates
+of the next section. The registers on the pipeline clock,
+``ibuf_write_data``, the memory addresses and ``estimator_select`` have no
+reset. All other registers are reset by ``rst_n``.
 
 The write data registers drive both sets, because only one set is written at
 a time. The write masks are tied high.
+
+Clock gating
+------------
+
+Each gate is a ``prx_clock_gate`` with ``scan_en`` on its test input. Its
+enable is true in every cycle in which a register of its group loads, so the
+registers load in exactly the cycles in which they would load with a hold
+multiplexer. Every enable comes from registers through at most one gate
+level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 22 20
+
+   * - Gate
+     - Registers
+     - Enable
+     - Edges
+   * - ``u_pipe_gate``
+     - Datapath (978): read rows, set and bank, twiddle path, butterfly
+       with its four multipliers and their operand registers, write rows,
+       write data, ``p10_out_carrier`` and ``p10_out_data``
+     - ``busy``
+     - Every cycle from r + 1 to ``fft_done``
+   * - ``u_sequence_gate``
+     - Issue and write counters (20): ``issue_active``, ``issue_index``,
+       ``next_pending``, ``write_index``
+     - ``sym_ready | issue_active | next_pending | stage_valid[7]``
+     - 5,211 per symbol without waits
+   * - ``u_info_gate``
+     - ``fft_info`` (20)
+     - ``sym_ready``
+     - One per symbol
+   * - ``u_ibuf_data_gate``
+     - ``ibuf_write_data`` (12)
+     - ``ib_wr_en``
+     - One per framer write
+
+The counts are flip-flops after synthesis. The counters load on
+``sym_ready``, ``issue_fire``, ``start_next``, ``pass_draining`` and
+``stage_valid[7]``, and each of these needs one of the four enable terms.
+``u_sequence_gate`` therefore runs from ``sym_ready`` until the last
+butterfly of pass 10 reaches stage 7, in cycle r + 5,210. Each cycle in which
+pass 2 waits for ``est_busy`` (``next_pending`` high) and each pass-10 cycle
+without ``p10_grant`` adds one edge. A bubble in the eight cycles before the
+last issue of pass 10 takes that edge away again, because it leaves a hole
+in ``stage_valid[7]`` while the pipeline drains. The counters keep their own
+load conditions inside the gate.
+
+``u_pipe_gate`` cannot close any sooner, because its registers load in every
+cycle of ``busy``. The multipliers stay on it with their operand registers and
+both stages, so that no multiply path runs between two clock subtrees.
+
+These registers stay on ``clk``:
+
+- The pin registers of all six memories, ``estimator_select``,
+  ``read_valid``, ``stage_valid``, ``final_write``, ``fft_done`` and
+  ``p10_out_valid``, which load in every cycle. The set B addresses and
+  enables and ``estimator_select`` also serve the estimator's reads while
+  the FFT is idle.
+- ``busy`` and ``b_owned``, single registers with their own hold.
+- ``issue_pass`` and ``write_pass``, which reset to 1. In RTL simulation a
+  register behind a closed gate takes its asynchronous reset only from a
+  falling edge of ``rst_n``, and the chip testbench holds ``rst_n`` low from
+  time zero, so on a gated clock they would read 0 until the first symbol.
+
+The counters save nothing in passes 2 to 10, where the FFT runs in every
+cycle, and their gate pays off only while the FFT waits between symbols.
+``u_info_gate`` opens once per symbol, and ``u_ibuf_data_gate`` is closed
+between framer writes, about five cycles in six.
 
 Reference model and tests
 -------------------------
@@ -357,18 +423,27 @@ line per check and closes with ``fft: N passed, N failed``. The tests are:
    * - ``butterfly``
      - ``prx_fft_twiddle`` and ``prx_fft_butterfly`` against 2,604 model
        butterflies, every twiddle index and 137 saturating results
+   * - ``lint``
+     - ``verilator --lint-only -Wall`` on ``prx_fft`` and its submodules
    * - ``fft_nominal``
      - Eight symbols through the unit with the kit's SRAM models, set B read
        back through ``est_b_rd_*``, every ``p10_out_*`` word, ``fft_info``,
-       ``fft_busy``, the pass pipeline and at most 5,320 cycles per symbol
+       ``fft_busy``, the pass pipeline, at most 5,320 cycles per symbol and
+       the edges of the gated clocks
    * - ``fft_stress``
      - The same symbols with ``p10_grant`` low one cycle in four, scattered
        estimator reads and ``est_busy`` held 300 cycles past the read-back,
        so that pass 2 waits
    * - Bad inputs
      - A corrupted expected word, a framer write during pass 1, ``sym_ready``
-       while busy and an estimator read while the FFT owns set B must each be
-       caught
+       while busy, an estimator read while the FFT owns set B and one
+       expected ``u_sequence_gate`` edge too many (``+miscount=sequence``)
+       must each be caught
+
+The testbench counts the edges of ``u_sequence_gate``, ``u_info_gate`` and
+``u_ibuf_data_gate`` in two phases, from ``sym_ready`` to ``fft_done`` and
+while idle, and requires the exact counts of Clock gating. While idle only
+framer writes may clock a gate.
 
 ``tests/unit/fft/gen_vectors.py`` writes the vectors in
 ``tests/cases/fft_*.hex`` from the model. ``tests/unit/fft/synth.sh``

@@ -72,6 +72,10 @@ datapath reset.
      - out
      - 1, 20
      - A complete symbol is in the input buffers, with its description
+   * - ``scan_en``
+     - in
+     - 1
+     - Test input of the clock gates
 
 Frames and symbols
 ------------------
@@ -185,6 +189,67 @@ sample was already received still gets its ``sym_ready``, and symbols handed
 to the FFT go on. A new frame starts only at a tagged sample that arrives
 while ``afe_rst_busy`` is low.
 
+Clock gating
+------------
+
+Four register groups run on gated clocks. Each gate is a ``prx_clock_gate``
+with ``scan_en`` on its test input, and its enable is true in every cycle in
+which a register of its group loads. Every enable is a single register or an
+AND of registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 24 18
+
+   * - Gate
+     - Registers
+     - Enable
+     - Edges
+   * - ``u_sample_gate``
+     - Position (``guard_left``, ``useful_index``, ``useful_final``,
+       ``symbol_index``, ``symbol_final``), ``ib_wr_addr``, ``ib_wr_data``,
+       ``symbol_gain``, ``symbol_slot`` (60)
+     - ``s_valid``
+     - One per sample
+   * - ``u_frame_gate``
+     - ``frame_guard``, ``frame_last_index``, ``frame_training_log2`` (20)
+     - ``starting``
+     - One per frame start
+   * - ``u_symbol_gate``
+     - ``sym_next_index``, ``finished_index``, ``finished_training``,
+       ``finished_gain``, ``finished_slot`` (25)
+     - ``s_valid & frame_active & useful_final & ~afe_rst_busy``
+     - One per symbol end
+   * - ``u_info_gate``
+     - ``sym_info`` (19)
+     - ``count_last``
+     - One per ``sym_ready``
+
+The counts are flip-flops after synthesis. Every load condition of the sample
+group (``accepted``, ``useful``, ``starting`` and ``symbol_end``) implies
+``s_valid``, and those registers keep their conditions inside the gate.
+``symbol_end`` reaches ``guard_empty`` and ``guard_setting_zero`` through
+``useful``, which is too deep for a gate enable, so ``u_symbol_gate`` opens
+on every sample that can end a symbol and its registers keep
+``symbol_end`` as a hold. Within a frame the last useful sample always finds
+``guard_empty`` set, so the gate opens exactly once per symbol.
+
+Within a frame ``u_frame_gate`` stays closed, ``u_symbol_gate`` and
+``u_info_gate`` open once per symbol, and ``u_sample_gate`` is closed between
+samples, about four cycles in five. These registers stay on ``clk``:
+
+- ``guard_setting``, ``guard_setting_zero``, ``last_index_setting`` and
+  ``level_setting``, which load in every cycle.
+- The impulse pipeline (``sample_*``, ``magnitude*``, ``count_last``),
+  ``ib_wr_en``, ``sym_boundary`` and ``sym_ready``, which load in every
+  cycle.
+- ``hit_count`` (11) and ``frame_active``, groups too small for a gate.
+- ``frame_guard_zero`` and ``guard_empty``, which reset to 1. In RTL
+  simulation a register behind a closed gate takes its asynchronous reset
+  only from a falling edge of ``rst_n``, and the chip testbench holds
+  ``rst_n`` low from time zero, so on a gated clock they would read 0 until
+  their first load.
+
 Reference model and tests
 -------------------------
 
@@ -203,7 +268,12 @@ stray tag, an abandon in a useful part and in a guard, ``symbols_per_frame``
 at 0, all training depths used, and impulse counts just below and at the
 threshold. The testbench checks every write, boundary and ``frame_active``
 one cycle after its sample, and every ``sym_ready`` three cycles after its
-boundary with the symbol's samples and ``sym_info``. A corrupted trace and a
-corrupted ``sym_info`` must each be caught. ``tests/unit/framer/synth.sh``
+boundary with the symbol's samples and ``sym_info``. It also counts the edges
+of each gated clock between and within frames and requires exactly one edge
+per sample, per frame start, per symbol end and per ``sym_ready``. A corrupted
+trace, a corrupted ``sym_info`` and a run that expects one ``u_symbol_gate``
+edge too many (``+miscount=symbol``) must each be caught. The script also
+lints the unit with ``verilator --lint-only -Wall``.
+``tests/unit/framer/synth.sh``
 synthesizes the unit at the slow corner and times it with OpenSTA without
 wires.

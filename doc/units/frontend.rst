@@ -157,7 +157,7 @@ the datapath reset.
    * - ``scan_en``
      - in
      - 1
-     - Test input of the sample clock gate
+     - Test input of the clock gates
    * - ``fifo_rd_en``, ``fifo_rd_data``, ``fifo_empty``
      - out, in, in
      - 1, 13, 1
@@ -208,9 +208,8 @@ spacing lets the multipliers, which run on the free clock, settle between
 samples, and it gives the interpolator its input rate. An accepted read is
 called sample n below (``x[n]`` is bits 11:0 of the word, bit 12 its
 overrange flag), counted from 0 after the datapath reset. The sample window,
-the delay line, the adder tree and the power window are clocked through
-``prx_clock_gate`` with the accept as enable and ``scan_en`` at the gate's
-test input, so they advance only on a new sample.
+the delay line, the adder tree and the power register advance only on a new
+sample (see Clock gating).
 
 Accepting sample n outputs sample ``n - CORR_DELAY`` (24) in the next cycle
 with ``o_valid``. The first 24 outputs after the datapath reset are zero
@@ -344,7 +343,7 @@ Interpolator
    * - ``scan_en``
      - in
      - 1
-     - Test input of the input buffer's clock gate
+     - Test input of the clock gates
    * - ``s_valid``, ``s_data``, ``s_ovr``, ``s_frame_start``
      - in
      - 1, 12, 1, 1
@@ -426,8 +425,8 @@ as the model says. The framer answers 1 cycle after a sample.
 Pipeline and replay
 ~~~~~~~~~~~~~~~~~~~
 
-Input samples go into a 16-entry buffer clocked through ``prx_clock_gate``
-with ``s_valid`` as enable. An output is issued once ``x[i+2]`` is in the
+Input samples go into a 16-entry buffer that is clocked only with
+``s_valid``. An output is issued once ``x[i+2]`` is in the
 buffer and 4 cycles after the previous issue. Its four samples are read one a
 cycle, the coefficients are registered, and the three Horner products run in
 sequence, so ``o_valid`` comes 15 cycles after the issue cycle.
@@ -475,6 +474,132 @@ Resets
    * - ``afe_rst_busy`` (AFE soft reset in progress)
      - Holds ``gain_req`` at 0. Its fall re-sends the gain, re-arms detection
        and drops an open peak search and a pending tag
+
+Clock gating
+------------
+
+Both units load at the sample rate, one ``core_clk`` cycle in 4.8, so most
+of their registers are clocked through ``prx_clock_gate`` and see an edge only
+when they load. Every gate has the unit's ``scan_en`` at its test input, so
+every gated register shifts in scan mode. Each enable comes from registers
+through at most three gate levels, because the gate latches it while the
+clock is low.
+
+A two-stage multiplier and its operand registers sit on one gate. It opens
+in the cycle in which an operand loads and stays open for the two cycles
+after it, in which the partial products and the sum form. A valid pair
+(``product_valid`` in the correlator, ``product1_valid`` to
+``product3_valid`` in the interpolator) carries the operand load into those
+two cycles. The pair is set by the datapath reset, so the unreset multiplier
+stages clock through the reset and settle on the cleared operands. A replay
+does not clear it, because an operand that has already loaded must still
+reach the product. A multiplier gated on the operand load alone would hand
+``power_change`` and ``energy`` over two samples late, and the detection
+would move.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - Gate
+     - Registers
+     - Enable
+   * - ``u_correlator.u_sample_gate``
+     - ``window``, ``ovr_line``, the adder tree below its root, ``power``
+     - ``accept``
+   * - ``u_correlator.u_product_gate``
+     - ``u_power_mult``, ``u_energy_mult``, ``power_diff``, ``power_sum``,
+       the tree root
+     - ``accept``, ``product_valid``
+   * - ``u_correlator.u_search_gate``
+     - ``search_index``, ``best_index``, ``best_energy``
+     - ``decide``
+   * - ``u_interpolator.u_buffer_gate``
+     - ``buffer``
+     - ``s_valid``
+   * - ``u_interpolator.u_pending_gate``
+     - ``pending_symbol``, ``pending_kick``, ``pending_delta``
+     - ``offset_valid``
+   * - ``u_interpolator.u_fetch_gate``
+     - ``sample_m``, ``sample_0``, ``sample_1``
+     - ``stage_valid[0]`` to ``[2]``
+   * - ``u_interpolator.u_stage3_gate``
+     - ``sample_2``, ``f_index``, ``f_mu``
+     - ``stage_valid[3]``
+   * - ``u_interpolator.u_stage4_gate``
+     - ``f_c1``, ``f_c2``, ``f_x0``, ``f_ovr``, ``f_start``
+     - ``stage_valid[4]``
+   * - ``u_interpolator.u_horner1_gate``
+     - ``u_mult1``, ``f_c3``, ``f_mu12``
+     - ``stage_valid[3]``, ``stage_valid[4]``, ``product1_valid``
+   * - ``u_interpolator.u_stage7_gate``
+     - ``a_c1``, ``a_x0``, ``a_ovr``, ``a_start``, ``a_index``, ``a_mu``
+     - ``stage_valid[7]``
+   * - ``u_interpolator.u_horner2_gate``
+     - ``u_mult2``, ``a_sum``, ``a_mu12``
+     - ``stage_valid[7]``, ``product2_valid``
+   * - ``u_interpolator.u_stage10_gate``
+     - ``b_x0``, ``b_ovr``, ``b_start``, ``b_index``, ``b_mu``
+     - ``stage_valid[10]``
+   * - ``u_interpolator.u_horner3_gate``
+     - ``u_mult3``, ``b_sum``, ``b_mu12``
+     - ``stage_valid[10]``, ``product3_valid``
+   * - ``u_interpolator.u_emit_gate``
+     - ``last_mu``, ``o_data``, ``o_ovr``
+     - ``stage_valid[13]``
+   * - ``u_interpolator.u_issue_gate``
+     - ``issue_index``, ``issue_mu``, ``kick_armed``
+     - ``issue_gap`` at 0 or ``stage_valid[13]``
+   * - ``u_interpolator.u_replay_gate``
+     - ``delta``, ``kick_delta``
+     - ``stage_valid[13]`` with ``fall_seen`` or ``boundary_seen``
+
+Where an enable is wider than a register's own load condition (``decide``
+against a peak search or a hit, ``stage_valid[13]`` against ``emit``, the
+issue and replay conditions), the register keeps its own condition inside
+the gate. The issue and replay conditions themselves are too deep for an
+enable, so the gates take the registers that they are built from.
+
+At the chip's sample spacing the stage gates are closed in 79% of the cycles,
+the fetch gate and the last two multiplier gates in 38%, ``u_issue_gate`` in
+about 60% and ``u_horner1_gate`` in 17%, since its operands load in two
+successive cycles. The pending and replay gates open only at corrections,
+boundaries and frame ends. ``f_mu12``, ``a_mu12`` and ``b_mu12`` equal the top
+bits of ``f_mu``, ``a_mu`` and ``b_mu`` but are on other gates, so synthesis
+no longer merges them, which adds 33 flip-flops. Clocking the whole position
+word with its multiplier would cost more power than these flip-flops.
+
+These registers stay on the free clock:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Registers
+     - Reason
+   * - ``gain``, ``gain_req``, ``gain_data``, ``gain_acked``, ``resend``,
+       ``busy_q``, ``u_ack_sync``
+     - The gain handshake must run through an AFE soft reset, when no sample
+       arrives, and ``u_ack_sync`` is a synchronizer
+   * - ``threshold_reg``, ``u_ratio_mult``, ``u_limit_mult``
+     - ``threshold_reg`` follows ``THRESHOLD`` in every cycle and has no
+       valid, and the ratio product is an operand of the limit multiplier.
+       A gate for all three would need a compare with the register bank in
+       its enable
+   * - ``last_index``
+     - Its reset value is all ones. A simulator that starts with ``rst_n``
+       already low applies an asynchronous reset only at a clock edge, so a
+       gated copy would read zero until the first output
+   * - ``stage_valid``, ``issue_gap``, ``read_wait``, ``o_valid``,
+       ``o_frame_start``, ``frame_detected``, the valid pairs
+     - They load or clear in almost every cycle
+   * - The detection and tag flags, ``fill``, ``agc_phase``,
+       ``tag_countdown``, ``write_ptr``, ``pending_valid``,
+       ``boundary_index`` and the frame and boundary flags
+     - Fewer than 16 registers to a load condition
+
+The AFE capture and the write side of the sample FIFO run on ``afe_clk`` and
+are not gated, and neither are the FIFO's pointer synchronizers.
 
 Reference model and tests
 -------------------------
@@ -526,6 +651,19 @@ somewhere other than ``build/unit_front``. The runs are:
 - Two runs on corrupted vectors and the datapath reset run on a build whose
   handshake is reset by the datapath reset, which must all fail.
 
+``tb_interpolator`` and ``tb_frontend_chain`` also count the rising edges
+of every clock gate's output in each phase of the run (reset, stream and
+drain, or reset, stream, AFE or datapath reset and resume). They compare each
+count exactly with the number of cycles in which the gate's enable rule from
+Clock gating holds, evaluated before every rising edge on the pipeline valids
+and the FIFO read, with the bench's own copy of the multiplier valids. A
+mismatch fails the run. Four more runs must fail on these counts: one edge
+too many expected for ``u_horner2_gate`` and for ``u_search_gate``
+(``+gate_skew=<gate>``), an interpolator built with ``u_emit_gate`` forced
+open, and a chain built with ``u_product_gate`` on the sample strobe alone.
+The copies of the RTL for the last two are made by ``run.sh`` in the build
+folder.
+
 ``tests/unit/frontend/synth.sh`` synthesizes each unit with Yosys at the slow
 corner into ``synth`` under the build folder and writes ``units.csv``. The
 counts below are from that run, after mapping and before placement.
@@ -540,17 +678,17 @@ counts below are from that run, after mapping and before placement.
      - 516
      - 63
    * - ``prx_async_fifo`` (13 bits, 16 words)
-     - 1,243
+     - 1,231
      - 248
    * - ``prx_correlator``, ``CORR_TAPS = 32``
-     - 8,270
-     - 1,014
+     - 8,405
+     - 1,016
    * - ``prx_correlator``, ``CORR_TAPS = 64``
-     - 11,162
-     - 1,557
+     - 11,250
+     - 1,559
    * - ``prx_correlator``, ``CORR_TAPS = 128``
-     - 16,676
-     - 2,679
+     - 16,789
+     - 2,681
    * - ``prx_interpolator``
-     - 8,263
-     - 875
+     - 7,915
+     - 917

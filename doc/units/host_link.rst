@@ -412,6 +412,68 @@ A symbol that is waiting for its header (``symbol_pending``) is dropped
 without a report, because none of its words reached the link. Header word 1
 carries the symbol index, so the host sees the gap.
 
+Clock gating
+------------
+
+Three groups of data registers in ``prx_host_tx`` run on their own gated
+``core_clk``. Each gate is a ``prx_clock_gate`` with the unit's ``scan_en``
+on its test input, so every gated register shifts in scan mode. A group is
+the set of registers that share one load condition in release 1.4, and the
+gate's enable is true in every cycle in which a register of the group loads.
+Where an enable is wider than a register's own load condition, the register
+keeps that condition as a hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 26 30
+
+   * - Gate
+     - Registers
+     - Load condition
+     - Enable
+   * - ``u_reader.u_queue_gate``
+     - ``queue`` (124)
+     - ``queue_push``, each entry at ``queue_wr_ptr``
+     - ``staged_valid & accept``
+   * - ``u_builder.u_hold_gate``
+     - ``hold`` (31)
+     - ``take``
+     - ``take``
+   * - ``u_reply.u_data_gate``
+     - ``data`` (64)
+     - A register reply to an empty slot, or ``snr_valid`` while waiting
+     - ``reg_reply_valid | snr_valid``
+
+Each enable is a short cone of registers, because the gate latches it while
+the clock is low and its clock arrives ahead of the registers' clocks. The
+queue enable leaves out the active bit, which comes straight from the
+``chan_est`` macro, so every returned word of the symbol being read opens the
+gate. The longest enable is ``take``, four gate levels from ``pass_start``,
+``state`` and ``queue_count``, about 0.8 ns at the slow corner without
+wires.
+
+In the workload run the queue and hold gates open once per active carrier,
+125 of the 1,200 cycles of the FFT window, while the link drains the previous
+symbol. In the estimator window the reader has finished, and they open in 25
+and 22 cycles. The reply data gate opens only on host reads and stays closed
+in both windows.
+
+The following registers stay on ``core_clk``:
+
+- The truncation tracker. ``running``, ``truncated`` and ``drain_seen``
+  load in every cycle, ``packet_open`` and ``packet_draining`` must clear
+  while ``running`` is 0, and ``previous_truncated`` is a single register.
+- The control registers of the reader, the builder and the reply slot. Each
+  of their groups is smaller than 16 registers, and ``index`` and
+  ``reply_drop`` load in every idle cycle.
+- The write side of ``u_out_fifo``. Its pointers and ``wr_full`` load in
+  every cycle, and ``u_rd_ptr_sync`` is a synchronizer. The 544 storage
+  registers load only on writes, but they sit in the shared
+  ``prx_async_fifo``, which has no gate.
+
+The serializer and the read side of ``u_out_fifo`` run on ``host_clk`` and
+are never gated, and neither is any register of ``prx_host_rx``.
+
 Verification
 ------------
 
@@ -458,6 +520,20 @@ during a pass. It checks:
   model, whose expected results are in
   ``tests/cases/host_link_reset_tail.exp``
 - the counters read back over the link
+- the clock edges of every gate in ``prx_host_tx`` and ``prx_registers`` in
+  each phase, and 50 edges on each gate while ``scan_en`` is held high on an
+  idle link
+
+The edge counts are exact where the phase cuts no symbol. The queue gate
+then takes 512 edges for each symbol read, and the hold gate one edge for
+each active carrier. In a phase with a cut, the queue gate must take between
+512 edges for each complete symbol and 512 for each pass, and the hold gate
+between the active carriers of the complete symbols and those of every
+symbol. The reply data gate takes one edge for
+each cycle with ``reg_reply_valid`` or ``snr_valid``. The register block's
+gates are counted as described in Registers, Clock gating. The plusarg
+``+gate_miscount=<gate>`` adds one to every expected count of the named gate
+(for example ``u_reader.u_queue_gate``), and the run must then fail.
 
 The same testbench is built a second time with the tracker reset by the link
 reset instead of ``por_n``, and that run must fail.

@@ -148,6 +148,55 @@ Writing 1 to a bit clears it, and an event in the same cycle wins over the
 clear. ``irq`` is a flip-flop loaded with ``|(IRQ_STATUS & IRQ_ENABLE)``, so
 it follows a change of either register one cycle later.
 
+Clock gating
+------------
+
+The registers that load only on host accesses or on rare events run on four
+gated clocks. Each gate is a ``prx_clock_gate`` with ``scan_en`` on its test
+input, and its enable is true in every cycle in which a register of its
+group loads. Where the enable is wider than a register's own load condition,
+the register keeps that condition as a hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 18 22
+
+   * - Gate
+     - Registers
+     - Load condition
+     - Enable
+   * - ``u_config_gate``
+     - ``rx_enable`` to ``rotate_shift`` and ``irq_enable`` (114)
+     - ``wr_en`` to the register's address
+     - ``wr_en | ~running``
+   * - ``u_trunc_count_gate``
+     - ``trunc_count`` (16)
+     - ``truncated``, below 0xFFFF
+     - ``truncated | ~running``
+   * - ``u_frame_count_gate``
+     - ``frame_count`` (16)
+     - ``frame_detected``
+     - ``frame_detected | ~running``
+   * - ``u_reply_gate``
+     - ``reply_addr``, ``reply_data`` (24)
+     - ``rd_en``
+     - ``rd_en | ~running``
+
+``running`` is cleared by ``rst_n`` and set at every edge after its release,
+like the tracker's register in the host link. Each gate therefore stays open
+while ``rst_n`` is asserted and for one edge after it. The asynchronous reset
+needs no clock in silicon, but a simulation in which ``rst_n`` is already low
+at time zero sees no falling edge, and the gated registers would keep their
+initial values instead of the reset values. ``running`` keeps the reset net
+off the gates' enable pins.
+
+The following registers stay on ``clk``, because they load in every cycle or
+their groups are smaller than 16 registers: ``drop_count``, which loads its
+saturating sum in every cycle, ``irq_status``, ``irq``, ``reply_valid``,
+``running``, the three soft reset counters with their pulse registers, and
+the SNR clear registers. In the workload run none of the four gates opens in
+either power window.
+
 Verification
 ------------
 
@@ -162,3 +211,12 @@ reads, W1C with an event in the same cycle, each soft reset read back every
 cycle, soft resets together and a write to a busy part, the SNR clear,
 saturation and wrap over 70,000 cycles, and ``rst_n`` during a soft reset.
 The testbench also measures every soft reset pulse and requires 64 cycles.
+
+The testbench counts the clock edges of each gate over every 200 blocks and
+compares them exactly with the cycles in which the gate's input event is
+high or ``rst_n`` opens it (``rst_n`` low, and the first edge after its
+release). At the end it holds ``scan_en`` high for 50 cycles with every input
+low and requires 50 edges on each gate. The plusarg
+``+gate_miscount=<gate>`` adds one to every expected count of the named gate
+(for example ``u_config_gate``), and the run must then fail. The host link
+testbench counts the same gates in each of its phases.

@@ -36,6 +36,10 @@ datapath reset, so a soft reset of the datapath keeps the mains timing.
      - out
      - 1
      - ``mains_period`` and ``slot`` are current
+   * - ``scan_en``
+     - in
+     - 1
+     - Test input for clock gates, unused because the unit has none
 
 Operation
 ---------
@@ -79,6 +83,18 @@ cycles after the period changes. Because an accepted period is at least
 65,536 cycles, ``slot_len`` is at least 10,922, and the delay never shows.
 At 50 Hz (2,400,000 cycles) ``slot_len`` is 400,012 cycles, so slot 5
 starts 2,000,060 cycles after the edge and lasts until the next one.
+
+Clock gating
+------------
+
+Every register of the slot timer runs on ``clk``. ``elapsed`` and ``phase``
+count in every cycle, and ``slot_count`` is too small a group for a gate.
+``mains_period``, ``first_seen`` and ``second_seen`` load only at accepted
+edges, but ``mains_period`` is the operand register of ``u_slot_mult``. The
+multiplier's two stages load in every cycle and have no valid bit, and a
+multiplier may only share one gate with its operand register and both
+stages, so the whole group stays ungated. The two stages of ``u_zc_sync`` are
+never gated.
 
 Reference model and tests
 -------------------------

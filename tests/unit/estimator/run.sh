@@ -111,4 +111,44 @@ timeout 600 "$build/obj/Vtb_estimator" +cases="$root/tests/cases" +p10_latency=1
 grep -q 'p10_output_latency' "$build/sim_late.log" && ! grep -q '^PASS' "$build/sim_late.log"
 result $? "late hand-over caught"
 
+# One more expected edge of a gate must fail the edge count
+echo "run: simulating with one edge too many expected of u_chan_write_gate"
+timeout 600 "$build/obj/Vtb_estimator" +cases="$root/tests/cases" +gate_skew=1 > "$build/sim_skew.log" 2>&1
+grep -q 'ERROR gate u_chan_write_gate has' "$build/sim_skew.log" && grep -q '^FAIL' "$build/sim_skew.log"
+result $? "wrong edge count caught"
+
+# Build a copy of prx_estimator.sv changed by a sed script and require the
+# edge check to fail on the named gate
+mutant_caught() {
+    local name="$1" script="$2" gate="$3"
+    local folder="$build/$name"
+    mkdir -p "$folder"
+    sed "$script" "$root/rtl/prx_estimator.sv" > "$folder/prx_estimator.sv"
+    if cmp -s "$root/rtl/prx_estimator.sv" "$folder/prx_estimator.sv"; then
+        echo "run: the sed script for $name changed nothing"
+        return 1
+    fi
+    if ! verilator --binary --timing --assert -j 2 --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+        -DFUNCTIONAL --top-module tb_estimator --Mdir "$folder/obj" \
+        "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
+        "$here/sg13g2_slgcp_1.v" "$root/rtl/prx_sram_512x64.sv" "${rtl[@]:0:${#rtl[@]}-1}" \
+        "$folder/prx_estimator.sv" "$here/tb_estimator.sv" > "$folder/verilator.log" 2>&1; then
+        cat "$folder/verilator.log"
+        return 1
+    fi
+    timeout 600 "$folder/obj/Vtb_estimator" +cases="$root/tests/cases" > "$build/sim_$name.log" 2>&1
+    grep "ERROR gate $gate has" "$build/sim_$name.log" | head -n 1
+    grep -q "ERROR gate $gate has" "$build/sim_$name.log" && grep -q '^FAIL' "$build/sim_$name.log"
+}
+
+# A symbol gate held open must fail the edge count
+echo "run: simulating with u_symbol_gate held open"
+mutant_caught open_gate "s/\.enable  (pass_request)/.enable  (1'b1)/" u_symbol_gate
+result $? "open gate caught"
+
+# A products gate without its stage valids must fail the edge count
+echo "run: simulating with u_products_gate missing the stage valids"
+mutant_caught narrow_products "s/ | (|stage_valid);/;/" u_products_gate
+result $? "narrowed products gate caught"
+
 finish

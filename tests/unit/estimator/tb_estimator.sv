@@ -350,6 +350,173 @@ module tb_estimator;
         end
     end
 
+    // Clock gate edges by phase. Each edge is counted in the phase of the
+    // cycle whose enable it takes, and so is each expected edge.
+    localparam int GATES           = 12;
+    localparam int GATE_SYMBOL     = 0;
+    localparam int GATE_HEADER     = 1;
+    localparam int GATE_MAP_WRITE  = 2;
+    localparam int GATE_CHAN_WRITE = 3;
+    localparam int GATE_SNR_DATA   = 4;
+    localparam int GATE_SUMS       = 5;
+    localparam int GATE_TAU        = 6;
+    localparam int GATE_OFFSET     = 7;
+    localparam int GATE_DELTA      = 8;
+    localparam int GATE_DIVIDE     = 9;
+    localparam int GATE_PRODUCTS   = 10;
+    localparam int GATE_PIPELINE   = 11;
+    localparam int SETTLE_CYCLES   = 8;
+    localparam int DIVIDE_STEPS    = 25;
+    localparam int ODD_PASS_CYCLES = 517;
+
+    function automatic string gate_name(input integer gate);
+        case (gate)
+            GATE_SYMBOL:     return "u_symbol_gate";
+            GATE_HEADER:     return "u_header_gate";
+            GATE_MAP_WRITE:  return "u_map_write_gate";
+            GATE_CHAN_WRITE: return "u_chan_write_gate";
+            GATE_SNR_DATA:   return "u_snr_data_gate";
+            GATE_SUMS:       return "u_accumulate.u_sums_gate";
+            GATE_TAU:        return "u_correction.u_tau_gate";
+            GATE_OFFSET:     return "u_correction.u_offset_gate";
+            GATE_DELTA:      return "u_correction.u_delta_gate";
+            GATE_PRODUCTS:   return "u_products_gate";
+            GATE_PIPELINE:   return "u_accumulate.u_pipeline_gate";
+            default:         return "u_correction.u_divider.u_divide_gate";
+        endcase
+    endfunction
+
+    longint gate_edges    [GATES][3];
+    longint gate_expected [GATES][3];
+    integer cycle_phase = PHASE_GAP;
+    logic   pass10_phase = 1'b0;
+    logic   map_open = 1'b1;
+    logic [7:1] hand_over_delay = '0;
+    logic [P10_LATENCY:1] issue_delay = '0;
+    integer passes_run = 0;
+    integer frame_starts = 0;
+    integer snr_passes = 0;
+    integer clears_started = 0;
+    logic   clear_start_seen = 1'b0;
+
+    initial begin
+        for (int gate = 0; gate < GATES; gate++) begin
+            for (int phase = 0; phase < 3; phase++) begin
+                gate_edges[gate][phase] = 0;
+                gate_expected[gate][phase] = 0;
+            end
+        end
+    end
+
+    always @(posedge dut.u_symbol_gate.gclk)                         if (rst_n) gate_edges[GATE_SYMBOL][cycle_phase]++;
+    always @(posedge dut.u_header_gate.gclk)                         if (rst_n) gate_edges[GATE_HEADER][cycle_phase]++;
+    always @(posedge dut.u_map_write_gate.gclk)                      if (rst_n) gate_edges[GATE_MAP_WRITE][cycle_phase]++;
+    always @(posedge dut.u_chan_write_gate.gclk)                     if (rst_n) gate_edges[GATE_CHAN_WRITE][cycle_phase]++;
+    always @(posedge dut.u_snr_data_gate.gclk)                       if (rst_n) gate_edges[GATE_SNR_DATA][cycle_phase]++;
+    always @(posedge dut.u_accumulate.u_sums_gate.gclk)              if (rst_n) gate_edges[GATE_SUMS][cycle_phase]++;
+    always @(posedge dut.u_correction.u_tau_gate.gclk)               if (rst_n) gate_edges[GATE_TAU][cycle_phase]++;
+    always @(posedge dut.u_correction.u_offset_gate.gclk)            if (rst_n) gate_edges[GATE_OFFSET][cycle_phase]++;
+    always @(posedge dut.u_correction.u_delta_gate.gclk)             if (rst_n) gate_edges[GATE_DELTA][cycle_phase]++;
+    always @(posedge dut.u_correction.u_divider.u_divide_gate.gclk)  if (rst_n) gate_edges[GATE_DIVIDE][cycle_phase]++;
+    always @(posedge dut.u_products_gate.gclk)                       if (rst_n) gate_edges[GATE_PRODUCTS][cycle_phase]++;
+    always @(posedge dut.u_accumulate.u_pipeline_gate.gclk)          if (rst_n) gate_edges[GATE_PIPELINE][cycle_phase]++;
+
+    // Expect the edges from the bench's own view of the pass and the requests
+    always @(negedge clk) begin
+        logic   in_pass;
+        logic   odd_cycle;
+        longint offset_cycle;
+        if (rst_n) begin
+            in_pass      = (done_cycle >= 0) && (cycle > done_cycle) && (cycle <= done_cycle + PASS_LENGTH);
+            odd_cycle    = in_pass && ((cycle - done_cycle - 1) % 2 == 1);
+            offset_cycle = done_cycle + OFFSET_LATENCY;
+            cycle_phase  = (fft_done || in_pass) ? PHASE_PASS : pass10_phase ? PHASE_PASS10 : PHASE_GAP;
+
+            if (fft_done && !in_pass) begin
+                gate_expected[GATE_SYMBOL][cycle_phase]++;
+                passes_run++;
+                if (fft_info.first_of_frame) frame_starts++;
+                if (update_symbol) snr_passes++;
+            end
+            if (done_cycle >= 0 && cycle == done_cycle + 1) gate_expected[GATE_HEADER][cycle_phase]++;
+            if (tm_wr_req && map_open && !in_pass) gate_expected[GATE_MAP_WRITE][cycle_phase]++;
+            if (odd_cycle) gate_expected[GATE_CHAN_WRITE][cycle_phase]++;
+            if ((odd_cycle && update_symbol) || snr_clear_busy) gate_expected[GATE_SNR_DATA][cycle_phase]++;
+            if (hand_over_delay[7]) gate_expected[GATE_SUMS][cycle_phase]++;
+            if (offset_expected_pending && cycle == offset_cycle - 2) gate_expected[GATE_TAU][cycle_phase]++;
+            if (offset_expected_pending && cycle == offset_cycle - 1) gate_expected[GATE_OFFSET][cycle_phase]++;
+            if ((offset_expected_pending && cycle == offset_cycle - 1) ||
+                (done_cycle >= 0 && cycle == done_cycle + SETTLE_CYCLES && fft_info.first_of_frame)) begin
+                gate_expected[GATE_DELTA][cycle_phase]++;
+            end
+            if ((done_cycle >= 0 && cycle == done_cycle + SETTLE_CYCLES) ||
+                (offset_expected_pending && cycle > done_cycle + SETTLE_CYCLES && cycle <= done_cycle + SETTLE_CYCLES + DIVIDE_STEPS)) begin
+                gate_expected[GATE_DIVIDE][cycle_phase]++;
+            end
+            if (in_pass || (|issue_delay[P10_LATENCY-1:1]) || p10_out_valid || (|hand_over_delay[2:1])) gate_expected[GATE_PRODUCTS][cycle_phase]++;
+            if (p10_out_valid || (|hand_over_delay[6:1])) gate_expected[GATE_PIPELINE][cycle_phase]++;
+            if (snr_clear_start && !clear_start_seen) clears_started++;
+            clear_start_seen = snr_clear_start;
+
+            // Follow the map's hold and the hand-over for the next cycles
+            if (p10_issue) begin
+                map_open = 1'b0;
+            end else if (pass_done) begin
+                map_open = 1'b1;
+            end
+            hand_over_delay = {hand_over_delay[6:1], p10_out_valid};
+            issue_delay = {issue_delay[P10_LATENCY-1:1], p10_issue};
+        end
+    end
+
+    // Compare every gate and phase, then the totals that the plan derives
+    task automatic check_gate_edges();
+        integer skew;
+        longint total;
+        if ($value$plusargs("gate_skew=%d", skew)) begin
+            $display("tb: expected edges of u_chan_write_gate in the pass raised by %0d", skew);
+            gate_expected[GATE_CHAN_WRITE][PHASE_PASS] += skew;
+        end
+        for (int gate = 0; gate < GATES; gate++) begin
+            $display("gate %s: gap %0d/%0d, pass 10 %0d/%0d, pass %0d/%0d (edges/expected)", gate_name(gate),
+                     gate_edges[gate][PHASE_GAP], gate_expected[gate][PHASE_GAP],
+                     gate_edges[gate][PHASE_PASS10], gate_expected[gate][PHASE_PASS10],
+                     gate_edges[gate][PHASE_PASS], gate_expected[gate][PHASE_PASS]);
+            for (int phase = 0; phase < 3; phase++) begin
+                if (gate_edges[gate][phase] != gate_expected[gate][phase]) begin
+                    fail($sformatf("gate %s has %0d edges in the %s phase, expected %0d", gate_name(gate),
+                                   gate_edges[gate][phase], phase == PHASE_GAP ? "gap" : phase == PHASE_PASS10 ? "pass 10" : "pass",
+                                   gate_expected[gate][phase]));
+                end
+            end
+        end
+
+        // Totals over the run
+        total = gate_edges[GATE_SYMBOL][PHASE_PASS] + gate_edges[GATE_SYMBOL][PHASE_PASS10] + gate_edges[GATE_SYMBOL][PHASE_GAP];
+        if (total != passes_run) fail($sformatf("u_symbol_gate %0d edges for %0d passes", total, passes_run));
+        if (gate_edges[GATE_HEADER][PHASE_PASS] != passes_run) fail("u_header_gate not one edge per pass");
+        if (gate_edges[GATE_CHAN_WRITE][PHASE_PASS] != ODD_PASS_CYCLES * passes_run) fail("u_chan_write_gate not 517 edges per pass");
+        total = gate_edges[GATE_SUMS][PHASE_PASS] + gate_edges[GATE_SUMS][PHASE_PASS10];
+        if (total != 512 * passes_run || gate_edges[GATE_SUMS][PHASE_GAP] != 0) fail("u_sums_gate not one edge per pass-10 carrier");
+        if (gate_edges[GATE_TAU][PHASE_PASS] != offsets_seen) fail("u_tau_gate not one edge per correction");
+        if (gate_edges[GATE_OFFSET][PHASE_PASS] != offsets_seen) fail("u_offset_gate not one edge per correction");
+        if (gate_edges[GATE_DELTA][PHASE_PASS] != offsets_seen + frame_starts) fail("u_delta_gate not one edge per correction and frame start");
+        if (gate_edges[GATE_DIVIDE][PHASE_PASS] != passes_run + DIVIDE_STEPS * offsets_seen) fail("u_divide_gate not 1 + 25 edges per division");
+        if (gate_edges[GATE_PRODUCTS][PHASE_PASS] != (PASS_LENGTH + 1) * passes_run || gate_edges[GATE_PRODUCTS][PHASE_GAP] != 0 ||
+            gate_edges[GATE_PRODUCTS][PHASE_PASS10] < 512 * passes_run) begin
+            fail("u_products_gate not 1036 edges per pass, none in the gap and one or more per pass-10 carrier");
+        end
+        total = gate_edges[GATE_PIPELINE][PHASE_PASS] + gate_edges[GATE_PIPELINE][PHASE_PASS10];
+        if (total < 518 * passes_run || total > 7 * 512 * passes_run || gate_edges[GATE_PIPELINE][PHASE_GAP] != 0) begin
+            fail("u_pipeline_gate outside 518 to 3584 edges per pass-10 round");
+        end
+        total = gate_edges[GATE_MAP_WRITE][PHASE_GAP] + gate_edges[GATE_MAP_WRITE][PHASE_PASS10] + gate_edges[GATE_MAP_WRITE][PHASE_PASS];
+        if (total < tone_acked || total > tone_acked + passes_run) fail("u_map_write_gate outside writes to writes + passes");
+        total = gate_edges[GATE_SNR_DATA][PHASE_GAP] + gate_edges[GATE_SNR_DATA][PHASE_PASS10] + gate_edges[GATE_SNR_DATA][PHASE_PASS];
+        if (total < ODD_PASS_CYCLES * snr_passes || total < 512 * clears_started) fail("u_snr_data_gate below 517 per SNR pass or 512 per clear");
+        $display("tb: %0d passes, %0d SNR passes, %0d frame starts, %0d SNR clears", passes_run, snr_passes, frame_starts, clears_started);
+    endtask
+
     // FFT pass 10: hand over every carrier in butterfly order, a fixed number
     // of cycles after its issue (+p10_latency overrides it for the bad run)
     function automatic logic [9:0] bit_reverse(input logic [9:0] value);
@@ -370,6 +537,7 @@ module tb_estimator;
         issued = 0;
         outputs = 0;
         in_pass10 = 1'b1;
+        pass10_phase = 1'b1;
         while (outputs < 512) begin
             @(posedge clk);
             #1;
@@ -419,6 +587,7 @@ module tb_estimator;
         end
         fft_info = symbol_vector[number][19:0];
         done_cycle = cycle;
+        pass10_phase = 1'b0;
         update_symbol = fft_info.training & ~fft_info.first_training & ~fft_info.impulse;
         offset_expected_pending = offset_vector[number][56];
         @(posedge clk);
@@ -560,6 +729,7 @@ module tb_estimator;
         if (tone_queue.size() != 0) fail("tone-map writes left over");
         if (!clear_straddled) fail("no SNR clear paused across a pass");
         if (staged_in_pass10 == 0) fail("no staged read met pass 10");
+        check_gate_edges();
         $display("tb: %0d staged reads (%0d in pass 10), %0d SNR reads, %0d tone-map writes, %0d corrections, up to %0d carriers outstanding",
                  staged_reads, staged_in_pass10, snr_reads, tone_acked, offsets_seen, most_outstanding);
         if (errors == 0) begin

@@ -17,3 +17,19 @@ set_load 0.01 [all_outputs]
 report_checks -path_delay max -digits 2 > $build/${top}_timing.txt
 puts "timing: $top worst setup slack [format %.2f [sta::worst_slack -max]] ns"
 puts "timing: $top worst hold slack [format %.2f [sta::worst_slack -min]] ns"
+
+# Report the clock-gate enables on their own, because the gate latches its
+# enable while the clock is low and sees the clock earlier than its registers
+set gate_slack ""
+foreach cell [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1"] {
+    set path [lindex [find_timing_paths -to [get_pins [get_full_name $cell]/GATE] -path_delay max] 0]
+    set slack [get_property $path slack]
+    if {$gate_slack eq "" || $slack < $gate_slack} {
+        set gate_slack $slack
+    }
+}
+if {$gate_slack eq ""} {
+    puts "timing: $top has no clock gates"
+} else {
+    puts "timing: $top worst clock-gate enable slack [format %.2f $gate_slack] ns"
+}

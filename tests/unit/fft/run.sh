@@ -34,7 +34,7 @@ expect_pass() {
         tail -n 20 "$BUILD/$name.log"
         record fail "$name"
     fi
-    grep -E "^tb_fft: (pass pipeline|.*longest|pass 2 held)" "$BUILD/$name.log" || true
+    grep -E "^tb_fft: (pass pipeline|.*longest|pass 2 held|[a-z_]+ gate )" "$BUILD/$name.log" || true
 }
 
 # Run a simulation on a bad input and require the named failure
@@ -64,10 +64,26 @@ else
     record fail "vectors"
 fi
 
-# Build both testbenches
-VERILATOR_FLAGS=(--binary --timing --assert -j 2 -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN)
+VERILATOR_FLAGS=(--binary --timing --assert -j 2 --build-jobs 2 -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN)
 FFT_RTL=(rtl/prx_pkg.sv rtl/prx_mult.sv rtl/prx_clock_gate.sv rtl/prx_sram_512x16.sv rtl/prx_sram_512x32.sv
          rtl/prx_fft_cos_rom.sv rtl/prx_fft_twiddle.sv rtl/prx_fft_butterfly.sv rtl/prx_fft_address.sv rtl/prx_fft.sv)
+
+# Lint the unit on its own, with a plain clock gate cell. The assertions are disabled by rst_n, which lint counts as
+# a synchronous use, and the write address decoder leaves its twiddle output open.
+echo "run.sh: linting prx_fft"
+printf 'module sg13g2_slgcp_1 (input CLK, input GATE, input SCE, output GCLK);\nassign GCLK = CLK & (GATE | SCE);\nendmodule\n' \
+    > "$BUILD/sg13g2_slgcp_1_lint.v"
+if verilator --lint-only -Wall -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-DECLFILENAME -Wno-SYNCASYNCNET \
+        -Wno-PINCONNECTEMPTY --top-module prx_fft rtl/prx_pkg.sv rtl/prx_mult.sv rtl/prx_clock_gate.sv \
+        rtl/prx_fft_cos_rom.sv rtl/prx_fft_twiddle.sv rtl/prx_fft_butterfly.sv rtl/prx_fft_address.sv rtl/prx_fft.sv \
+        "$BUILD/sg13g2_slgcp_1_lint.v" > "$BUILD/lint.log" 2>&1; then
+    record pass "lint"
+else
+    cat "$BUILD/lint.log"
+    record fail "lint"
+fi
+
+# Build both testbenches
 
 echo "run.sh: building tb_butterfly"
 verilator "${VERILATOR_FLAGS[@]}" --top-module tb_butterfly -Mdir "$BUILD/butterfly" \
@@ -110,6 +126,7 @@ if [ $fft_built -eq 0 ]; then
     expect_failure bad_guard "framer_write_meets_read" "${TB[@]}" +guard=100
     expect_failure bad_sym_ready "sym_ready_while_busy" "${TB[@]}" +ready_early=1
     expect_failure bad_estimator_read "estimator_read_while_owned" "${TB[@]}" +read_during=1
+    expect_failure bad_gate_count "sequence gate edges differ" "${TB[@]}" +miscount=sequence
 else
     tail -n 20 "$BUILD/fft_build.log"
     record fail "tb_fft build"

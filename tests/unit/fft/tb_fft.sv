@@ -7,6 +7,7 @@ module tb_fft;
     localparam int MAX_SYMBOLS = 16;
     localparam int CYCLE_LIMIT = 5320;
     localparam int OUTSTANDING_LIMIT = 24;
+    localparam int SEQUENCE_EDGES = 5211;
 
     logic clk = 1'b0;
     logic rst_n = 1'b0;
@@ -195,6 +196,9 @@ module tb_fft;
                  finished, longest, CYCLE_LIMIT);
         $display("tb_fft: pass 2 held %0d cycles by est_busy, %0d pass 10 cycles without p10_grant",
                  held_cycles, bubble_cycles);
+        check_gate("info", info_edges, info_expected);
+        check_gate("sequence", sequence_edges, sequence_expected);
+        check_gate("ibuf_data", ibuf_data_edges, ibuf_data_expected);
         if (errors == 0) begin
             $display("PASS: fft");
         end else begin
@@ -252,6 +256,58 @@ module tb_fft;
             end
         end
     end
+
+    // Count the edges of each gated clock by the phase of the cycle that ends with the edge, 0 while idle and 1 from
+    // sym_ready to fft_done
+    int info_edges [2] = '{0, 0};
+    int sequence_edges [2] = '{0, 0};
+    int ibuf_data_edges [2] = '{0, 0};
+    int info_expected [2] = '{0, 0};
+    int sequence_expected [2] = '{0, 0};
+    int ibuf_data_expected [2] = '{0, 0};
+    int phase;
+
+    assign phase = int'(sym_ready === 1'b1 || fft_busy === 1'b1);
+
+    always @(posedge dut.info_clk) info_edges[phase]++;
+    always @(posedge dut.sequence_clk) sequence_edges[phase]++;
+    always @(posedge dut.ibuf_data_clk) ibuf_data_edges[phase]++;
+
+    // One info edge per sym_ready and one data edge per framer write. The sequencer runs SEQUENCE_EDGES cycles per
+    // symbol, one more for every cycle in which pass 2 waits for est_busy or pass 10 has no grant, and one less for
+    // every such bubble in the eight cycles before the last issue, which leaves a hole in the drain.
+    logic [7:0] recent_bubbles = '0;
+    logic       bubble;
+
+    assign bubble = dut.issue_active && dut.issue_pass == 4'd10 && !p10_grant;
+
+    always @(posedge clk) begin
+        info_expected[phase] += int'(sym_ready);
+        ibuf_data_expected[phase] += int'(ib_wr_en);
+        if (sym_ready) begin
+            sequence_expected[1] += SEQUENCE_EDGES;
+        end
+        if (dut.next_pending || bubble) begin
+            sequence_expected[1]++;
+        end
+        if (p10_issue && p10_issue_carrier == 9'd511) begin
+            sequence_expected[1] -= $countones(recent_bubbles);
+        end
+        recent_bubbles <= {recent_bubbles[6:0], bubble};
+    end
+
+    // Compare one gate's counts, +miscount=NAME expects one edge too many to show that a wrong count fails
+    task automatic check_gate(string name, int edges [2], int expected [2]);
+        string miscount;
+        if ($value$plusargs("miscount=%s", miscount) && miscount == name) begin
+            expected[0]++;
+        end
+        $display("tb_fft: %s gate %0d edges while idle (%0d expected), %0d in symbols (%0d expected)",
+                 name, edges[0], expected[0], edges[1], expected[1]);
+        if (edges[0] != expected[0] || edges[1] != expected[1]) begin
+            error($sformatf("%s gate edges differ from the expected count", name));
+        end
+    endtask
 
     // Check fft_busy from the cycle after sym_ready to fft_done
     logic busy_expected = 1'b0;

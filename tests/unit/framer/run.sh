@@ -31,18 +31,30 @@ else
     record fail "vectors"
 fi
 
+# Lint the unit on its own, with a plain clock gate cell
+echo "run.sh: linting prx_framer"
+printf 'module sg13g2_slgcp_1 (input CLK, input GATE, input SCE, output GCLK);\nassign GCLK = CLK & (GATE | SCE);\nendmodule\n' \
+    > "$BUILD/sg13g2_slgcp_1_lint.v"
+if verilator --lint-only -Wall -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-DECLFILENAME --top-module prx_framer \
+        rtl/prx_pkg.sv rtl/prx_clock_gate.sv rtl/prx_framer.sv "$BUILD/sg13g2_slgcp_1_lint.v" > "$BUILD/lint.log" 2>&1; then
+    record pass "lint"
+else
+    cat "$BUILD/lint.log"
+    record fail "lint"
+fi
+
 # Build the testbench
 echo "run.sh: building tb_framer"
-if verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_framer \
-        -Mdir "$BUILD" rtl/prx_pkg.sv rtl/prx_framer.sv tests/unit/framer/tb_framer.sv \
-        > "$BUILD/build.log" 2>&1; then
+if verilator --binary --timing --assert -j 2 --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_framer \
+        -Mdir "$BUILD" rtl/prx_pkg.sv rtl/prx_clock_gate.sv rtl/prx_framer.sv tests/unit/sg13g2_slgcp_1.v \
+        tests/unit/framer/tb_framer.sv > "$BUILD/build.log" 2>&1; then
     TB=("$BUILD/Vtb_framer" +stimulus="$CASES/framer_stimulus.hex")
 
     # Stream of frames against the model
     echo "run.sh: running the frame stream"
     timeout 600 "${TB[@]}" +trace="$CASES/framer_trace.hex" +symbols="$CASES/framer_symbols.hex" \
         > "$BUILD/framer.log" 2>&1
-    grep -E "^tb_framer: [0-9]+ samples, [0-9]+ writes" "$BUILD/framer.log"
+    grep -E "^tb_framer: ([0-9]+ samples, [0-9]+ writes|[a-z]+ gate )" "$BUILD/framer.log"
     if grep -q "^PASS" "$BUILD/framer.log"; then
         record pass "framer"
     else
@@ -86,6 +98,15 @@ PYTHON
             record fail "bad_$bad (the bad input was not caught)"
         fi
     done
+
+    # Expect one edge too many of a gated clock, and require the testbench to notice
+    timeout 600 "${TB[@]}" +trace="$CASES/framer_trace.hex" +symbols="$CASES/framer_symbols.hex" +miscount=symbol \
+        > "$BUILD/bad_gate_count.log" 2>&1
+    if grep -q "^FAIL" "$BUILD/bad_gate_count.log" && grep -q "symbol gate edges differ" "$BUILD/bad_gate_count.log"; then
+        record pass "bad_gate_count (caught: $(grep -m1 "gate edges differ" "$BUILD/bad_gate_count.log"))"
+    else
+        record fail "bad_gate_count (the wrong count was not caught)"
+    fi
 else
     tail -n 20 "$BUILD/build.log"
     record fail "tb_framer build"

@@ -14,7 +14,7 @@ cd "$ROOT"
 echo "synth.sh: yosys on prx_framer, slow corner"
 cat > "$BUILD/synth.ys" <<YOSYS
 read_liberty -lib $STD_LIB
-read_slang -D SYNTHESIS --ignore-assertions --top prx_framer rtl/prx_pkg.sv rtl/prx_framer.sv
+read_slang -D SYNTHESIS --ignore-assertions --top prx_framer rtl/prx_pkg.sv rtl/prx_clock_gate.sv rtl/prx_framer.sv
 hierarchy -check -top prx_framer
 synth -top prx_framer -flatten
 rename -wire t:*DFF*
@@ -28,7 +28,7 @@ check -assert -mapped
 write_verilog -noattr -noexpr $BUILD/prx_framer.v
 YOSYS
 yosys -q -l "$BUILD/yosys.log" -s "$BUILD/synth.ys"
-grep -E "cells$|Chip area" "$BUILD/stat.txt" | sed 's/^ */synth.sh: /'
+grep -E "cells$|Chip area|sg13g2_slgcp" "$BUILD/stat.txt" | sed 's/^ */synth.sh: /'
 
 # Time the netlist at the slow corner without wires
 echo "synth.sh: OpenSTA, $CORE_PERIOD ns, no wire load"

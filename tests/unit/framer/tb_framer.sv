@@ -38,6 +38,7 @@ module tb_framer;
     prx_framer dut (
         .clk,
         .rst_n,
+        .scan_en (1'b0),
         .s_valid,
         .s_data,
         .s_ovr,
@@ -186,6 +187,10 @@ module tb_framer;
             end
         end
         repeat (20) @(negedge clk);
+        check_gate("sample", sample_edges, sample_expected);
+        check_gate("frame", frame_edges, frame_expected);
+        check_gate("symbol", symbol_edges, symbol_expected);
+        check_gate("info", info_edges, info_expected);
 
         $display("tb_framer: %0d samples, %0d writes (%0d expected), %0d boundaries (%0d expected), %0d symbols (%0d expected)",
                  sample_number, writes_seen, writes_expected, boundaries_seen, boundaries_expected,
@@ -239,6 +244,54 @@ module tb_framer;
             end
         end
     end
+
+    // Count the edges of each gated clock by the phase of the cycle that ends with the edge, 0 between frames and 1
+    // in a frame, and derive the expected counts from the ports
+    int   sample_edges [2] = '{0, 0};
+    int   frame_edges [2] = '{0, 0};
+    int   symbol_edges [2] = '{0, 0};
+    int   info_edges [2] = '{0, 0};
+    int   sample_expected [2] = '{0, 0};
+    int   frame_expected [2] = '{0, 0};
+    int   symbol_expected [2] = '{0, 0};
+    int   info_expected [2] = '{0, 0};
+    logic frame_active_before = 1'b0;
+    int   phase;
+
+    assign phase = int'(frame_active === 1'b1);
+
+    always @(posedge dut.sample_clk) sample_edges[phase]++;
+    always @(posedge dut.frame_clk) frame_edges[phase]++;
+    always @(posedge dut.symbol_clk) symbol_edges[phase]++;
+    always @(posedge dut.info_clk) info_edges[phase]++;
+
+    // One edge per sample, per frame start, per symbol end and per sym_ready, the last three seen a cycle later
+    always @(posedge clk) begin
+        sample_expected[phase] += int'(s_valid);
+        if (frame_active && !frame_active_before) begin
+            frame_expected[0]++;
+        end
+        if (sym_boundary) begin
+            symbol_expected[1]++;
+        end
+        if (sym_ready) begin
+            info_expected[int'(frame_active_before)]++;
+        end
+        frame_active_before <= frame_active;
+    end
+
+    // Compare one gate's counts, +miscount=NAME expects one edge too many to show that a wrong count fails
+    task automatic check_gate(string name, int edges [2], int expected [2]);
+        string miscount;
+        if ($value$plusargs("miscount=%s", miscount) && miscount == name) begin
+            expected[0]++;
+        end
+        $display("tb_framer: %s gate %0d edges between frames (%0d expected), %0d in frames (%0d expected)",
+                 name, edges[0], expected[0], edges[1], expected[1]);
+        if (edges[0] != expected[0] || edges[1] != expected[1]) begin
+            error($sformatf("%s gate edges differ from the expected count", name));
+        end
+    endtask
 
     // Watchdog
     initial begin

@@ -25,6 +25,18 @@ judge() {
     fi
 }
 
+# Record a run that must fail on one gate's edge count
+judge_gate() {
+    local name=$1 log=$2 gate=$3
+    if grep -q "^FAIL.* $gate counts" "$log" && grep -qE '^FAIL' <(grep -E '^(PASS|FAIL)' "$log" | tail -n 1); then
+        echo "ok   $name: $(grep -m 1 "^FAIL.* $gate counts" "$log")"
+        passed=$((passed + 1))
+    else
+        echo "FAIL $name: no edge count failure for $gate, see $log"
+        failed=$((failed + 1))
+    fi
+}
+
 # Check that the committed vectors still match the model
 echo "== vectors"
 if python3 "$bench/gen_vectors.py" --check > "$build/vectors.log" 2>&1; then
@@ -62,6 +74,27 @@ verilator "${common[@]}" --top-module tb_frontend_chain --Mdir "$build/obj_chain
     rtl/prx_correlator_tree.sv rtl/prx_correlator.sv rtl/prx_interpolator.sv \
     "$bench/tb_framer.sv" "$bench/tb_frontend_chain.sv" > "$build/build_chain_handshake.log" 2>&1 \
     || { echo "FAIL build of tb_frontend_chain with the handshake on the datapath reset, see $build/build_chain_handshake.log"; exit 1; }
+
+# Build both benches again from copies of the RTL with one gate wrong, for runs that must fail
+# The emit gate is forced open, and the product gate follows the sample strobe alone.
+mkdir -p "$build/rtl_emit_open" "$build/rtl_product_strobe"
+sed 's/\.enable  (stage_valid\[LATENCY-1\]),/.enable  (1'"'"'b1),/' rtl/prx_interpolator.sv > "$build/rtl_emit_open/prx_interpolator.sv"
+sed 's/\.enable  (accept | product_valid\[0\] | product_valid\[1\]),/.enable  (accept),/' rtl/prx_correlator.sv \
+    > "$build/rtl_product_strobe/prx_correlator.sv"
+cmp -s rtl/prx_interpolator.sv "$build/rtl_emit_open/prx_interpolator.sv" \
+    && { echo "FAIL the emit gate enable was not found in rtl/prx_interpolator.sv"; exit 1; }
+cmp -s rtl/prx_correlator.sv "$build/rtl_product_strobe/prx_correlator.sv" \
+    && { echo "FAIL the product gate enable was not found in rtl/prx_correlator.sv"; exit 1; }
+verilator "${common[@]}" --top-module tb_interpolator --Mdir "$build/obj_interp_emit_open" \
+    rtl/prx_mult.sv rtl/prx_clock_gate.sv "$bench/sg13g2_slgcp_1.sv" "$build/rtl_emit_open/prx_interpolator.sv" \
+    "$bench/tb_framer.sv" "$bench/tb_interpolator.sv" > "$build/build_interp_emit_open.log" 2>&1 \
+    || { echo "FAIL build of tb_interpolator with the emit gate open, see $build/build_interp_emit_open.log"; exit 1; }
+verilator "${common[@]}" --top-module tb_frontend_chain --Mdir "$build/obj_chain_product_strobe" \
+    rtl/prx_pkg.sv rtl/prx_mult.sv rtl/prx_sync.sv rtl/prx_reset_sync.sv rtl/prx_clock_gate.sv \
+    "$bench/sg13g2_slgcp_1.sv" rtl/prx_afe_capture.sv rtl/prx_async_fifo.sv \
+    rtl/prx_correlator_tree.sv "$build/rtl_product_strobe/prx_correlator.sv" rtl/prx_interpolator.sv \
+    "$bench/tb_framer.sv" "$bench/tb_frontend_chain.sv" > "$build/build_chain_product_strobe.log" 2>&1 \
+    || { echo "FAIL build of tb_frontend_chain with the product gate on the strobe, see $build/build_chain_product_strobe.log"; exit 1; }
 
 # Build the chain again at the other correlator sizes from package copies
 taps_now=$(sed -n 's/^ *localparam int CORR_TAPS = \([0-9]*\);.*/\1/p' rtl/prx_pkg.sv)
@@ -117,6 +150,19 @@ cp -r $cases/frontend_chain "$build/bad_chain"
 sed -i '1500s/^./f/' "$build/bad_chain/corr_out.hex"
 "$build/obj_chain/Vtb_frontend_chain" +case="$build/bad_chain" +test=chain > "$build/chain_bad.log" 2>&1
 judge "chain on a corrupted vector must fail" "$build/chain_bad.log" FAIL
+
+# Show that the gate counts catch a wrong expected count and a wrong enable
+echo "== gate edge counts on a wrong count and a wrong enable"
+"$build/obj_interp/Vtb_interpolator" +case=$cases/frontend_interpolator +test=real +gate_skew=u_horner2_gate \
+    > "$build/interp_skew.log" 2>&1
+judge_gate "interpolator with one edge too many expected must fail" "$build/interp_skew.log" u_horner2_gate
+"$build/obj_chain/Vtb_frontend_chain" +case=$cases/frontend_chain +test=chain +gate_skew=u_search_gate \
+    > "$build/chain_skew.log" 2>&1
+judge_gate "chain with one edge too many expected must fail" "$build/chain_skew.log" u_search_gate
+"$build/obj_interp_emit_open/Vtb_interpolator" +case=$cases/frontend_interpolator +test=real > "$build/interp_emit_open.log" 2>&1
+judge_gate "interpolator with the emit gate forced open must fail" "$build/interp_emit_open.log" u_emit_gate
+"$build/obj_chain_product_strobe/Vtb_frontend_chain" +case=$cases/frontend_chain +test=chain > "$build/chain_product_strobe.log" 2>&1
+judge_gate "chain with the product gate on the strobe alone must fail" "$build/chain_product_strobe.log" u_product_gate
 
 # Show that the datapath reset run catches a handshake that the datapath reset clears
 echo "== datapath reset with the handshake in its domain"

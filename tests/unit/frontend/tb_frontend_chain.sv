@@ -307,6 +307,145 @@ module tb_frontend_chain;
         end
     end
 
+    // Count each clock gate's edges against its enable rule
+    // The rule is evaluated before every rising edge, on the FIFO read for the correlator and on the pipeline valids for the
+    // interpolator. The multiplier gates use a bench copy of the two-cycle product history, not the design's own.
+    localparam int GATES  = 16;
+    localparam int PHASES = 4;
+    localparam int DECISION_LAG = (prx_pkg::CORR_TAPS > 64) ? 5 : 4;
+
+    int          gate_phase = -1;
+    logic [GATES-1:0] gate_clocks;
+    logic [GATES-1:0] gate_plan;
+    logic [1:0]  accept_history = '0;
+    logic [1:0]  operand1_history = '0;
+    logic [1:0]  operand2_history = '0;
+    logic [1:0]  operand3_history = '0;
+    logic [1:0]  reset_history = '0;
+    logic        reset_recent;
+    int          accepts_since_reset = 0;
+    int          gate_edges [GATES][PHASES];
+    int          gate_planned [GATES][PHASES];
+    int          phase_cycles [PHASES];
+
+    function automatic string gate_name(int gate);
+        case (gate)
+            0:       return "u_buffer_gate";
+            1:       return "u_pending_gate";
+            2:       return "u_fetch_gate";
+            3:       return "u_stage3_gate";
+            4:       return "u_stage4_gate";
+            5:       return "u_horner1_gate";
+            6:       return "u_stage7_gate";
+            7:       return "u_horner2_gate";
+            8:       return "u_stage10_gate";
+            9:       return "u_horner3_gate";
+            10:      return "u_emit_gate";
+            11:      return "u_issue_gate";
+            12:      return "u_replay_gate";
+            13:      return "u_sample_gate";
+            14:      return "u_product_gate";
+            default: return "u_search_gate";
+        endcase
+    endfunction
+
+    function automatic string phase_name(int phase);
+        case (phase)
+            0:       return "reset";
+            1:       return "stream";
+            2:       return test == "dp_reset" ? "datapath reset" : "AFE reset";
+            default: return "resume";
+        endcase
+    endfunction
+
+    assign gate_clocks = {u_correlator.u_search_gate.gclk, u_correlator.u_product_gate.gclk, u_correlator.u_sample_gate.gclk,
+                          u_interpolator.u_replay_gate.gclk, u_interpolator.u_issue_gate.gclk, u_interpolator.u_emit_gate.gclk,
+                          u_interpolator.u_horner3_gate.gclk, u_interpolator.u_stage10_gate.gclk,
+                          u_interpolator.u_horner2_gate.gclk, u_interpolator.u_stage7_gate.gclk,
+                          u_interpolator.u_horner1_gate.gclk, u_interpolator.u_stage4_gate.gclk,
+                          u_interpolator.u_stage3_gate.gclk, u_interpolator.u_fetch_gate.gclk,
+                          u_interpolator.u_pending_gate.gclk, u_interpolator.u_buffer_gate.gclk};
+
+    assign reset_recent = !dp_rst_n | (|reset_history);
+    assign gate_plan = {sample_rd_en && accepts_since_reset >= DECISION_LAG,
+                        sample_rd_en | (|accept_history) | reset_recent,
+                        sample_rd_en,
+                        u_interpolator.stage_valid[13] & (u_interpolator.fall_seen | u_interpolator.boundary_seen),
+                        (u_interpolator.issue_gap == 2'd0) | u_interpolator.stage_valid[13],
+                        u_interpolator.stage_valid[13],
+                        u_interpolator.stage_valid[10] | (|operand3_history) | reset_recent,
+                        u_interpolator.stage_valid[10],
+                        u_interpolator.stage_valid[7] | (|operand2_history) | reset_recent,
+                        u_interpolator.stage_valid[7],
+                        u_interpolator.stage_valid[3] | u_interpolator.stage_valid[4] | (|operand1_history) | reset_recent,
+                        u_interpolator.stage_valid[4],
+                        u_interpolator.stage_valid[3],
+                        |u_interpolator.stage_valid[2:0],
+                        offset_valid,
+                        corr_valid};
+
+    always @(posedge core_clk) begin
+        accept_history   <= {accept_history[0], sample_rd_en};
+        operand1_history <= {operand1_history[0], u_interpolator.stage_valid[3] | u_interpolator.stage_valid[4]};
+        operand2_history <= {operand2_history[0], u_interpolator.stage_valid[7]};
+        operand3_history <= {operand3_history[0], u_interpolator.stage_valid[10]};
+        reset_history    <= {reset_history[0], !dp_rst_n};
+        if (!dp_rst_n) begin
+            accepts_since_reset <= 0;
+        end else if (sample_rd_en) begin
+            accepts_since_reset <= accepts_since_reset + 1;
+        end
+        if (gate_phase >= 0) begin
+            phase_cycles[gate_phase]++;
+            for (int gate = 0; gate < GATES; gate++) begin
+                if (gate_plan[gate]) begin
+                    gate_planned[gate][gate_phase]++;
+                end
+            end
+        end
+    end
+
+    for (genvar gate = 0; gate < GATES; gate++) begin : g_gate_count
+        always @(posedge gate_clocks[gate]) begin
+            if (gate_phase >= 0) begin
+                gate_edges[gate][gate_phase]++;
+            end
+        end
+    end
+
+    // Start the counts at the third falling edge, once the reset has reached the registers
+    initial begin
+        repeat (3) @(negedge core_clk);
+        gate_phase = 0;
+    end
+
+    // Compare the counts, with one edge more expected for the gate named by +gate_skew
+    task automatic check_gates();
+        string skewed = "";
+        int    expected;
+        void'($value$plusargs("gate_skew=%s", skewed));
+        for (int gate = 0; gate < GATES; gate++) begin
+            for (int phase = 0; phase < PHASES; phase++) begin
+                if (phase_cycles[phase] == 0) begin
+                    continue;
+                end
+                expected = gate_planned[gate][phase] + ((gate_name(gate) == skewed && phase == 1) ? 1 : 0);
+                $display("gates: %s, %s: %0d edges, %0d expected, %0d cycles, %0.0f%% closed", gate_name(gate), phase_name(phase),
+                         gate_edges[gate][phase], expected, phase_cycles[phase],
+                         100.0 * (1.0 - real'(gate_edges[gate][phase]) / real'(phase_cycles[phase])));
+                if (gate_edges[gate][phase] != expected) begin
+                    $display("FAIL: %s counts %0d edges in the %s phase, %0d expected", gate_name(gate), gate_edges[gate][phase],
+                             phase_name(phase), expected);
+                    errors++;
+                end
+            end
+        end
+        if (phase_cycles[1] == 0) begin
+            $display("FAIL: no cycles counted in the stream phase");
+            errors++;
+        end
+    endtask
+
     // Present samples from the first falling edge after the AFE enables receive
     task automatic feed(int first, int count);
         while (!afe_rx_en) begin
@@ -326,6 +465,7 @@ module tb_frontend_chain;
     endtask
 
     task automatic run_chain();
+        gate_phase = 1;
         feed(0, afe_count);
         while (interp_outputs < interp_count || accepts <= word_count + lag) begin
             wait_core(1);
@@ -345,6 +485,7 @@ module tb_frontend_chain;
     endtask
 
     task automatic run_afe_reset();
+        gate_phase = 1;
         feed(0, afe_count);
         wait_core(1000);
         if (detections_seen != 1) begin
@@ -356,6 +497,7 @@ module tb_frontend_chain;
 
         // Reset the AFE domain and the sample FIFO
         soft_afe = 1'b1;
+        gate_phase = 2;
         wait_core(4);
         checking_after_reset = 1'b1;
         for (int cycle = 0; cycle < 200; cycle++) begin
@@ -368,6 +510,7 @@ module tb_frontend_chain;
             fail("AFE outputs not reset");
         end
         soft_afe = 1'b0;
+        gate_phase = 3;
         wait_core(3);
         if (!gain_req || gain_data != {1'b1, cfg_manual_gain}) begin
             fail($sformatf("request after the AFE reset is %0d with %02x", gain_req, gain_data));
@@ -389,6 +532,7 @@ module tb_frontend_chain;
     endtask
 
     task automatic run_dp_reset();
+        gate_phase = 1;
         feed(0, afe_count);
         wait_core(1500);
         if (detections_seen != 0) begin
@@ -404,8 +548,10 @@ module tb_frontend_chain;
         held_req   = gain_req;
         watch_pins = 1'b1;
         soft_core  = 1'b1;
+        gate_phase = 2;
         wait_core(64);
         soft_core = 1'b0;
+        gate_phase = 3;
         checking_after_reset = 1'b1;
         wait_core(400);
 
@@ -478,6 +624,7 @@ module tb_frontend_chain;
             run_afe_reset();
         end
 
+        check_gates();
         if (errors == 0) begin
             $display("PASS: chain %s matches the model", test);
         end else begin

@@ -34,7 +34,8 @@ build_bench() {
     verilator --binary --timing --timescale 1ps/1ps -j 2 --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style \
         --top-module tb_host_link --Mdir "$build/$obj" \
         +define+VECTORS=\""$root/tests/cases"\" "$@" \
-        "$rtl/prx_pkg.sv" "$rtl/prx_sync.sv" "$rtl/prx_reset_sync.sv" "$fifo" \
+        "$rtl/prx_pkg.sv" "$rtl/prx_sync.sv" "$rtl/prx_reset_sync.sv" "$rtl/prx_clock_gate.sv" \
+        "$root/tests/unit/sg13g2_slgcp_1.v" "$fifo" \
         "$rtl"/prx_host_tx*.sv "$rtl"/prx_host_rx*.sv "$rtl/prx_registers.sv" \
         "$here/tb_host_link.sv" > "$build/$obj.log" 2>&1 || { cat "$build/$obj.log"; echo "FAIL: build of $obj"; exit 1; }
 }

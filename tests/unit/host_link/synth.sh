@@ -17,7 +17,7 @@ set_load 6.0
 CONSTR
 sed 's/{D}/8333/g' flow/abc_delay.script > "$BUILD/abc.script"
 
-SOURCES="rtl/prx_pkg.sv rtl/prx_sync.sv rtl/prx_async_fifo.sv rtl/prx_host_tx_reader.sv rtl/prx_host_tx_reply.sv
+SOURCES="rtl/prx_pkg.sv rtl/prx_sync.sv rtl/prx_clock_gate.sv rtl/prx_async_fifo.sv rtl/prx_host_tx_reader.sv rtl/prx_host_tx_reply.sv
 rtl/prx_host_tx_builder.sv rtl/prx_host_tx_serializer.sv rtl/prx_host_tx.sv rtl/prx_host_rx_deserializer.sv
 rtl/prx_host_rx_decoder.sv rtl/prx_host_rx.sv rtl/prx_registers.sv"
 SOURCES=$(echo $SOURCES)

@@ -100,6 +100,7 @@ module tb_host_link;
     logic         host_frame_start;
     logic         irq;
     logic         snr_clear_start;
+    logic         scan_en = 1'b0;
 
     // The must-fail build resets the truncation tracker with the link, as before it had its own reset
     logic tracker_rst_n;
@@ -113,6 +114,7 @@ module tb_host_link;
     prx_host_tx u_host_tx (
         .core_clk,
         .core_rst_n (tx_core_rst_n),
+        .scan_en,
         .por_n      (tracker_rst_n),
         .host_clk,
         .host_rst_n (tx_host_rst_n),
@@ -173,6 +175,7 @@ module tb_host_link;
     prx_registers u_registers (
         .clk               (core_clk),
         .rst_n             (core_rst_n),
+        .scan_en,
         .wr_en             (reg_wr_en | direct_wr_en),
         .wr_addr           (direct_wr_en ? 8'h02 : reg_wr_addr),
         .wr_data           (direct_wr_en ? direct_wr_data : reg_wr_data),
@@ -375,7 +378,10 @@ module tb_host_link;
                 end
             end
             last_complete = words.size() == length;
-            if (last_complete) symbols_complete++;
+            if (last_complete) begin
+                symbols_complete++;
+                complete_active += active_carriers[symbol];
+            end
             else symbols_cut++;
             last_symbol = symbol;
         end else begin
@@ -478,6 +484,8 @@ module tb_host_link;
         staged_latency <= (symbol % 2 == 0) ? 3 : 2;
         header_info    <= header_info_t'(symbol_stim[symbol * STIM_STRIDE][27:0]);
         pass_done      <= 1'b1;
+        passes_done++;
+        passes_active += active_carriers[symbol];
         est_busy       <= 1'b0;
         @(posedge core_clk);
         pass_done <= 1'b0;
@@ -683,6 +691,116 @@ module tb_host_link;
         write_register(8'h0E, 16'h007F);
     endtask
 
+    // Clock edges of the gated groups and the events that must open them
+    typedef enum int {GATE_QUEUE, GATE_HOLD, GATE_DATA, GATE_CONFIG, GATE_REPLY, GATE_TRUNC_COUNT, GATE_FRAME_COUNT}
+        gate_t;
+
+    localparam int GATES = 7;
+    localparam int SCAN_CYCLES = 50;
+
+    string gate_names [GATES] = '{"u_reader.u_queue_gate", "u_builder.u_hold_gate", "u_reply.u_data_gate",
+                                  "u_config_gate", "u_reply_gate", "u_trunc_count_gate", "u_frame_count_gate"};
+    int    gate_edges [GATES] = '{default: 0};
+    int    active_carriers [SYMBOLS];
+    int    passes_done = 0;
+    int    passes_active = 0;
+    int    complete_active = 0;
+    int    write_events = 0;
+    int    read_events = 0;
+    int    reply_events = 0;
+    int    truncation_events = 0;
+    int    reset_events = 0;
+    bit    reset_open;
+    bit    core_rst_previous = 1'b0;
+    int    phase_number = 0;
+    int    phase_truncations = 0;
+    int    phase_complete = 0;
+    int    gate_errors = 0;
+    string gate_miscount = "";
+
+    always @(posedge u_host_tx.u_reader.queue_clk) gate_edges[GATE_QUEUE]++;
+    always @(posedge u_host_tx.u_builder.hold_clk) gate_edges[GATE_HOLD]++;
+    always @(posedge u_host_tx.u_reply.data_clk) gate_edges[GATE_DATA]++;
+    always @(posedge u_registers.config_clk) gate_edges[GATE_CONFIG]++;
+    always @(posedge u_registers.reply_clk) gate_edges[GATE_REPLY]++;
+    always @(posedge u_registers.trunc_count_clk) gate_edges[GATE_TRUNC_COUNT]++;
+    always @(posedge u_registers.frame_count_clk) gate_edges[GATE_FRAME_COUNT]++;
+
+    // The register block's gates also open while core_rst_n is low and at the first edge after its release
+    always @(posedge core_clk) begin
+        reset_open = !core_rst_n || !core_rst_previous;
+        core_rst_previous = core_rst_n;
+        if (reg_wr_en | direct_wr_en | reset_open) write_events++;
+        if (reg_rd_en | direct_rd_en | reset_open) read_events++;
+        if (reg_reply_valid | snr_valid) reply_events++;
+        if (truncated | reset_open) truncation_events++;
+        if (reset_open) reset_events++;
+    end
+
+    // Compare one gate's edges with its exact count, or with its bounds
+    task automatic check_gate(input gate_t gate, input int low, input int high);
+        string range;
+        if (gate_miscount == gate_names[gate]) begin
+            low++;
+            high++;
+        end
+        range = low == high ? $sformatf("%0d", low) : $sformatf("%0d to %0d", low, high);
+        if (gate_edges[gate] < low || gate_edges[gate] > high) begin
+            gate_errors++;
+            fail($sformatf("phase %0d: %0d edges on %s, expected %s", phase_number, gate_edges[gate],
+                           gate_names[gate], range));
+        end
+        $display("  %-22s %6d edges, expected %s", gate_names[gate], gate_edges[gate], range);
+    endtask
+
+    // Check the edges of the phase that ends here, then clear the counts
+    // A phase with a cut reads part of a symbol, so the carrier gates get bounds: at least the complete symbols'
+    // count, and at most a whole symbol for each pass.
+    task automatic check_gates();
+        int truncations;
+        int complete;
+        truncations = truncated_count - phase_truncations;
+        complete = symbols_complete - phase_complete;
+        $display("gates after phase %0d: %0d passes, %0d complete symbols, %0d truncations", phase_number,
+                 passes_done, complete, truncations);
+        if (truncations == 0 && complete == passes_done) begin
+            check_gate(GATE_QUEUE, 512 * passes_done, 512 * passes_done);
+            check_gate(GATE_HOLD, passes_active, passes_active);
+        end else begin
+            check_gate(GATE_QUEUE, 512 * complete, 512 * passes_done);
+            check_gate(GATE_HOLD, complete_active, passes_active);
+        end
+        check_gate(GATE_DATA, reply_events, reply_events);
+        check_gate(GATE_CONFIG, write_events, write_events);
+        check_gate(GATE_REPLY, read_events, read_events);
+        check_gate(GATE_TRUNC_COUNT, truncation_events, truncation_events);
+        check_gate(GATE_FRAME_COUNT, reset_events, reset_events);
+        gate_edges = '{default: 0};
+        passes_done = 0;
+        passes_active = 0;
+        complete_active = 0;
+        write_events = 0;
+        read_events = 0;
+        reply_events = 0;
+        truncation_events = 0;
+        reset_events = 0;
+        phase_truncations = truncated_count;
+        phase_complete = symbols_complete;
+        phase_number++;
+    endtask
+
+    // Hold scan_en high on an idle link, which must open every gate in every cycle
+    task automatic check_scan_enable();
+        @(negedge core_clk);
+        gate_edges = '{default: 0};
+        scan_en = 1'b1;
+        repeat (SCAN_CYCLES) @(negedge core_clk);
+        scan_en = 1'b0;
+        repeat (4) @(negedge core_clk);
+        $display("gates with scan_en high for %0d cycles", SCAN_CYCLES);
+        for (int gate = 0; gate < GATES; gate++) check_gate(gate_t'(gate), SCAN_CYCLES, SCAN_CYCLES);
+    endtask
+
     // Watchdog
     initial begin
         #50ms;
@@ -713,6 +831,13 @@ module tb_host_link;
             packet_count = number + 1;
         end
         reply_word_count = int'(reply_exp[0]);
+        for (int symbol = 0; symbol < SYMBOLS; symbol++) begin
+            active_carriers[symbol] = 0;
+            for (int carrier = 0; carrier < CARRIERS; carrier++) begin
+                if (symbol_stim[symbol * STIM_STRIDE + 1 + carrier][31]) active_carriers[symbol]++;
+            end
+        end
+        void'($value$plusargs("gate_miscount=%s", gate_miscount));
 
         // Reset with host_din_valid already high, which must not start a packet
         host_din_valid = 1'b1;
@@ -722,6 +847,8 @@ module tb_host_link;
         host_din_valid = 1'b0;
         repeat (8) @(posedge host_clk);
         if (actions_seen != 0) fail("valid high at reset release started a packet");
+
+        check_gates();
 
         // Decoder: every packet from the model in order, waiting for each reply
         $display("phase 1: %0d configuration packets", packet_count);
@@ -745,6 +872,8 @@ module tb_host_link;
         if (reply_expected.size() != 0) fail($sformatf("%0d reply words missing", reply_expected.size()));
         if (rx_drop_count != expected_drops) fail($sformatf("%0d input drops, expected %0d", rx_drop_count, expected_drops));
 
+        check_gates();
+
         // Symbols with enough time between passes for every packet
         $display("phase 2: symbol packets 0 to 5");
         for (int symbol = 0; symbol < 6; symbol++) begin
@@ -753,6 +882,8 @@ module tb_host_link;
         end
         flush_packet();
         if (symbols_complete != 6) fail($sformatf("%0d complete symbol packets, expected 6", symbols_complete));
+
+        check_gates();
 
         // Stopped host clock: the reader stops on a full FIFO and the next pass truncates
         $display("phase 3: stopped host clock");
@@ -768,6 +899,8 @@ module tb_host_link;
         wait_host_idle(8);
         flush_packet();
         if (symbols_cut != 1 || last_symbol != 7 || !last_complete) fail("symbol 6 not cut or symbol 7 incomplete");
+
+        check_gates();
 
         // Pass start mid-packet, then a symbol cut before its header leaves
         $display("phase 4: truncation by pass start");
@@ -786,6 +919,8 @@ module tb_host_link;
         wait_host_idle(8);
         flush_packet();
         if (symbols_cut != 3 || last_symbol != 11 || !last_complete) fail("symbols 8 and 9 not cut or symbol 11 incomplete");
+
+        check_gates();
 
         // A read during a symbol packet waits for its end, and a second read is dropped
         $display("phase 5: replies and symbol packets");
@@ -823,6 +958,8 @@ module tb_host_link;
         flush_packet();
         if (last_symbol != 13 || !last_complete) fail("symbol 13 missing or incomplete after the reply");
 
+        check_gates();
+
         // Full input FIFO: hold a tone-map write at the head and queue 16 more packets
         $display("phase 6: full input FIFO");
         tm_hold = 1'b1;
@@ -843,6 +980,8 @@ module tb_host_link;
         repeat (100) @(posedge host_clk);
         if (actions_expected.size() != 0) fail($sformatf("%0d decoder actions missing after the FIFO drained", actions_expected.size()));
         read_register(8'h04, 16'd14);
+
+        check_gates();
 
         // Link reset during a packet, with a read whose reply waits behind it
         $display("phase 7: link soft reset");
@@ -874,6 +1013,8 @@ module tb_host_link;
         flush_packet();
         if (last_symbol != 15 || !last_complete) fail("symbol 15 missing or incomplete after the link reset");
 
+        check_gates();
+
         // Datapath reset during a packet
         $display("phase 8: datapath soft reset");
         restart_symbols(0);
@@ -891,6 +1032,8 @@ module tb_host_link;
         wait_host_idle(8);
         flush_packet();
         if (last_symbol != 1 || !last_complete) fail("symbol 1 missing or incomplete after the datapath reset");
+
+        check_gates();
 
         // A flag set by pass_start survives a link reset before the next header, counted once
         $display("phase 9: truncation flag across a link reset");
@@ -915,6 +1058,8 @@ module tb_host_link;
         flush_packet();
         if (last_symbol != 6 || !last_complete) fail("symbol 6 missing or incomplete");
 
+        check_gates();
+
         // Link and datapath resets near the end of a packet, against the model
         $display("phase 10: %0d soft resets near the end of a packet", tail_case_count);
         write_register(8'h0E, 16'h007F);
@@ -925,6 +1070,8 @@ module tb_host_link;
             fail($sformatf("%0d truncations after the resets near the end, expected %0d", truncated_count,
                            7 + tail_truncations));
 
+        check_gates();
+
         // Counters seen by the host
         $display("phase 11: counters");
         read_register(8'h10, 16'(truncated_count));
@@ -932,6 +1079,13 @@ module tb_host_link;
         if (truncated_count != 7 + tail_truncations)
             fail($sformatf("%0d truncations, expected %0d", truncated_count, 7 + tail_truncations));
 
+        check_gates();
+
+        // Scan enable over every gate
+        $display("phase 12: scan enable");
+        check_scan_enable();
+
+        $display("tb_host_link: %0d gate edge checks failed", gate_errors);
         $display("tb_host_link: %0d symbol packets (%0d complete, %0d cut), %0d replies, %0d truncations, %0d input drops, %0d reply drops",
                  symbols_received, symbols_complete, symbols_cut, replies_received, truncated_count, rx_drop_count, reply_drop_count);
         if (errors == 0) begin

@@ -5,6 +5,7 @@ set -euo pipefail
 here="$(cd "$(dirname "$0")" && pwd)"
 root="$(cd "$here/../../.." && pwd)"
 build="${BUILD_DIR:-$root/build/unit_link}/registers"
+rtl="${RTL_DIR:-$root/rtl}"
 mkdir -p "$build"
 
 # Regenerate the vectors from the model and check that the committed ones match
@@ -23,7 +24,7 @@ echo "run: building with verilator"
 verilator --binary --timing --timescale 1ps/1ps -j 2 --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style \
     --top-module tb_registers --Mdir "$build/obj" \
     +define+VECTORS=\""$root/tests/cases"\" \
-    "$root/rtl/prx_registers.sv" "$here/tb_registers.sv" > "$build/verilator.log" 2>&1 || { cat "$build/verilator.log"; echo "FAIL: build"; exit 1; }
+    "$rtl/prx_clock_gate.sv" "$root/tests/unit/sg13g2_slgcp_1.v" "$rtl/prx_registers.sv" "$here/tb_registers.sv" > "$build/verilator.log" 2>&1 || { cat "$build/verilator.log"; echo "FAIL: build"; exit 1; }
 
 # Run and require the pass line
 echo "run: simulating"

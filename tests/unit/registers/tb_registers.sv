@@ -22,6 +22,7 @@ module tb_registers;
 
     // Inputs
     logic        rst_n = 1'b0;
+    logic        scan_en = 1'b0;
     logic        wr_en;
     logic [7:0]  wr_addr;
     logic [15:0] wr_data;
@@ -70,6 +71,7 @@ module tb_registers;
     prx_registers dut (
         .clk,
         .rst_n,
+        .scan_en,
         .wr_en,
         .wr_addr,
         .wr_data,
@@ -143,6 +145,50 @@ module tb_registers;
         end
     end
 
+    // Clock edges of the gated groups and the inputs that must open them
+    // Every gate also opens while rst_n is low and at the first edge after its release.
+    localparam int GATES = 4;
+    localparam int SCAN_CYCLES = 50;
+
+    string gate_names [GATES] = '{"u_config_gate", "u_trunc_count_gate", "u_frame_count_gate", "u_reply_gate"};
+    int    gate_edges [GATES] = '{default: 0};
+    int    gate_opens [GATES] = '{default: 0};
+    int    gate_errors = 0;
+    string gate_miscount = "";
+    bit    reset_open;
+    bit    rst_previous = 1'b0;
+
+    always @(posedge dut.config_clk) gate_edges[0]++;
+    always @(posedge dut.trunc_count_clk) gate_edges[1]++;
+    always @(posedge dut.frame_count_clk) gate_edges[2]++;
+    always @(posedge dut.reply_clk) gate_edges[3]++;
+
+    always @(posedge clk) begin
+        reset_open = !rst_n || !rst_previous;
+        rst_previous = rst_n;
+        if (wr_en | reset_open) gate_opens[0]++;
+        if (truncated | reset_open) gate_opens[1]++;
+        if (frame_detected | reset_open) gate_opens[2]++;
+        if (rd_en | reset_open) gate_opens[3]++;
+    end
+
+    // Compare the edges since the last check with the count the inputs give, then clear both
+    task automatic check_gates(input string where);
+        int expected;
+        $display("gates %s", where);
+        for (int gate = 0; gate < GATES; gate++) begin
+            expected = gate_opens[gate] + (gate_miscount == gate_names[gate] ? 1 : 0);
+            if (gate_edges[gate] != expected) begin
+                errors++;
+                gate_errors++;
+                $display("FAIL: %0d edges on %s %s, expected %0d", gate_edges[gate], gate_names[gate], where, expected);
+            end
+            $display("  %-20s %6d edges, expected %0d", gate_names[gate], gate_edges[gate], expected);
+        end
+        gate_edges = '{default: 0};
+        gate_opens = '{default: 0};
+    endtask
+
     // Watchdog
     initial begin
         #5ms;
@@ -157,6 +203,7 @@ module tb_registers;
             blocks++;
         end
         $display("tb_registers: %0d blocks", blocks);
+        void'($value$plusargs("gate_miscount=%s", gate_miscount));
         {wr_en, wr_addr, wr_data, rd_en, rd_addr, truncated, rx_drop, reply_drop, frame_detected, snr_clear_busy,
          frame_active, fft_busy, est_busy, slot, mains_period, mains_valid, step_delta} = '0;
         repeat (3) @(posedge clk);
@@ -164,7 +211,10 @@ module tb_registers;
         rst_n = 1'b1;
 
         for (int number = 0; number < blocks; number++) begin
-            if (number % 200 == 0) $display("block %0d, cycle %0d", number, cycles);
+            if (number % 200 == 0) begin
+                check_gates(number == 0 ? "before block 0" : $sformatf("up to block %0d", number - 1));
+                $display("block %0d, cycle %0d", number, cycles);
+            end
             rst_n = ~stim[number][92];
             {wr_en, wr_addr, wr_data, rd_en, rd_addr, truncated, rx_drop, reply_drop, frame_detected, snr_clear_busy,
              frame_active, fft_busy, est_busy, slot, mains_period, mains_valid, step_delta} = stim[number][91:0];
@@ -182,6 +232,22 @@ module tb_registers;
             rst_n = 1'b1;
         end
 
+        check_gates($sformatf("up to block %0d", blocks - 1));
+
+        // Hold scan_en high with every input low, which must open every gate in every cycle
+        {wr_en, rd_en, truncated, frame_detected} = '0;
+        repeat (4) @(posedge clk);
+        #1000;
+        check_gates("before the scan enable check");
+        scan_en = 1'b1;
+        repeat (SCAN_CYCLES) @(posedge clk);
+        #1000;
+        scan_en = 1'b0;
+        repeat (4) @(posedge clk);
+        for (int gate = 0; gate < GATES; gate++) gate_opens[gate] += SCAN_CYCLES;
+        check_gates($sformatf("with scan_en high for %0d cycles", SCAN_CYCLES));
+
+        $display("tb_registers: %0d gate edge checks failed", gate_errors);
         $display("tb_registers: %0d cycles, %0d soft reset pulses", cycles, pulses);
         if (pulses != 6) begin
             errors++;

@@ -4,7 +4,7 @@
 set -uo pipefail
 here="$(cd "$(dirname "$0")" && pwd)"
 root="$(cd "$here/../../.." && pwd)"
-build="$root/build/unit_est/slot_timer"
+build="${BUILD_DIR:-$root/build/unit_est}/slot_timer"
 mkdir -p "$build"
 passed=0
 failed=0

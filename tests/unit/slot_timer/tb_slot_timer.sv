@@ -16,6 +16,7 @@ module tb_slot_timer;
     prx_slot_timer dut (
         .clk,
         .rst_n,
+        .scan_en (1'b0),
         .zc_in,
         .slot,
         .mains_period,
