@@ -445,6 +445,21 @@ power-breakdown:
 	$(PYTHON) scripts/power_breakdown.py --compare runs/power/r39_est $(BUILD)/power/est
 
 # ---------------------------------------------------------------------------
+# Lockstep comparison with release 1.4
+# ---------------------------------------------------------------------------
+# Every chip and unit bench case with release 1.4 beside release 2.0, every register compared after every core edge
+
+LOCKSTEP_THREADS ?= 4
+
+.PHONY: lockstep lockstep-selftest
+lockstep:
+	$(PYTHON) tests/lockstep/run.py --build $(BUILD)/lockstep --threads $(LOCKSTEP_THREADS)
+
+# Damaged inputs and two mutants in copies of rtl/, each of which must fail
+lockstep-selftest:
+	$(PYTHON) tests/lockstep/run.py --build $(BUILD)/lockstep_selftest --threads $(LOCKSTEP_THREADS) --self-test
+
+# ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
 

@@ -300,13 +300,14 @@ database, and the spare check of ``make own-checks`` confirms that every
 unused spare is there, tied and unconnected at its outputs, and that every
 used one drives a load with its scan pins still tied.
 
-Release 1.4 is such a revision of release 1.3 (Specification, Release 1.4
-revision). ``make revision`` runs it on the base's final database: the patch stage
-(``flow/eco_patch.tcl``) finds the taps and the spares by query and connects
-them, the route stage (``flow/eco_route.tcl``) draws the changed nets with
-every other net held, and the final stage (``flow/eco_final.tcl``) restores
-the dont_touch marks and writes the database, the DEF and the netlists, from
-which the GDS is drawn as for the base.
+Release 1.4 was such a revision of release 1.3 (Specification, Release 1.4
+revision). Its stages (``flow/eco_patch.tcl``, ``flow/eco_route.tcl`` and
+``flow/eco_final.tcl``, run by ``make revision``) served that revision only
+and live at its commit, ``be4e637``, from which release 1.4 is built. They
+found the taps and the spares by query and connected them, drew the changed
+nets with every other net held, and restored the dont_touch marks. Release
+2.0 is an all-layer build with new spares, so a revision of it starts from
+those scripts with its own nets and spares.
 
 An ECO on this base must hold the following.
 
@@ -371,9 +372,12 @@ An ECO on this base must hold the following.
   listing and the scan shift check updated.
 - The ECO has a sign-off configuration of its own with the same limits and a
   ``[frozen]`` table that holds the base layers to this release and every
-  routing, via and top-metal layer to it, except the ECO's own nets. For
-  release 1.4 that is ``signoff/prx_chip.toml`` itself, whose files are the
-  revision's and whose ``[frozen]`` start is the base's final database.
+  routing, via and top-metal layer to it, except the ECO's own nets.
+  Release 1.4's ``signoff/prx_chip.toml`` at ``be4e637`` is the example.
+- The spares in release 2.0 are placed anew, so names such as ``net14391``
+  above are release 1.4's and differ in release 2.0. Clock leaves behind a
+  gate tick only while the gate is open, so a new register joins a leaf of
+  an ungated branch unless it belongs to the gate's group.
 
 Whether the router can reach the spares' outputs on this base was tried on
 r35's final database with ``make spare-access``, which reads the database
