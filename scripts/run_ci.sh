@@ -27,6 +27,7 @@ step() {
 step unit-tests make --no-print-directory ci-units
 step function make --no-print-directory ci-function
 step lockstep make --no-print-directory lockstep
+step lockstep-selftest make --no-print-directory lockstep-selftest
 step flow make --no-print-directory gplace-ci
 step early make --no-print-directory ci-early
 step own-checks make --no-print-directory own-checks-selftest

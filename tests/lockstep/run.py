@@ -525,6 +525,11 @@ MUTANTS = [
     ("narrowed", "prx_host_rx_decoder.sv",
      r"end else if \(act\) begin(\s*reg_wr_addr)", r"end else if (act & ~bad) begin\1",
      "u_decoder.reg_wr_addr", ["chip", "host_link"]),
+    # Narrowed gate: the products' clock gate loses its stage valids, so the last products of a pass-10 carrier never
+    # form; the products themselves may differ, but the pass reads them
+    ("narrowed_gate", "prx_estimator.sv",
+     r"(assign products_enable = [^;]*?) \| \(\|stage_valid\);", r"\1;",
+     "y_re_d", ["chip", "estimator"]),
     # Gross: the estimate delay's clock gate never opens
     ("stuck", "prx_estimator_fifo.sv",
      r"(prx_clock_gate\s+u_stage_gate\s*\([^;]*?\.enable\s*)\([^()]*\)", r"\1(1'b0)",
