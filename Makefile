@@ -433,7 +433,7 @@ release-1-4-rtl: $(FLOW_BUILD)/2_floorplan.odb
 	$(PYTHON) -c 'import json, sys; design = json.load(open("design.json")); \
 		design["files"] = [sys.argv[1] + "/" + name for name in design["files"]]; \
 		json.dump(design, open(sys.argv[1] + "/design.json", "w"), indent=2)' $(RELEASE_1_4_DIR)
-	signoff run signoff/prx_chip.toml --only rtl -D design=$(RELEASE_1_4_DIR)/design.json \
+	signoff run signoff/prx_chip_r14.toml --only rtl -D design=$(RELEASE_1_4_DIR)/design.json \
 		-D odb=$(FLOW_BUILD)/2_floorplan.odb --out $(BUILD)/signoff/release_1_4_rtl -j $(THREADS)
 
 # Peak power by unit and group in both windows, from the two sign-off runs
