@@ -188,6 +188,11 @@ set target 0.0
 dict for {root figures} [branch_arrivals $balance_corner] {
     if {![[[$root getInst] getMaster] isBlock]} { set target [expr {max($target, [lindex $figures 1])}] }
 }
+# A balance buffer in front of the tap's register branch joins the trunk's rule, and the trunk stage draws a via stack
+# on each of its pins, 0.42 um clear of every other trunk net. Abutting buffers left no clean route between two of them
+# in r40, so they are placed apart and then held.
+set trunk_balance {}
+set trunk_balance_padding 4
 for {set round 1} {$round <= $balance_rounds} {incr round} {
     set branches [branch_arrivals $balance_corner]
     set arrivals [sink_arrivals $balance_corner]
@@ -206,18 +211,29 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
         if {$branch_target - $mean <= $balance_tolerance_ns} continue
         set pin_name [[$root getInst] getName]/[[$root getMTerm] getName]
         set count [expr {max(1, int(round(($branch_target - $mean) / $balance_step_ns)))}]
+        set on_trunk [expr {[[$root getNet] getNonDefaultRule] ne "NULL"}]
         for {set buffer 0} {$buffer < $count} {incr buffer} {
             set name core_clk_balance_${round}_${delayed}_$buffer
             insert_buffer -buffer_cell $balance_buffer -net [get_nets [[$root getNet] getName]] -load_pins [get_pins $pin_name] \
                 -buffer_name $name -net_name ${name}_net
+            if {$on_trunk} {
+                set driver [lindex [lmap iterm [[$root getNet] getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+                lappend trunk_balance [[$driver getInst] getName]
+            }
         }
         puts [format "Clock tree: round %d puts %d buffers before %s (%d sinks, %.3f ns against %.3f)" \
             $round $count $pin_name $sinks $mean $branch_target]
         incr delayed
     }
     if {!$delayed} break
+    if {[llength $trunk_balance]} {
+        set_placement_padding -instances [lmap name $trunk_balance {get_cells $name}] -left $trunk_balance_padding -right $trunk_balance_padding
+    }
     legalize
     estimate_parasitics -placement
+}
+foreach name $trunk_balance {
+    [$block findInst $name] setPlacementStatus FIRM
 }
 write_gate_boundaries $build_dir/reports/7_cts_gate_boundaries.csv $neighbours $balance_corner
 write_clock_arrivals $build_dir/reports/7_cts_arrivals.txt
