@@ -4,3 +4,4 @@
 # (-D design=...) and the floorplan's database, which holds the synthesized netlist (-D odb=...). Every other setting
 # is the chip's own.
 include = "signoff/prx_chip.toml"
+name = "prx_chip-release_1_4"
