@@ -188,9 +188,10 @@ set target 0.0
 dict for {root figures} [branch_arrivals $balance_corner] {
     if {![[[$root getInst] getMaster] isBlock]} { set target [expr {max($target, [lindex $figures 1])}] }
 }
-# A balance buffer in front of the tap's register branch joins the trunk's rule, and the trunk stage draws a via stack
-# on each of its pins, 0.42 um clear of every other trunk net. Abutting buffers left no clean route between two of them
-# in r40, so they are placed apart and then held.
+# A balance buffer in front of the tap's register branch inherits the trunk's rule on its output net. The trunk stage
+# then draws those nets too, and in r40 it found no clean route between two such buffers, even with padding between
+# them. The trunk ends at the tap, so the buffers are placed apart, held, and their output nets lose the rule and go to
+# the router like the rest of the tree.
 set trunk_balance {}
 set trunk_balance_padding 4
 for {set round 1} {$round <= $balance_rounds} {incr round} {
@@ -233,8 +234,11 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
     estimate_parasitics -placement
 }
 foreach name $trunk_balance {
-    [$block findInst $name] setPlacementStatus FIRM
+    set inst [$block findInst $name]
+    $inst setPlacementStatus FIRM
+    [[$inst findITerm X] getNet] setNonDefaultRule NULL
 }
+puts "Clock tree: [llength $trunk_balance] balance buffers in front of the tap's register branch, their nets off the trunk rule"
 write_gate_boundaries $build_dir/reports/7_cts_gate_boundaries.csv $neighbours $balance_corner
 write_clock_arrivals $build_dir/reports/7_cts_arrivals.txt
 report_clock_skew -setup -digits 3

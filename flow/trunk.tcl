@@ -1,7 +1,7 @@
 # Clock trunk drawn on its routing rule before the signal route, and held fixed
 #
-# The trunk nets are the nets that carry the core_clk_trunk rule: the pad net, the trunk buffers' nets, the tap net
-# and the balance buffers' nets in front of the tap's register branch. Routed by the detailed router, their access to
+# The trunk nets are the nets that carry the core_clk_trunk rule: the pad net, the trunk buffers' nets and the tap net.
+# Routed by the detailed router, their access to
 # every buffer pin came out at the layer's minimum width on Metal2 (the router tapers a ruled net near its pins), and
 # widening it afterwards failed wherever a signal wire already ran beside it (r16, r19, r21). Here each trunk net is
 # drawn before any signal wire exists:
