@@ -407,14 +407,18 @@ FORCE:
 # Every check of the sign-off command on the finished layout, then the project's own checks
 
 .PHONY: signoff release-1-4-rtl power-breakdown
+SIDE_THREADS ?= 4
 # The second run takes power and IR around an estimator pass, which the EM check reads beside the peak window, with
 # that window's own power bound. The third compares release 1.4's RTL with release 2.0's synthesized netlist.
+# The three runs are independent and run side by side, the estimator window's and the comparison's on fewer cores.
 signoff: $(FINAL)/prx_chip.gds
 	@status=0; \
-	signoff run signoff/prx_chip.toml --out $(BUILD)/signoff/full -j $(THREADS) || status=1; \
 	signoff run signoff/prx_chip_est.toml --only bench,placement,power,ir,goals -D window=est \
-		--out $(BUILD)/signoff/est -j $(THREADS) || status=1; \
-	$(MAKE) release-1-4-rtl || status=1; \
+		--out $(BUILD)/signoff/est -j $(SIDE_THREADS) > $(BUILD)/signoff_est.log 2>&1 & est=$$!; \
+	$(MAKE) release-1-4-rtl THREADS=$(SIDE_THREADS) > $(BUILD)/signoff_release_1_4.log 2>&1 & compare=$$!; \
+	signoff run signoff/prx_chip.toml --out $(BUILD)/signoff/full -j $(THREADS) || status=1; \
+	wait $$est || status=1; tail -n 12 $(BUILD)/signoff_est.log; \
+	wait $$compare || status=1; tail -n 12 $(BUILD)/signoff_release_1_4.log; \
 	$(MAKE) power-breakdown || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) scan-hold || status=1; \
