@@ -410,7 +410,7 @@ their present margins, or the retirement of the release 1.4 revision stages.
        ungated.
      - the register-by-register comparison with release 1.4 on every chip
        and unit case, ``reset_afe`` among them
-     - open
+     - passed: lockstep 30 of 30 runs, 0 differences (r40's RTL, 76e277b)
    * - P2
      - The correlator's and interpolator's two-stage multipliers run on the
        ungated clock between sample edges. Gated on the sample strobe,
@@ -428,7 +428,8 @@ their present margins, or the retirement of the release 1.4 revision stages.
        reported after the tree and on the routed chip.
      - the register comparison through frame detection; the boundary skew
        report at CTS and after routing; setup at slow in sign-off
-     - open
+     - passed in r40: boundary skew -0.131 to +0.047 ns after the tree,
+       routed figures in ``runs/r40_gate_boundaries_*.csv``; setup +0.180 ns
    * - P3
      - An enable narrower than a register's load condition, in a case that
        the twelve locked chip runs do not reach, passes every check of
@@ -447,7 +448,10 @@ their present margins, or the retirement of the release 1.4 revision stages.
        the gating plan gives it.
      - the RTL comparison with release 1.4; the lockstep bench, and a
        mutant with a narrowed enable that it catches
-     - open
+     - passed with listed rows: the comparison is open on the estimator's
+       allowed registers and the undecided multiplier stages (r40); the
+       narrowed products gate is caught by 15 of 15 lockstep runs, while 11
+       of the 12 locked chip runs pass it
    * - P4
      - Most of the host input side is on ``host_clk`` (512 of its 618 clock
        sinks are input FIFO storage). A gate there adds its own delay (0.29
@@ -458,7 +462,7 @@ their present margins, or the retirement of the release 1.4 revision stages.
      - medium
      - ``host_clk`` and ``afe_clk`` registers stay ungated.
      - scan-in hold at fast and slow in the release 2.0 sign-off
-     - open
+     - passed in r40: +0.104 ns at fast, +0.528 ns at slow
 
 No review covered the slot timer with a missing or bouncing zero crossing,
 ``CORR_TAPS`` at 32 and 128 beyond cell count and latency, the logic inside

@@ -41,3 +41,5 @@ r37_base_rebuild,2026-12-23,688db5b6e6b2,make gds from an empty build folder at 
 r38_eco_trials,2026-12-23,fa739df66f2c,metal-only revision trials on r35 final (patch and route stages; trial 8 and 9 through final GDS and sign-off),0.140,0.000,0.014,0,0,1186004,64134,16 spares and 47 nets; trial 8 sign-off 28 passed and routing and DRC failed on 3 Metal2 spacings beside held nets patches; trial 9 with patches held: routing DRC LVS frozen antenna pass (top_layer tool row open)
 r39_revision_build,2026-12-23,fa739df66f2c,make revision from an empty build folder at 0d39e92 (release 1.3 base and the metal-only revision); record run; make signoff at cfffdc3,0.140,0.000,0.014,0,0,1186004,64052,SIGNOFF OPEN (routing top_layer tool row only) with frozen and equiv passed; cells added removed resized moved 0 0 0 0; 47 nets routed again on 16 spares; own checks 7 of 7 with masks (Metal1 to Metal5 and Via1 to Via4 changed; no base layer); base check OK; supply EM 66.3%; scan hold +0.029 ns
 r39_release_run,2026-12-23,fa739df66f2c,signoff --release of r39 final (same clone at f17a1f2),0.140,0.000,0.014,0,0,1186004,64052,SIGNOFF FAIL (routing top_layer tool row: release bars allow no open item); record 21 of 21; views read back within 0.00%; 70 pads match the table
+r40_gating_trials,2026-12-23,f16cca5,trials a and b on release 1.4 RTL through the tree; r40 through global route with power estimates,0.198,0.000,-0.294,0,,,,leaves of sg13g2_buf_4 took the estimated clock power from 26.6 to 13.5 mW; estimate at global route 73.8 and 62.1 mW
+r40_release_2_0_build,2026-12-23,f16cca5,make gds from an empty build folder (brought forward to the tree fixes) and make signoff at 76e277b,0.180,0.000,0.031,0,0,1155690,63234,SIGNOFF FAIL (crossings: one merged pointer bit unlisted; mended and passed alone) with routing tool row and record open; power 73.25 and 61.52 mW; own checks 6 of 6; scan hold +0.104 ns
