@@ -9,74 +9,70 @@ carrier, rotated by the conjugate of its channel estimate, to the host modem
 processor. The host configures it in-band on the same link. The chip is one
 flat level, `prx_chip`, with about 64,000 cells and nine single-port SRAMs.
 
-This is release 1.4, commit be4e637, a metal-only revision of release 1.3
-(commit a967bfc). Its base layers, every cell with the spares and the fill
-cells, are release 1.3's, rebuilt from committed files and held to release
-1.3's checksums. New wiring on 16 spare cells makes the chip report a packet
-that a link or datapath reset cuts during its last 32 words, which release
-1.3 took for a whole one (the Host link unit page, Resets). Run r39 built the
-layout at commit 0d39e92. Its record, with the contents, the verdicts, the
-changed masks and the checksums of the hand-off views, is *Release 1.4*
-among the run records. Release 1.3 (layout r35), release 1.2, commit 0378d62
-(r33), release 1.1, commit 3e8b106 (tag `v1.1` beside it where tags are
-fetched; a fresh clone holds none), and release 1.0, commit a238f09 (tag
-`v1.0`), have their own.
+Main holds release 2.0 in progress, an all-layer revision of release 1.4
+(commit be4e637) that lowers peak power. Release 1.4's power report showed
+the clock and the registers taking 63% of the FFT window's 107.7 mW, with
+registers clocked every cycle that load far less often and a clock tree of
+`sg13g2_buf_16` throughout. That report is the reason for the RTL changes
+that this release makes after the freeze: 40 new clock gates on `core_clk`
+by register group (Specification, Clock gating) and clock tree leaves of
+`sg13g2_buf_4`. Run r40 built it and drew 73.25 mW in the FFT window and
+61.52 mW in the estimator window, against the limits of 86.1 mW and 74.6 mW
+(*Release 2.0 build*). Release 2.0 is not released yet: its views, the
+release run and a `make signoff` from an empty build folder at one commit
+are still to run. Release 1.4 (layout r39) and its metal-only revision
+flow are built from their own commit, be4e637, and have their record,
+*Release 1.4*, as have releases 1.3 (r35), 1.2 (0378d62), 1.1 (3e8b106) and
+1.0 (a238f09).
 
-![Routed chip, run r39](doc/images/routed.png)
+![Routed chip, run r40](doc/images/routed.png)
 
 ## Targets and results
 
-Release 1.4 is not signed off, for the routing check's top-layer item alone,
-which the sign-off command cannot judge here. Run r39 built it: `make
-revision` in a clean clone of commit 0d39e92 from an empty build folder, which
-built the release 1.3 base from synthesis to GDS and then the revision, a
-record run of the sign-off figures, and `make signoff` on the same build
-folder at cfffdc3, which checked the base against release 1.3 and ran no flow
-stage, and printed `SIGNOFF OPEN prx_chip (not signed off): 30 passed; open: routing; not applicable: rebuilt, levels, faults`. `frozen` and `equiv` are among the passed
-checks. The one open item is the 'tool:' row for the bond pads' TopMetal2
-(see below). The release run of the sign-off command printed
-`SIGNOFF FAIL prx_chip (not signed off): 30 passed; failed: routing; not applicable: rebuilt, levels, faults`, because its bars allow no open item. The project's own
-checks all pass: reset states, scan shift, supply EM, clock insertion, trunk
-width, spare cells, masks and scan hold. The figures below come from r39
-(*Release 1.4 revision build*), and the report excerpts from
-*Report excerpts of r39 (commit cfffdc3)*.
+Release 2.0 is not signed off. Run r40 built it from a clean clone with an
+empty build folder on 8 threads, brought forward twice to fixes of the tree
+stage between stages, and `make signoff` at 76e277b printed `SIGNOFF FAIL
+prx_chip (not signed off): 27 passed; failed: crossings; open: routing,
+record; not applicable: frozen, rebuilt, levels, faults`. The crossing
+check named one synchronizer input that synthesis had merged with its Gray
+bit, and it passed alone once the entry was mended; the record was open
+because `runs/signoff.csv` still held release 1.4's figures, which it no
+longer does. The routing item is the 'tool:' row for the bond pads'
+TopMetal2 (see below). The own checks passed 6 of 6, and the scan hold
+report read +0.104 ns at fast. The figures below come from r40 unless
+another run is named.
 
-The revision changes only wires and vias (Specification, Release 1.4
-revision; Integration guide, Metal-only ECO). The base is synthesized from
-`rtl/` less `eco/release_1_4.patch`, the RTL change of this release, so that
-`rtl/` holds the fixed RTL. The RTL freeze allowed that change because the
-failing tests of r36 called for it.
-
-| Revision | Measured in r39 |
-|---|---|
-| Base against release 1.3 | database, DEF and netlists equal to release 1.3's byte for byte (`make base-check`); the GDS equal to the rebuild r37's on every layer (mask comparison) |
-| Cells added, removed, resized, moved | 0, 0, 0, 0 (sign-off `frozen` figures) |
-| Nets routed again | 47: 16 new, 9 tapped or driven anew, 3 clock leaves, 4 reset nets, 15 ties, every other net held; `frozen` holds every layer up to TopMetal2 |
-| Spares used | 16: 4 in each of clusters 31, 35 and 74, 1 in each of clusters 24, 28, 37 and 48 |
-| Masks to cut again | Metal1 to Metal5 and Via1 to Via4; no base layer differs (mask comparison) |
-| Truncation cases | 16 host link unit cases, chip run `reset_tail` on the RTL and in gate simulation of the final netlist |
+Release 2.0 must load every register in every cycle in which release 1.4
+loads it. The lockstep bench (`make lockstep`) runs both RTLs on all 12
+chip runs and every unit case and compares every register each core cycle:
+30 runs pass with 0 differences. The estimator's products and pass-10
+pipeline are the listed exception, registers that hold while their valid
+chain is empty and are read only under it. The sign-off command's RTL
+comparison of release 1.4's RTL with release 2.0's netlist (`make
+release-1-4-rtl`) stands open on those registers and on multiplier stages
+that it cannot decide, each row with its reason in `signoff/pending`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner with 5% OCV | 8.333 ns, setup slack >= 0 | +0.140 ns at sign-off in func and capture (estimator pass, `product_add` into `u_pass.y_re_d`), as in r35; the revision's new paths +0.743 ns before routing | r39 |
-| Hold, every mode and corner | >= 0 | +0.014 ns at the fast corner, every mode (`slot_snr` data pin), as in r35; the new paths +0.178 ns before routing | r39 |
-| Scan shift at 20 MHz | setup and hold >= 0 in shift | setup +18.421 ns; scan-in hold of each chain's first flop +0.029 ns at fast, +0.252 ns at slow | r39, `make scan-hold` |
-| Throughput, guard 246 | at most 6,100 cycles a symbol | 6,096 | chip bench `workload`, sign-off bench check |
-| Core clock insertion from the pad | at most 3.5 ns | 2.418 to 2.915 ns at slow with the sign-off extraction, the five new flops among the sinks | r39, own check |
-| Slew, capacitance, fanout | within the Liberty limits | met (the output pads' 10 pF board load is judged by their tables); at most 7 loads on each clock and reset net that the revision joined | r39 |
-| Clock slew at typical | at most 150 ps | 114.8 ps at worst | r39 |
-| Utilization, SRAMs counted | 53% | 53.1% at the floorplan, 63.1% after the tree and repair with the spares | r39 |
+| Peak power, FFT window | at most 86.1 mW (20% under release 1.4) | 73.25 mW (r39: 107.72 mW) | r40 sign-off goal |
+| Peak power, estimator window | at most 74.6 mW (15% under release 1.4) | 61.52 mW (r39: 87.81 mW) | r40 estimator window run, goal |
+| Core clock, slow corner with 5% OCV | 8.333 ns, setup slack >= 0 | +0.180 ns in func and capture | r40 |
+| Hold, every mode and corner | >= 0 | +0.031 ns at the fast corner | r40 |
+| Scan shift at 20 MHz | setup and hold >= 0 in shift | setup +19.058 ns; scan-in hold of each chain's first flop +0.104 ns at fast, +0.528 ns at slow | r40, `make scan-hold` |
+| Throughput, guard 246 | at most 6,100 cycles a symbol | 6,096 | chip bench `workload` |
+| Core clock insertion from the pad | at most 3.5 ns | at most 2.963 ns at slow with the sign-off extraction | r40, own check |
+| Clock slew at typical | at most 150 ps | 74.7 ps at worst | r40 |
+| Skew across each clock gate | reported | -0.131 to +0.047 ns after the tree, mean against neighbours; routed figures in `runs/` | r40, `make gate-skew` |
+| Utilization, SRAMs counted | 53% | 53% at the floorplan, 62.2% after the tree and repair with the spares | r40 |
 | Die | sized by the pad ring, at most 6,682,225 um2 | 2,585 um square | pad-order table |
-| Signal routing layers | Metal1 to Metal5 | no signal wire above Metal5 (TopMetal1 and TopMetal2 wire length 0 um) | r39 |
-| Power at the peak windows | reported | 107.7 mW in FFT passes 2 to 10, 87.8 mW around an estimator pass | r39 |
-| Static IR drop at peak power | at most 1.6% per rail | FFT window: VDD 0.41%, VSS 0.46%; estimator window: VDD 0.39%, VSS 0.46% | r39 |
-| Supply EM at 1.25 times peak | under 80% of half the LEF limit | met: at most 66.3% (VDD Metal1 via landing, FFT window); straps, via arrays, ring and pad connections lower | r39, own check |
-| Core clock trunk width | at least twice minimum | met: 34 of 34 segments at 0.4 um on Metal3 and Metal4 with 0.42 um to every other net | r39, own check |
-| DRC and LVS | clean | met: DRC with the density rules, and LVS, pass | r39 |
-| Metal-only revision | base layers unchanged | `frozen` 19 of 19 against the base; no base layer differs in the GDS | r39 sign-off, mask comparison |
-| Line and branch coverage | at least 90% | 98.9%, 96.6% | r39 sign-off |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | r39 sign-off |
-| Cells | 64,000 planned in the limits | 64,134 in the base's synthesis and 64,052 in the fixed RTL's, and 1,292 spares placed, 16 of them used | r39 |
+| Signal routing layers | Metal1 to Metal5 | no signal wire above Metal5 | r40 |
+| Static IR drop at peak power | at most 1.6% per rail | 0.32% in the FFT window | r40 |
+| Supply EM at 1.25 times peak | under 80% of half the LEF limit | met: at most 47.2% (Metal1 rail, FFT window) | r40, own check |
+| Core clock trunk width | at least twice minimum | met on every trunk segment | r40, own check |
+| DRC and LVS | clean | met: DRC with the density rules, and LVS, pass | r40 |
+| Line and branch coverage | at least 90% | 99.0%, 96.2% | r40 sign-off |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | r40 sign-off |
+| Cells | 64,000 planned in the limits | 63,234 synthesized, 7,699 registers | r40 |
 
 ## RTL freeze and known limits
 
@@ -96,22 +92,24 @@ These weaknesses are known and listed where they are tested:
   as a cut, although the host has sampled that word by then, and so is a
   reset during a register reply queued behind the packet. The host then drops
   a whole symbol, the safe side (the Interface document, Symbol packet).
-- The base's GDS repeats in its shapes but not in its bytes: r39 drew r37's
-  shapes, by the mask comparison, into a file of another checksum on the
-  same 8 threads. `make base-check` therefore holds the rebuilt database, DEF
-  and netlists to release 1.3's checksums and leaves the GDS to the mask
-  comparison.
-- The revision's five flops stay out of the scan chains, so stuck-at faults
-  of the new logic are not tested by scan. The `wr_empty` compare taps the
-  FIFO's next write pointer, and its path to `drain_seen[0]` had +0.743 ns
-  of setup before routing at the slow corner, the least of the new paths.
-- Spare cluster 36, nearest to the tracker after clusters 74 and 35, is left
-  out of the revision, because the router could not draw its ties again
-  beside the held nets (run r38). The chip bench runs `reset_tail` in place
-  of `reset_link`, which it contains, since the sign-off command takes at
-  most 12 bench runs.
-- One mutant survives that no input reaches, a lost reset on a register that
-  is rewritten before every read (the Verification document).
+- The estimator's products and pass-10 pipeline (667 registers) are loaded
+  every cycle in release 1.4 and only while their valid chain runs in
+  release 2.0. They differ from release 1.4 while idle, by design, and are
+  left out of the lockstep comparison; every register that reads them is
+  compared (Specification, Estimator products and pass-10 pipeline).
+- The output FIFO's 544 storage registers stay ungated (about 3 mW in each
+  window), because they sit in the FIFO module that the other two crossings
+  share.
+- In RTL simulation a gated register with an asynchronous reset to 1 takes
+  its reset only from a falling edge of its reset, so such registers keep
+  their hold multiplexers, and the registers unit keeps its gates open
+  during reset with the `running` register.
+- The chip bench runs `reset_tail` in place of `reset_link`, which it
+  contains, since the sign-off command takes at most 12 bench runs.
+- Three of the 20 control mutants survive in r40's sign-off (17 of 20, bar
+  14): the host write strobe held high in the registers unit's decode, a
+  synchronizer's first stage without reset, and the sample FIFO's full flag
+  held at 0. They have no better tests yet.
 - Sign-off power and IR run on two peak windows of the workload, inside FFT
   passes 2 to 10 and around an estimator pass (`make signoff` runs the second
   with `-D window=est`), and the EM script reads the currents of both.
@@ -148,13 +146,12 @@ The test command is `make ci`. It runs the unit testbenches, the sign-off
 command on the sources, the chip testbench, coverage and mutants, the flow
 through global placement with the floorplan and scan checks, the early
 constraint check on the placed database once its scan chains are stitched,
-and the self-tests of the project's own checks. `make signoff` builds every stage from a clean checkout to GDS, holds
-the rebuilt base to release 1.3's checksums (`make base-check`), builds the
-metal-only revision of release 1.4 on it (`make revision`: the fixed RTL's
-synthesis for the equivalence check, then `flow/eco_patch.tcl`,
-`flow/eco_route.tcl` and `flow/eco_final.tcl` and the revision's GDS) and
-runs the whole sign-off of the revision, power and IR over the second window, and the
-project's own checks and the scan hold report; it takes hours. Between
+and the self-tests of the project's own checks. `make signoff` builds every stage from a clean checkout to GDS and runs
+the whole sign-off, the estimator window's power and IR with its own power
+bound, the comparison with release 1.4's RTL, the power breakdown by group
+and unit, the project's own checks, the scan hold report and the skew
+across every clock gate; it takes hours. `make lockstep` runs the lockstep
+comparison with release 1.4, which CI runs too. Between
 global and detailed placement, the spare stage (`flow/spare.tcl`) places
 the spare clusters at free sites that it finds by query and writes their
 plan, which the spare check holds the final database to. At the end
