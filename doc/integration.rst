@@ -410,6 +410,9 @@ Known limits
   clock domain without synchronization.
 - The slot timer has not been reviewed for a missing or bouncing zero
   crossing, so ``zc_in`` must be clean.
-- One mutant of the verification survives, ``magnitude_useful`` of the
-  framer without its reset. No input reaches it, because the value is
-  overwritten before any output reads it (Verification, Mutants).
+- Three control mutants survive the chip bench in release 2.0: the write
+  strobe held high in the decode of ``erasure_enable``, the correlator's
+  acknowledge synchronizer with its first stage not reset, and the sample
+  FIFO's full flag held at 0. No run of the chip bench reaches a state that
+  shows them, and the unit benches catch each one (Verification, Control
+  mutants behind gates and resets).

@@ -439,7 +439,12 @@ The sign-off's mutants check draws 30 mutants over all modules and 20 more in
 control logic, and a mutant is caught when a bench run fails. With 32 taps,
 before the burst in ``tone_map``, the ``zc_in`` edge in ``reset_pin`` and the
 weak frame with every carrier active in ``offset`` were added, it caught 27 of
-30 and 18 of 20. It now catches 29 of 30 and 20 of 20 (r39, on the fixed RTL).
+30 and 18 of 20. Release 1.4 caught 29 of 30 and 20 of 20 (r39). Release 2.0
+catches 30 of 30 and 17 of 20 (r41), against the bars of 26 and 14. The draw
+follows each expression's text, and the new gates and enables moved the
+control draw onto three mutants that the locked chip bench cannot show (see
+*Control mutants behind gates and resets* below). The table gives the
+mutants of release 1.4's draws that needed a new run or survived.
 
 .. list-table::
    :header-rows: 1
@@ -472,6 +477,55 @@ sample. ``hit_count`` has no reset and is restarted at the first useful sample
 of every symbol (``magnitude_first``), while the reset abandons the symbol in
 progress and clears ``count_last``. The extra count is therefore overwritten
 before ``sym_info.impulse`` reads it, and no output can show the mutant.
+
+Control mutants behind gates and resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three control mutants of release 2.0 survive the chip bench, because no run
+of the locked bench reaches a state in which they differ. The unit benches
+have a test for each, and ``tests/unit/control_mutants/run.sh`` builds the
+register bench and the crossing bench (``tests/unit/frontend/crossings.sh``)
+on a clean copy of the RTL and on one copy for each mutant. It fails unless
+the clean copy passes both and every mutant fails one, and a bench that
+cannot be built or gives no verdict counts as an error, never as a catch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Mutant
+     - Why the chip bench misses it
+     - Test that catches it
+   * - Write strobe held at 1 in the decode of ``erasure_enable``
+     - Outside a write, the configuration gate opens only at the first edge
+       after reset, when the decoder's address is 0, or with ``scan_en``
+       high
+     - Register bench, strobe low: reset is released with each of the 256
+       addresses on the bus, then every address is driven with the strobe low,
+       gates closed and with ``scan_en`` high, and no register may change
+       (``CONTROL reads 0008 after rst_n``)
+   * - First stage of the correlator's ``u_ack_sync`` never reset
+     - ``rst_n`` clears the AFE's acknowledge at the same moment as
+       ``por_n``, so the first stage samples only 0 during reset
+     - Crossing bench, ``handshake``: every acknowledge, one held high through
+       the release of ``por_n`` among them, loads ``gain_acked`` at exactly the
+       third core edge. ``sync`` checks the module alone.
+   * - ``wr_full`` of the sample FIFO stuck at 0
+     - The correlator reads faster than the AFE writes, so the FIFO never
+       fills while the core clock runs
+     - Crossing bench, ``sample_fifo``: with the reader held and later the
+       core clock stopped, full rises at exactly 16 words, later samples are
+       lost, and the 16 stored words come out in order
+       (``wr_full is 0 with 16 words held``)
+
+The script confines the second mutant to the correlator's instance with a
+copy of the synchronizer module, and the third to the FIFO with 13-bit words
+and 16 entries, which is the sample FIFO. A fourth copy leaves every
+synchronizer's first stage without reset, and ``sync`` catches it. The first
+two tests set up states that a user does not create in normal operation
+(``scan_en`` high while the bus carries an address, an acknowledge held high
+through reset), and they check rules of the Registers and Front end unit
+pages, not the chip's outputs.
 
 Truncation tracker
 ~~~~~~~~~~~~~~~~~~

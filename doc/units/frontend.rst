@@ -650,6 +650,15 @@ somewhere other than ``build/unit_front``. The runs are:
   copies in the build folder.
 - Two runs on corrupted vectors and the datapath reset run on a build whose
   handshake is reset by the datapath reset, which must all fail.
+- ``tb_crossings`` (``crossings.sh``, which takes ``RTL_DIR`` and
+  ``BUILD_DIR``) with three runs. ``sync`` requires ``q`` to stay 0 at the
+  first edge after a reset with ``d`` held at 1. ``sample_fifo`` writes
+  through the AFE capture into the sample FIFO at its chip sizes (13 bits,
+  16 words) with the reader held and later with the core clock stopped: full
+  must rise at exactly 16 words, later samples are lost, and the stored
+  words come out in order. ``handshake`` requires every acknowledge, one held
+  high through the release of ``por_n`` among them, to load ``gain_acked``
+  at exactly the third core edge.
 
 ``tb_interpolator`` and ``tb_frontend_chain`` also count the rising edges
 of every clock gate's output in each phase of the run (reset, stream and

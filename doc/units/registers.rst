@@ -220,3 +220,9 @@ low and requires 50 edges on each gate. The plusarg
 ``+gate_miscount=<gate>`` adds one to every expected count of the named gate
 (for example ``u_config_gate``), and the run must then fail. The host link
 testbench counts the same gates in each of its phases.
+
+A register may load only on its own strobe or event. The testbench releases
+``rst_n`` with each of the 256 addresses on the write bus and the strobe low,
+then drives every address with the strobe low, first with the gates closed
+and then with ``scan_en`` high, and requires every register and
+configuration output to keep its value.

@@ -169,5 +169,18 @@ echo "== datapath reset with the handshake in its domain"
 "$build/obj_chain_handshake/Vtb_frontend_chain" +case=$cases/frontend_dp_reset +test=dp_reset > "$build/chain_dp_reset_bad.log" 2>&1
 judge "chain, dp_reset with the handshake on the datapath reset must fail" "$build/chain_dp_reset_bad.log" FAIL
 
+# Run the clock crossing checks, which keep their own tally
+echo "== crossings"
+BUILD_DIR="$build" bash "$bench/crossings.sh" > "$build/crossings.log" 2>&1
+grep -E '^(ok|FAIL)' "$build/crossings.log"
+tally=$(grep '^crossings: [0-9]* passed' "$build/crossings.log")
+if [[ $tally == *", 0 failed" ]]; then
+    echo "ok   $tally"
+    passed=$((passed + 1))
+else
+    echo "FAIL ${tally:-crossings gave no tally, see $build/crossings.log}"
+    failed=$((failed + 1))
+fi
+
 echo "frontend: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

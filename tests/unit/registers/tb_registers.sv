@@ -189,6 +189,100 @@ module tb_registers;
         gate_opens = '{default: 0};
     endtask
 
+    // Register values by address and the configuration outputs they drive
+    localparam int REGISTERS = 23;
+
+    string       register_names [REGISTERS] = '{"ID", "CONTROL", "SOFT_RESET", "GAIN", "THRESHOLD", "AGC_HIGH",
+                                                "AGC_LOW", "FRAME", "GUARD", "DC_SHIFT", "IMPULSE_LEVEL",
+                                                "IMPULSE_COUNT", "OFFSET_GAIN", "IRQ_ENABLE", "IRQ_STATUS",
+                                                "ROTATE_SHIFT", "TRUNC_COUNT", "DROP_COUNT", "FRAME_COUNT",
+                                                "MAINS_PERIOD", "STEP_DELTA", "STATUS", "SNR_CLEAR"};
+    logic [15:0] reset_values [REGISTERS] = '{16'h5052, 16'h0000, 16'h0000, 16'h0010, 16'h0080, 16'h2000,
+                                              16'h0200, 16'h0208, 16'h0108, 16'h000A, 16'h07FF, 16'h0010,
+                                              16'h00E1, 16'h0000, 16'h0000, 16'h0004, 16'h0000, 16'h0000,
+                                              16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000};
+    logic [7:0]  writable [13] = '{8'h01, 8'h03, 8'h04, 8'h05, 8'h06, 8'h07, 8'h08, 8'h09, 8'h0A, 8'h0B, 8'h0C,
+                                   8'h0D, 8'h0F};
+    logic [15:0] expected_values [REGISTERS];
+    logic [15:0] read_values [REGISTERS];
+    logic [106:0] configuration;
+    logic [106:0] expected_configuration;
+    bit          strobe_low = 1'b0;
+    int          strobe_errors = 0;
+
+    assign configuration = {rx_enable, agc_enable, offset_enable, erasure_enable, manual_gain, threshold, agc_high,
+                            agc_low, symbols_per_frame, training_log2, guard_len, dc_shift, impulse_level,
+                            impulse_count, kick_shift, integral_shift, rotate_shift};
+
+    // Flag any soft reset or SNR clear started without a write
+    always @(posedge clk) begin
+        if (strobe_low && rst_n && (soft_afe || soft_host || soft_core || snr_clear_start)) begin
+            errors++;
+            strobe_errors++;
+            $display("FAIL: soft reset %b or SNR clear %b started with wr_en low", {soft_core, soft_host, soft_afe},
+                     snr_clear_start);
+        end
+    end
+
+    // Read every register back, one read a cycle
+    task automatic read_registers();
+        for (int address = 0; address < REGISTERS; address++) begin
+            rd_en = 1'b1;
+            rd_addr = 8'(address);
+            @(posedge clk);
+            #1000;
+            read_values[address] = reply_data;
+        end
+        rd_en = 1'b0;
+        rd_addr = '0;
+    endtask
+
+    // Compare the registers read back and the configuration outputs with expected_values
+    task automatic check_registers(input string where);
+        expected_configuration = {expected_values[1][0], expected_values[1][1], expected_values[1][2],
+                                  expected_values[1][3], expected_values[3][4:0], expected_values[4][7:0],
+                                  expected_values[5], expected_values[6], expected_values[7][7:0],
+                                  expected_values[7][9:8], expected_values[8][9:0], expected_values[9][3:0],
+                                  expected_values[10][11:0], expected_values[11][9:0], expected_values[12][3:0],
+                                  expected_values[12][7:4], expected_values[15][3:0]};
+        read_registers();
+        for (int address = 0; address < REGISTERS; address++) begin
+            if (read_values[address] !== expected_values[address]) begin
+                errors++;
+                strobe_errors++;
+                if (strobe_errors <= 20) begin
+                    $display("FAIL: %s reads %04h %s, expected %04h", register_names[address], read_values[address],
+                             where, expected_values[address]);
+                end
+            end
+        end
+        if (configuration !== expected_configuration) begin
+            errors++;
+            strobe_errors++;
+            if (strobe_errors <= 20) begin
+                $display("FAIL: configuration outputs %027h %s, expected %027h", configuration, where,
+                         expected_configuration);
+            end
+        end
+    endtask
+
+    // Show every address with three data words for one cycle each, wr_en low
+    task automatic sweep_bus();
+        for (int address = 0; address < 256; address++) begin
+            for (int pattern = 0; pattern < 3; pattern++) begin
+                wr_addr = 8'(address);
+                case (pattern)
+                    0: wr_data = 16'hFFFF;
+                    1: wr_data = 16'h0000;
+                    default: wr_data = address < REGISTERS ? ~expected_values[address] : 16'h5AA5;
+                endcase
+                @(posedge clk);
+                #1000;
+            end
+        end
+        {wr_addr, wr_data} = '0;
+    endtask
+
     // Watchdog
     initial begin
         #5ms;
@@ -246,6 +340,63 @@ module tb_registers;
         repeat (4) @(posedge clk);
         for (int gate = 0; gate < GATES; gate++) gate_opens[gate] += SCAN_CYCLES;
         check_gates($sformatf("with scan_en high for %0d cycles", SCAN_CYCLES));
+
+        // Release rst_n with a write on the bus but wr_en low, which must leave every register at its reset value
+        // The first edge after the release opens every gate, so a register that ignores wr_en loads there.
+        $display("strobe low: rst_n released with a write on the bus");
+        {wr_en, wr_addr, wr_data, rd_en, rd_addr, truncated, rx_drop, reply_drop, frame_detected, snr_clear_busy,
+         frame_active, fft_busy, est_busy, slot, mains_period, mains_valid, step_delta} = '0;
+        #1000;
+        strobe_low = 1'b1;
+        expected_values = reset_values;
+        for (int address = 0; address < 256; address++) begin
+            for (int pattern = 0; pattern < 2; pattern++) begin
+                wr_addr = 8'(address);
+                wr_data = pattern == 0 ? 16'hFFFF : 16'h0000;
+                rst_n = 1'b0;
+                repeat (2) @(posedge clk);
+                #1000;
+                rst_n = 1'b1;
+                repeat (3) @(posedge clk);
+                #1000;
+                check_registers($sformatf("after rst_n with %02h, %04h on the bus", address, wr_data));
+            end
+        end
+        {wr_addr, wr_data} = '0;
+        check_gates("after the reset releases with wr_en low");
+
+        // Write a value other than the reset value into every writable register
+        $display("strobe low: bus sweep with the gates closed");
+        strobe_low = 1'b0;
+        foreach (writable[index]) begin
+            {wr_en, wr_addr, wr_data} = {1'b1, writable[index], ~reset_values[writable[index]]};
+            @(posedge clk);
+            #1000;
+        end
+        {wr_en, wr_addr, wr_data} = '0;
+        strobe_low = 1'b1;
+        read_registers();
+        expected_values = read_values;
+        foreach (writable[index]) begin
+            if (expected_values[writable[index]] === reset_values[writable[index]]) begin
+                errors++;
+                $display("FAIL: %s kept its reset value through a write", register_names[writable[index]]);
+            end
+        end
+
+        // Sweep the bus with wr_en low, first as in operation and then with every gate held open by scan_en
+        sweep_bus();
+        check_registers("after the bus sweep with wr_en low");
+        check_gates("after the bus sweep with wr_en low");
+        $display("strobe low: bus sweep with scan_en high");
+        scan_en = 1'b1;
+        sweep_bus();
+        scan_en = 1'b0;
+        for (int gate = 0; gate < GATES; gate++) gate_opens[gate] += 256 * 3;
+        check_registers("after the bus sweep with wr_en low and scan_en high");
+        check_gates("after the bus sweep with scan_en high");
+        strobe_low = 1'b0;
+        $display("tb_registers: %0d strobe low checks failed", strobe_errors);
 
         $display("tb_registers: %0d gate edge checks failed", gate_errors);
         $display("tb_registers: %0d cycles, %0d soft reset pulses", cycles, pulses);
