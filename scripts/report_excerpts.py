@@ -167,10 +167,16 @@ def printed_verdicts(lines):
         match = re.match(r"^signoff \S+: .* logs in (\S+)\s*$", line)
         if match:
             folder = match[1]
-        elif line.startswith("SIGNOFF ") and folder is not None:
+        elif line.startswith("SIGNOFF "):
             found.append((folder, line.strip()))
             folder = None
     return found
+
+
+# A verdict printed by a tail of its run's own log comes without the folder line, so its run's name places it
+def printed_name(line):
+    match = re.match(r"^SIGNOFF \S+ (\S+) ", line)
+    return match[1] if match else None
 
 
 def same_folder(printed, folder):
@@ -209,7 +215,9 @@ def verdicts(run):
                          ", ".join(counts), figures))
 
             # Pick the printed verdict line of this run, when the log holds one
-            lines = [line for folder, line in printed_verdicts(run.log_lines()) if same_folder(folder, run.folders[which])]
+            lines = [line for folder, line in printed_verdicts(run.log_lines())
+                     if (folder is not None and same_folder(folder, run.folders[which]))
+                     or (folder is None and printed_name(line) == data.get("name"))]
             if lines:
                 word = lines[-1].split()[1]
                 if word != data["verdict"]:
