@@ -11,7 +11,7 @@ and to test it. The pins, packets and registers are described in the
 Interface document, and the design and its margins in the Specification.
 
 Every figure below names the layout run that produced it. The views of this
-release (release 1.3) come from run r35, whose sign-off is open only on the
+release (release 2.0) come from run r41, whose sign-off is open only on the
 sign-off command's own fault (see Known limits).
 
 Hand-off views
@@ -60,7 +60,7 @@ each mode at the slow and fast corners in OpenSTA, with recovery, removal and
 clock-gating checks on and on-chip variation, as the sign-off does. The worst
 setup and hold slack of each must be within 2% of the sign-off reports, and
 a missing view, a view that does not read or a larger difference fails the
-target. For r35 every slack matched the sign-off to the fourth decimal of a
+target. For r41 every slack matched the sign-off to the fourth decimal of a
 nanosecond.
 
 The timing, IR and EM reports of the sign-off run are delivered beside the
@@ -87,15 +87,16 @@ Supplies
      - 3.3 V
      - 3.0 V to 3.6 V
 
-Peak power in r35 was 107.7 mW, taken over FFT passes 2 to 10, where the four
+Peak power in r41 was 73.3 mW, taken over FFT passes 2 to 10, where the four
 working-set SRAMs and the butterfly are busy every cycle. At 1.2 V that is
-89.7 mA, and at the 1.25 times peak that the supply grid is designed for it is
-112.2 mA. Shared evenly, each of the six ``VDD`` pads would carry 18.7 mA and
+61.0 mA, and at the 1.25 times peak that the supply grid is designed for it is
+76.3 mA. Shared evenly, each of the six ``VDD`` pads would carry 12.7 mA and
 each of the six ``VSS`` pads return the same. The pads do not share evenly.
-In the sign-off IR solution of r35 the east ``VSS`` pad's
-connection carried 18.3 mA at peak and the east ``VDD`` pad's 14.9 mA, so the
-east ``VSS`` pad returns 22.9 mA at 1.25 times peak. Size the package and
-board path of every core supply pad for at least that current.
+In the sign-off IR solution of r41 the east ``VSS`` pad's connection carried
+11.7 mA at peak and the east ``VDD`` pad's 9.6 mA, so the east ``VSS`` pad
+returns 14.7 mA at 1.25 times peak. Size the package and board path of every
+core supply pad for at least that current. A board that must also take
+release 1.4 needs that release's 22.9 mA (r35, 107.7 mW).
 
 The slow corner assumes 1.08 V at the core supply pads, and the whole static
 drop budget (2% per rail at 1.25 times peak power) is used inside the die.
@@ -135,7 +136,7 @@ its setup must fit them.
      - output delay 0 ns, 16 ns
      - 10 pF
 
-The r35 Liberty models give the chip's side at the pads, as
+The r41 Liberty models give the chip's side at the pads, as
 ``make views-check`` times them in OpenSTA with ideal edges at the pads.
 Setup and hold are the worst over the bits of each group and include the
 model's clock tree path, and clock to output is at 10 pF.
@@ -150,23 +151,23 @@ model's clock tree path, and clock to output is at 10 pF.
      - Chip's share (ns)
    * - ``host_din*``
      - setup, hold to ``host_clk``
-     - 3.36, -2.10
-     - 1.29, -0.87
+     - 4.38, -2.11
+     - 1.74, -0.87
      - 14, 0
    * - ``host_dout*``
      - ``host_clk`` to output
-     - 5.74
-     - 2.32
+     - 5.62
+     - 2.27
      - 14
    * - ``afe_data*``
      - setup, hold to ``afe_clk``
-     - 3.77, -1.87
-     - 1.48, -0.76
+     - 3.94, -1.81
+     - 1.55, -0.75
      - 22, 2
    * - ``afe_gain*``
      - ``afe_clk`` to output
-     - 6.35
-     - 2.57
+     - 6.30
+     - 2.55
      - 24
 
 ``core_clk`` runs at 120 MHz from its own oscillator and must stay above 4.7
@@ -200,7 +201,7 @@ The chains shift in from the ``afe_data[11:0]`` and ``host_din[3:0]`` pads
 and out through a multiplexer in front of each ``host_dout`` pad, which
 ``scan_en`` selects.
 
-.. list-table:: Scan chains of r35, the release layout
+.. list-table:: Scan chains of r41, the release layout
    :header-rows: 1
 
    * - Chains
@@ -208,30 +209,25 @@ and out through a multiplexer in front of each ``host_dout`` pad, which
      - Scan-in pad
      - Scan-out pad
      - Flops each
-   * - 0 to 9
+   * - 0 to 10
      - ``core_clk``
-     - ``afe_data[1]`` to ``afe_data[10]``
-     - ``host_dout[0]`` to ``host_dout[9]``
-     - 481, except 482 in chain 6
-   * - 10
-     - ``core_clk``
-     - ``afe_data[11]``
-     - ``host_dout[11]``
-     - 481
+     - ``afe_data[1]`` to ``afe_data[11]``
+     - ``host_dout[0]`` to ``host_dout[10]``
+     - 485, except 484 in chains 0, 3, 7 and 10
    * - 11 and 12
      - ``core_clk``
      - ``host_din[1]`` and ``host_din[2]``
      - ``host_dout[12]`` and ``host_dout[13]``
-     - 481
+     - 485
    * - 13
      - ``core_clk``
      - ``host_din[3]``
      - ``host_dout[15]``
-     - 482
+     - 485
    * - 14
      - ``afe_clk``
      - ``afe_data[0]``
-     - ``host_dout[10]``
+     - ``host_dout[11]``
      - 295
    * - 15
      - ``host_clk``
@@ -239,7 +235,7 @@ and out through a multiplexer in front of each ``host_dout`` pad, which
      - ``host_dout[14]``
      - 618
 
-The chain lengths and pads come from the stitching report of r35
+The chain lengths and pads come from the stitching report of r41
 (``5_1_stitch_chains.txt`` in the build's reports) and change with each
 layout, so take them from the release that you test.
 
@@ -282,7 +278,7 @@ Pad order
 The pad order below is generated from the project's pad table, and
 ``make check-pad-order`` compares it with the bond pad labels and pad cells of
 the delivered GDS. That check fails on any pad in another place or on another
-cell, and its self-test shows that it catches two swapped pads. The r35 GDS
+cell, and its self-test shows that it catches two swapped pads. The r41 GDS
 matches the table at all 70 pads.
 
 .. include:: pad_order.rst
@@ -380,19 +376,19 @@ An ECO on this base must hold the following.
   an ungated branch unless it belongs to the gate's group.
 
 Whether the router can reach the spares' outputs on this base was tried on
-r35's final database with ``make spare-access``, which reads the database
+r41's final database with ``make spare-access``, which reads the database
 into memory and never writes it back. The trial joined each of the 988
 outputs of the spares (every spare but the ties) to an input of the next spare
 of its cluster, taken off its tie net, and routed the 988 new nets and the 304
 tie nets again with the fill cells in place. The router reached all 988
-outputs and their inputs and ended with 0 violations, in 11 minutes on 6
-threads. The GDS metal fill was not part of the trial, because it is drawn
+outputs and their inputs and ended with 0 violations, in about 12 minutes on
+6 threads (r35 gave the same result on release 1.3's layout). The GDS metal fill was not part of the trial, because it is drawn
 after the final database and is drawn again after an ECO.
 
 Known limits
 ------------
 
-- The sign-off of r35 is open on one item, the sign-off command's check of
+- The sign-off of r41 is open on one item, the sign-off command's check of
   the top routing layer, which names the bond pads' own TopMetal2
   connections. The row stands in ``signoff/pending`` with its cause. The
   ``core_clk`` trunk is at twice minimum width on every segment (release 1.1

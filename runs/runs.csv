@@ -43,3 +43,4 @@ r39_revision_build,2026-12-23,fa739df66f2c,make revision from an empty build fol
 r39_release_run,2026-12-23,fa739df66f2c,signoff --release of r39 final (same clone at f17a1f2),0.140,0.000,0.014,0,0,1186004,64052,SIGNOFF FAIL (routing top_layer tool row: release bars allow no open item); record 21 of 21; views read back within 0.00%; 70 pads match the table
 r40_gating_trials,2026-12-23,f16cca5,trials a and b on release 1.4 RTL through the tree; r40 through global route with power estimates,0.198,0.000,-0.294,0,,,,leaves of sg13g2_buf_4 took the estimated clock power from 26.6 to 13.5 mW; estimate at global route 73.8 and 62.1 mW
 r40_release_2_0_build,2026-12-23,f16cca5,make gds from an empty build folder (brought forward to the tree fixes) and make signoff at 76e277b,0.180,0.000,0.031,0,0,1155690,63234,SIGNOFF FAIL (crossings: one merged pointer bit unlisted; mended and passed alone) with routing tool row and record open; power 73.25 and 61.52 mW; own checks 6 of 6; scan hold +0.104 ns
+r41_release_2_0,2026-12-23,62facd7,make signoff from an empty build folder at one commit; release run; views,0.180,0.000,0.031,0,0,1155690,63234,SIGNOFF OPEN (routing tool row only) with lock passed; release run FAIL on the same row; power 73.25 and 61.52 mW; own checks 6 of 6; scan hold +0.104 ns; repeats r40 exactly

@@ -9,38 +9,36 @@ carrier, rotated by the conjugate of its channel estimate, to the host modem
 processor. The host configures it in-band on the same link. The chip is one
 flat level, `prx_chip`, with about 64,000 cells and nine single-port SRAMs.
 
-Main holds release 2.0 in progress, an all-layer revision of release 1.4
-(commit be4e637) that lowers peak power. Release 1.4's power report showed
-the clock and the registers taking 63% of the FFT window's 107.7 mW, with
-registers clocked every cycle that load far less often and a clock tree of
+Main holds release 2.0, an all-layer revision of release 1.4 (commit
+be4e637) that lowers peak power. Release 1.4's power report showed the clock
+and the registers taking 63% of the FFT window's 107.7 mW, with registers
+clocked every cycle that load far less often and a clock tree of
 `sg13g2_buf_16` throughout. That report is the reason for the RTL changes
 that this release makes after the freeze: 40 new clock gates on `core_clk`
 by register group (Specification, Clock gating) and clock tree leaves of
-`sg13g2_buf_4`. Run r40 built it and drew 73.25 mW in the FFT window and
+`sg13g2_buf_4`. Run r41 built release 2.0 from a clean checkout of commit
+62facd7 with an empty build folder and drew 73.25 mW in the FFT window and
 61.52 mW in the estimator window, against the limits of 86.1 mW and 74.6 mW
-(*Release 2.0 build*). Release 2.0 is not released yet: its views, the
-release run and a `make signoff` from an empty build folder at one commit
-are still to run. Release 1.4 (layout r39) and its metal-only revision
-flow are built from their own commit, be4e637, and have their record,
-*Release 1.4*, as have releases 1.3 (r35), 1.2 (0378d62), 1.1 (3e8b106) and
-1.0 (a238f09).
+(*Release 2.0*, with *Report excerpts of r41 (commit 62facd7)*). Release
+1.4 (layout r39) and its metal-only revision flow are built from their own
+commit, be4e637, and have their record, *Release 1.4*, as have releases 1.3
+(r35), 1.2 (0378d62), 1.1 (3e8b106) and 1.0 (a238f09).
 
-![Routed chip, run r40](doc/images/routed.png)
+![Routed chip, run r41](doc/images/routed.png)
 
 ## Targets and results
 
-Release 2.0 is not signed off. Run r40 built it from a clean clone with an
-empty build folder on 8 threads, brought forward twice to fixes of the tree
-stage between stages, and `make signoff` at 76e277b printed `SIGNOFF FAIL
-prx_chip (not signed off): 27 passed; failed: crossings; open: routing,
-record; not applicable: frozen, rebuilt, levels, faults`. The crossing
-check named one synchronizer input that synthesis had merged with its Gray
-bit, and it passed alone once the entry was mended; the record was open
-because `runs/signoff.csv` still held release 1.4's figures, which it no
-longer does. The routing item is the 'tool:' row for the bond pads'
-TopMetal2 (see below). The own checks passed 6 of 6, and the scan hold
-report read +0.104 ns at fast. The figures below come from r40 unless
-another run is named.
+Release 2.0 is signed off but for one row of `signoff/pending`, the
+routing check's 'tool:' row for the bond pads' TopMetal2 (see below). Run
+r41's `make signoff`, from a clean checkout of 62facd7 with an empty build
+folder on 8 threads (1 h 57 min), printed `SIGNOFF OPEN prx_chip (not
+signed off): 29 passed; open: routing; not applicable: frozen, rebuilt,
+levels, faults`, with `lock` among the passed checks. The estimator
+window's run passed its power goal, the own checks passed 6 of 6, and the
+scan hold report read +0.104 ns at fast. The release run (`--release`)
+printed `SIGNOFF FAIL prx_chip (not signed off): 29 passed; failed:
+routing`, since the release bars allow no open row. The figures below come
+from r41, which repeated r40's layout and figures exactly.
 
 Release 2.0 must load every register in every cycle in which release 1.4
 loads it. The lockstep bench (`make lockstep`) runs both RTLs on all 12
@@ -54,25 +52,25 @@ that it cannot decide, each row with its reason in `signoff/pending`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Peak power, FFT window | at most 86.1 mW (20% under release 1.4) | 73.25 mW (r39: 107.72 mW) | r40 sign-off goal |
-| Peak power, estimator window | at most 74.6 mW (15% under release 1.4) | 61.52 mW (r39: 87.81 mW) | r40 estimator window run, goal |
-| Core clock, slow corner with 5% OCV | 8.333 ns, setup slack >= 0 | +0.180 ns in func and capture | r40 |
-| Hold, every mode and corner | >= 0 | +0.031 ns at the fast corner | r40 |
-| Scan shift at 20 MHz | setup and hold >= 0 in shift | setup +19.058 ns; scan-in hold of each chain's first flop +0.104 ns at fast, +0.528 ns at slow | r40, `make scan-hold` |
+| Peak power, FFT window | at most 86.1 mW (20% under release 1.4) | 73.25 mW (r39: 107.72 mW) | r41 sign-off goal |
+| Peak power, estimator window | at most 74.6 mW (15% under release 1.4) | 61.52 mW (r39: 87.81 mW) | r41 estimator window run, goal |
+| Core clock, slow corner with 5% OCV | 8.333 ns, setup slack >= 0 | +0.180 ns in func and capture | r41 |
+| Hold, every mode and corner | >= 0 | +0.031 ns at the fast corner | r41 |
+| Scan shift at 20 MHz | setup and hold >= 0 in shift | setup +19.058 ns; scan-in hold of each chain's first flop +0.104 ns at fast, +0.528 ns at slow | r41, `make scan-hold` |
 | Throughput, guard 246 | at most 6,100 cycles a symbol | 6,096 | chip bench `workload` |
-| Core clock insertion from the pad | at most 3.5 ns | at most 2.963 ns at slow with the sign-off extraction | r40, own check |
-| Clock slew at typical | at most 150 ps | 74.7 ps at worst | r40 |
-| Skew across each clock gate | reported | -0.131 to +0.047 ns after the tree, mean against neighbours; routed figures in `runs/` | r40, `make gate-skew` |
-| Utilization, SRAMs counted | 53% | 53% at the floorplan, 62.2% after the tree and repair with the spares | r40 |
+| Core clock insertion from the pad | at most 3.5 ns | at most 2.963 ns at slow with the sign-off extraction | r41, own check |
+| Clock slew at typical | at most 150 ps | 74.7 ps at worst | r41 |
+| Skew across each clock gate | reported | -0.131 to +0.047 ns after the tree, -0.465 to +0.217 ns routed at slow, mean against neighbours | r41, `make gate-skew` |
+| Utilization, SRAMs counted | 53% | 53% at the floorplan, 62.2% after the tree and repair with the spares | r41 |
 | Die | sized by the pad ring, at most 6,682,225 um2 | 2,585 um square | pad-order table |
-| Signal routing layers | Metal1 to Metal5 | no signal wire above Metal5 | r40 |
-| Static IR drop at peak power | at most 1.6% per rail | 0.32% in the FFT window | r40 |
-| Supply EM at 1.25 times peak | under 80% of half the LEF limit | met: at most 47.2% (Metal1 rail, FFT window) | r40, own check |
-| Core clock trunk width | at least twice minimum | met on every trunk segment | r40, own check |
-| DRC and LVS | clean | met: DRC with the density rules, and LVS, pass | r40 |
-| Line and branch coverage | at least 90% | 99.0%, 96.2% | r40 sign-off |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | r40 sign-off |
-| Cells | 64,000 planned in the limits | 63,234 synthesized, 7,699 registers | r40 |
+| Signal routing layers | Metal1 to Metal5 | no signal wire above Metal5 | r41 |
+| Static IR drop at peak power | at most 1.6% per rail | 0.32% in the FFT window | r41 |
+| Supply EM at 1.25 times peak | under 80% of half the LEF limit | met: at most 47.2% (Metal1 rail, FFT window) | r41, own check |
+| Core clock trunk width | at least twice minimum | met on every trunk segment | r41, own check |
+| DRC and LVS | clean | met: DRC with the density rules, and LVS, pass | r41 |
+| Line and branch coverage | at least 90% | 99.0%, 96.2% | r41 sign-off |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | r41 sign-off |
+| Cells | 64,000 planned in the limits | 63,234 synthesized, 7,699 registers | r41 |
 
 ## RTL freeze and known limits
 
@@ -106,10 +104,13 @@ These weaknesses are known and listed where they are tested:
   during reset with the `running` register.
 - The chip bench runs `reset_tail` in place of `reset_link`, which it
   contains, since the sign-off command takes at most 12 bench runs.
-- Three of the 20 control mutants survive in r40's sign-off (17 of 20, bar
-  14): the host write strobe held high in the registers unit's decode, a
-  synchronizer's first stage without reset, and the sample FIFO's full flag
-  held at 0. They have no better tests yet.
+- Three of the 20 control mutants survive in r41's sign-off (17 of 20, bar
+  14): the host write strobe held high in the registers unit's decode, the
+  correlator's acknowledge synchronizer with its first stage not reset, and
+  the sample FIFO's full flag held at 0. No run of the locked chip bench
+  reaches a state that shows them. Unit tests catch all three
+  (`tests/unit/control_mutants/run.sh`, run by `make ci-units`; the
+  Verification document, Control mutants behind gates and resets).
 - Sign-off power and IR run on two peak windows of the workload, inside FFT
   passes 2 to 10 and around an estimator pass (`make signoff` runs the second
   with `-D window=est`), and the EM script reads the currents of both.
@@ -132,10 +133,14 @@ These weaknesses are known and listed where they are tested:
 - The trunk's routing obstruction strips stand only from the trunk stage to
   the final stage, which takes them out. A metal ECO on the final database
   must put them back, as the Integration guide's *Metal-only ECO* says.
-- Hold at the fast corner is +0.014 ns, into a data pin of `slot_snr`, whose
-  clock the balance buffers delay to the slow corner's latest register
-  branch. The ECO repairs hold to 0.03 ns on the extraction before it, and the
-  final extraction read 0.016 ns less.
+- Hold at the fast corner is +0.031 ns, on the scan chain hop from
+  `u_framer.symbol_final` into `u_interpolator.pending_symbol[1]`, whose
+  clock behind `u_pending_gate` arrives 0.22 ns after the launch. The ECO
+  repairs hold to 0.03 ns on the extraction before it.
+- The routed skew of a gate's registers against their neighbours reaches
+  -0.465 ns at the slow corner, against -0.131 ns after the tree (r41,
+  `make gate-skew`). The slacks above are timed on the routed arrivals; the
+  cause of the growth was not traced.
 - The spare reach is measured in a straight line between centres; a route
   runs up to 1.41 times that. The unused spare flops stay out of the scan
   chains.
@@ -189,7 +194,7 @@ the bond pads' own TopMetal2 connections, while its own figures for signal
 wiring on TopMetal1 and TopMetal2 (`wire_length_TopMetal1_um`,
 `wire_length_TopMetal2_um`) read 0 um, and those figures stand in for the
 item. It was tried again with sign-off 1.6d, on r17's layout, in r22, in r23,
-in r27, r31, r32, r33 and r35, and named the same 50 nets at their bond
+in r27, r31, r32, r33, r35, r39 and r41, and named the same 50 nets at their bond
 pads.
 
 The project needs these tools on the PATH: `signoff` (the sign-off command,
