@@ -108,32 +108,32 @@ Limit                               86.1                        74.6
 The ungated ``core_clk`` tree fell from 26.76 to 7.83 mW in both windows,
 mostly from the smaller leaves. By unit, in the FFT window:
 
-=================  =======  =======  =======
-Unit (mW)          r39      r41      Change
-=================  =======  =======  =======
-Top level (trees)  39.10    19.65    -19.45
-``u_fft``          20.19    17.30    -2.89
-``u_estimator``    11.13    1.09     -10.04
-``u_correlator``   4.60     4.76     +0.17
-``u_interpolator`` 4.83     4.65     -0.18
-``u_host_tx``      4.04     3.28     -0.76
-``u_registers``    1.16     0.29     -0.87
-``u_framer``       1.08     0.65     -0.43
-=================  =======  =======  =======
+====================  =======  =======  =======
+Unit (mW)             r39      r41      Change
+====================  =======  =======  =======
+Top level (trees)     39.10    19.65    -19.45
+``u_fft``             20.19    17.30    -2.89
+``u_estimator``       11.13    1.09     -10.04
+``u_correlator``      4.60     4.76     +0.17
+``u_interpolator``    4.83     4.65     -0.18
+``u_host_tx``         4.04     3.28     -0.76
+``u_registers``       1.16     0.29     -0.87
+``u_framer``          1.08     0.65     -0.43
+====================  =======  =======  =======
 
 And in the estimator window:
 
-=================  =======  =======  =======
-Unit (mW)          r39      r41      Change
-=================  =======  =======  =======
-Top level (trees)  28.40    8.95     -19.45
-``u_estimator``    13.07    9.52     -3.55
-``u_fft``          5.51     4.56     -0.95
-``u_host_tx``      4.41     3.33     -1.08
-``u_correlator``   4.59     4.78     +0.19
-``u_registers``    1.16     0.29     -0.87
-``u_framer``       1.07     0.65     -0.42
-=================  =======  =======  =======
+====================  =======  =======  =======
+Unit (mW)             r39      r41      Change
+====================  =======  =======  =======
+Top level (trees)     28.40    8.95     -19.45
+``u_estimator``       13.07    9.52     -3.55
+``u_fft``             5.51     4.56     -0.95
+``u_host_tx``         4.41     3.33     -1.08
+``u_correlator``      4.59     4.78     +0.19
+``u_registers``       1.16     0.29     -0.87
+``u_framer``          1.07     0.65     -0.42
+====================  =======  =======  =======
 
 The correlator rises by 0.17 to 0.19 mW. Its clock subtrees now take
 1.14 mW (the new product gate's alone 0.73 mW), against 0.66 mW for its one
