@@ -428,8 +428,10 @@ their present margins, or the retirement of the release 1.4 revision stages.
        reported after the tree and on the routed chip.
      - the register comparison through frame detection; the boundary skew
        report at CTS and after routing; setup at slow in sign-off
-     - passed in r40: boundary skew -0.131 to +0.047 ns after the tree,
-       routed figures in ``runs/r40_gate_boundaries_*.csv``; setup +0.180 ns
+     - passed in r40 and in the release build r41: boundary skew -0.131 to
+       +0.047 ns after the tree, -0.465 to +0.217 ns routed at slow
+       (``runs/r40_gate_boundaries_*.csv``, which r41 repeated); setup
+       +0.180 ns
    * - P3
      - An enable narrower than a register's load condition, in a case that
        the twelve locked chip runs do not reach, passes every check of
@@ -449,7 +451,7 @@ their present margins, or the retirement of the release 1.4 revision stages.
      - the RTL comparison with release 1.4; the lockstep bench, and a
        mutant with a narrowed enable that it catches
      - passed with listed rows: the comparison is open on the estimator's
-       allowed registers and the undecided multiplier stages (r40); the
+       allowed registers and the undecided multiplier stages (r40, r41); the
        narrowed products gate is caught by 15 of 15 lockstep runs, while 11
        of the 12 locked chip runs pass it
    * - P4
@@ -462,7 +464,7 @@ their present margins, or the retirement of the release 1.4 revision stages.
      - medium
      - ``host_clk`` and ``afe_clk`` registers stay ungated.
      - scan-in hold at fast and slow in the release 2.0 sign-off
-     - passed in r40: +0.104 ns at fast, +0.528 ns at slow
+     - passed in r40 and r41: +0.104 ns at fast, +0.528 ns at slow
 
 No review covered the slot timer with a missing or bouncing zero crossing,
 ``CORR_TAPS`` at 32 and 128 beyond cell count and latency, the logic inside
