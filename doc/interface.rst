@@ -140,7 +140,24 @@ bit. With it on, the gain changes only between frames, one step every
 ``CORR_TAPS`` samples, so a frame is received at one gain.
 
 Every symbol packet reports the gain that the AFE side had acknowledged when
-the symbol's first useful sample was captured.
+the symbol's first useful sample reached the framer, about 27 samples after it
+was captured.
+
+Preamble and training signs
+---------------------------
+
+A frame starts with a preamble whose sample ``k`` is the preamble amplitude
+times ``p_k``, for ``k`` from 0 to ``CORR_TAPS - 1`` (32 in this chip).
+``p_k`` is +1 where bit 6 of a 7-bit register is 1 and -1 otherwise. The
+register starts at all ones and shifts left after each ``k``, with bit 6 XOR
+bit 5 entering bit 0 (x^7 + x^6 + 1), so ``p_0`` to ``p_15`` are
+``+++++++------+--``.
+
+Carrier ``k`` of a training symbol carries ``T_k`` times the training
+amplitude. ``T_k`` is +1 where bit 8 of a 9-bit register is 1 and -1
+otherwise. The register starts at all ones and shifts left after each
+carrier, with bit 8 XOR bit 4 entering bit 0 (x^9 + x^5 + 1), so ``T_0`` to
+``T_15`` are ``+++++++++-----++``.
 
 Host link output
 ----------------
@@ -231,8 +248,9 @@ truncation is counted in ``TRUNC_COUNT`` and sets ``IRQ_STATUS`` bit 3.
 
 A link or datapath soft reset that cuts a symbol packet is reported like a
 truncation. The cut is counted, and bit 10 of the first header after the
-reset is set. A bit 10 that is still waiting for its header when the reset
-arrives is kept as well. The chip follows a packet from the time its header
+reset is set. Each symbol packet is counted once, however often it is cut.
+A bit 10 that is still waiting for its header when the reset arrives is kept
+as well. The chip follows a packet from the time its header
 word 0 enters the 32-word output FIFO until the core side has seen the FIFO
 empty after its last word. It cannot see when you sample that word, so the
 boundary is counted in ``core_clk`` edges after the ``host_clk`` edge that
@@ -476,6 +494,9 @@ Write configuration registers other than ``CONTROL``, ``GAIN`` and the
 interrupt registers only while ``RX_ENABLE`` is low. ``DC_SHIFT`` is read
 by the AFE clock domain without synchronization and must be changed only
 while receive is off.
+``ROTATE_SHIFT`` and ``ERASURE_ENABLE`` act from the next carrier of the
+estimator pass, so a change while ``STATUS`` bit 6 is set splits that symbol
+between the old and the new value.
 
 Resets
 ------
@@ -532,7 +553,9 @@ that case.
        flight are dropped. The SRAM contents (tone map, channel estimates,
        SNR accumulators) are kept, and the tone-map write counts return to 0.
        ``afe_gain`` and ``afe_rx_en`` keep their values, and automatic gain
-       control keeps its gain.
+       control keeps its gain. An SNR clear in progress stops, and
+       ``IRQ_STATUS`` bit 6 is set when its busy flag falls. The words it had
+       not reached keep their sums, so write ``SNR_CLEAR`` again.
 
 No port accepts a transfer while the logic behind it is in reset. Samples
 are not written while ``afe_rx_en`` is low, and the deserializer ignores

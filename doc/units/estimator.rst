@@ -243,8 +243,8 @@ Arithmetic
 For carrier ``k`` of a symbol in slot ``s``, ``X`` is the set B word at
 address ``bitrev10(k)``, ``H`` the estimate in ``chan_est[k][31:0]``,
 ``active`` bit ``8s+7`` of ``tone_map[k]`` and ``A`` bits ``10s+9:10s`` of
-``slot_snr[k]``. ``T_k`` is +1 when bit ``k`` of ``training_signs()`` is set
-and -1 otherwise. Shifts ``>>>`` are arithmetic, and every intermediate value
+``slot_snr[k]``. ``T_k`` is the training sign of the Interface (*Preamble and
+training signs*). Shifts ``>>>`` are arithmetic, and every intermediate value
 is exact.
 
 .. code-block:: text
@@ -273,7 +273,8 @@ carriers saturate.
 
 SNR symbols are training symbols that are neither ``first_training`` nor
 ``impulse``. Only they write ``slot_snr``, and only the 10 bits of slot ``s``
-(through the bit mask):
+(through the bit mask), for every carrier, whether or not it is active in the
+tone map:
 
 .. code-block:: text
 

@@ -218,8 +218,8 @@ samples from the cleared delay line.
 Correlation and power
 ~~~~~~~~~~~~~~~~~~~~~
 
-With ``N = CORR_TAPS`` (32 to 128, set to 32) and ``p_k = +1`` where bit k of
-``preamble_signs()`` is set and ``-1`` otherwise,
+With ``N = CORR_TAPS`` (32 to 128, set to 32) and the preamble signs ``p_k``
+of the Interface (*Preamble and training signs*),
 
 .. code-block:: text
 
@@ -403,6 +403,29 @@ x[i]``, ``x1 = x[i+1]``, ``x2 = x[i+2]`` (``x[-1]`` is 0) and ``mu12 = mu >>
 At ``mu = 0`` this gives ``y = x0``. ``o_ovr`` and ``o_frame_start`` are the
 flags of x0. Outside a frame delta and mu are 0, so every input sample gives
 one output equal to it, and the tagged input gives the tagged output.
+
+The cubic is an exact delay only at ``mu = 0``. Elsewhere it attenuates and
+shifts the upper carriers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Carrier
+     - Amplitude at mu = 0.5
+     - Shift at mu = 0.25 or 0.75 (sample)
+   * - 256
+     - 0.88
+     - 0.05
+   * - 384
+     - 0.55
+     - 0.12
+   * - 480
+     - 0.15
+     - 0.22
+
+The shift pulls the carrier towards the nearer input sample, early at
+``mu = 0.25`` and late at ``mu = 0.75``. Carriers above about 250 are
+attenuated and shifted whenever the sample-offset loop moves mu away from 0.
 
 Corrections and boundaries
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
