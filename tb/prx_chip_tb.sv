@@ -1230,6 +1230,36 @@ module prx_chip_tb;
         wait (1'b0);
     endtask
 
+    // Link words of throughput runs, for the power windows
+    localparam int LINK_IDLE_MAX = 32;
+
+    realtime link_word_times [$];
+
+    always @(negedge host_clk) begin
+        if (run_flags[RUN_THROUGHPUT] && host_dout_valid === 1'b1) link_word_times.push_back($realtime);
+    end
+
+    function automatic int link_words(input realtime from_time, input realtime to_time);
+        int count = 0;
+        foreach (link_word_times[i])
+            if (link_word_times[i] >= from_time && link_word_times[i] < to_time) count++;
+        return count;
+    endfunction
+
+    // Longest time without a link word, in host_clk cycles
+    function automatic int link_idle(input realtime from_time, input realtime to_time);
+        realtime previous = from_time;
+        realtime longest = 0;
+        foreach (link_word_times[i]) begin
+            if (link_word_times[i] >= from_time && link_word_times[i] < to_time) begin
+                if (link_word_times[i] - previous > longest) longest = link_word_times[i] - previous;
+                previous = link_word_times[i];
+            end
+        end
+        if (to_time - previous > longest) longest = to_time - previous;
+        return int'(longest / (2.0 * HOST_HALF));
+    endfunction
+
     // Power windows around the marked symbol
     task automatic power_windows();
         for (int r = 0; r < record_count; r++) begin
@@ -1238,21 +1268,47 @@ module prx_chip_tb;
                 return;
             end
             if (record_flag(r, FLAG_FIGURE)) begin
+                logic [15:0] header;
                 realtime release_time;
                 realtime fft_start;
+                realtime fft_end;
                 realtime est_start;
+                realtime est_end;
+                int      fft_words;
+                int      est_idle;
+
+                // Require the pass of an SNR symbol, which updates chan_est and writes slot_snr
+                header = record_word(r, 0);
+                if (!header[12] || header[13] || header[11])
+                    fail($sformatf("symbol %0d marks the power windows but is not a training symbol after the first of its frame (header %04h)",
+                                   r, header));
 
                 // Passes 2 to 10 run from 532 to 5,320 cycles after the last sample, while the
                 // previous packet drains until about 5,160
                 release_time = capture_time[record_index(r, 4)];
                 fft_start = release_time + 1000.0 * core_period;
+                fft_end = fft_start + 1200.0 * core_period;
                 $display("FIGURE fft_window_start_ns %0d", longint'(fft_start));
-                $display("FIGURE fft_window_end_ns %0d", longint'(fft_start + 1200.0 * core_period));
+                $display("FIGURE fft_window_end_ns %0d", longint'(fft_end));
 
                 // The estimator pass of at most 1,100 cycles ends a FIFO crossing before the header
                 est_start = header_time_of[r] - 1150.0 * core_period;
+                est_end = est_start + 1200.0 * core_period;
                 $display("FIGURE est_window_start_ns %0d", longint'(est_start));
-                $display("FIGURE est_window_end_ns %0d", longint'(est_start + 1200.0 * core_period));
+                $display("FIGURE est_window_end_ns %0d", longint'(est_end));
+                if (fft_start < release_time + 532.0 * core_period || fft_end > release_time + 5320.0 * core_period
+                    || fft_end > est_start)
+                    fail("the FFT window leaves passes 2 to 10 of the marked symbol");
+
+                // Check that the link streams in both windows
+                fft_words = link_words(fft_start, fft_end);
+                est_idle = link_idle(est_start, header_time_of[r]);
+                note($sformatf("power windows on symbol %0d: %0d link words in the FFT window, the estimator window idle for at most %0d host cycles before the header",
+                               r, fft_words, est_idle));
+                if (fft_words < int'(1200.0 * core_period / (2.0 * HOST_HALF)))
+                    fail("the link idles in the FFT window");
+                if (est_idle > LINK_IDLE_MAX)
+                    fail($sformatf("the link idles for %0d host cycles in the estimator window", est_idle));
                 return;
             end
         end

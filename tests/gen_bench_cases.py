@@ -393,30 +393,84 @@ def some_active(rng, count):
 
 
 # Runs
-def workload_stream(guard, frames, symbols):
+def workload_stream(guard, frames, symbols, training_log2=1):
     rng = np.random.default_rng(guard)
     segments = [("gap", 40)]
     for _ in range(frames):
-        segments.append(("frame", transmitter.FrameSpec(guard=guard, symbols=symbols, training_log2=1,
+        segments.append(("frame", transmitter.FrameSpec(guard=guard, symbols=symbols, training_log2=training_log2,
                                                         rms=500.0, preamble=900.0, data="sparse")))
     segments.append(("gap", 200))
     return transmitter.build_stream(segments, quiet_line(), rng)
 
 
-def workload(guard=246, name="workload", frames=2, symbols=6):
-    run = Run(name, flags=RUN_THROUGHPUT)
-    setup(run, [(FRAME, (1 << 8) | symbols), (GUARD, guard)], {0: all_active()})
+# Peak workload: back-to-back frames of training symbols alone. The power windows sit on a symbol in the middle of
+# the last frame, whose pass updates chan_est and writes slot_snr while the symbols on either side keep the FFT
+# and the link in their steady state.
+PEAK_FRAMES = 2
+PEAK_SYMBOLS = 8
+PEAK_TRAINING_LOG2 = 3
+PEAK_MARKED = 4
+
+# Register reads from 1,085 samples after the marked symbol's last sample keep the host link busy through its
+# estimator pass, which stops the carrier reader, and end before its header
+PEAK_READ_AFTER = 1085
+PEAK_READS = 14
+
+
+def workload():
+    # Store the stream under its own name, because tone_map and impulse read the six-symbol frames of "workload"
+    run = Run("workload", stream_name="workload_peak", flags=RUN_THROUGHPUT)
+    frame = (PEAK_TRAINING_LOG2 << 8) | PEAK_SYMBOLS
+    setup(run, [(FRAME, frame), (GUARD, 246)], {0: all_active()})
+
+    # Receive with the offset loop on, as in service, although training symbols leave its divider idle
+    run.write(CONTROL, RX_ENABLE | OFFSET_ENABLE | ERASURE_ENABLE)
+    run.script.drain()
+    start = run.setup_time()
+    run.stream_start = start
+    run.stream = workload_stream(246, PEAK_FRAMES, PEAK_SYMBOLS, PEAK_TRAINING_LOG2)
+    run.script.stream(start)
+    results = run.receive()
+    if len(results) != PEAK_FRAMES * PEAK_SYMBOLS:
+        raise ValueError(f"workload: {len(results)} symbols received")
+
+    # Mark an SNR symbol, which loads chan_est and slot_snr in its pass
+    marked = (PEAK_FRAMES - 1) * PEAK_SYMBOLS + PEAK_MARKED
+    info = results[marked].info
+    if not info.training or info.first_training or info.impulse:
+        raise ValueError(f"workload: symbol {marked} is not a training symbol after the first of its frame")
+    print(f"  power windows on symbol {marked}, header {results[marked].header_word0():04x}")
+    run.add_records(results, figure=marked)
+
+    # Read registers through the marked symbol's estimator pass
+    script = run.script
+    script.wait_afe(start + results[marked].last_input + PEAK_READ_AFTER)
+    for number in range(PEAK_READS):
+        if number % 2 == 0:
+            script.read(GUARD, 246)
+        else:
+            script.read(FRAME, frame)
+    script.wait_symbols(len(results))
+    script.read(TRUNC_COUNT, 0)
+    script.read(FRAME_COUNT, PEAK_FRAMES)
+    return run
+
+
+def guard264():
+    run = Run("guard264", flags=RUN_THROUGHPUT)
+    symbols = 5
+    setup(run, [(FRAME, (1 << 8) | symbols), (GUARD, 264)], {0: all_active()})
     run.write(CONTROL, RX_ENABLE | ERASURE_ENABLE)
     run.script.op(OP_DRAIN)
     start = run.setup_time()
     run.stream_start = start
-    run.stream = workload_stream(guard, frames, symbols)
+    run.stream = workload_stream(264, 1, symbols)
     run.script.stream(start)
     results = run.receive()
-    run.add_records(results, figure=symbols + symbols // 2 if frames > 1 else None)
+    run.add_records(results)
     run.script.op(OP_WAIT_SYMBOLS, len(results))
     run.script.read(TRUNC_COUNT, 0)
-    run.script.read(FRAME_COUNT, frames)
+    run.script.read(FRAME_COUNT, 1)
     return run
 
 
@@ -1006,8 +1060,8 @@ def gain():
 
 
 RUNS = {
-    "workload": lambda: workload(),
-    "guard264": lambda: workload(264, "guard264", frames=1, symbols=5),
+    "workload": workload,
+    "guard264": guard264,
     "registers": registers,
     "reset_afe": lambda: reset_case("afe"),
     "reset_link": lambda: reset_case("link"),
