@@ -142,9 +142,10 @@ from = ["u_core.u_registers.dc_shift"]
 to = ["u_core.u_afe_capture.loop_shift"]
 reason = "DC_SHIFT is quasi-static: the specification allows it to change only while receive is off, and afe_capture registers it once in afe_clk."
 
-# Peak-power window inside FFT passes 2 to 10, marked by the workload run
-# It drew 106.1 mW against 86.4 mW around an estimator pass (r12); make signoff runs power and IR over that second
-# window as well (-D window=est), and the current-density script reads both.
+# Peak-power windows of the workload run, back-to-back frames of training symbols
+# The run marks an FFT window inside passes 2 to 10 and an estimator window on the pass of a training symbol after
+# the first of its frame. This run takes the FFT window, and make signoff runs power and IR over the estimator
+# window as well (-D window=est). The current-density script reads both.
 [power]
 workload = "test=workload"
 from_ns = "${window}_window_start_ns"
