@@ -96,7 +96,11 @@ In the sign-off IR solution of r41 the east ``VSS`` pad's connection carried
 11.7 mA at peak and the east ``VDD`` pad's 9.6 mA, so the east ``VSS`` pad
 returns 14.7 mA at 1.25 times peak. Size the package and board path of every
 core supply pad for at least that current. A board that must also take
-release 1.4 needs that release's 22.9 mA (r35, 107.7 mW).
+release 1.4 needs that release's 22.9 mA (r35, 107.7 mW). Note that r41 took
+its windows on a data symbol of frames with two training symbols. The peak
+workload of back-to-back training frames (Specification, *Peak power*) may
+draw more, so allow margin above these currents until its sign-off figures
+are given here.
 
 The slow corner assumes 1.08 V at the core supply pads, and the whole static
 drop budget (2% per rail at 1.25 times peak power) is used inside the die.

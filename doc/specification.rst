@@ -291,15 +291,17 @@ spacing must be 24 host cycles, for the hold to be absorbed.
 Throughput figure
 ~~~~~~~~~~~~~~~~~
 
-The workload run of the chip-level testbench sends back-to-back training
-frames at guard 246 and prints ``FIGURE symbol_cycles N``, the mean spacing in
-core cycles of consecutive symbol headers within one receive frame, without
-the first symbol of each frame. The goal ``bench_symbol_cycles`` is at most
-6,100. In steady state the spacing equals the symbol length of 6,096 cycles,
-so 4 cycles, about 650 ppm, remain for the offset of ``afe_clk`` against
-``core_clk``. Preambles are left out because back-to-back frames of four
-training symbols with a 64-sample preamble average 6,096 + 4.8 x 64 / 4 = 6,173
-cycles between frame starts without any symbol being late.
+The workload run of the chip-level testbench is the peak workload. It sends
+two back-to-back frames of eight symbols with ``FRAME`` 0x0308, so that every
+symbol is a training symbol, at guard 246 with all 512 carriers active. It
+prints ``FIGURE symbol_cycles N``, the mean spacing in core cycles of
+consecutive symbol headers within one receive frame, without the first symbol
+of each frame. The goal ``bench_symbol_cycles`` is at most 6,100. In steady
+state the spacing equals the symbol length of 6,096 cycles, so 4 cycles, about
+650 ppm, remain for the offset of ``afe_clk`` against ``core_clk``. Preambles
+are left out because frames of eight symbols behind a preamble of
+``CORR_TAPS`` = 32 samples average 6,096 + 4.8 x 32 / 8 = 6,115 cycles between
+symbol starts without any symbol being late.
 
 Clocks, resets and crossings
 ----------------------------
@@ -1169,9 +1171,8 @@ r39). The power breakdown of that run (``runs/power``) splits it so:
      - 6.7
 
 Release 2.0 must draw at most 86.1 mW in the FFT window and at most 74.6 mW
-in the estimator window, 20% and 15% below release 1.4, on the same
-workload at 120 MHz. The chip bench and its cases are locked, so the
-workload and its windows stay as they are.
+in the estimator window, 20% and 15% below release 1.4's 107.7 mW and
+87.8 mW, at 120 MHz in the windows of the peak workload (Peak power, below).
 
 Two things take the clock's share. Most registers are clocked every cycle
 but load far less often, and the tree that clocks them was built of
@@ -2025,13 +2026,17 @@ Peak power
 ~~~~~~~~~~
 
 Peak power is the power of the busiest window of at least 1,100 core cycles
-in the workload run. Two windows are taken, and both must meet the IR and EM
-limits.
+in the workload run, back-to-back frames of training symbols (Throughput
+figure). Two windows are taken on symbol 4 of the second frame, and both must
+meet the IR and EM limits.
 
-- The estimator window covers one estimator pass. ``chan_est``,
+- The estimator window covers the estimator pass of that symbol, a training
+  symbol after the first of its frame, so the pass updates ``chan_est``,
+  writes ``slot_snr`` and opens the SNR data gate. ``chan_est``,
   ``tone_map``, ``slot_snr`` and set B are busy throughout, and the
   correlator and interpolator run. The FFT works only 324 of its 1,100 cycles
-  (pass 1 of the next symbol), and the carrier reader is stopped.
+  (pass 1 of the next symbol). The carrier reader is stopped, and the host
+  reads registers through the pass, so the link carries the replies.
 - The FFT window lies inside passes 2 to 10, while the host link drains the
   previous symbol. All four working-set macros and the butterfly are busy
   every cycle.

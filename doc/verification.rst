@@ -187,15 +187,29 @@ each frame on, so that neither the preamble nor the first symbol counts.
 ``symbol_cycles_guard264``. Both runs fail on a missing or truncated symbol
 and on a spacing above 6,200 cycles.
 
-``workload`` marks two power windows of 1,200 core cycles around symbol 3 of
-its second frame. The FFT window starts 1,000 cycles after the capture of the
-sample that releases the symbol's last useful sample, inside passes 2 to 10
-(532 to 5,320 cycles), while the link sends the previous packet, which lasts
-about 4,925 cycles with all carriers active. The estimator window starts
-1,150 cycles before the symbol's header word 0. The pass lasts at most 1,100
-cycles and its header leaves within the output FIFO's crossing latency, so the
-window holds the whole pass, the end of pass 10 and the start of pass 1 of the
-next symbol.
+``workload`` marks two power windows of 1,200 core cycles on symbol 4 of its
+second frame. That symbol is a training symbol after the first of its frame,
+so its estimator pass updates ``chan_est`` and writes ``slot_snr``. The FFT
+window starts 1,000 cycles after the capture of the sample that releases the
+symbol's last useful sample, inside passes 2 to 10 (532 to 5,320 cycles),
+while the link sends the previous packet, which lasts about 4,925 cycles with
+all carriers active. The estimator window starts 1,150 cycles before the
+symbol's header word 0. The pass lasts at most 1,100 cycles and its header
+leaves within the output FIFO's crossing latency, so the window holds the
+whole pass, the end of pass 10 and the start of pass 1 of the next symbol.
+The carrier reader is stopped during the pass, so the host reads ``GUARD``
+and ``FRAME`` 14 times from 1,085 samples after the symbol's last sample, and
+the replies keep the link busy until shortly before the header.
+
+The run fails in any of these cases:
+
+- The marked header word 0 is not that of a training symbol after the first
+  of its frame (bit 12 set, bits 13 and 11 clear).
+- The FFT window starts before cycle 532 or ends after cycle 5,320 of the
+  symbol, or after the estimator window starts.
+- The link leaves a ``host_clk`` cycle of the FFT window without a word.
+- The link idles for more than 32 ``host_clk`` cycles in the estimator window
+  before the marked header.
 
 .. list-table::
    :header-rows: 1
@@ -205,7 +219,8 @@ next symbol.
    * - ``fft_window_start_ns``, ``fft_window_end_ns``
      - FFT passes 2 to 10, link draining
    * - ``est_window_start_ns``, ``est_window_end_ns``
-     - Estimator pass with correlator, interpolator, FFT pass 1 and link
+     - Estimator pass of a training symbol with correlator, interpolator,
+       FFT pass 1 and register replies on the link
 
 Runs
 ----
@@ -218,9 +233,10 @@ Runs
      - What it does
      - Against
    * - ``workload``
-     - Two back-to-back frames of six symbols (two training) at guard 246,
-       all 512 carriers active, noise and multipath. Throughput figure and
-       power windows.
+     - Two back-to-back frames of eight training symbols (``FRAME``
+       0x0308) at guard 246, all 512 carriers active, noise and multipath,
+       register reads through the marked estimator pass. Throughput figure
+       and power windows.
      - Specification, Symbol timing and throughput
    * - ``guard264``
      - One frame of five symbols at guard 264, all carriers active.
@@ -296,7 +312,8 @@ Runs
        applied in order.
      - Interface, Tone map and Where requests meet
    * - ``impulse``
-     - Bursts over the workload stream with ``DC_SHIFT`` 0: 20 clipped
+     - Bursts over the stream of ``tone_map``, two frames of six symbols
+       with two training symbols each, with ``DC_SHIFT`` 0: 20 clipped
        samples in a training symbol, 11 in a data symbol, 30 in a guard,
        overrange flags alone on ordinary samples, and twelve samples at the
        impulse level and at one below it. Symbol and carrier erasures against

@@ -111,9 +111,15 @@ These weaknesses are known and listed where they are tested:
   reaches a state that shows them. Unit tests catch all three
   (`tests/unit/control_mutants/run.sh`, run by `make ci-units`; the
   Verification document, Control mutants behind gates and resets).
-- Sign-off power and IR run on two peak windows of the workload, inside FFT
-  passes 2 to 10 and around an estimator pass (`make signoff` runs the second
-  with `-D window=est`), and the EM script reads the currents of both.
+- Sign-off power and IR run on two peak windows of the workload run, back-to-back
+  frames of eight training symbols at guard 246 with every carrier active. One
+  window lies inside FFT passes 2 to 10 and the other on the estimator pass of
+  a training symbol after the first of its frame (`make signoff` runs the
+  second with `-D window=est`), and the EM script reads the currents of both.
+  The power, IR drop and EM figures of r41 in the table above were taken with
+  both windows on a data symbol of frames with two training symbols, below
+  this peak, and these rows stand open until a sign-off run on the peak
+  workload.
 - The flow's global-route estimate is optimistic against the sign-off
   extraction by about 0.17 ns on average over the 20 worst setup endpoints
   (0.241 ns at most, measured on r23; r27's stages up to detailed route print
