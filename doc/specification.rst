@@ -1290,8 +1290,8 @@ in three phases (gap, pass 10, pass) and requires the exact count.
      - ``(est_busy & pass_cycle[0] & update_estimate) | snr_clear_busy``,
        from ``est_busy``, ``pass_cycle[0]``, ``sym`` and
        ``snr_clear_busy`` (three levels)
-     - FFT all, est all (no SNR symbol, no clear)
-     - 0.14 / 0.14
+     - FFT all, est 683 of 1,200 (57%, an SNR symbol's pass)
+     - 0.14 / 0.08
      - One per odd pass cycle of an SNR symbol and one per cycle of
        ``snr_clear_busy``, each cycle once (any phase)
    * - ``u_core.u_estimator.u_accumulate.u_sums_gate``
@@ -1335,7 +1335,7 @@ in three phases (gap, pass 10, pass) and requires the exact count.
      - One 8 cycles after each ``fft_done`` and 25 per division (pass)
 
 The ten gates cover 437 registers and save about 3.6 mW in the FFT window
-and 3.3 mW in the estimator window. With ``u_even_gate``, ``u_odd_gate`` and
+and 3.2 mW in the estimator window. With ``u_even_gate``, ``u_odd_gate`` and
 ``u_stage_gate`` (660 registers, unchanged), 1,097 of the 1,879 registers
 have no clock in the FFT window. In the estimator window the pass registers
 run as before, and the saving comes from the groups that load only on
@@ -1397,7 +1397,7 @@ the chip testbench.
      - ``est_busy | (|p10_tag[10:1]) | p10_out_valid | valid[1] | valid[2]``,
        from ``est_busy``, ``p10_tag``, ``u_fft.p10_out_valid`` and
        ``u_accumulate.valid`` (two levels)
-     - FFT all 1,200 cycles, est 75 of 1,200 (6%)
+     - FFT all 1,200 cycles, est 74 of 1,200 (6%)
      - 3.58 / 0.21
      - One per cycle of the pass and of ``fft_done`` (1,036 per pass), one
        per pass-10 cycle with a hand-over tag, an output or an output in the
@@ -1409,18 +1409,18 @@ the chip testbench.
      - None (every cycle)
      - ``p10_out_valid | (|valid[6:1])``, from ``u_fft.p10_out_valid`` and
        ``valid`` (two levels)
-     - FFT all, est 1,105 of 1,200 (92%)
+     - FFT all, est 1,104 of 1,200 (92%)
      - 3.28 / 2.68
      - One per cycle with a pass-10 output in it or in the six cycles
        before, 518 to 3,584 per pass-10 round, none in the gap
 
 Together they save about 6.9 mW in the FFT window and 2.9 mW in the
-estimator window. With the ten gates of the first step (3.6 and 3.3 mW) the
-estimator saves about 10.4 mW and 6.2 mW, and 1,764 of its 1,879 registers
+estimator window. With the ten gates of the first step (3.6 and 3.2 mW) the
+estimator saves about 10.4 mW and 6.1 mW, and 1,764 of its 1,879 registers
 have no clock in the FFT window. The estimator window holds the last 89
 pass-10 outputs, ``fft_done`` and a pass of 1,035 cycles, so the products
-gate is open in all but the last 75 cycles and the pipeline gate in the
-first 95.
+gate is open in all but the last 74 cycles and the pipeline gate in the
+first 96.
 
 The products in a pass cycle ``c`` are those of release 1.4 when the gate
 was open in ``c - 3``, ``c - 2`` and ``c - 1``. The pass latches them from its
@@ -1865,9 +1865,9 @@ leave out the gate cells themselves and the one new register
        while waiting. ``data[47:0]``: ``snr_valid`` while waiting
      - ``reg_reply_valid | snr_valid``: ``u_registers.reply_valid`` and the
        estimator's ``snr_valid`` register
-     - 100% / 100% (host reads only)
+     - 100% / 98.8% (host reads only, 14 in the estimator window)
      - 0.52
-     - 0.53
+     - 0.52
      - ``tb_host_link``: one per cycle with ``reg_reply_valid`` or
        ``snr_valid``, exact (phase 1: 50). 50 in the scan phase
    * - ``u_registers.u_config_gate``
@@ -1904,7 +1904,7 @@ leave out the gate cells themselves and the one new register
      - ``reply_addr``, ``reply_data`` (24)
      - ``rd_en``
      - ``rd_en | ~running``: the decoder's ``reg_rd_en`` and ``running``
-     - 100% / 100%
+     - 100% / 98.8% (14 reads in the estimator window)
      - 0.20
      - 0.20
      - One per read plus the reset edges, exact (``tb_host_link`` phase 1:

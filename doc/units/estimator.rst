@@ -794,9 +794,10 @@ The gates are closed whenever their events are absent. In the FFT window of
 the workload no pass, pass-10 carrier, correction or tone-map write occurs,
 so all twelve are closed and, with the pass and delay-line gates, 1,764 of
 the 1,879 registers have no clock. In the estimator window
-``u_chan_write_gate`` opens in 517 of the 1,200 cycles and the products gate
-in all but the last 75, through the last 89 pass-10 outputs and the pass.
-The pipeline gate opens for 95 cycles, the sums gate for the last pass-10
+``u_chan_write_gate`` and ``u_snr_data_gate`` open in 517 of the 1,200
+cycles, because the pass is that of an SNR symbol, and the products gate in
+all but the last 74, through the last 89 pass-10 outputs and the pass. The
+pipeline gate opens for 96 cycles, the sums gate for the last pass-10
 carriers, and the symbol, header and divider gates for one cycle each.
 
 If you change the condition on which one of these registers loads, you must

@@ -455,8 +455,9 @@ wires.
 In the workload run the queue and hold gates open once per active carrier,
 125 of the 1,200 cycles of the FFT window, while the link drains the previous
 symbol. In the estimator window the reader has finished, and they open in 25
-and 22 cycles. The reply data gate opens only on host reads and stays closed
-in both windows.
+and 22 cycles. The reply data gate opens only on host reads. It stays closed
+in the FFT window and opens in 14 cycles of the estimator window, one for each
+register read that the workload makes during the pass.
 
 The following registers stay on ``core_clk``:
 

@@ -195,7 +195,8 @@ their groups are smaller than 16 registers: ``drop_count``, which loads its
 saturating sum in every cycle, ``irq_status``, ``irq``, ``reply_valid``,
 ``running``, the three soft reset counters with their pulse registers, and
 the SNR clear registers. In the workload run none of the four gates opens in
-either power window.
+the FFT window, and only ``u_reply_gate`` opens in the estimator window, in
+14 cycles for the register reads during the pass.
 
 Verification
 ------------
