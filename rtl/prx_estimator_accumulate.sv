@@ -72,9 +72,11 @@ module prx_estimator_accumulate (
         .gclk   (pipeline_clk)
     );
 
-    // Follow each carrier through the shared products
+    // Follow each carrier through the shared products. Carriers 128 to 511
+    // enter as carrier 0 and so add nothing to the sums, because off its
+    // integer positions the cubic interpolator delays them unevenly.
     always_ff @(posedge pipeline_clk) begin
-        carrier[1] <= p10_out_carrier;
+        carrier[1] <= (p10_out_carrier[8:7] == 2'd0) ? p10_out_carrier : 9'd0;
         for (int stage = 2; stage <= 5; stage++) begin
             carrier[stage] <= carrier[stage-1];
         end
@@ -136,7 +138,7 @@ module prx_estimator_accumulate (
 
     // Restart the sums with the first carrier after they were taken, rather
     // than clearing them, because the divider reads den for 26 cycles after
-    // it takes the sums. |num| stays below 2**33 and den below 2**42.
+    // it takes the sums. |num| stays below 2**29 and den below 2**36.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             restart <= 1'b0;

@@ -15,6 +15,10 @@ TERM_MIN = -(1 << 16)
 TERM_MAX = (1 << 16) - 1
 GAIN_MAX = (1 << 16) - 1
 
+# Last carrier of the offset sums. The cubic interpolator is close to a pure
+# delay only at low carriers, so higher ones would bias the estimate.
+OFFSET_LAST = 127
+
 
 def training_signs():
     """Return T_k for k = 0..511 as +1 or -1, from x^9 + x^5 + 1 seeded with ones."""
@@ -217,7 +221,7 @@ class Estimator:
         return None if word is None else word >> 32
 
     def offset_sums(self, x):
-        """Return (num, den) over every carrier handed over in pass 10.
+        """Return (num, den) over carriers 1 to OFFSET_LAST of pass 10.
 
         ``x`` is the list of 512 (re, im) carriers of the symbol. H is the
         estimate in chan_est before the symbol's pass. num carries the minus
@@ -225,12 +229,12 @@ class Estimator:
         """
         num = 0
         den = 0
-        for k in range(1, CARRIERS):
+        for k in range(1, OFFSET_LAST + 1):
             error, gain = offset_terms(x[k], unpack_complex(self.chan_est[k] or 0))
             num -= k * error
             den += k * k * gain
-        assert -(1 << 33) < num < (1 << 33)
-        assert 0 <= den < (1 << 42)
+        assert -(1 << 29) < num < (1 << 29)
+        assert 0 <= den < (1 << 36)
         return num, den
 
     def offset(self, info, cfg, num, den):

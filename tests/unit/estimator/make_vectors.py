@@ -39,9 +39,10 @@ def channel(rng, gain):
 def carriers(rng, response, kind, offset, noise, spikes):
     """Return 512 (re, im) carriers for a symbol through ``response``.
 
-    ``kind`` is "train" (training signs), "pilot" (every carrier 1) or
-    "data" (random QPSK). With ``spikes`` a few carriers take full-scale
-    values.
+    ``kind`` is "train" (training signs), "pilot" (every carrier 1),
+    "data" (random QPSK), "upper" (QPSK above the offset sums' carriers only)
+    or "edge" (QPSK on carriers 120 to 135 only). With ``spikes`` a few
+    carriers take full-scale values.
     """
     result = []
     for k in range(model.CARRIERS):
@@ -54,6 +55,12 @@ def carriers(rng, response, kind, offset, noise, spikes):
         value = response[k] * data * cmath.exp(2j * math.pi * k * offset / 1024)
         value += complex(rng.gauss(0, noise), rng.gauss(0, noise))
         result.append((clip16(value.real), clip16(value.imag)))
+
+    # Silence the carriers outside the band of the recipe
+    if kind == "upper":
+        result = [(0, 0) if k <= model.OFFSET_LAST else value for k, value in enumerate(result)]
+    elif kind == "edge":
+        result = [value if 120 <= k <= 135 else (0, 0) for k, value in enumerate(result)]
     if not spikes:
         return result
     for k in range(5, model.CARRIERS, 41):
@@ -79,7 +86,7 @@ def term_counts(est, x):
     saturated = 0
     gains = 0
     zeros = 0
-    for k in range(1, model.CARRIERS):
+    for k in range(1, model.OFFSET_LAST + 1):
         hr, hi = model.unpack_complex(est.chan_est[k] or 0)
         xr, xi = x[k]
         for value in ((xr * hr + xi * hi) >> model.SUM_SHIFT, (xi * hr - xr * hi) >> model.SUM_SHIFT):
@@ -133,6 +140,9 @@ def symbol_plan():
     add(dict(index=2, gain=12, slot=1), level, ("data", 0.15, LEVEL))
     add(dict(index=3, gain=12, slot=1), dict(level, erasure_enable=1), ("data", -0.1, LEVEL))
     add(dict(index=4, gain=12, slot=1), level, ("data", 0.0, LEVEL))
+    # Data only above carrier 127 gives den = 0, and data across 127 and 128 counts the lower half
+    add(dict(index=5, gain=12, slot=1), level, ("upper", 0.15, LEVEL))
+    add(dict(index=6, gain=12, slot=1), level, ("edge", 0.15, LEVEL))
     # Sixth frame: noiseless training repeated until the SNR accumulators saturate
     add(dict(first_of_frame=1, training=1, first_training=1, index=0, gain=5, slot=2), base, ("train", 0.0, STRONG))
     add(dict(training=1, index=1, gain=5, slot=2), base, ("same", 0.0), repeat=70)
@@ -177,7 +187,7 @@ def main():
         info = model.SymbolInfo(**info_fields)
         cfg = model.Config(**config_fields)
         kind, parameter, *scale = recipe
-        if kind in ("train", "pilot", "data"):
+        if kind in ("train", "pilot", "data", "upper", "edge"):
             x = carriers(rng, responses[scale[0]], kind, parameter, scale[0] / 30.0, scale[0] == STRONG)
         elif kind == "single":
             x = single(*parameter)
