@@ -36,9 +36,11 @@ ADVANCE = 4
 SETTLED_FROM = 20
 SETTLED_ERROR = 0.02
 
-# Pull-in search
+# Pull-in search, and the gains of the sweep
 SEARCH_STEP = 10.0
 SEARCH_LIMIT = 600.0
+HOLD_ERROR = 0.1
+SWEEP_GAINS = ((1, 14), (1, 13), (1, 15), (0, 13), (0, 14), (2, 14), (2, 15))
 
 # Mean of the estimate at fixed timing errors. The tolerance grows by three
 # standard errors of the mean, because one 16-QAM symbol spreads by 0.07 sample.
@@ -153,17 +155,17 @@ def symbol_info(number):
                                 first_training=int(number == 0), index=number)
 
 
-def run_loop(ppm, kick_shift, integral_shift, seed=SEED, report=False):
+def run_loop(ppm, kick_shift, integral_shift, kind="qpsk", report=False):
     """Run one frame against a steady offset and return (window errors, deltas, level).
 
     The window error of a symbol is the interpolator's mean position over its
     useful part in transmitted samples, counted from the mean of the two
     training symbols.
     """
-    rng = np.random.default_rng(seed)
+    rng = np.random.default_rng(SEED)
     ratio = 1.0 + ppm * 1e-6
     start = LEAD - ADVANCE
-    stream = received(ppm, "qpsk", rng)[start:]
+    stream = received(ppm, kind, rng)[start:]
     interpolator = Interpolator(stream)
     state = estimator.Estimator()
     config = estimator.Config(offset_enable=1, training_log2=TRAINING_LOG2, kick_shift=kick_shift,
@@ -199,8 +201,10 @@ def run_loop(ppm, kick_shift, integral_shift, seed=SEED, report=False):
             target, kick, delta = result["offset"]
             pending[target] = (kick, delta)
             corrections.append((len(outputs), target, kick & 0xFFFFFF, delta & 0xFFFFFF))
-        if report:
-            error = windows[-1] - np.mean(windows[:TRAINING]) if number >= TRAINING else 0.0
+        if report and number < TRAINING:
+            print(f"offset_loop: {ppm:+.0f} ppm symbol {number:2d} training")
+        elif report:
+            error = windows[-1] - np.mean(windows[:TRAINING])
             print(f"offset_loop: {ppm:+.0f} ppm symbol {number:2d} window {error:+.4f} sample, "
                   f"delta {interpolator.delta}")
 
@@ -251,20 +255,30 @@ def mean_estimate(kind, error):
     return float(np.mean(estimates)), float(np.std(estimates))
 
 
-def pull_in(kick_shift, integral_shift):
-    """Return the largest offset, in steps of SEARCH_STEP, up to which runs of both signs settle."""
+def pull_in(kick_shift, integral_shift, kind="qpsk", until_held=False):
+    """Return (settled, held), the largest offsets in steps of SEARCH_STEP up
+    to which runs of both signs settle below SETTLED_ERROR and hold the error
+    below HOLD_ERROR from symbol SETTLED_FROM on.
+
+    The search stops at the first offset that does not settle, or with
+    ``until_held`` at the first that does not hold.
+    """
+    settled = 0.0
     held = 0.0
     ppm = SEARCH_STEP
     while ppm <= SEARCH_LIMIT:
-        worst = max(settled_error(run_loop(signed, kick_shift, integral_shift)[0]) for signed in (ppm, -ppm))
+        worst = max(settled_error(run_loop(signed, kick_shift, integral_shift, kind)[0]) for signed in (ppm, -ppm))
         settles = worst < SETTLED_ERROR
-        print(f"offset_loop: search {ppm:.0f} ppm, error from symbol {SETTLED_FROM} below {worst:.4f} "
-              f"{'settles' if settles else 'does not settle'}")
-        if not settles:
+        print(f"offset_loop: shifts {kick_shift}, {integral_shift} at {ppm:.0f} ppm, error from symbol "
+              f"{SETTLED_FROM} below {worst:.4f}, {'settles' if settles else 'does not settle'}")
+        if settles and settled == ppm - SEARCH_STEP:
+            settled = ppm
+        if worst < HOLD_ERROR and held == ppm - SEARCH_STEP:
+            held = ppm
+        if not ((until_held and held == ppm) or settled == ppm):
             break
-        held = ppm
         ppm += SEARCH_STEP
-    return held
+    return settled, held
 
 
 def main():
@@ -273,6 +287,8 @@ def main():
     parser.add_argument("--kick-shift", type=int, default=kick_reset)
     parser.add_argument("--integral-shift", type=int, default=integral_reset)
     parser.add_argument("--quick", action="store_true", help="leave out the means and the pull-in search")
+    parser.add_argument("--sweep", action="store_true", help="search the pull-in at other gains too")
+    parser.add_argument("--data", choices=("qpsk", "qam16"), default="qpsk", help="data of the loop runs")
     arguments = parser.parse_args()
     kick_shift = arguments.kick_shift
     integral_shift = arguments.integral_shift
@@ -280,7 +296,7 @@ def main():
 
     # Print the poles of the linearised loop
     print(f"offset_loop: kick shift {kick_shift}, integral shift {integral_shift}, "
-          f"data on carriers {FIRST_CARRIER} to {LAST_CARRIER}")
+          f"{arguments.data} on carriers {FIRST_CARRIER} to {LAST_CARRIER}")
     for root in sorted(characteristic_roots(kick_shift, integral_shift), key=abs, reverse=True):
         print(f"offset_loop: pole {root.real:+.3f}{root.imag:+.3f}j, |z| {abs(root):.3f}")
 
@@ -298,7 +314,7 @@ def main():
     table = []
     for ppm in OFFSETS_PPM:
         print(f"offset_loop: running {ppm:+.0f} ppm for {SYMBOLS} symbols")
-        errors, deltas, level = run_loop(ppm, kick_shift, integral_shift, report=True)
+        errors, deltas, level = run_loop(ppm, kick_shift, integral_shift, arguments.data, report=True)
         peak = max(range(len(errors)), key=lambda number: abs(errors[number]))
         worst = settled_error(errors)
         ideal = (1.0 / (1.0 + ppm * 1e-6) - 1.0) * ONE
@@ -314,9 +330,20 @@ def main():
 
     # Find the largest offset that the loop pulls in
     if not arguments.quick:
-        held = pull_in(kick_shift, integral_shift)
-        print(f"offset_loop: pull-in {held:.0f} ppm, the loop settles below {SETTLED_ERROR} sample "
+        settled, _ = pull_in(kick_shift, integral_shift, arguments.data)
+        print(f"offset_loop: pull-in {settled:.0f} ppm, the loop settles below {SETTLED_ERROR} sample "
               f"from symbol {SETTLED_FROM} on at every step up to it")
+
+    # Search the pull-in at other gains
+    if arguments.sweep:
+        sweep = []
+        for kick, integral in SWEEP_GAINS:
+            sweep.append((kick, integral) + pull_in(kick, integral, arguments.data, until_held=True))
+        for kick, integral, settled, held in sweep:
+            roots = characteristic_roots(kick, integral)
+            poles = ", ".join(f"{root.real:+.2f}{root.imag:+.2f}j" for root in sorted(roots, key=abs, reverse=True))
+            print(f"offset_loop: shifts {kick}, {integral}: poles {poles}, settles up to {settled:.0f} ppm, "
+                  f"holds {HOLD_ERROR} sample up to {held:.0f} ppm")
 
     print(f"offset_loop: {failed} failed")
     return 1 if failed else 0

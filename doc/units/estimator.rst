@@ -307,19 +307,30 @@ the estimate in ``chan_est[k]``:
    si  = +1 if Zi >= 0, -1 otherwise
    e_k = sr * Zi - si * Zr
    m_k = min(|Zr| + |Zi|, 65535)
-   num = -(sum over k = 1..511 of k * e_k)
-   den =   sum over k = 1..511 of k^2 * m_k
+   num = -(sum over k = 1..127 of k * e_k)
+   den =   sum over k = 1..127 of k^2 * m_k
 
 ``sat17`` clamps to -65,536 and 65,535, and a part of ``Z`` that is zero is
-decided as positive. Both sums run over every carrier and ignore the tone
-map. ``H`` is the ``Hn`` written by the previous pass. The minus sign in
-``num`` gives a late window a negative ``tau`` (see below).
+decided as positive. ``H`` is the ``Hn`` written by the previous pass. The
+minus sign in ``num`` gives a late window a negative ``tau`` (see below).
+
+Both sums ignore the tone map and leave out carriers 128 to 511, which enter
+the accumulator's pipeline as carrier 0 and so have a weight of zero. Away
+from its integer positions the cubic interpolator is far from a pure delay
+at high carriers. At ``mu`` = 0.25 it delays carrier 384 by 0.12 sample and
+carrier 480 by 0.22 sample, and at ``mu`` = 0.5 it passes carrier 480 at 0.15
+of its amplitude, so those carriers would bias the estimate as soon as the
+loop moves ``mu`` off zero. Carrier 127 stays within about 0.01 sample of
+the ideal delay and 1% of its amplitude at every ``mu``. The estimate
+therefore needs training and data on carriers 1 to 127. A frame that leaves
+them all empty gives ``den = 0`` and no correction, whatever it carries
+higher up.
 
 ``e_k`` is ``|Zi| - |Zr|`` or its negative, so ``|e_k|`` is at most 65,536
-and ``|num|`` stays below ``2^33``. ``m_k`` saturates at 16 bits, which keeps
-``den`` below ``2^42``, the divider's limit. The sums of these terms are
-exact, so the 36-bit and 42-bit registers that hold them give the same values
-as 48-bit accumulators.
+and ``|num|`` stays below ``2^29``. ``m_k`` saturates at 16 bits, which keeps
+``den`` below ``2^36``, well inside the divider's limit of ``2^42``. The sums
+of these terms are exact, so the 36-bit and 42-bit registers that hold them
+give the same values as 48-bit accumulators.
 
 Pass 10 forms ``Z`` on the pass's three multipliers, which are idle in pass
 10, with three products per carrier: ``Hr (Xr + Xi)``, ``Xr (Hr + Hi)`` and
@@ -356,17 +367,19 @@ sample. The parts of ``Z`` saturate only for carriers above about 5,800,
 27 dB above that level, and ``m_k`` of a QPSK carrier above about 4,900.
 
 The decision keeps a QPSK carrier in its quadrant while ``|phi|`` stays below
-45 degrees, which carrier 511 reaches at 0.25 sample. On noiseless QPSK the
-estimate reads 0.22 sample at an error of 0.2 and 0.29 at 0.25. Beyond that
-the high carriers are decided in the wrong quadrant, the estimate falls to
-zero near 0.34 sample and stays below 0.08 sample in size up to one sample.
-The points of 16-QAM next to an axis leave their quadrant at 18 degrees, so
-on 16-QAM the estimate follows the error only up to about 0.1 sample.
+45 degrees, which carrier 127 reaches at 1.0 sample. The clamp of ``tau``
+stands for 0.64 sample. Through the cubic on noiseless QPSK the estimate
+reads 0.51 sample at an error of 0.5, stays at the clamp from 0.8 to 1.2
+sample and falls to zero near 1.55 sample, as the top carriers leave their
+quadrant. The points of 16-QAM next to an axis leave their quadrant at 18
+degrees, so on 16-QAM the estimate follows the error up to about 0.4 sample.
 
 ``tests/offset_loop.py`` checks the mean of the estimate over 64 data symbols
-at fixed timing errors, with the channel estimate of two training symbols at
-zero error, the line of the chip testbench and noise. The mean must be within
-0.005 sample of the error:
+at fixed timing errors. The frame is sent through the line 1 + 0.35 z^-3 with
+2 LSB of noise at the AFE, every data symbol is resampled by the bit-exact
+cubic at a fixed position, and the channel estimate comes from two training
+symbols at zero error. The mean must be within 0.005 sample of the error, plus
+three standard errors of the mean:
 
 .. list-table::
    :header-rows: 1
@@ -375,23 +388,30 @@ zero error, the line of the chip testbench and noise. The mean must be within
      - QPSK
      - 16-QAM
    * - 0
-     - +0.0006
-     - +0.0012
+     - -0.0006
+     - -0.0034
    * - +0.05
-     - +0.0508
-     - +0.0514
+     - +0.0471
+     - +0.0442
    * - -0.05
-     - -0.0495
-     - -0.0490
+     - -0.0482
+     - -0.0514
    * - +0.10
-     - +0.1021
-     - +0.1015
+     - +0.0955
+     - +0.0928
    * - -0.10
-     - -0.1008
-     - -0.0989
+     - -0.0969
+     - -0.0998
+   * - +0.25
+     - +0.2459
+     - +0.2431
+   * - -0.25
+     - -0.2472
+     - -0.2505
 
-On QPSK the estimate of one symbol spreads by 0.0002 sample. On 16-QAM the
-second terms add 0.01 sample per symbol, which the loop averages out.
+On QPSK the estimate of one symbol spreads by 0.0015 sample. On 16-QAM the
+second terms spread it by 0.073 sample per symbol, because only 127 carriers
+average them.
 
 Pass-10 hand-over
 ~~~~~~~~~~~~~~~~~
@@ -467,9 +487,10 @@ The decision range, not the poles alone, sets the largest offset that the
 loop follows. Counted from the timing that the channel estimate holds, the
 first data symbol of a frame is 1.5 symbols of drift off and the first
 correction acts on the fourth, so the error grows for 3.5 symbols before
-the loop can act. It must stay below about 0.3 sample meanwhile. The table
-gives, for each pair of shifts, the largest offset at which runs of both
-signs meet the limits below and the largest at which the error stays below
+the loop can act. It must stay within the range in which the estimate
+follows the error meanwhile, about 1 sample. The table gives, for each pair
+of shifts, the largest offset at which runs of both signs settle below 0.02
+sample from symbol 20 on and the largest at which they hold the error below
 0.1 sample from symbol 20 on, in steps of 10 ppm
 (``tests/offset_loop.py --sweep``).
 
@@ -479,33 +500,33 @@ signs meet the limits below and the largest at which the error stays below
 
    * - Shifts (kick, integral)
      - Poles
-     - Meets the limits to
+     - Settles to
      - Holds 0.1 sample to
      - Response
    * - 1, 14 (reset value)
      - 0.75 and 0.63 +- 0.32j
-     - 90 ppm
-     - 90 ppm
+     - 270 ppm
+     - 300 ppm
      - Slowest pole real
    * - 1, 13
      - 0.78 +- 0.41j and 0.44
-     - none
-     - 90 ppm
+     - 40 ppm
+     - 240 ppm
      - Rings
    * - 1, 15
      - 0.91 and 0.55 +- 0.35j
      - 20 ppm
-     - 80 ppm
+     - 140 ppm
      - Slow
    * - 0, 13
      - 0.58 +- 0.74j and 0.83
-     - none
-     - 110 ppm
+     - 10 ppm
+     - 90 ppm
      - Rings
    * - 0, 14
      - 0.92 and 0.54 +- 0.73j
-     - 30 ppm
-     - 110 ppm
+     - 20 ppm
+     - 170 ppm
      - Slow, with a ringing pair
    * - 2, 14
      - 0.90 +- 0.26j and 0.20
@@ -514,81 +535,58 @@ signs meet the limits below and the largest at which the error stays below
      - Rings
    * - 2, 15
      - 0.89 +- 0.16j and 0.23
-     - 20 ppm
-     - 60 ppm
+     - 30 ppm
+     - 120 ppm
      - Slow
 
 Shifts 1 and 14 remain the fastest pair whose slowest pole is real, and the
-only pair that settles within the limits at more than 30 ppm. Kicks of the
-full estimate hold the error to 110 ppm but ring, and no pair holds it at
-120 ppm. At 200 ppm the first data symbol is already 0.38 sample off, outside
-the decision range, so the loop cannot pull in whatever the gains.
+only pair that settles at more than 40 ppm. Their pull-in is 270 ppm, where
+the error reaches 1.0 sample in symbol 5. At 280 ppm the loop still follows
+but leaves 0.037 sample at symbol 20, and at 400 ppm it loses the timing.
 
 ``tests/offset_loop.py`` prints these poles and runs the loop bit-exactly
-through the estimator model and the interpolator's phase steps, for a frame
-of two training symbols and 38 QPSK data symbols, at guard 246. The carriers
-are formed at the FFT output through the line of the chip testbench at the
-training level of 250 LSB, with noise. A run converges if the error crosses
-zero at most once after its largest value, by less than a quarter of it, and
-stays below 0.02 sample from symbol 20 on. The script fails if a run at 50
-or 80 ppm does not converge or a mean in the table above is off. The runs at
-100 and 200 ppm are listed misses, reported without failing the script. At
-the reset value it gives:
+for a frame of two training symbols and 38 QPSK data symbols on carriers 1
+to 510, at guard 246. The frame passes through the line 1 + 0.35 z^-3 with
+2 LSB of noise and is resampled at the offset. The script steps the
+interpolator as the RTL does, resamples with the model's cubic, checks its
+outputs against ``frontend.interpolator``, transforms each useful part with
+the FFT model and hands the carriers, about 250 LSB at the FFT output, to the
+estimator model. The window starts 4 samples into the guard. The window
+error of a symbol is the interpolator's mean position over the useful part,
+counted from that of the training symbols that the channel estimate holds.
+The script prints the error of every symbol, fails if a run at +50, -80,
++80 or -50 ppm exceeds 0.02 sample from symbol 20 on or a mean in the table
+above is off, and closes with the pull-in search. It takes about two
+minutes, and ``--sweep`` adds the table above in about seven more. At the
+reset value it gives:
 
 .. list-table::
    :header-rows: 1
 
    * - Offset
      - Largest error
-     - Overshoot
-     - Error from symbol 20
+     - Largest error from symbol 20
      - ``delta`` at symbol 39 (ideal)
    * - +50 ppm
      - 0.18 sample, symbol 4
-     - 1%
-     - below 0.002 sample
-     - -843 (-839)
-   * - -50 ppm
-     - 0.18 sample, symbol 4
-     - 0%
-     - below 0.003 sample
-     - 835 (839)
-   * - +80 ppm
-     - 0.29 sample, symbol 4
-     - 0%
-     - below 0.003 sample
-     - -1,345 (-1,342)
+     - 0.0089 sample
+     - -857 (-839)
    * - -80 ppm
      - 0.29 sample, symbol 4
-     - 0%
-     - below 0.005 sample
-     - 1,339 (1,342)
-   * - +100 ppm (miss)
-     - 3.5 samples, symbol 39
-     - lost
-     - 3.5 samples
-     - -444 (-1,678)
-   * - -100 ppm (miss)
-     - 3.5 samples, symbol 39
-     - lost
-     - 3.5 samples
-     - 415 (1,678)
-   * - +200 ppm (miss)
-     - 9.6 samples, symbol 39
-     - lost
-     - 9.6 samples
-     - -63 (-3,355)
-   * - -200 ppm (miss)
-     - 9.7 samples, symbol 39
-     - lost
-     - 9.7 samples
-     - 8 (3,356)
+     - 0.0090 sample
+     - 1,331 (1,342)
+   * - +80 ppm
+     - 0.29 sample, symbol 4
+     - 0.0091 sample
+     - -1,338 (-1,342)
+   * - -50 ppm
+     - 0.18 sample, symbol 4
+     - 0.0099 sample
+     - 851 (839)
 
-The error is counted from the timing of the training symbols that the
-channel estimate holds. In a lost run the high carriers are decided in the
-wrong quadrant from the first data symbols on, the estimate stays near zero
-and the window drifts with the offset. With an integral shift of 13 the four
-runs overshoot by more than 40% and the script fails.
+The loop meets 0.02 sample on QPSK only. With ``--data qam16`` the runs
+carry 16-QAM, whose spread of the estimate moves the window by up to 0.127
+sample from symbol 20 on at these four offsets, and the script fails.
 
 Arbitration
 -----------
@@ -828,11 +826,13 @@ stage valids left out of the enable of ``u_products_gate``. It closes with
 ``estimator: N passed, N failed``.
 Set ``BUILD_DIR`` to build somewhere other than ``build/unit_est``.
 
-The testbench runs 29 symbols (the last one 70 times) in six frames. Five
+The testbench runs 31 symbols (the last one 70 times) in six frames. Five
 frames carry carriers near full scale, at rotation shifts of 0, 4, 12, 14
 and 15, and one frame carries training and QPSK data at the training level of
 a full-scale symbol with the reset values of ``ROTATE_SHIFT`` and
-``OFFSET_GAIN``. A model
+``OFFSET_GAIN``. Two of its data symbols test the band of the sums: one with
+data only above carrier 127, which must give ``den = 0`` and no correction,
+and one with data on carriers 120 to 135 alone. A model
 of set B answers reads after three cycles, and a model of pass 10 issues the
 carriers in butterfly order with random gaps, hands each over 11 cycles
 after its issue and raises ``fft_done`` zero to two cycles after the last
@@ -907,8 +907,8 @@ corrections, frame starts, acknowledged writes, SNR passes and clears.
 with Yosys at the slow corner, using the chip flow's ABC script, into
 ``build/unit_est/synth``, and times them with OpenSTA without wires, at
 1 ns of outside delay on every port. It fails if either unit misses the core
-clock. The estimator maps to 16,982 cells, of which the six multipliers are
-about 8,900, and has 0.33 ns of setup slack. The worst path ends at
+clock. The estimator maps to 16,965 cells, of which the six multipliers are
+about 8,900, and has 0.47 ns of setup slack. The worst path ends at
 ``chan_est_wdata``, from ``product_add`` through the shared adder and the
 rotation's saturation.
 Every clock-gate enable has more than 6 ns of slack. Forming both sums in pass 10 from decision-directed

@@ -82,9 +82,12 @@ failing test.
 
 These weaknesses are known and listed where they are tested:
 
-- The sample-offset loop pulls in up to about 90 ppm between transmitter and
-  receiver clocks. At 200 ppm the first data symbol is already too far off for
-  the quadrant decision (the Estimator unit page, `tests/offset_loop.py`).
+- The sample-offset loop pulls in up to 270 ppm between transmitter and
+  receiver clocks with QPSK on every carrier, settling below 0.02 sample from
+  symbol 20 on. It estimates from carriers 1 to 127 alone, so a frame must
+  carry training and data there, and on 16-QAM the window still moves by up
+  to about 0.13 sample (the Estimator unit page, Loop gains,
+  `tests/offset_loop.py`).
 - A link or datapath reset up to six `core_clk` edges after the tracker
   could first see the packet's last word leave the output FIFO is reported
   as a cut, although the host has sampled that word by then, and so is a
