@@ -30,13 +30,11 @@ module prx_core
     logic soft_host;
     logic soft_core;
 
-    // Reset sources per domain; the pin alone resets everything in test mode
-    logic afe_arst_n;
+    // Reset sources of the core_clk domains; the pin alone resets everything in test mode
     logic sample_fifo_arst_n;
     logic datapath_arst_n;
     logic link_tx_arst_n;
 
-    assign afe_arst_n         = test_mode ? rst_n : (rst_n & ~soft_afe);
     assign sample_fifo_arst_n = test_mode ? rst_n : (rst_n & ~soft_afe & ~soft_core);
     assign datapath_arst_n    = test_mode ? rst_n : (rst_n & ~soft_core);
     assign link_tx_arst_n     = test_mode ? rst_n : (rst_n & ~soft_host & ~soft_core);
@@ -50,14 +48,32 @@ module prx_core
     logic tx_host_rst_n;
     logic rx_host_rst_n;
 
-    prx_reset_sync u_core_reset     (.clk(core_clk), .arst_n(rst_n),              .test_mode, .rst_n(core_rst_n));
-    prx_reset_sync u_afe_reset      (.clk(afe_clk),  .arst_n(afe_arst_n),         .test_mode, .rst_n(afe_rst_n));
-    prx_reset_sync u_afe_fifo_reset (.clk(afe_clk),  .arst_n(sample_fifo_arst_n), .test_mode, .rst_n(afe_fifo_rst_n));
-    prx_reset_sync u_sample_reset   (.clk(core_clk), .arst_n(sample_fifo_arst_n), .test_mode, .rst_n(core_fifo_rst_n));
-    prx_reset_sync u_datapath_reset (.clk(core_clk), .arst_n(datapath_arst_n),    .test_mode, .rst_n(dp_rst_n));
-    prx_reset_sync u_tx_core_reset  (.clk(core_clk), .arst_n(link_tx_arst_n),     .test_mode, .rst_n(tx_core_rst_n));
-    prx_reset_sync u_tx_host_reset  (.clk(host_clk), .arst_n(link_tx_arst_n),     .test_mode, .rst_n(tx_host_rst_n));
-    prx_reset_sync u_rx_host_reset  (.clk(host_clk), .arst_n(rst_n),              .test_mode, .rst_n(rx_host_rst_n));
+    // Register the soft-reset requests for afe_clk and host_clk
+    // Each request leaves core_clk from one flop, so that its synchronizer samples a single glitch-free level.
+    logic afe_request;
+    logic sample_request;
+    logic link_request;
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            afe_request    <= 1'b0;
+            sample_request <= 1'b0;
+            link_request   <= 1'b0;
+        end else begin
+            afe_request    <= soft_afe;
+            sample_request <= soft_afe | soft_core;
+            link_request   <= soft_host | soft_core;
+        end
+    end
+
+    prx_reset_sync u_core_reset     (.clk(core_clk), .arst_n(rst_n),              .test_mode, .request(1'b0),           .rst_n(core_rst_n));
+    prx_reset_sync u_afe_reset      (.clk(afe_clk),  .arst_n(rst_n),              .test_mode, .request(afe_request),    .rst_n(afe_rst_n));
+    prx_reset_sync u_afe_fifo_reset (.clk(afe_clk),  .arst_n(rst_n),              .test_mode, .request(sample_request), .rst_n(afe_fifo_rst_n));
+    prx_reset_sync u_sample_reset   (.clk(core_clk), .arst_n(sample_fifo_arst_n), .test_mode, .request(1'b0),           .rst_n(core_fifo_rst_n));
+    prx_reset_sync u_datapath_reset (.clk(core_clk), .arst_n(datapath_arst_n),    .test_mode, .request(1'b0),           .rst_n(dp_rst_n));
+    prx_reset_sync u_tx_core_reset  (.clk(core_clk), .arst_n(link_tx_arst_n),     .test_mode, .request(1'b0),           .rst_n(tx_core_rst_n));
+    prx_reset_sync u_tx_host_reset  (.clk(host_clk), .arst_n(rst_n),              .test_mode, .request(link_request),   .rst_n(tx_host_rst_n));
+    prx_reset_sync u_rx_host_reset  (.clk(host_clk), .arst_n(rst_n),              .test_mode, .request(1'b0),           .rst_n(rx_host_rst_n));
 
     // Configuration
     logic        cfg_rx_enable;

@@ -103,11 +103,24 @@ module tb_frontend_chain;
     always #(afe_period_ns / 2.0) afe_clk = ~afe_clk;
 
     // Resets as prx_core derives them, the AFE and datapath soft resets included
-    prx_reset_sync u_core_reset     (.clk(core_clk), .arst_n(rst_n),                          .test_mode(1'b0), .rst_n(core_rst_n));
-    prx_reset_sync u_afe_reset      (.clk(afe_clk),  .arst_n(rst_n & ~soft_afe),              .test_mode(1'b0), .rst_n(afe_rst_n));
-    prx_reset_sync u_afe_fifo_reset (.clk(afe_clk),  .arst_n(rst_n & ~soft_afe & ~soft_core), .test_mode(1'b0), .rst_n(afe_fifo_rst_n));
-    prx_reset_sync u_sample_reset   (.clk(core_clk), .arst_n(rst_n & ~soft_afe & ~soft_core), .test_mode(1'b0), .rst_n(core_fifo_rst_n));
-    prx_reset_sync u_datapath_reset (.clk(core_clk), .arst_n(rst_n & ~soft_core),             .test_mode(1'b0), .rst_n(dp_rst_n));
+    logic afe_request;
+    logic sample_request;
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            afe_request    <= 1'b0;
+            sample_request <= 1'b0;
+        end else begin
+            afe_request    <= soft_afe;
+            sample_request <= soft_afe | soft_core;
+        end
+    end
+
+    prx_reset_sync u_core_reset     (.clk(core_clk), .arst_n(rst_n),                          .test_mode(1'b0), .request(1'b0),           .rst_n(core_rst_n));
+    prx_reset_sync u_afe_reset      (.clk(afe_clk),  .arst_n(rst_n),                          .test_mode(1'b0), .request(afe_request),    .rst_n(afe_rst_n));
+    prx_reset_sync u_afe_fifo_reset (.clk(afe_clk),  .arst_n(rst_n),                          .test_mode(1'b0), .request(sample_request), .rst_n(afe_fifo_rst_n));
+    prx_reset_sync u_sample_reset   (.clk(core_clk), .arst_n(rst_n & ~soft_afe & ~soft_core), .test_mode(1'b0), .request(1'b0),           .rst_n(core_fifo_rst_n));
+    prx_reset_sync u_datapath_reset (.clk(core_clk), .arst_n(rst_n & ~soft_core),             .test_mode(1'b0), .request(1'b0),           .rst_n(dp_rst_n));
 
     // The must-fail build puts the handshake back into the datapath reset
 `ifdef HANDSHAKE_ON_DATAPATH_RESET

@@ -124,6 +124,10 @@ RACE_RESET_EDGE = 20
 # Place c1 after the last push by the drain time of a full output FIFO
 DRAIN_EDGE = 160
 
+# The link reset reaches host_clk through a synchronizer and clears the pins two host_clk edges after a write at a
+# falling core_clk edge, so the word on host_dout at the write and the one after it still reach the host
+LINK_CLEAR_WORDS = 2
+
 
 def tail_cases():
     """Return one line per case: IRQ_STATUS, SOFT_RESET bits, anchor, position,
@@ -133,7 +137,7 @@ def tail_cases():
     cases += [(link.SOFT_LINK, ANCHOR_RACE, position) for position in RACE_POSITIONS]
     lines = []
     for bits, anchor, position in cases:
-        lost = position if anchor == ANCHOR_WORD else 0
+        lost = max(position - LINK_CLEAR_WORDS, 0) if anchor == ANCHOR_WORD else 0
         if anchor == ANCHOR_DRAIN:
             outcome = link.reset_near_end(bits, DRAIN_EDGE + position - 1, DRAIN_EDGE)
         elif anchor == ANCHOR_RACE:

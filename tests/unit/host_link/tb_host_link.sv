@@ -53,12 +53,22 @@ module tb_host_link;
     logic tx_host_rst_n;
     logic rx_host_rst_n;
 
+    logic link_request;
+
     assign link_tx_arst_n = rst_n & ~soft_host & ~soft_core;
 
-    prx_reset_sync u_core_reset    (.clk(core_clk), .arst_n(rst_n),          .test_mode(1'b0), .rst_n(core_rst_n));
-    prx_reset_sync u_tx_core_reset (.clk(core_clk), .arst_n(link_tx_arst_n), .test_mode(1'b0), .rst_n(tx_core_rst_n));
-    prx_reset_sync u_tx_host_reset (.clk(host_clk), .arst_n(link_tx_arst_n), .test_mode(1'b0), .rst_n(tx_host_rst_n));
-    prx_reset_sync u_rx_host_reset (.clk(host_clk), .arst_n(rst_n),          .test_mode(1'b0), .rst_n(rx_host_rst_n));
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            link_request <= 1'b0;
+        end else begin
+            link_request <= soft_host | soft_core;
+        end
+    end
+
+    prx_reset_sync u_core_reset    (.clk(core_clk), .arst_n(rst_n),          .test_mode(1'b0), .request(1'b0),         .rst_n(core_rst_n));
+    prx_reset_sync u_tx_core_reset (.clk(core_clk), .arst_n(link_tx_arst_n), .test_mode(1'b0), .request(1'b0),         .rst_n(tx_core_rst_n));
+    prx_reset_sync u_tx_host_reset (.clk(host_clk), .arst_n(rst_n),          .test_mode(1'b0), .request(link_request), .rst_n(tx_host_rst_n));
+    prx_reset_sync u_rx_host_reset (.clk(host_clk), .arst_n(rst_n),          .test_mode(1'b0), .request(1'b0),         .rst_n(rx_host_rst_n));
 
     // Units under test
     logic         est_busy = 1'b0;
@@ -335,6 +345,7 @@ module tb_host_link;
     int          symbols_complete = 0;
     int          symbols_cut = 0;
     logic [16:0] words [$];
+    int          symbol_words = 0;
     int          last_symbol = -1;
     logic        last_complete = 1'b1;
     int          flag_expected = -1;
@@ -347,6 +358,7 @@ module tb_host_link;
         if (words.size() == 0) return;
         if (words[0][15:14] == 2'b00) begin
             symbols_received++;
+            symbol_words = words.size();
             if (words.size() < 2) begin
                 symbols_cut++;
                 last_complete = 1'b0;
@@ -654,11 +666,12 @@ module tb_host_link;
         endcase
 
         // Let the reset end, then check the packet and the pulses
+        // The reply on host_dout at the write still reaches the host whole, since the link pins clear two host_clk
+        // edges later
         repeat (200) @(posedge core_clk);
         reset_watch = 1'b0;
-        received = words.size();
-        if (anchor == ANCHOR_REPLY || anchor == ANCHOR_RACE) reply_expected.delete();
         flush_packet();
+        received = symbol_words;
         kind = "datapath";
         if (bits[1]) kind = "link";
         $display("tail case %0d: %s reset %s%s, %0d of %0d words received, %0d truncated pulses, expected %0d with bit 10 = %0d",
