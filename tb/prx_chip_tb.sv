@@ -449,7 +449,6 @@ module prx_chip_tb;
     int         truncated_count = 0;
     realtime    header_time_of [int];
     int         record_frame [int];
-    bit         link_disturbed = 1'b0;
     longint     interval_sum = 0;
     int         interval_count = 0;
     int         interval_max = 0;
@@ -467,6 +466,7 @@ module prx_chip_tb;
     bit          read_must_drop = 1'b0;
     int          idle_run = 0;
     int          idle_longest = 0;
+    longint      idle_start_cycle = 0;
 
     task automatic close_packet();
         if (packet_kind == KIND_SYMBOL && !packet_complete) begin
@@ -490,20 +490,12 @@ module prx_chip_tb;
         packet_cut = 1'b0;
     endtask
 
-    // Mark the time at which a link or datapath reset clears the output pins, away from a host_clk edge
-    realtime host_rise_time = 0;
-    realtime link_reset_time = 0;
-
-    always @(posedge host_clk) host_rise_time = $realtime;
-
-    always @(negedge host_dout_valid) begin
-        if (pins_checked && rst_n && $realtime != host_rise_time) link_reset_time = $realtime;
-    end
-
     // Mark the packet on the link as cut by a reset that starts after the last nibble of its write.
-    // A symbol packet is reported as cut unless the host has sampled its last word before the reset. The report is
-    // not defined for a reset within a few host_clk cycles after that, which the bench cannot see at the pins,
-    // so a packet that ends while the bench waits for the reset is an error of the case.
+    // The reset clears host_dout_valid at a host_clk edge like any other change, so the bench takes the first fall
+    // after the write with the symbol packet still open as the reset. A symbol packet is reported as cut unless the
+    // host has sampled its last word before that fall. The report is not defined for a reset that clears the pins
+    // after the last word, which the bench cannot see, so a packet that ends while the bench waits for the reset is
+    // an error of the case.
     localparam int RESET_SEEN_LIMIT = 40;
     localparam int TAIL_WORDS = 32;
 
@@ -511,13 +503,12 @@ module prx_chip_tb;
         int remaining;
         int limit;
         if (reported && packet_kind == KIND_SYMBOL && !packet_complete) begin
-            // Wait for the reset, and see whether it comes before the host samples the last word
+            // Wait for the reset, and see whether it clears the pins before the host samples the last word
             limit = host_cycle + RESET_SEEN_LIMIT;
-            while (link_reset_time == 0 && !packet_complete && host_cycle < limit)
-                @(negedge host_clk or negedge host_dout_valid);
-            if (link_reset_time == 0 && packet_complete) @(posedge host_clk or negedge host_dout_valid);
+            while (!packet_complete && !(idle_run > 0 && idle_start_cycle > last_nibble_cycle) && host_cycle < limit)
+                @(negedge host_clk);
             remaining = (packet_words < 2) ? CARRIERS : 2 + 2 * active_count - packet_words;
-            if (link_reset_time == 0 && packet_complete) begin
+            if (packet_complete) begin
                 fail($sformatf("reset just after the end of symbol packet %0d, too close for a defined report",
                                packet_record));
             end else begin
@@ -765,6 +756,7 @@ module prx_chip_tb;
                 idle_run = 0;
                 take_word(host_dout, host_frame_start);
             end else begin
+                if (idle_run == 0) idle_start_cycle = host_cycle;
                 idle_run++;
                 if (idle_run > idle_longest) idle_longest = idle_run;
                 if (host_frame_start === 1'b1) fail("host_frame_start without host_dout_valid");
@@ -784,14 +776,15 @@ module prx_chip_tb;
     always @(posedge host_clk) host_edge_time = $realtime;
     always @(posedge core_clk) core_edge_time = $realtime;
 
-    // Resets assert asynchronously, so only changes outside a reset must follow the clock
+    // Require every pin change to come at a rising edge of the pin's clock, soft resets included
+    // Only rst_n may change the pins between edges.
     always @(afe_gain or afe_rx_en) begin
-        if (pins_checked && rst_n && !afe_reset_expected && $realtime != afe_edge_time)
+        if (pins_checked && rst_n && $realtime != afe_edge_time)
             fail($sformatf("afe_gain or afe_rx_en changed away from an afe_clk edge (%0d, %0b)", afe_gain, afe_rx_en));
     end
 
     always @(host_dout or host_dout_valid or host_frame_start) begin
-        if (pins_checked && rst_n && !link_disturbed && $realtime != host_edge_time)
+        if (pins_checked && rst_n && $realtime != host_edge_time)
             fail("host link outputs changed away from a host_clk edge");
     end
 
@@ -938,7 +931,6 @@ module prx_chip_tb;
         logic [15:0] value;
         note($sformatf("SOFT_RESET %03b", bits));
         if (bits[0]) afe_reset_expected = 1'b1;
-        link_disturbed = 1'b1;
 
         // Hold the AFE pins from before the write to the end of the checks
         if (bits[2] && !bits[0]) begin
@@ -957,7 +949,6 @@ module prx_chip_tb;
             send_packet({4'h2, 8'h00, 52'h0}, 3, PACKET_OTHER, 0, 0);
             headers_since_read = 0;
         end
-        link_reset_time = 0;
         write_register(8'h02, {13'b0, bits});
         wait_host_idle();
         last_nibble = last_nibble_cycle;
@@ -992,14 +983,12 @@ module prx_chip_tb;
         if ((irq_enable[2:0] & bits) != 0 && irq !== 1'b0) fail("irq still high after the reset done bit was cleared");
         afe_pins_held = 1'b0;
         afe_reset_expected = 1'b0;
-        link_disturbed = 1'b0;
     endtask
 
     task automatic pin_reset(input int low_ns);
         int released;
         logic [15:0] value;
         note("rst_n low");
-        link_disturbed = 1'b1;
         afe_reset_expected = 1'b1;
         #(3.3);
         rst_n = 1'b0;
@@ -1038,7 +1027,6 @@ module prx_chip_tb;
         if (value !== 16'h5052) fail($sformatf("ID reads %04h after rst_n", value));
         check_register(8'h11, 16'hffff, 16'h0000);
         afe_reset_expected = 1'b0;
-        link_disturbed = 1'b0;
         previous_truncated = 1'b0;
         truncated_count = 0;
     endtask
