@@ -114,16 +114,22 @@ from = ["u_core.u_afe_capture.ack", "u_core.u_correlator.gain_req", "u_core.u_ho
 reason = "The FIFOs' Gray pointers and the gain request, acknowledge and drop toggles each cross through a two-stage prx_sync. Synthesis merged the top bit of a binary pointer with the equal top bit of its Gray pointer, so wr_ptr_bin[4] and rd_ptr_bin[4] are those Gray bits, and in release 2.0 the output FIFO's wr_ptr_bin[5] as well."
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_core.afe_request", "u_core.sample_request", "u_core.link_request"]
+to = ["u_core.u_afe_reset.stage1", "u_core.u_afe_fifo_reset.stage1", "u_core.u_tx_host_reset.stage1"]
+reason = "Each soft-reset request leaves core_clk from its own flop in prx_core and enters the first stage of the afe_clk or host_clk prx_reset_sync that it asserts, so that a soft reset clears the domain, and the pins that it drives, only just after an edge of the domain's clock."
+
+[[crossing]]
 scheme = "reset"
-from = ["rst_n", "u_core.u_registers.soft_pulse"]
+from = ["rst_n"]
 modes = ["func"]
-reason = "rst_n and the soft resets of the registers assert asynchronously and are released in each domain through prx_reset_sync."
+reason = "rst_n asserts every reset asynchronously and is released in each domain through prx_reset_sync."
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "u_core.u_registers.soft_pulse"]
+from = ["rst_n"]
 modes = ["capture"]
-reason = "With test_mode high the reset multiplexers of prx_core pass rst_n alone to every register's reset, bypassing prx_reset_sync, and mask the soft resets; the tester holds rst_n steady around each capture pulse."
+reason = "With test_mode high prx_reset_sync and the reset multiplexers of prx_core pass rst_n alone to every register's reset and mask the soft resets; the tester holds rst_n steady around each capture pulse."
 
 [[crossing]]
 scheme = "qualified"
