@@ -232,12 +232,15 @@ truncation is counted in ``TRUNC_COUNT`` and sets ``IRQ_STATUS`` bit 3.
 A link or datapath soft reset that cuts a symbol packet is reported like a
 truncation. The cut is counted, and bit 10 of the first header after the
 reset is set. A bit 10 that is still waiting for its header when the reset
-arrives is kept as well. The chip follows a packet from the time its header
-word 0 enters the 32-word output FIFO until the core side has seen the FIFO
-empty after its last word. It cannot see when you sample that word, so the
-boundary is counted in ``core_clk`` edges after the ``host_clk`` edge that
-launches the last word onto ``host_dout``, and the packet is reported as cut
-whenever you may have missed a word:
+arrives is kept as well. The reset starts at the ``core_clk`` edge at which
+the register block takes the ``SOFT_RESET`` write, and it clears the link
+pins at a later ``host_clk`` edge (see Resets). You receive every word
+launched before that edge whole. The chip follows a packet from the time
+its header word 0 enters the 32-word output FIFO until the core side has seen
+the FIFO empty after its last word. It cannot see when you sample that word,
+so the boundary is counted in ``core_clk`` edges after the ``host_clk`` edge
+that launches the last word onto ``host_dout``, and the packet is reported as
+cut whenever you may have missed a word:
 
 .. list-table::
    :header-rows: 1
@@ -246,8 +249,9 @@ whenever you may have missed a word:
    * - The soft reset starts
      - You receive
      - Report
-   * - Before you sample the last word
-     - The packet without the word on ``host_dout`` and the words behind it
+   * - More than 48 ns before the launch of the last word
+     - The packet without the words launched from the edge at which the pins
+       clear
      - One truncation
    * - After that, up to the 6th ``core_clk`` edge after the launch
      - The whole packet
@@ -258,11 +262,12 @@ whenever you may have missed a word:
 
 The 6th ``core_clk`` edge comes 1.7 to 10 ns after the ``host_clk`` edge at
 which you sample the word. When the read pointer's synchronizer goes
-metastable the window ends one edge later, at the 7th. In that window you
-drop one whole symbol that you had in fact received. If a register or SNR
-reply follows the symbol packet in the FIFO, the packet is followed until the
-reply's last word has been launched, so a reset during that reply is reported
-as a cut of the symbol packet.
+metastable the window ends one edge later, at the 7th, and when the link
+reset's synchronizer resolves late the first row ends 88 ns before the
+launch. In the second row you drop one whole symbol that you had in fact
+received. If a register or SNR reply follows the symbol packet in the FIFO,
+the packet is followed until the reply's last word has been launched, so a
+reset during that reply is reported as a cut of the symbol packet.
 
 A symbol whose header word 0 had not yet entered the FIFO when the reset
 arrives is dropped without a report, because none of its words reached the
@@ -496,8 +501,17 @@ before you set ``RX_ENABLE``.
 The ``SOFT_RESET`` register resets one part of the chip. Each bit starts a
 pulse of 64 core cycles, and the busy flag stays high for 16 more cycles while
 the domain's synchronizers release. The matching ``IRQ_STATUS`` bit is set
-when the busy flag falls. The register block and the input packet decoder
-are outside every soft reset, so you can always reach the chip. Wait 32
+when the busy flag falls.
+
+A soft reset reaches the ``afe_clk`` and ``host_clk`` registers through a
+synchronizer, so ``afe_gain``, ``afe_rx_en``, ``host_dout``,
+``host_dout_valid`` and ``host_frame_start`` change only at a rising edge of
+their clock, in a reset as at any other time. The AFE and link pins clear
+just after an edge of their clock 48 to 88 ns after the register block takes
+the write, or up to 128 ns when the synchronizer's first stage resolves one
+edge late. Their domain then stays in reset for 13 or 14 cycles of its clock
+(12 to 15 with a late first stage). The register block and the input packet
+decoder are outside every soft reset, so you can always reach the chip. Wait 32
 ``host_clk`` cycles after the last nibble of the write before you rely on the
 reset part again. A write queued behind held tone-map writes takes effect
 only after them, so count the wait from the end of the estimator pass in
@@ -520,12 +534,13 @@ that case.
    * - Host link output
      - Clears the carrier reader, the packet builder, the output FIFO and the
        serializer. ``host_dout_valid`` and ``host_frame_start`` are low while
-       it lasts, and a packet being sent is cut. A symbol packet cut by the
-       reset is counted in ``TRUNC_COUNT``, sets ``IRQ_STATUS`` bit 3 and
-       sets bit 10 of the next header (see Symbol packet). A pending reply
-       is dropped and is not counted in ``DROP_COUNT``, because you asked
-       for the reset. The next packet starts with the next symbol that the
-       estimator finishes. The input side and the registers are untouched.
+       it lasts, and a packet whose last word has not been launched when the
+       pins clear is cut. A symbol packet cut by the reset is counted in
+       ``TRUNC_COUNT``, sets ``IRQ_STATUS`` bit 3 and sets bit 10 of the
+       next header (see Symbol packet). A reply that has not been launched
+       whole by then is cut or dropped and is not counted in
+       ``DROP_COUNT``, because you asked for the reset. The next packet
+       starts with the next symbol that the estimator finishes. The input side and the registers are untouched.
    * - Core datapath
      - Clears the correlator, interpolator, framer, FFT and estimator, the
        sample FIFO and the link output as above. The frame and every symbol in

@@ -341,9 +341,17 @@ Reset domains
 
 ``rst_n`` asserts every reset asynchronously. Each domain is released by its
 own ``prx_reset_sync``, two flops on the domain's clock, which makes release
-synchronous. The soft-reset bits of ``SOFT_RESET`` join ``rst_n`` at the
-asynchronous input of the synchronizers they control. In test mode every
-synchronizer passes ``rst_n`` straight through.
+synchronous. The soft-reset bits of ``SOFT_RESET`` are flip-flops of the
+register block. They join ``rst_n`` at the asynchronous input of the
+``core_clk`` synchronizers, so they assert those domains just after a
+``core_clk`` edge. They never reach the asynchronous input of an ``afe_clk``
+or ``host_clk`` synchronizer. ``prx_core`` registers each request for those
+domains in a ``core_clk`` flop, and the synchronizer samples it in its first
+stage, so the soft reset asserts the domain at the second edge of the
+domain's own clock, as it releases it. The registers that drive
+``afe_gain``, ``afe_rx_en``, ``host_dout``, ``host_dout_valid`` and
+``host_frame_start`` therefore change only just after a rising edge of their
+clock. In test mode every synchronizer passes ``rst_n`` straight through.
 
 .. list-table::
    :header-rows: 1
@@ -363,11 +371,11 @@ synchronizer passes ``rst_n`` straight through.
      - Deserializer and input FIFO write side
    * - ``u_afe_reset``
      - ``afe_clk``
-     - ``rst_n``, AFE soft reset
+     - ``rst_n``, AFE soft reset through ``afe_request``
      - ADC capture, DC loop, gain outputs
    * - ``u_afe_fifo_reset``
      - ``afe_clk``
-     - ``rst_n``, AFE or core soft reset
+     - ``rst_n``, AFE or core soft reset through ``sample_request``
      - Sample FIFO write side
    * - ``u_sample_reset``
      - ``core_clk``
@@ -383,17 +391,40 @@ synchronizer passes ``rst_n`` straight through.
      - Carrier reader, packet builder, output FIFO write side
    * - ``u_tx_host_reset``
      - ``host_clk``
-     - ``rst_n``, link or core soft reset
+     - ``rst_n``, link or core soft reset through ``link_request``
      - Output FIFO read side, serializer
 
-Both sides of each FIFO are reset by the same sources. A FIFO is therefore
-emptied on both sides before either side uses it again. A soft reset pulse lasts 64 core
-cycles, and the busy flag stays up 16 core cycles more. Two ``afe_clk`` or
-``host_clk`` edges, which release the slow domains, take 9.6 core cycles, so
-the busy flag falls only after every synchronizer has released. The register
-block and the packet decoder are reset by ``rst_n`` alone, and you can always
-reach the chip. What each reset does at the ports is in the Interface
-document.
+A soft reset pulse lasts 64 core cycles (533 ns), and the busy flag stays
+up 16 core cycles (133 ns) more. The timing of each domain follows from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Domain
+     - Asserted after the pulse starts, released after it ends
+     - Held in reset
+   * - ``core_clk``
+     - At once, and after 2 core cycles
+     - 66 core cycles
+   * - ``afe_clk``, ``host_clk``
+     - 48 to 88 ns (one core cycle for the request flop, then the second
+       edge of the domain's clock), or up to 128 ns when the first stage
+       resolves one edge late
+     - 13 or 14 periods of 40 ns, 12 to 15 with a late first stage
+
+The slow domains are therefore released at most 15.4 core cycles after the
+pulse ends, within the 16 cycles of the busy flag. Both sides of each FIFO
+are reset by the same sources and are in reset together from at most 128 ns
+after the pulse starts until it ends, so a FIFO is emptied on both sides
+before either side uses it again. Until its own reset asserts, the
+``host_clk`` side of the output FIFO keeps sending the words that it holds.
+The write side's cleared pointer reaches the read side's empty flag at the
+third ``host_clk`` edge after it clears, and the link reset, whose request
+leaves one core cycle later, has asserted by that edge, so the read side
+never launches a word that was not written. The register block and the
+packet decoder are reset by ``rst_n`` alone, and you can always reach the
+chip. What each reset does at the ports is in the Interface document.
 
 Crossings
 ~~~~~~~~~
@@ -422,9 +453,14 @@ Crossings
    * - ``zc_in``
      - pin to ``core_clk``
      - ``prx_sync`` in the slot timer
-   * - ``rst_n`` and soft resets
-     - ``core_clk`` to every domain
+   * - ``rst_n``
+     - pin to every domain
      - Asynchronous assertion, release through ``prx_reset_sync``
+   * - Soft resets
+     - ``core_clk`` to ``afe_clk`` and ``host_clk``
+     - Request registered in ``core_clk`` and sampled by the first stage of
+       the domain's ``prx_reset_sync``, which asserts and releases the domain
+       at its own clock edges
    * - ``DC_SHIFT``
      - ``core_clk`` to ``afe_clk``
      - Quasi-static, changed only while receive is off

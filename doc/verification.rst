@@ -137,10 +137,11 @@ run that outlives its case's time limit with ``BENCH FAIL``.
        the last flag on the last active carrier only. A symbol may be missing
        or cut only where the case marks it. A symbol packet counts as
        truncated when a link or datapath reset clears the pins before the
-       ``host_clk`` edge after its last word. The bench finds the reset where
-       ``host_dout_valid`` falls away from a ``host_clk`` edge. A packet that
-       ends while the bench waits for that is an error of the case, because
-       the report is not defined in the few cycles after the end.
+       ``host_clk`` edge after its last word. The bench takes the first fall
+       of ``host_dout_valid`` after the ``SOFT_RESET`` write, with the packet
+       still open, as the reset. A packet that ends while the bench waits for
+       that is an error of the case, because the bench cannot tell from the
+       pins whether the report is a cut.
    * - Tone-map count
      - The count in header word 1 must name a map version of the symbol's
        slot whose active carriers are those in the packet. Writes completed
@@ -159,13 +160,14 @@ run that outlives its case's time limit with ``BENCH FAIL``.
        reply to a read that was dropped or cut off by a reset. A read that
        names an ideal value and a tolerance must also lie within it.
    * - Host link timing
-     - Outputs change only at rising edges of ``host_clk`` outside resets, no
+     - Outputs change only at rising edges of ``host_clk``, soft resets
+       included (only ``rst_n`` may change them between edges), no
        ``host_frame_start`` without ``host_dout_valid``, no word outside a
        packet, no unknown value after reset.
    * - ``afe_gain``, ``afe_rx_en``
-     - Change only at rising edges of ``afe_clk`` outside resets, no change
-       at all from before a datapath soft reset to the end of its checks
-       (``afe_gain`` only while automatic gain control is off), values at the
+     - Change only at rising edges of ``afe_clk``, soft resets included, no
+       change at all from before a datapath soft reset to the end of its
+       checks (``afe_gain`` only while automatic gain control is off), values at the
        points the script names, under automatic gain control steps of one at
        least ``CORR_TAPS`` - 2 cycles apart.
    * - ``irq``
