@@ -175,7 +175,8 @@ module prx_host_tx
 
     // Follow the packet from its last push until the write side sees the FIFO drained
     // Hold it four more edges in drain_seen, so that a packet counted whole had its last word sampled by the host
-    // before the reset could clear host_dout.
+    // before the reset could clear host_dout. The next header push ends the follow, because the FIFO cannot be seen
+    // empty while the next packet's words are behind this one, and only that packet is reported from then on.
     always_ff @(posedge core_clk or negedge por_n) begin
         if (!por_n) begin
             packet_draining <= 1'b0;
@@ -183,6 +184,8 @@ module prx_host_tx
         end else begin
             if (packet_end) begin
                 packet_draining <= 1'b1;
+            end else if (header_push) begin
+                packet_draining <= 1'b0;
             end else if (drain_seen[3] | ~running) begin
                 packet_draining <= 1'b0;
             end

@@ -307,11 +307,11 @@ class TruncationTracker:
         elif packet_end or truncate or not running:
             self.packet_open = 0
 
-        # Track the draining packet
+        # Track the draining packet until the next header takes over
         drained_now = int(bool(self.packet_draining and fifo_drained))
         if packet_end:
             self.packet_draining = 1
-        elif self.drain_seen[-1] or not running:
+        elif header_push or self.drain_seen[-1] or not running:
             self.packet_draining = 0
         self.drain_seen = [drained_now] + self.drain_seen[:-1]
 
@@ -325,7 +325,8 @@ class TruncationTracker:
         self.running = int(bool(link_reset_n))
 
 
-def reset_near_end(bits, write_edge, drained_edge=None, reply_edge=None, header_edge=-400, next_header_edge=None):
+def reset_near_end(bits, write_edge, drained_edge=None, reply_edge=None, header_edge=-400, next_header_edge=None,
+                   behind_edge=None, cut_edge=None):
     """Return what the host sees of a soft reset near the end of a symbol packet.
 
     Edges count core clock edges from the push of the packet's last word (edge
@@ -334,8 +335,10 @@ def reset_near_end(bits, write_edge, drained_edge=None, reply_edge=None, header_
     ``drained_edge`` is c1, the first edge that captures the read pointer after
     the last pop, or None when the reset comes first. A reply whose first word
     is written at ``reply_edge`` keeps the FIFO from being seen empty from that
-    edge on. The result is (truncated pulses, bit 10 of the next header,
-    IRQ_STATUS before any clear).
+    edge on. The header of the next symbol packet may be pushed behind it at
+    ``behind_edge``, which also keeps the FIFO from being seen empty, and the
+    next estimator pass may cut that packet at ``cut_edge``. The result is
+    (truncated pulses, bit 10 of the next header, IRQ_STATUS before any clear).
     """
     if next_header_edge is None:
         next_header_edge = write_edge + SOFT_PULSE_CYCLES + SOFT_SETTLE_CYCLES + 100
@@ -352,9 +355,11 @@ def reset_near_end(bits, write_edge, drained_edge=None, reply_edge=None, header_
         core_rst_n = stages[-1]
         drained = drained_edge is not None and edge >= drained_edge + POINTER_SYNC_STAGES
         drained = drained and (reply_edge is None or edge < reply_edge)
+        drained = drained and (behind_edge is None or edge < behind_edge)
         builder_cleared = builder_cleared or not core_rst_n
-        header_push = int(edge == next_header_edge or (edge == header_edge and not builder_cleared))
+        header_push = int(edge == next_header_edge or (edge in (header_edge, behind_edge) and not builder_cleared))
         packet_end = int(edge == 0 and not builder_cleared)
+        truncate = int(edge == cut_edge and not builder_cleared)
         if edge == next_header_edge:
             flag = tracker.previous_truncated
         truncated = tracker.truncated
@@ -363,7 +368,7 @@ def reset_near_end(bits, write_edge, drained_edge=None, reply_edge=None, header_
         # Clock the registers and the tracker
         registers.cycle(RegisterInputs(wr_en=int(edge == write_edge), wr_addr=ADDR_SOFT_RESET,
                                        wr_data=bits, truncated=truncated))
-        tracker.cycle(header_push=header_push, packet_end=packet_end,
+        tracker.cycle(header_push=header_push, packet_end=packet_end, truncate=truncate,
                       fifo_drained=int(drained or not core_rst_n), link_reset_n=core_rst_n)
         if link_arst_n:
             stages = [1] + stages[:-1]
