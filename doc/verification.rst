@@ -278,9 +278,17 @@ Runs
      - ``host_clk`` stopped for 1,250 cycles after word 20 of a packet: the
        packet is truncated, the next header has bit 10 set, ``TRUNC_COUNT``
        is 1, ``IRQ_STATUS`` bit 3 and ``irq`` are set, the following symbols
-       match. Then a link reset in the middle of a packet of the last frame,
-       which brings ``TRUNC_COUNT`` to 2 and sets ``IRQ_STATUS`` bit 3 and
-       ``irq`` again.
+       match. In the second frame ``host_clk`` stops with 20 words of symbol
+       0's packet left, so that symbol 1's header and first words enter
+       behind it, until symbol 2's pass cuts symbol 1. After the restart
+       ``IRQ_STATUS`` bit 3 is cleared and a link reset starts 24 to 62
+       ``core_clk`` edges after the launch of symbol 0's last word, while
+       symbol 1 drains: ``TRUNC_COUNT`` is 2, bit 3 and ``irq`` stay clear.
+       Then a link reset in the middle of a packet of the last frame, which
+       brings ``TRUNC_COUNT`` to 3 and sets ``IRQ_STATUS`` bit 3 and ``irq``
+       again. Last, the same stop and reset in symbol 2 of that frame without
+       a whole packet ahead: the pass counts the cut (4) and the reset adds
+       nothing.
      - Interface, Symbol packet and Where requests meet
    * - ``tone_map``
      - Six slot maps loaded, ``zc_in`` running. Four single writes that

@@ -211,6 +211,7 @@ module prx_chip_tb;
 
     longint core_cycle = 0;
     longint release_cycle = 0;
+    longint host_restart_cycle = 0;
     int     afe_cycle = 0;
     int     host_cycle = 0;
 
@@ -493,6 +494,7 @@ module prx_chip_tb;
     // Mark the time at which a link or datapath reset clears the output pins, away from a host_clk edge
     realtime host_rise_time = 0;
     realtime link_reset_time = 0;
+    realtime last_word_launch = 0;
 
     always @(posedge host_clk) host_rise_time = $realtime;
 
@@ -652,7 +654,8 @@ module prx_chip_tb;
 
         // Timing
         header_time_of[record] = $realtime;
-        if (core_cycle - last_cycle > LATENCY_BOUND)
+        // A header that waited for a stopped host_clk has no bound
+        if (core_cycle - last_cycle > LATENCY_BOUND && host_restart_cycle < last_cycle)
             fail($sformatf("symbol %0d header %0d core cycles after its last sample, bound %0d",
                            record, core_cycle - last_cycle, LATENCY_BOUND));
         if (packet_header[13]) frame_number++;
@@ -686,7 +689,10 @@ module prx_chip_tb;
         if (word !== expected)
             fail($sformatf("symbol %0d carrier %0d word %0d is %04h, expected %04h",
                            packet_record, carrier, position % 2, word, expected));
-        if (position + 1 == 2 * active_count) packet_complete = 1'b1;
+        if (position + 1 == 2 * active_count) begin
+            packet_complete = 1'b1;
+            last_word_launch = host_rise_time;
+        end
     endtask
 
     task automatic take_word(input logic [15:0] word, input logic start);
@@ -931,9 +937,16 @@ module prx_chip_tb;
                            held_gain, held_rx_en));
     end
 
+    // A reset behind a whole packet must start well after the 6th core_clk edge from the launch of its last word,
+    // while the next packet drains
+    localparam int BEHIND_EDGES_MIN = 24;
+    localparam int BEHIND_EDGES_MAX = 62;
+
     // Soft resets and their port checks
-    task automatic soft_reset(input logic [2:0] bits, input logic [4:0] gain, input bit drop_read, input bit tail);
+    task automatic soft_reset(input logic [2:0] bits, input logic [4:0] gain, input bit drop_read, input bit tail,
+                              input bit behind);
         int last_nibble;
+        int edges;
         bit pins_cleared;
         logic [15:0] value;
         note($sformatf("SOFT_RESET %03b", bits));
@@ -962,6 +975,19 @@ module prx_chip_tb;
         wait_host_idle();
         last_nibble = last_nibble_cycle;
         if (bits[1] || bits[2]) cut_open_packet(1'b1, tail);
+
+        // Count the core_clk edges from the launch of the last word of the whole packet ahead to the reset
+        if (behind) begin
+            edges = int'($floor((link_reset_time - CORE_PHASE) / core_period + 0.001))
+                  - int'($floor((last_word_launch - CORE_PHASE) / core_period + 0.001));
+            if (link_reset_time == 0 || last_word_launch == 0)
+                fail("no reset seen behind a whole symbol packet");
+            else if (edges < BEHIND_EDGES_MIN || edges > BEHIND_EDGES_MAX)
+                fail($sformatf("reset at core_clk edge %0d after the last word of the packet ahead, not %0d to %0d",
+                               edges, BEHIND_EDGES_MIN, BEHIND_EDGES_MAX));
+            else
+                note($sformatf("reset at core_clk edge %0d after the last word of the packet ahead", edges));
+        end
         if (drop_read && !read_answered) read_must_drop = 1'b1;
         else if (drop_read) note("the read was answered before the reset");
         if (bits[2]) reset_tone_counts();
@@ -1122,7 +1148,7 @@ module prx_chip_tb;
                         fail($sformatf("symbol packet %0d did not arrive", argument));
                 end
                 OP_SOFT_RESET: begin
-                    soft_reset(argument[2:0], argument[12:8], argument[16], argument[17]);
+                    soft_reset(argument[2:0], argument[12:8], argument[16], argument[17], argument[18]);
                 end
                 OP_PIN_RESET: begin
                     pin_reset(int'(argument));
@@ -1132,6 +1158,7 @@ module prx_chip_tb;
                     host_clock_run = 1'b0;
                     #(40.0 * real'(argument));
                     host_clock_run = 1'b1;
+                    host_restart_cycle = core_cycle;
                     note("host_clk runs again");
                 end
                 OP_WAIT_HOST: begin

@@ -160,10 +160,10 @@ class Script:
     def drain(self):
         self.op(OP_DRAIN)
 
-    def soft_reset(self, bits, gain, drop_read=False):
+    def soft_reset(self, bits, gain, drop_read=False, behind=False):
         self.packets += 4
         self.reads += 2
-        self.op(OP_SOFT_RESET, (int(drop_read) << 16) | (gain << 8) | bits)
+        self.op(OP_SOFT_RESET, (int(behind) << 18) | (int(drop_read) << 16) | (gain << 8) | bits)
 
     def pin_reset(self, low_ns):
         self.op(OP_PIN_RESET, low_ns)
@@ -692,6 +692,70 @@ def reset_case(kind):
     return run
 
 
+# A stopped host_clk restarts this many host_clk cycles before the header of the symbol whose estimator pass cuts
+# the packet, about 60 cycles into that pass, so that the pass has cut the packet and the reset that follows ends
+# before the pass does
+PASS_LEAD = 221
+RESTART_LEAD = 160
+
+# The IRQ_STATUS write and the SOFT_RESET write put the reset about 28 host_clk cycles after the restart, and 20
+# words of the whole packet left at the stop put it about 36 core_clk edges after that packet's last word
+RESET_AFTER_RESTART = 28
+WORDS_LEFT = 20
+CORE_PER_HOST = 40.0 / CORE_PERIOD
+
+
+def packet_length(result):
+    return 2 + 2 * sum(result.active)
+
+
+def stop_until_cut(run, results, stopped, words, trunc_count, whole_ahead):
+    """Stop host_clk after word ``words`` of packet ``stopped`` until an estimator pass has cut the last packet in
+    the FIFO, the next one when ``whole_ahead`` is set, then reset the link while the cut packet drains. Return
+    TRUNC_COUNT after the reset."""
+    script = run.script
+    cut = stopped + 1 if whole_ahead else stopped
+    assert results[cut + 1].frame == results[stopped].frame
+
+    # Place the headers in host_clk cycles by their symbols' last samples, since every header has the same latency
+    header = [results[r].last_input for r in range(stopped, cut + 2)]
+    stop = words - 1
+    restart = header[-1] - header[0] - RESTART_LEAD
+    assert restart - (header[-1] - header[0] - PASS_LEAD) > 40 and stop < restart
+
+    # Ask the model for the count, with edges from the last push of the whole packet, or of one long drained
+    if whole_ahead:
+        reference = header[0] + packet_length(results[stopped]) - 32
+        drained = None
+    else:
+        reference = header[0] - 400
+        drained = 150
+    edges = [round((value - reference) * CORE_PER_HOST) for value in
+             (header[cut - stopped], header[-1] - PASS_LEAD, header[-1] - RESTART_LEAD + RESET_AFTER_RESTART)]
+    pulses, _, _ = link.reset_near_end(link.SOFT_LINK, edges[2], drained_edge=drained, behind_edge=edges[0],
+                                       cut_edge=edges[1])
+    reported = pulses - 1
+    assert reported >= 0
+
+    # Stop, clear the pass's truncation bit after the restart, and reset the link
+    run.records[cut] = (results[cut], run.records[cut][1] | FLAG_MAY_TRUNCATE)
+    script.wait_packet(stopped, words)
+    script.host_stop(restart - stop)
+    script.write(IRQ_STATUS, 0x08)
+    script.soft_reset(link.SOFT_LINK, 16, behind=whole_ahead)
+    trunc_count += 1 + reported
+    script.read(TRUNC_COUNT, trunc_count)
+    script.read(IRQ_STATUS, 0x08 if reported else 0, 0x08)
+    script.check_irq(int(reported > 0))
+    if reported:
+        script.write(IRQ_STATUS, 0x08)
+        script.wait_host(20)
+        script.check_irq(0)
+    print(f"  host_clk stopped in packet {stopped} for {restart - stop} cycles, packet {cut} cut, "
+          f"the model reports {reported} for the reset")
+    return trunc_count
+
+
 def host_stop():
     rng = np.random.default_rng(7)
     run = Run("host_stop", stream_name="reset")
@@ -720,17 +784,23 @@ def host_stop():
     script.wait_host(20)
     script.check_irq(0)
 
+    # Stop host_clk with the last words of a whole packet in the FIFO, so that the next packet is cut behind it
+    trunc_count = stop_until_cut(run, results, 4, packet_length(results[4]) - WORDS_LEFT, 1, True)
+
     # Reset the link in the middle of a packet of the last frame, which counts as a truncation
     target = len(results) - 3
     script.wait_packet(target, 60)
     script.soft_reset(2, 16)
-    script.wait_symbols(len(results))
-    script.read(TRUNC_COUNT, 2)
+    script.read(TRUNC_COUNT, trunc_count + 1)
     script.read(IRQ_STATUS, 0x08, 0x08)
     script.check_irq(1)
     script.write(IRQ_STATUS, 0x08)
     script.wait_host(20)
     script.check_irq(0)
+
+    # The same stop and reset without a whole packet ahead
+    stop_until_cut(run, results, len(results) - 2, 20, trunc_count + 1, False)
+    script.wait_symbols(len(results))
     return run
 
 
