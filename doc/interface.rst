@@ -232,12 +232,12 @@ truncation is counted in ``TRUNC_COUNT`` and sets ``IRQ_STATUS`` bit 3.
 A link or datapath soft reset that cuts a symbol packet is reported like a
 truncation. The cut is counted, and bit 10 of the first header after the
 reset is set. A bit 10 that is still waiting for its header when the reset
-arrives is kept as well. The chip follows a packet from the time its header
-word 0 enters the 32-word output FIFO until the core side has seen the FIFO
-empty after its last word. It cannot see when you sample that word, so the
-boundary is counted in ``core_clk`` edges after the ``host_clk`` edge that
-launches the last word onto ``host_dout``, and the packet is reported as cut
-whenever you may have missed a word:
+arrives is kept as well. The chip follows one symbol packet at a time, the
+last one whose header word 0 has entered the 32-word output FIFO. It follows
+that packet until the 6th ``core_clk`` edge after the ``host_clk`` edge that
+launches its last word onto ``host_dout``. The chip cannot see when you sample
+that word, so the boundary is counted in ``core_clk`` edges, and the packet is
+reported as cut whenever you may have missed a word:
 
 .. list-table::
    :header-rows: 1
@@ -263,6 +263,13 @@ drop one whole symbol that you had in fact received. If a register or SNR
 reply follows the symbol packet in the FIFO, the packet is followed until the
 reply's last word has been launched, so a reset during that reply is reported
 as a cut of the symbol packet.
+
+Every symbol packet is counted once at most. A packet that an estimator pass
+has cut was counted then, and a reset while its remaining words drain adds
+nothing. When the next packet's header word 0 enters the FIFO, the chip
+follows that packet instead of the one ahead of it. A reset that cuts both is
+therefore counted once, and not at all when the later packet was already cut
+by a pass. Bit 10 of the next header is set in both cases.
 
 A symbol whose header word 0 had not yet entered the FIFO when the reset
 arrives is dropped without a report, because none of its words reached the
@@ -522,7 +529,8 @@ that case.
        serializer. ``host_dout_valid`` and ``host_frame_start`` are low while
        it lasts, and a packet being sent is cut. A symbol packet cut by the
        reset is counted in ``TRUNC_COUNT``, sets ``IRQ_STATUS`` bit 3 and
-       sets bit 10 of the next header (see Symbol packet). A pending reply
+       sets bit 10 of the next header, unless an estimator pass has already
+       cut it (see Symbol packet). A pending reply
        is dropped and is not counted in ``DROP_COUNT``, because you asked
        for the reset. The next packet starts with the next symbol that the
        estimator finishes. The input side and the registers are untouched.

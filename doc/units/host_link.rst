@@ -333,7 +333,13 @@ watches. ``rst_n`` clears it with the rest of the chip, so nothing is reported
 after a pin reset.
 
 The tracker follows a packet from the push of header word 0 until the write
-side of the output FIFO has seen the FIFO empty after the packet's last word.
+side of the output FIFO has seen the FIFO empty after the packet's last word,
+or until the builder pushes the next header word 0. The FIFO is never seen
+empty while the next packet's words are behind the packet, so the next header
+takes over, and the tracker follows only the last packet that entered the
+FIFO. A packet cut by ``pass_start`` clears ``packet_open`` and was counted by
+the cut, so a later reset finds neither register set and reports it no second
+time.
 ``fifo_drained`` compares the next write pointer with the synchronized read
 pointer, so it is true only when every word written has been read and no word
 is written in this cycle. A register or SNR reply that follows the symbol
@@ -355,8 +361,8 @@ symbol packet.
        packet's last word, when the packet ends without carriers, at a
        truncation by ``pass_start`` and while ``running`` is 0
    * - ``packet_draining``
-     - Set at ``packet_end``, cleared by ``drain_seen[3]`` and while
-       ``running`` is 0
+     - Set at ``packet_end``, cleared at the next ``header_push``, by
+       ``drain_seen[3]`` and while ``running`` is 0
    * - ``drain_seen[3:0]``
      - Shift register loaded with ``packet_draining & fifo_drained``
    * - ``previous_truncated``
