@@ -248,17 +248,18 @@ truncation is counted in ``TRUNC_COUNT`` and sets ``IRQ_STATUS`` bit 3.
 
 A link or datapath soft reset that cuts a symbol packet is reported like a
 truncation. The cut is counted, and bit 10 of the first header after the
-reset is set. Each symbol packet is counted once, however often it is cut.
-A bit 10 that is still waiting for its header when the reset arrives is kept
-as well. The reset starts at the ``core_clk`` edge at which
-the register block takes the ``SOFT_RESET`` write, and it clears the link
-pins at a later ``host_clk`` edge (see Resets). You receive every word
-launched before that edge whole. The chip follows a packet from the time
-its header word 0 enters the 32-word output FIFO until the core side has seen
-the FIFO empty after its last word. It cannot see when you sample that word,
-so the boundary is counted in ``core_clk`` edges after the ``host_clk`` edge
-that launches the last word onto ``host_dout``, and the packet is reported as
-cut whenever you may have missed a word:
+reset is set. Each symbol packet is counted once, however often it is cut,
+and a reset that cuts the end of one packet and the start of the next counts
+once. A bit 10 that is still waiting for its header when the reset arrives is
+kept as well. The reset starts at the ``core_clk`` edge at which the register
+block takes the ``SOFT_RESET`` write, and it clears the link pins at a later
+``host_clk`` edge (see Resets). You receive every word launched before that
+edge whole. The chip follows a symbol packet from the time its header word 0
+enters the 32-word output FIFO until the 6th ``core_clk`` edge after the
+``host_clk`` edge that launches its last word onto ``host_dout``, whatever
+follows it in the FIFO. The chip cannot see when you sample that word, so the
+boundary is counted in ``core_clk`` edges, and the packet is reported as cut
+whenever you may have missed a word:
 
 .. list-table::
    :header-rows: 1
@@ -286,6 +287,13 @@ launch. In the second row you drop one whole symbol that you had in fact
 received. If a register or SNR reply follows the symbol packet in the FIFO,
 the packet is followed until the reply's last word has been launched, so a
 reset during that reply is reported as a cut of the symbol packet.
+
+Every symbol packet is counted once at most. A packet that an estimator pass
+has cut was counted then, and a reset while its remaining words drain adds
+nothing. When the next packet's header word 0 enters the FIFO, the chip
+follows that packet instead of the one ahead of it. A reset that cuts both is
+therefore counted once, and not at all when the later packet was already cut
+by a pass. Bit 10 of the next header is set in both cases.
 
 A symbol whose header word 0 had not yet entered the FIFO when the reset
 arrives is dropped without a report, because none of its words reached the
@@ -558,10 +566,11 @@ that case.
        it lasts, and a packet whose last word has not been launched when the
        pins clear is cut. A symbol packet cut by the reset is counted in
        ``TRUNC_COUNT``, sets ``IRQ_STATUS`` bit 3 and sets bit 10 of the
-       next header (see Symbol packet). A reply that has not been launched
-       whole by then is cut or dropped and is not counted in
-       ``DROP_COUNT``, because you asked for the reset. The next packet
-       starts with the next symbol that the estimator finishes. The input side and the registers are untouched.
+       next header, unless an estimator pass has already cut it (see Symbol
+       packet). A reply that has not been launched whole by then is cut or
+       dropped and is not counted in ``DROP_COUNT``, because you asked for
+       the reset. The next packet starts with the next symbol that the
+       estimator finishes. The input side and the registers are untouched.
    * - Core datapath
      - Clears the correlator, interpolator, framer, FFT and estimator, the
        sample FIFO and the link output as above. The frame and every symbol in
