@@ -341,7 +341,6 @@ module prx_core
         .p10_out_data,
         .offset_enable     (cfg_offset_enable),
         .erasure_enable    (cfg_erasure_enable),
-        .training_log2     (cfg_training_log2),
         .rotate_shift      (cfg_rotate_shift),
         .kick_shift        (cfg_kick_shift),
         .integral_shift    (cfg_integral_shift),

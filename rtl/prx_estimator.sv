@@ -40,7 +40,6 @@ module prx_estimator
 
     input  logic         offset_enable,
     input  logic         erasure_enable,
-    input  logic [1:0]   training_log2,
     input  logic [3:0]   rotate_shift,
     input  logic [3:0]   kick_shift,
     input  logic [3:0]   integral_shift,
@@ -478,7 +477,7 @@ module prx_estimator
         .update             (update_estimate),
         .impulse            (sym.impulse),
         .erasure_enable,
-        .training_log2,
+        .training_log2      (sym.training_log2),
         .rotate_shift,
         .product_combined,
         .operand_x          (pass_x),

@@ -229,15 +229,17 @@ module prx_framer
     // Hold the finished symbol's description until the impulse count is final
     logic [7:0] finished_index;
     logic       finished_training;
+    logic [1:0] finished_training_log2;
     logic [4:0] finished_gain;
     logic [2:0] finished_slot;
 
     always_ff @(posedge symbol_clk) begin
         if (symbol_end) begin
-            finished_index    <= symbol_index;
-            finished_training <= (symbol_index >> frame_training_log2) == 8'd0;
-            finished_gain     <= symbol_gain;
-            finished_slot     <= symbol_slot;
+            finished_index         <= symbol_index;
+            finished_training      <= (symbol_index >> frame_training_log2) == 8'd0;
+            finished_training_log2 <= frame_training_log2;
+            finished_gain          <= symbol_gain;
+            finished_slot          <= symbol_slot;
         end
     end
 
@@ -305,6 +307,7 @@ module prx_framer
         if (!rst_n) begin
             sym_info <= '0;
         end else begin
+            sym_info.training_log2  <= finished_training_log2;
             sym_info.first_of_frame <= finished_index == 8'd0;
             sym_info.training       <= finished_training;
             sym_info.first_training <= finished_index == 8'd0;

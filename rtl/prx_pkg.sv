@@ -15,6 +15,7 @@ package prx_pkg;
     localparam int B_READ_LATENCY = 3;
 
     typedef struct packed {
+        logic [1:0] training_log2;
         logic       first_of_frame;
         logic       training;
         logic       first_training;

@@ -121,9 +121,9 @@ def mean_estimate(kind, error, rng):
     every data symbol is received ``error`` samples late.
     """
     state = estimator.Estimator()
-    config = estimator.Config(offset_enable=1, training_log2=TRAINING_LOG2)
+    config = estimator.Config(offset_enable=1)
     for number in range(1 << TRAINING_LOG2):
-        info = estimator.SymbolInfo(first_of_frame=int(number == 0), training=1,
+        info = estimator.SymbolInfo(training_log2=TRAINING_LOG2, first_of_frame=int(number == 0), training=1,
                                     first_training=int(number == 0), index=number)
         state.symbol(info, carriers(training(), 0.0, rng), config)
     estimates = []
@@ -144,8 +144,7 @@ def run_loop(ppm, kick_shift, integral_shift, rng):
     ratio = 1.0 + ppm * 1e-6
     training_symbols = 1 << TRAINING_LOG2
     state = estimator.Estimator()
-    config = estimator.Config(offset_enable=1, training_log2=TRAINING_LOG2, kick_shift=kick_shift,
-                              integral_shift=integral_shift)
+    config = estimator.Config(offset_enable=1, kick_shift=kick_shift, integral_shift=integral_shift)
     position = 0
     delta = 0
     pending = {}
@@ -173,8 +172,9 @@ def run_loop(ppm, kick_shift, integral_shift, rng):
         x = carriers(data, errors[-1], rng)
 
         # Estimate and queue the correction for symbol n + 2
-        info = estimator.SymbolInfo(first_of_frame=int(number == 0), training=int(number < training_symbols),
-                                    first_training=int(number == 0), index=number)
+        info = estimator.SymbolInfo(training_log2=TRAINING_LOG2, first_of_frame=int(number == 0),
+                                    training=int(number < training_symbols), first_training=int(number == 0),
+                                    index=number)
         result = state.symbol(info, x, config)
         if result["offset"] is not None:
             target, kick, new_delta = result["offset"]

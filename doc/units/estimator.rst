@@ -57,7 +57,7 @@ datapath reset.
        ``rdata`` in)
    * - ``fft_done``, ``fft_info``
      - in
-     - 1, 20
+     - 1, 22
      - Set B holds the symbol, with its ``sym_info``
    * - ``est_b_rd_en``, ``est_b_rd_addr``
      - out
@@ -83,10 +83,6 @@ datapath reset.
      - in
      - 1, 1
      - ``CONTROL`` bits 2 and 3
-   * - ``training_log2``
-     - in
-     - 2
-     - ``FRAME`` bits 9:8
    * - ``rotate_shift``
      - in
      - 4
@@ -256,6 +252,10 @@ is exact.
    Yr     = sat15((Xr * Hnr + Xi * Hni) >>> rotate_shift)
    Yi     = sat15((Xi * Hnr - Xr * Hni) >>> rotate_shift)
    erased = impulse | (erasure_enable & (|Xr| + |Xi| > (|Hnr| + |Hni|) * 4))
+
+``training_log2`` is the field of ``fft_info``, the value that the framer
+took at the frame's tagged sample. A later write of ``FRAME`` does not change
+the weight of a symbol already received.
 
 ``sat15`` clamps to -16,384 and 16,383. In the update the difference
 ``Xs - H`` has 17 bits. The result lies between ``H`` and ``Xs``, so it always

@@ -33,7 +33,7 @@ datapath reset.
      - Framer sample write. Address bit 9 selects ``ibuf1``, bits 8:0 the row
    * - ``sym_ready``, ``sym_info``
      - in
-     - 1, 20
+     - 1, 22
      - The input buffers hold a complete symbol, with its description
    * - ``ibuf0_*``, ``ibuf1_*``
      - out, in
@@ -70,7 +70,7 @@ datapath reset.
      - The top output of a pass-10 butterfly, with its carrier
    * - ``fft_done``, ``fft_info``
      - out
-     - 1, 20
+     - 1, 22
      - One-cycle pulse after the last write of pass 10, with the symbol's
        ``sym_info``
    * - ``fft_busy``
@@ -362,7 +362,7 @@ level.
      - ``sym_ready | issue_active | next_pending | stage_valid[7]``
      - 5,211 per symbol without waits
    * - ``u_info_gate``
-     - ``fft_info`` (20)
+     - ``fft_info`` (22)
      - ``sym_ready``
      - One per symbol
    * - ``u_ibuf_data_gate``

@@ -70,7 +70,7 @@ datapath reset.
      - Input buffer write, address ``j`` and data ``{sample, 4'b0000}``
    * - ``sym_ready``, ``sym_info``
      - out
-     - 1, 20
+     - 1, 22
      - A complete symbol is in the input buffers, with its description
    * - ``scan_en``
      - in
@@ -107,7 +107,10 @@ during an active frame is ignored, and that sample is counted as usual. With
 
 The framer registers ``guard_len``, ``symbols_per_frame`` and
 ``impulse_level`` once before use, so a change must be at least one cycle
-old when the sample that needs it arrives.
+old when the sample that needs it arrives. Each symbol carries its frame's
+``training_log2`` in ``sym_info`` through the FFT to the estimator, so you can
+write ``FRAME`` for the next frame while symbols of the last one are still
+being transformed or estimated.
 
 Impulse detection
 ~~~~~~~~~~~~~~~~~
@@ -130,6 +133,9 @@ frame it holds:
    * - Field
      - Bits
      - Value
+   * - ``training_log2``
+     - 21:20
+     - ``training_log2`` taken at the frame's tagged sample
    * - ``first_of_frame``
      - 19
      - ``n == 0``
@@ -217,11 +223,11 @@ AND of registers.
      - One per frame start
    * - ``u_symbol_gate``
      - ``sym_next_index``, ``finished_index``, ``finished_training``,
-       ``finished_gain``, ``finished_slot`` (25)
+       ``finished_training_log2``, ``finished_gain``, ``finished_slot`` (27)
      - ``s_valid & frame_active & useful_final & ~afe_rst_busy``
      - One per symbol end
    * - ``u_info_gate``
-     - ``sym_info`` (19)
+     - ``sym_info`` (21)
      - ``count_last``
      - One per ``sym_ready``
 

@@ -131,7 +131,6 @@ class Chip:
         }
         estimator_config = estimator.Config(offset_enable=offset_enable,
                                             erasure_enable=erasure_enable,
-                                            training_log2=training_log2,
                                             kick_shift=offset_gain & 0xF,
                                             integral_shift=(offset_gain >> 4) & 0xF,
                                             rotate_shift=self.field(0x0F, 0, 4))

@@ -62,7 +62,7 @@ def unpack_complex(word):
 class SymbolInfo:
     """Fields of ``sym_info_t``, packed as in ``prx_pkg``."""
 
-    FIELDS = (("first_of_frame", 1), ("training", 1), ("first_training", 1),
+    FIELDS = (("training_log2", 2), ("first_of_frame", 1), ("training", 1), ("first_training", 1),
               ("index", 8), ("gain", 5), ("slot", 3), ("impulse", 1))
 
     def __init__(self, **fields):
@@ -79,11 +79,10 @@ class SymbolInfo:
 class Config:
     """Estimator configuration inputs, sampled per symbol."""
 
-    def __init__(self, offset_enable=0, erasure_enable=0, training_log2=0,
+    def __init__(self, offset_enable=0, erasure_enable=0,
                  kick_shift=0, integral_shift=0, rotate_shift=ROTATE_SHIFT_RESET):
         self.offset_enable = offset_enable
         self.erasure_enable = erasure_enable
-        self.training_log2 = training_log2
         self.kick_shift = kick_shift
         self.integral_shift = integral_shift
         self.rotate_shift = rotate_shift
@@ -121,8 +120,8 @@ def carrier_update(x, h, sign, info, cfg, active, accumulator):
     if info.training and info.first_training:
         hnr, hni = xsr, xsi
     elif update:
-        hnr = hr + ((xsr - hr) >> cfg.training_log2)
-        hni = hi + ((xsi - hi) >> cfg.training_log2)
+        hnr = hr + ((xsr - hr) >> info.training_log2)
+        hni = hi + ((xsi - hi) >> info.training_log2)
         # The update lies between H and Xs, so the 16-bit saturation never acts
         assert -32768 <= hnr <= 32767 and -32768 <= hni <= 32767
     else:

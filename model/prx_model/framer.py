@@ -41,7 +41,8 @@ def sample_event(data, ovr=0, frame_start=0, gain=None, slot=None):
 
 def pack_info(info):
     """Pack sym_info fields in the order of prx_pkg::sym_info_t."""
-    return (info["first_of_frame"] << 19 | info["training"] << 18 | info["first_training"] << 17
+    return (info["training_log2"] << 20 | info["first_of_frame"] << 19 | info["training"] << 18
+            | info["first_training"] << 17
             | (info["index"] & 0xff) << 9 | (info["gain"] & 0x1f) << 4 | (info["slot"] & 0x7) << 1
             | info["impulse"])
 
@@ -112,6 +113,7 @@ def framer_trace(stream, config=None):
         # Symbol end
         impulse = live["impulse_count"] != 0 and hit_count >= live["impulse_count"]
         symbols.append(Symbol(samples, {
+            "training_log2": frame_training_log2,
             "first_of_frame": int(symbol_index == 0),
             "training": int(symbol_index < 2 ** frame_training_log2),
             "first_training": int(symbol_index == 0),

@@ -93,7 +93,10 @@ def symbol_plan():
     """Return the list of (info fields, config fields, carrier recipe, clear, repeat)."""
     plan = []
 
+    # Carry the training weight with the symbol, as the framer does
     def add(info, config, recipe, clear=False, repeat=1):
+        config = dict(config)
+        info = dict(info, training_log2=config.pop("training_log2"))
         plan.append((info, config, recipe, clear, repeat))
 
     base = dict(offset_enable=1, erasure_enable=0, training_log2=1, kick_shift=2, integral_shift=6, rotate_shift=15)
@@ -197,8 +200,8 @@ def main():
         for _ in range(repeat):
             result = est.symbol(info, x, cfg)
 
-        packed = info.pack() | (cfg.offset_enable << 20) | (cfg.erasure_enable << 21)
-        packed |= (cfg.training_log2 << 22) | (cfg.kick_shift << 24) | (cfg.integral_shift << 28)
+        packed = (info.pack() & 0xFFFFF) | (cfg.offset_enable << 20) | (cfg.erasure_enable << 21)
+        packed |= (info.training_log2 << 22) | (cfg.kick_shift << 24) | (cfg.integral_shift << 28)
         packed |= (int(clear) << 32) | ((repeat - 1) << 33) | (cfg.rotate_shift << 41)
         lines["symbol"].append(f"{packed:012x}")
         setb = [rng.getrandbits(32) for _ in range(1024)]
@@ -207,7 +210,7 @@ def main():
         lines["setb"] += [f"{word:08x}" for word in setb]
         lines["chan"] += [f"{word:016x}" for word in est.chan_est]
         lines["snr"] += [f"{word:016x}" for word in est.slot_snr]
-        lines["header"].append(f"{result['header']:07x}")
+        lines["header"].append(f"{result['header']:08x}")
         if result["offset"] is None:
             lines["offset"].append("0" * 15)
         else:

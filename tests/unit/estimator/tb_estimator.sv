@@ -47,7 +47,6 @@ module tb_estimator;
     logic [31:0]  p10_out_data;
     logic         offset_enable;
     logic         erasure_enable;
-    logic [1:0]   training_log2;
     logic [3:0]   rotate_shift;
     logic [3:0]   kick_shift;
     logic [3:0]   integral_shift;
@@ -100,7 +99,6 @@ module tb_estimator;
         .p10_out_data,
         .offset_enable,
         .erasure_enable,
-        .training_log2,
         .rotate_shift,
         .kick_shift,
         .integral_shift,
@@ -136,7 +134,7 @@ module tb_estimator;
     logic [31:0] setb_vector   [MAX_SYMBOLS * 1024];
     logic [63:0] chan_vector   [MAX_SYMBOLS * 512];
     logic [63:0] snr_vector    [MAX_SYMBOLS * 512];
-    logic [27:0] header_vector [MAX_SYMBOLS];
+    logic [29:0] header_vector [MAX_SYMBOLS];
     logic [56:0] offset_vector [MAX_SYMBOLS];
     logic [31:0] tone_vector   [MAX_WRITES];
     logic [31:0] counts        [2];
@@ -585,7 +583,7 @@ module tb_estimator;
             end
             fft_done = 1'b1;
         end
-        fft_info = symbol_vector[number][19:0];
+        fft_info = {symbol_vector[number][23:22], symbol_vector[number][19:0]};
         done_cycle = cycle;
         pass10_phase = 1'b0;
         update_symbol = fft_info.training & ~fft_info.first_training & ~fft_info.impulse;
@@ -665,7 +663,6 @@ module tb_estimator;
         snr_clear_start = 1'b0;
         offset_enable = 1'b0;
         erasure_enable = 1'b0;
-        training_log2 = '0;
         rotate_shift = '0;
         kick_shift = '0;
         integral_shift = '0;
@@ -687,7 +684,6 @@ module tb_estimator;
             // Configuration for the symbol
             offset_enable  = symbol_vector[number][20];
             erasure_enable = symbol_vector[number][21];
-            training_log2  = symbol_vector[number][23:22];
             rotate_shift   = symbol_vector[number][44:41];
             kick_shift     = symbol_vector[number][27:24];
             integral_shift = symbol_vector[number][31:28];

@@ -146,7 +146,7 @@ def main():
     expected = [HEADER]
     for symbol in symbols:
         expected.append(f"// symbol {symbol.info}")
-        expected.append(f"{model.pack_info(symbol.info):05x}")
+        expected.append(f"{model.pack_info(symbol.info):06x}")
         expected += [f"{x & 0xfff:05x}" for x in symbol.samples]
 
     outputs = {

@@ -64,7 +64,7 @@ module tb_framer;
     // Vectors
     logic [47:0] stimulus [MAX_EVENTS];
     logic [23:0] trace [MAX_EVENTS];
-    logic [19:0] symbols [MAX_SYMBOLS * (POINTS + 1)];
+    logic [21:0] symbols [MAX_SYMBOLS * (POINTS + 1)];
     int          event_count = 0;
     int          symbol_count = 0;
     string       stimulus_path;
@@ -229,7 +229,7 @@ module tb_framer;
                     error("sym_ready for an unexpected symbol");
                 end else begin
                     if (sym_info !== symbols[base]) begin
-                        error($sformatf("symbol %0d: sym_info %05x, expected %05x", ready_seen, sym_info, symbols[base]));
+                        error($sformatf("symbol %0d: sym_info %06x, expected %06x", ready_seen, sym_info, symbols[base]));
                     end
                     for (int j = 0; j < POINTS; j++) begin
                         if (buffer[j] !== symbols[base + 1 + j][11:0]) begin
