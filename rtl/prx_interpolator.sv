@@ -71,6 +71,8 @@ module prx_interpolator (
     logic [BUFFER_BITS:0]     last_index;
     logic [23:0]              last_mu;
     logic                     pending_valid;
+    logic [7:0]               expected_symbol;
+    logic                     offset_accept;
     logic [7:0]               pending_symbol;
     logic signed [23:0]       pending_kick;
     logic signed [23:0]       pending_delta;
@@ -186,6 +188,12 @@ module prx_interpolator (
         end
     end
 
+    // Take a correction only in its own frame and only for the next boundary
+    // A correction from symbol n arrives during symbol n+1 and names n+2. Any other one is late or belongs to an
+    // earlier frame, whose last correction leaves the estimator after frame_active has fallen.
+    assign expected_symbol = boundary_seen ? boundary_index : boundary_index + 8'd1;
+    assign offset_accept   = offset_valid & frame_active & (offset_symbol == expected_symbol);
+
     // Watch for corrections, symbol boundaries and the end of the frame
     assign pending_sum    = 25'(pending_delta) + 25'(pending_kick);
     assign correction_due = boundary_seen & pending_valid & (boundary_index == pending_symbol);
@@ -203,9 +211,9 @@ module prx_interpolator (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pending_valid <= 1'b0;
-        end else if (offset_valid) begin
+        end else if (offset_accept) begin
             pending_valid <= 1'b1;
-        end else if (replay) begin
+        end else if (replay || !frame_active) begin
             pending_valid <= 1'b0;
         end
     end
@@ -223,7 +231,7 @@ module prx_interpolator (
             pending_symbol <= '0;
             pending_kick   <= '0;
             pending_delta  <= '0;
-        end else begin
+        end else if (offset_accept) begin
             pending_symbol <= offset_symbol;
             pending_kick   <= offset_kick;
             pending_delta  <= offset_delta;
@@ -246,8 +254,13 @@ module prx_interpolator (
             if (sym_boundary && frame_active) begin
                 boundary_seen  <= 1'b1;
                 boundary_index <= sym_next_index;
-            end else if (stage_valid[LATENCY-1]) begin
-                boundary_seen  <= 1'b0;
+            end else begin
+                if (stage_valid[LATENCY-1]) begin
+                    boundary_seen <= 1'b0;
+                end
+                if (!frame_active) begin
+                    boundary_index <= '0;
+                end
             end
         end
     end

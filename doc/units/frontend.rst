@@ -407,7 +407,18 @@ one output equal to it, and the tagged input gives the tagged output.
 Corrections and boundaries
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``offset_valid`` stores one pending correction, and a newer one replaces it.
+An ``offset_valid`` is taken only while ``frame_active`` is 1 and only when
+its ``offset_symbol`` names the symbol after the one being received. That
+symbol is one more than the ``sym_next_index`` of the last boundary taken in
+the frame, or 1 in symbol 0, and a boundary that belongs to the same output
+as the correction counts as not yet taken. The estimator sends the
+correction from symbol n during symbol n + 1, so every correction of the
+running frame passes. Any other correction is dropped, because it is late or
+comes from an earlier frame. The correction from a frame's last symbol
+leaves the estimator about 5,250 cycles after ``frame_active`` has fallen,
+when receive may be off or the next frame may have started.
+
+A taken correction is pending, and a newer one replaces it.
 A ``sym_boundary`` taken while ``frame_active`` is 1 applies the pending
 correction when ``sym_next_index`` equals its ``offset_symbol``. The next
 output (the first guard sample of that symbol) is then placed with
@@ -555,8 +566,8 @@ would move.
      - ``stage_valid[13]`` with ``fall_seen`` or ``boundary_seen``
 
 Where an enable is wider than a register's own load condition (``decide``
-against a peak search or a hit, ``stage_valid[13]`` against ``emit``, the
-issue and replay conditions), the register keeps its own condition inside
+against a peak search or a hit, ``offset_valid`` against a taken correction,
+``stage_valid[13]`` against ``emit``, the issue and replay conditions), the register keeps its own condition inside
 the gate. The issue and replay conditions themselves are too deep for an
 enable, so the gates take the registers that they are built from.
 
@@ -634,7 +645,9 @@ somewhere other than ``build/unit_front``. The runs are:
   and a 4-word 16-bit shape from 8.333 ns to 40 ns, with random requests that
   reach full and empty and a reset of both sides in mid-traffic.
 - ``tb_interpolator`` with 20 symbols of corrections of both signs, a
-  replaced correction, saturated kicks, a frame end and a second frame, under
+  replaced correction, saturated kicks, a correction at its own boundary,
+  one too early and one too late, a frame end, a correction between the
+  frames and a second frame with one early correction, under
   a fixed 5-5-5-5-4 input spacing and a random 4 to 6 spacing.
 - ``tb_frontend_chain`` with the AFE capture, sample FIFO, correlator and
   interpolator at the real clocks, ``CORR_TAPS = 32``. It checks every FIFO
@@ -699,5 +712,5 @@ counts below are from that run, after mapping and before placement.
      - 16,789
      - 2,681
    * - ``prx_interpolator``
-     - 7,915
+     - 8,137
      - 917

@@ -169,7 +169,9 @@ def interpolator(stream, corrections=(), boundaries=(), frame_ends=()):
     stream: (x, ovr, frame_start) per input sample.
     corrections: (after_output, symbol, kick, delta), kick and delta as
     24-bit two's complement; the correction arrives after output after_output
-    and is pending from the next step on.
+    and is pending from the next step on. It is taken only while a frame is
+    active and only if symbol follows the one being received, counted before
+    a boundary at the same output; any other correction is dropped.
     boundaries: (after_output, next_index); output after_output was the last
     useful sample of a symbol.
     frame_ends: output indices after which frame_active fell.
@@ -190,6 +192,8 @@ def interpolator(stream, corrections=(), boundaries=(), frame_ends=()):
 
     index, mu, delta = 0, 0, 0
     pending = None
+    active = False
+    receiving = 0
     out = []
     while index + 2 < len(stream):
         xm, x0, x1, x2 = (sample(index + offset)[0] for offset in (-1, 0, 1, 2))
@@ -204,11 +208,19 @@ def interpolator(stream, corrections=(), boundaries=(), frame_ends=()):
         })
         k = len(out) - 1
 
-        # Choose the step to the next output
-        if k in arriving:
-            pending = arriving[k]
+        # Follow the frame and the symbol being received
+        if start and not active:
+            active, receiving = True, 0
         if k in ends:
-            mu, delta, pending = 0, 0, None
+            active, pending = False, None
+
+        # Choose the step to the next output
+        if k in arriving and active and arriving[k][0] == (receiving + 1) & 0xFF:
+            pending = arriving[k]
+        if active and k in boundary_at:
+            receiving = boundary_at[k]
+        if k in ends:
+            mu, delta = 0, 0
             step = ONE
         elif k in boundary_at and pending is not None and pending[0] == boundary_at[k]:
             _, kick, new_delta = pending

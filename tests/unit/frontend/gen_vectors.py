@@ -110,7 +110,7 @@ def chain_case(out_dir, taps=TAPS):
     symbol_length = 40
     symbols = 6
     boundaries, corrections = frame_events(first, tag, symbols, symbol_length,
-                                           [(10, 2, 0x300000, 0x2000), (150, 5, 0xFE0000, 0xFFF000)])
+                                           [(50, 2, 0x300000, 0x2000), (170, 5, 0xFE0000, 0xFFF000)])
 
     # Move the frame end until re-arming anywhere in its window gives the same result
     for extra in range(0, 40):
@@ -231,26 +231,36 @@ def interpolator_case(out_dir):
     stream[first_tag] = (stream[first_tag][0], stream[first_tag][1], 1)
     stream[second_tag] = (stream[second_tag][0], stream[second_tag][1], 1)
 
-    # First frame: twenty symbols of 48 samples with corrections of both signs
+    # First frame: twenty symbols of 48 samples with corrections of both signs, each sent in the symbol before
+    # the one it names, a replaced one, one at its own boundary, one too early and one too late
     symbol_length = 48
     symbols = 20
     boundaries = [(first_tag + symbol_length * (symbol + 1) - 1, symbol + 1) for symbol in range(symbols)]
     corrections = [
         (first_tag + 5, 1, 0x200000, 0x001000),
         (first_tag + 60, 3, 0xF00000, 0xFFF800),
-        (first_tag + 100, 7, 0x000000, 0x050000),
+        (first_tag + 100, 3, 0x000000, 0x050000),
+        (first_tag + 130, 3, 0xF00000, 0xFFF800),
         (first_tag + 150, 4, 0x400000, 0x000000),
-        (first_tag + 300, 8, 0xC00000, 0xFF0000),
-        (first_tag + 500, 12, 0x7FFFFF, 0x7FFFFF),
-        (first_tag + 700, 17, 0x800000, 0x000100),
+        (first_tag + 250, 5, 0x100000, 0x002000),
+        (first_tag + 340, 8, 0xC00000, 0xFF0000),
+        (first_tag + 540, 12, 0x7FFFFF, 0x7FFFFF),
+        (first_tag + 14 * symbol_length - 1, 14, 0x080000, 0x000200),
+        (first_tag + 790, 17, 0x800000, 0x000100),
     ]
     frame_end = first_tag + symbols * symbol_length + 7
     outputs = frontend.interpolator(stream, corrections, boundaries, [frame_end])
     tags = [k for k, out in enumerate(outputs) if out["frame_start"]]
 
-    # Second frame: four symbols after its tag, with one correction
-    boundaries += [(tags[1] + symbol_length * (symbol + 1) - 1, symbol + 1) for symbol in range(4)]
-    corrections += [(tags[1] + 2, 2, 0x123456, 0x000321)]
+    # Second frame: ten symbols after its tag with two corrections of its own. The one sent between the frames
+    # and the one naming a symbol three ahead belong to an earlier frame and must not act.
+    boundaries += [(tags[1] + symbol_length * (symbol + 1) - 1, symbol + 1) for symbol in range(10)]
+    corrections += [
+        (frame_end + 20, 3, 0x300000, 0x040000),
+        (tags[1] + 150, 4, 0x123456, 0x000321),
+        (tags[1] + 200, 7, 0xD00000, 0xFC0000),
+        (tags[1] + 400, 9, 0xFF0000, 0xFFFF00),
+    ]
     outputs = frontend.interpolator(stream, corrections, boundaries, [frame_end])
     if [k for k, out in enumerate(outputs) if out["frame_start"]] != tags or len(tags) != 2:
         raise SystemExit(f"unexpected tags {tags}")

@@ -136,7 +136,7 @@ done
 echo "== checker on a corrupted vector"
 rm -rf "$build/bad_case"
 cp -r $cases/frontend_interpolator "$build/bad_case"
-sed -i '1000s/^\(.\{9\}\)./\1f/' "$build/bad_case/interp_out.hex"
+sed -i -e '1000s/^\(.\{9\}\)[0-9a-e]/\1f/' -e 't' -e '1000s/^\(.\{9\}\)f/\10/' "$build/bad_case/interp_out.hex"
 if cmp -s $cases/frontend_interpolator/interp_out.hex "$build/bad_case/interp_out.hex"; then
     echo "FAIL corruption did not change the vector"
     failed=$((failed + 1))
