@@ -86,7 +86,9 @@
       "+test=tone_map",
       "+test=impulse",
       "+test=offset",
-      "+test=gain"
+      "+test=gain",
+      "+test=training_weight",
+      "+test=stale_correction"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1005,6 +1005,114 @@ def gain():
     return run
 
 
+# Core cycles from a frame's last sample to the write of FRAME, inside the FFT of its last symbol
+LATE_FRAME_WRITE = 4500
+
+
+def training_weight():
+    rng = np.random.default_rng(264)
+    run = Run("training_weight")
+    setup(run, [(FRAME, 0x0102), (GUARD, 264), (ROTATE_SHIFT, 4)], {0: all_active()})
+    run.write(CONTROL, RX_ENABLE)
+    run.script.drain()
+    start = run.setup_time()
+    run.stream_start = start
+    segments = [("gap", 40), ("frame", transmitter.FrameSpec(guard=264, symbols=2, training_log2=1, rms=500.0,
+                                                             preamble=800.0, data="qpsk")),
+                ("gap", 2400)]
+    run.stream = transmitter.build_stream(segments, quiet_line(), rng, run.taps)
+    run.script.stream(start)
+
+    # Receive off once the last sample has reached the framer
+    last = int(round(run.stream.frames[0]["symbols"][-1])) + 264 + 1024
+    cut = last + 60
+    results = run.receive(0, cut)
+    if len(results) != 2 or not all(r.info.training for r in results):
+        raise ValueError(f"training_weight: {len(results)} symbols received")
+    run.add_records(results)
+    script = run.script
+    script.wait_afe(start + cut - 12)
+    run.write(CONTROL, 0)
+
+    # Change the training depth while the last symbol is still in the FFT
+    script.wait_afe(start + last + int(LATE_FRAME_WRITE * CORE_PERIOD / AFE_PERIOD))
+    run.write(FRAME, 0x0302)
+    script.wait_symbols(len(results))
+    script.read(FRAME, 0x0302)
+    script.read(FRAME_COUNT, 1)
+    return run
+
+
+# Samples after a frame's last sample by which its last correction has left the estimator
+LAST_CORRECTION_AFTER = 1400
+STALE_PPM = 80.0
+
+
+def stale_correction():
+    rng = np.random.default_rng(808)
+    run = Run("stale_correction", watchdog_us=6000)
+    setup(run, [(FRAME, 0x0008), (GUARD, 246), (OFFSET_GAIN, 0x00E1)], {0: all_active()})
+    run.write(CONTROL, RX_ENABLE | OFFSET_ENABLE)
+    run.script.drain()
+    start = run.setup_time()
+    run.stream_start = start
+
+    # Frame A with one training symbol at an offset, then frame B with eight at none
+    def frame(symbols, training_log2):
+        return ("frame", transmitter.FrameSpec(guard=246, symbols=symbols, training_log2=training_log2, rms=500.0,
+                                               preamble=800.0, data="qpsk"))
+
+    first = transmitter.build_stream([("gap", 40), frame(8, 0), ("gap", 2300)],
+                                     transmitter.Line(taps=(1.0, 0.35, -0.2, 0.1), noise=3.0, offset_ppm=STALE_PPM),
+                                     rng, run.taps)
+    second = transmitter.build_stream([("gap", 40), frame(16, 3), ("gap", 400)], quiet_line(), rng, run.taps)
+    run.stream = join_streams([first, second])
+    run.script.stream(start)
+    frames = run.stream.frames
+
+    # Receive A, then turn receive off with the loop left on for A's last correction
+    last = int(round(frames[0]["symbols"][-1])) + 246 + 1024
+    cut = last + 60
+    first_results = run.receive(0, cut)
+    if len(first_results) != 8:
+        raise ValueError(f"stale_correction: {len(first_results)} symbols in frame A")
+    run.add_records(first_results)
+    script = run.script
+    script.wait_afe(start + cut - 12)
+    run.write(CONTROL, OFFSET_ENABLE)
+
+    # Set up B after A's last correction has been sent
+    script.wait_afe(start + last + LAST_CORRECTION_AFTER)
+    run.write(FRAME, 0x0310)
+    run.write(CONTROL, RX_ENABLE)
+    restart = last + LAST_CORRECTION_AFTER + 200
+    assert restart + 400 < frames[1]["preamble"] - 100
+    base = copy.deepcopy(run.chip)
+    second_results = run.receive(restart, history=True)
+    later = copy.deepcopy(run.chip)
+    outputs = run.chip.outputs
+    run.chip = base
+    other = run.receive(restart + 400, history=True)
+    if [(r.header_word0(), r.words, r.first_useful) for r in second_results] != \
+            [(r.header_word0(), r.words, r.first_useful) for r in other]:
+        raise ValueError("stale_correction: frame B depends on the restart point")
+    run.chip = later
+    if len(second_results) != 16:
+        raise ValueError(f"stale_correction: {len(second_results)} symbols in frame B")
+    if any(o["step_delta"] for o in outputs):
+        raise ValueError("stale_correction: the model moves frame B")
+    run.add_records(second_results)
+
+    # STEP_DELTA stays 0 through B's last symbols
+    middle = second_results[14].first_useful + 500
+    script.wait_afe(start + middle - 6)
+    script.read(STEP_DELTA, 0)
+    script.wait_symbols(len(run.records))
+    script.read(STEP_DELTA, 0)
+    script.read(FRAME_COUNT, 2)
+    return run
+
+
 RUNS = {
     "workload": lambda: workload(),
     "guard264": lambda: workload(264, "guard264", frames=1, symbols=5),
@@ -1018,6 +1126,8 @@ RUNS = {
     "impulse": impulse,
     "offset": offset,
     "gain": gain,
+    "training_weight": training_weight,
+    "stale_correction": stale_correction,
 }
 
 
