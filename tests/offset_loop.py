@@ -151,8 +151,8 @@ class Interpolator:
 
 
 def symbol_info(number):
-    return estimator.SymbolInfo(first_of_frame=int(number == 0), training=int(number < TRAINING),
-                                first_training=int(number == 0), index=number)
+    return estimator.SymbolInfo(training_log2=TRAINING_LOG2, first_of_frame=int(number == 0),
+                                training=int(number < TRAINING), first_training=int(number == 0), index=number)
 
 
 def run_loop(ppm, kick_shift, integral_shift, kind="qpsk", report=False):
@@ -168,7 +168,7 @@ def run_loop(ppm, kick_shift, integral_shift, kind="qpsk", report=False):
     stream = received(ppm, kind, rng)[start:]
     interpolator = Interpolator(stream)
     state = estimator.Estimator()
-    config = estimator.Config(offset_enable=1, training_log2=TRAINING_LOG2, kick_shift=kick_shift,
+    config = estimator.Config(offset_enable=1, kick_shift=kick_shift,
                               integral_shift=integral_shift)
     pending = {}
     corrections = []
@@ -238,7 +238,7 @@ def mean_estimate(kind, error):
     stream = received(0.0, kind, rng, TRAINING + MEAN_SYMBOLS)[LEAD - ADVANCE:]
     shift = int(math.floor(error * ONE + 0.5))
     state = estimator.Estimator()
-    config = estimator.Config(offset_enable=1, training_log2=TRAINING_LOG2)
+    config = estimator.Config(offset_enable=1)
     estimates = []
     for number in range(TRAINING + MEAN_SYMBOLS):
         late = shift if number >= TRAINING else 0
