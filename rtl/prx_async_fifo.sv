@@ -14,6 +14,8 @@ module prx_async_fifo #(
     input  logic [WIDTH-1:0] wr_data,
     output logic             wr_full,
     output logic             wr_empty,
+    output logic [ADDR_BITS:0] wr_ptr_next,
+    output logic [ADDR_BITS:0] wr_read_ptr,
 
     input  logic             rd_clk,
     input  logic             rd_rst_n,
@@ -68,7 +70,9 @@ module prx_async_fifo #(
     end
 
     // Flag every written word read, as the write side sees it
-    assign wr_empty = wr_ptr_gray_next == rd_ptr_gray_sync;
+    assign wr_empty    = wr_ptr_gray_next == rd_ptr_gray_sync;
+    assign wr_ptr_next = wr_ptr_gray_next;
+    assign wr_read_ptr = rd_ptr_gray_sync;
 
     prx_sync #(
         .WIDTH (ADDR_BITS + 1)

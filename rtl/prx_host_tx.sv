@@ -55,7 +55,10 @@ module prx_host_tx
     logic        fifo_wr_en;
     logic [16:0] fifo_wr_data;
     logic        fifo_full;
-    logic        fifo_drained;
+    logic [5:0]  fifo_wr_ptr;
+    logic [5:0]  fifo_read_ptr;
+    logic [5:0]  packet_end_ptr;
+    logic        packet_read;
     logic        fifo_rd_en;
     logic [16:0] fifo_rd_data;
     logic        fifo_empty;
@@ -173,23 +176,25 @@ module prx_host_tx
         end
     end
 
-    // Follow the packet from its last push until the write side sees the FIFO drained
-    // Hold it four more edges in drain_seen, so that a packet counted whole had its last word sampled by the host
-    // before the reset could clear host_dout. The next header push ends the follow, because the FIFO cannot be seen
-    // empty while the next packet's words are behind this one, and only that packet is reported from then on.
+    // Follow the packet from its last push until the write side sees its last word read
+    // The write pointer after the last word is kept, so that words of a reply or of the next packet behind it do not
+    // extend the follow. Hold it four more edges in drain_seen, so that a packet counted whole had its last word
+    // sampled by the host before the reset could clear host_dout.
+    assign packet_read = fifo_read_ptr == packet_end_ptr;
+
     always_ff @(posedge core_clk or negedge por_n) begin
         if (!por_n) begin
             packet_draining <= 1'b0;
+            packet_end_ptr  <= '0;
             drain_seen      <= '0;
         end else begin
             if (packet_end) begin
                 packet_draining <= 1'b1;
-            end else if (header_push) begin
-                packet_draining <= 1'b0;
+                packet_end_ptr  <= fifo_wr_ptr;
             end else if (drain_seen[3] | ~running) begin
                 packet_draining <= 1'b0;
             end
-            drain_seen <= {drain_seen[2:0], packet_draining & fifo_drained};
+            drain_seen <= {drain_seen[2:0], packet_draining & packet_read};
         end
     end
 
@@ -198,17 +203,19 @@ module prx_host_tx
         .WIDTH     (17),
         .ADDR_BITS (5)
     ) u_out_fifo (
-        .wr_clk   (core_clk),
-        .wr_rst_n (core_rst_n),
-        .wr_en    (fifo_wr_en),
-        .wr_data  (fifo_wr_data),
-        .wr_full  (fifo_full),
-        .wr_empty (fifo_drained),
-        .rd_clk   (host_clk),
-        .rd_rst_n (host_rst_n),
-        .rd_en    (fifo_rd_en),
-        .rd_data  (fifo_rd_data),
-        .rd_empty (fifo_empty)
+        .wr_clk      (core_clk),
+        .wr_rst_n    (core_rst_n),
+        .wr_en       (fifo_wr_en),
+        .wr_data     (fifo_wr_data),
+        .wr_full     (fifo_full),
+        .wr_empty    (),
+        .wr_ptr_next (fifo_wr_ptr),
+        .wr_read_ptr (fifo_read_ptr),
+        .rd_clk      (host_clk),
+        .rd_rst_n    (host_rst_n),
+        .rd_en       (fifo_rd_en),
+        .rd_data     (fifo_rd_data),
+        .rd_empty    (fifo_empty)
     );
 
     // Host side

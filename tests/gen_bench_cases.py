@@ -780,7 +780,8 @@ def stop_until_cut(run, results, stopped, words, trunc_count, whole_ahead):
     # Ask the model for the count, with edges from the last push of the whole packet, or of one long drained
     if whole_ahead:
         reference = header[0] + packet_length(results[stopped]) - 32
-        drained = None
+        drained = round((header[-1] - RESTART_LEAD + packet_length(results[stopped]) - words - reference)
+                        * CORE_PER_HOST) + 1
     else:
         reference = header[0] - 400
         drained = 150

@@ -296,7 +296,7 @@ class TruncationTracker:
         self.previous_truncated = 0
         self.truncated = 0
 
-    def cycle(self, header_push=0, packet_end=0, truncate=0, fifo_drained=0, link_reset_n=1):
+    def cycle(self, header_push=0, packet_end=0, truncate=0, packet_read=0, link_reset_n=1):
         running = self.running
         reset_cut = int(bool((self.packet_open or self.packet_draining) and not running))
         self.truncated = int(bool(truncate or reset_cut))
@@ -307,11 +307,11 @@ class TruncationTracker:
         elif packet_end or truncate or not running:
             self.packet_open = 0
 
-        # Track the draining packet until the next header takes over
-        drained_now = int(bool(self.packet_draining and fifo_drained))
+        # Track the draining packet until the write side sees its last word read
+        drained_now = int(bool(self.packet_draining and packet_read))
         if packet_end:
             self.packet_draining = 1
-        elif header_push or self.drain_seen[-1] or not running:
+        elif self.drain_seen[-1] or not running:
             self.packet_draining = 0
         self.drain_seen = [drained_now] + self.drain_seen[:-1]
 
@@ -325,19 +325,19 @@ class TruncationTracker:
         self.running = int(bool(link_reset_n))
 
 
-def reset_near_end(bits, write_edge, drained_edge=None, reply_edge=None, header_edge=-400, next_header_edge=None,
-                   behind_edge=None, cut_edge=None):
+def reset_near_end(bits, write_edge, drained_edge=None, header_edge=-400, next_header_edge=None, behind_edge=None,
+                   cut_edge=None):
     """Return what the host sees of a soft reset near the end of a symbol packet.
 
     Edges count core clock edges from the push of the packet's last word (edge
     0). The register block takes the SOFT_RESET write of ``bits`` at
     ``write_edge``, so the tracker first sees ``running`` low one edge later.
     ``drained_edge`` is c1, the first edge that captures the read pointer after
-    the last pop, or None when the reset comes first. A reply whose first word
-    is written at ``reply_edge`` keeps the FIFO from being seen empty from that
-    edge on. The header of the next symbol packet may be pushed behind it at
-    ``behind_edge``, which also keeps the FIFO from being seen empty, and the
-    next estimator pass may cut that packet at ``cut_edge``. The result is
+    the last pop, or None when the reset comes first. Words written behind
+    the packet, a reply or the next symbol packet whose header is pushed at
+    ``behind_edge``, do not delay c1, since the tracker compares the read
+    pointer with the packet's own end. The next estimator pass may cut the
+    packet behind at ``cut_edge``. The result is
     (truncated pulses, bit 10 of the next header, IRQ_STATUS before any clear).
     """
     if next_header_edge is None:
@@ -354,8 +354,6 @@ def reset_near_end(bits, write_edge, drained_edge=None, reply_edge=None, header_
         link_arst_n = not registers.outputs()["soft"] & (SOFT_LINK | SOFT_DATAPATH)
         core_rst_n = stages[-1]
         drained = drained_edge is not None and edge >= drained_edge + POINTER_SYNC_STAGES
-        drained = drained and (reply_edge is None or edge < reply_edge)
-        drained = drained and (behind_edge is None or edge < behind_edge)
         builder_cleared = builder_cleared or not core_rst_n
         header_push = int(edge == next_header_edge or (edge in (header_edge, behind_edge) and not builder_cleared))
         packet_end = int(edge == 0 and not builder_cleared)
@@ -369,7 +367,7 @@ def reset_near_end(bits, write_edge, drained_edge=None, reply_edge=None, header_
         registers.cycle(RegisterInputs(wr_en=int(edge == write_edge), wr_addr=ADDR_SOFT_RESET,
                                        wr_data=bits, truncated=truncated))
         tracker.cycle(header_push=header_push, packet_end=packet_end, truncate=truncate,
-                      fifo_drained=int(drained or not core_rst_n), link_reset_n=core_rst_n)
+                      packet_read=int(drained), link_reset_n=core_rst_n)
         if link_arst_n:
             stages = [1] + stages[:-1]
 

@@ -108,8 +108,10 @@ def action_word(action):
 # Soft resets near the end of a symbol packet. A WORD case writes SOFT_RESET
 # when the word that many from the end is on host_dout, a DRAIN case has the
 # tracker sample the reset that many edges after c1, and a REPLY case writes it
-# when a reply queued behind the packet starts on host_dout. A RACE case writes
-# the reply's first word that many edges after c1, and resets during the reply.
+# when the second word of a reply queued behind the packet is on host_dout,
+# well after c1, so the packet counts whole. A RACE case writes
+# the reply's first word that many edges after c1, and resets during the reply,
+# which must not count the packet that the host had whole.
 ANCHOR_WORD = 0
 ANCHOR_DRAIN = 1
 ANCHOR_REPLY = 2
@@ -140,8 +142,8 @@ def tail_cases():
         lost = max(position - LINK_CLEAR_WORDS, 0) if anchor == ANCHOR_WORD else 0
         if anchor == ANCHOR_DRAIN:
             outcome = link.reset_near_end(bits, DRAIN_EDGE + position - 1, DRAIN_EDGE)
-        elif anchor == ANCHOR_RACE:
-            outcome = link.reset_near_end(bits, DRAIN_EDGE + RACE_RESET_EDGE, DRAIN_EDGE, DRAIN_EDGE + position)
+        elif anchor in (ANCHOR_RACE, ANCHOR_REPLY):
+            outcome = link.reset_near_end(bits, DRAIN_EDGE + RACE_RESET_EDGE, DRAIN_EDGE)
         else:
             outcome = link.reset_near_end(bits, 20)
         pulses, flag, status = outcome

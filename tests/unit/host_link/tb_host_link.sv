@@ -652,7 +652,7 @@ module tb_host_link;
                 where = $sformatf("at the reply written at c1+%0d", reply_write_edge - drained_edge);
             end
             default: begin
-                // Queue a register reply behind the packet, and write when it starts on host_dout
+                // Queue a register reply behind the packet, and write when its second word is on host_dout
                 repeat (40) @(posedge host_clk);
                 actions_expected.push_back({4'd2, 20'd0, 8'h00});
                 expect_reply(8'h00, 16'h5052);
@@ -660,8 +660,10 @@ module tb_host_link;
                 send_nibbles(packet);
                 do @(negedge core_clk);
                 while (!(host_dout_valid && host_frame_start && host_dout[15:14] == 2'b01));
+                do @(negedge core_clk);
+                while (!(host_dout_valid && !host_frame_start));
                 write_soft_reset(bits);
-                where = "at the reply behind the packet";
+                where = "at the second word of the reply behind the packet";
             end
         endcase
 
