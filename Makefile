@@ -434,6 +434,7 @@ RELEASE_1_4_DIR := $(BUILD)/release_1_4
 release-1-4-rtl: $(FLOW_BUILD)/2_floorplan.odb
 	@rm -rf $(RELEASE_1_4_DIR) && mkdir -p $(RELEASE_1_4_DIR)
 	git archive $(RELEASE_1_4) rtl | tar -x -C $(RELEASE_1_4_DIR)
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(RELEASE_1_4_DIR) -i $(CURDIR)/tests/lockstep/release_1_4_repairs.patch
 	$(PYTHON) -c 'import json, sys; design = json.load(open("design.json")); \
 		design["files"] = [sys.argv[1] + "/" + name for name in design["files"]]; \
 		json.dump(design, open(sys.argv[1] + "/design.json", "w"), indent=2)' $(RELEASE_1_4_DIR)

@@ -22,6 +22,7 @@ sys.dont_write_bytecode = True
 import generate  # noqa: E402
 
 RELEASE_1_4 = "be4e637"
+REPAIRS = HERE / "release_1_4_repairs.patch"
 PREFIX = "r14_"
 RUN_TIMEOUT = 600
 BUILD_TIMEOUT = 1800
@@ -216,6 +217,12 @@ class Trees:
         if archive.returncode != 0:
             raise RuntimeError(f"git archive {RELEASE_1_4} failed: {archive.stderr.decode().strip()}")
         subprocess.run(["tar", "-x", "-C", str(self.old.parent)], input=archive.stdout, check=True)
+
+        # Apply release 2.1's repairs, so that both copies differ only by the clock gating
+        patched = subprocess.run(["patch", "-p1", "--fuzz=0", "--no-backup-if-mismatch", "-d", str(self.old.parent),
+                                  "-i", str(REPAIRS)], capture_output=True, text=True)
+        if patched.returncode != 0:
+            raise RuntimeError(f"{REPAIRS.name} does not apply to release 1.4: {patched.stdout.strip()}")
         names = set()
         for path in self.old.glob("*.sv"):
             names.update(module_names(path))
