@@ -397,7 +397,7 @@ Known limits
   connections. The row stands in ``signoff/pending`` with its cause. The
   ``core_clk`` trunk is at twice minimum width on every segment (release 1.1
   missed it at one stub).
-- The sample-offset loop pulls in about 90 ppm of offset between the AFE's
+- The sample-offset loop pulls in about 270 ppm of offset between the AFE's
   sample clock and the transmitter's from the start of a frame (Estimator,
   Loop gains). Larger offsets are not followed.
 - The guard must be 246 samples or longer. At 246 the chip takes one symbol

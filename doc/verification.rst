@@ -353,11 +353,9 @@ Runs
 In symbol 18 of ``offset`` the loop has settled, and ``STEP_DELTA`` reads
 0xFFFA and 0x0005 where 0xFFFB and 0x0005 cancel the offsets. ``STEP_DELTA`` holds bits 23:8 of ``delta``, one step for about
 15 ppm, so the read must lie within one step of the ideal value rounded to
-the nearest step. The offsets stay at 80 ppm, inside the 90 ppm that the
-loop pulls in from the start of a frame (Estimator, Loop gains). At 200 ppm
-the first data symbols are outside the decision range of the estimate and
-the loop does not follow, which ``tests/offset_loop.py`` keeps as a listed
-miss.
+the nearest step. The offsets stay at 80 ppm, inside the 270 ppm that the
+loop pulls in from the start of a frame (Estimator, Loop gains), which
+``tests/offset_loop.py`` finds with data on every carrier.
 
 Running the bench
 -----------------

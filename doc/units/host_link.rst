@@ -361,10 +361,15 @@ symbol packet.
        packet's last word, when the packet ends without carriers, at a
        truncation by ``pass_start`` and while ``running`` is 0
    * - ``packet_draining``
-     - Set at ``packet_end``, cleared at the next ``header_push``, by
-       ``drain_seen[3]`` and while ``running`` is 0
+     - Set at ``packet_end``, cleared by ``drain_seen[3]`` and while
+       ``running`` is 0
+   * - ``packet_end_ptr``
+     - The output FIFO's Gray write pointer after the packet's last word,
+       loaded at ``packet_end``
    * - ``drain_seen[3:0]``
-     - Shift register loaded with ``packet_draining & fifo_drained``
+     - Shift register loaded with ``packet_draining & packet_read``, where
+       ``packet_read`` is true while the synchronized read pointer equals
+       ``packet_end_ptr``
    * - ``previous_truncated``
      - Bit 10 of the next header. Set by a truncation by ``pass_start`` or
        by a reset that finds ``packet_open`` or ``packet_draining`` set
@@ -384,12 +389,10 @@ k + 1 clears ``host_dout``, and the host loses the word. The core side learns
 of the pop only through the read pointer's two-stage synchronizer. Let c1 be
 the first ``core_clk`` edge that captures the changed pointer, one edge later
 if that capture goes metastable. ``rd_ptr_gray_sync`` shows the pointer after
-c1 + 1, ``fifo_drained`` is then true, ``drain_seen[0]`` loads at c1 + 2,
+c1 + 1, ``packet_read`` is then true, ``drain_seen[0]`` loads at c1 + 2,
 ``drain_seen[3]`` at c1 + 5, and ``packet_draining`` clears at c1 + 6.
-A reply whose first word is written after the pop but no later than edge
-c1 + 2 keeps ``fifo_drained`` low at that edge, so the packet is followed
-until the reply has drained as well. A reply written from c1 + 3 on leaves the
-end at c1 + 6.
+Words written behind the packet, a reply or the next symbol packet, do not
+move that end, since the compare is with the packet's own last pointer.
 
 .. list-table::
    :header-rows: 1

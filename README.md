@@ -9,8 +9,17 @@ carrier, rotated by the conjugate of its channel estimate, to the host modem
 processor. The host configures it in-band on the same link. The chip is one
 flat level, `prx_chip`, with about 64,000 cells and nine single-port SRAMs.
 
-Main holds release 2.0, an all-layer revision of release 1.4 (commit
-be4e637) that lowers peak power. Release 1.4's power report showed the clock
+Main holds the RTL of release 2.1, which repairs five defects of release
+2.0 (the training weight of a symbol in flight, the sample-offset estimate
+with data on every carrier, a correction acting in a later frame, a link
+reset counting a whole packet as cut, and soft resets moving the pins
+between edges of their clock) and makes the power workload the peak of
+back-to-back training frames. Release 2.1 is not laid out or signed off yet:
+every layout, power, IR and EM figure below is release 2.0's, from run r41 at
+commit 62facd7, measured with both power windows on a data symbol. Power, IR
+drop and EM on the training-frame workload are open until release 2.1's
+`make signoff` runs. Release 2.0 is an all-layer revision of release 1.4
+(commit be4e637) that lowers peak power. Release 1.4's power report showed the clock
 and the registers taking 63% of the FFT window's 107.7 mW, with registers
 clocked every cycle that load far less often and a clock tree of
 `sg13g2_buf_16` throughout. That report is the reason for the RTL changes
@@ -40,10 +49,12 @@ printed `SIGNOFF FAIL prx_chip (not signed off): 29 passed; failed:
 routing`, since the release bars allow no open row. The figures below come
 from r41, which repeated r40's layout and figures exactly.
 
-Release 2.0 must load every register in every cycle in which release 1.4
-loads it. The lockstep bench (`make lockstep`) runs both RTLs on all 12
-chip runs and every unit case and compares every register each core cycle:
-30 runs pass with 0 differences. The estimator's products and pass-10
+Release 2.x must load every register in every cycle in which release 1.4
+loads it. The lockstep bench (`make lockstep`) runs release 1.4's RTL, with
+release 2.1's repairs applied from `tests/lockstep/release_1_4_repairs.patch`,
+beside main's RTL on all 14 chip runs and every unit case, and compares
+every register each core cycle: 32 runs pass with 0 differences on release
+2.1's RTL. The estimator's products and pass-10
 pipeline are the listed exception, registers that hold while their valid
 chain is empty and are read only under it. The sign-off command's RTL
 comparison of release 1.4's RTL with release 2.0's netlist (`make
