@@ -471,7 +471,7 @@ lockstep-selftest:
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
 
-.PHONY: ci ci-units ci-function ci-early
+.PHONY: ci ci-units ci-function ci-chip-runs ci-early
 ci:
 	bash scripts/run_ci.sh
 
@@ -484,6 +484,10 @@ ci-units:
 ci-function:
 	$(SIGNOFF) run signoff/prx_chip.toml --only lock,design,bench,coverage,mutants \
 		--out $(BUILD)/signoff/ci_function -j $(SIGNOFF_CORES)
+
+# Chip bench runs beyond the sign-off command's 12, on the RTL
+ci-chip-runs:
+	bash tests/run_bench.sh $$(sed -n 's/^+test=//p' tests/bench_extra_runs.txt)
 
 # Constraints on the placed chip once its chains are stitched, so that the scan-path exceptions match paths
 ci-early: $(FLOW_BUILD)/5_1_stitch.odb

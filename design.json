@@ -86,9 +86,7 @@
       "+test=tone_map",
       "+test=impulse",
       "+test=offset",
-      "+test=gain",
-      "+test=training_weight",
-      "+test=stale_correction"
+      "+test=gain"
     ]
   },
   "spec": "doc/specification.rst",

@@ -360,6 +360,13 @@ loop pulls in from the start of a frame (Estimator, Loop gains), which
 Running the bench
 -----------------
 
+The sign-off command takes at most 12 runs, the ones that ``design.json``
+lists. ``training_weight`` and ``stale_correction`` stand in
+``tests/bench_extra_runs.txt`` instead. ``tests/run_bench.sh`` and the
+lockstep bench run them with the 12, and CI runs them by name
+(``make ci-chip-runs``), on the RTL only, since the gate-level runs of
+sign-off take the 12.
+
 The cases are committed. After a change to the models, the transmitter or a
 run, write them again with numpy installed::
 

@@ -26,6 +26,7 @@ step() {
 
 step unit-tests make --no-print-directory ci-units
 step function make --no-print-directory ci-function
+step chip-runs make --no-print-directory ci-chip-runs
 step lockstep make --no-print-directory lockstep
 step lockstep-selftest make --no-print-directory lockstep-selftest
 step flow make --no-print-directory gplace-ci

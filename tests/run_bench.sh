@@ -24,6 +24,9 @@ runs = bench.get("plusargs") or [
     "+test=workload", "+test=guard264", "+test=reset_afe", "+test=reset_link",
     "+test=reset_core", "+test=reset_pin", "+test=host_stop", "+test=tone_map",
     "+test=impulse", "+test=offset", "+test=registers", "+test=gain"]
+extra = Path("tests/bench_extra_runs.txt")
+runs = runs + [line.strip() for line in extra.read_text().splitlines()
+               if line.strip() and not line.startswith("#")]
 print("rtl_files=(%s)" % " ".join(shlex.quote(f) for f in files))
 print("inc_dirs=(%s)" % " ".join(shlex.quote(d) for d in (design.get("inc") or [])))
 print("defines=(%s)" % " ".join(shlex.quote(d) for d in (design.get("defines") or [])))

@@ -69,8 +69,10 @@ def chip_bench():
     flags += [f"-I{ROOT / folder}" for folder in design.get("inc") or []]
     # Keep Verilator's default reset of every variable to zero, so that both copies start alike; a random start
     # (+verilator+rand+reset+2) would differ between them in every register that has no reset.
+    extra = [line.strip() for line in (ROOT / "tests/bench_extra_runs.txt").read_text().splitlines()
+             if line.strip() and not line.startswith("#")]
     runs = []
-    for plusargs in bench["plusargs"]:
+    for plusargs in bench["plusargs"] + extra:
         test = re.search(r"\+test=(\w+)", plusargs).group(1)
         needs = [CASES / f"bench_{test}_script.hex", CASES / f"bench_{test}_expect.hex"]
         runs.append((test, ["+verilator+seed+1", *plusargs.split(), "+period_ns=8.333"], needs))
