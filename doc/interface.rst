@@ -284,16 +284,11 @@ which you sample the word. When the read pointer's synchronizer goes
 metastable the window ends one edge later, at the 7th, and when the link
 reset's synchronizer resolves late the first row ends 88 ns before the
 launch. In the second row you drop one whole symbol that you had in fact
-received. If a register or SNR reply follows the symbol packet in the FIFO,
-the packet is followed until the reply's last word has been launched, so a
-reset during that reply is reported as a cut of the symbol packet.
+received.
 
-Every symbol packet is counted once at most. A packet that an estimator pass
-has cut was counted then, and a reset while its remaining words drain adds
-nothing. When the next packet's header word 0 enters the FIFO, the chip
-follows that packet instead of the one ahead of it. A reset that cuts both is
-therefore counted once, and not at all when the later packet was already cut
-by a pass. Bit 10 of the next header is set in both cases.
+A packet that an estimator pass has cut was counted then, and a reset while
+its remaining words drain adds nothing for it. Bit 10 of the next header is
+set all the same.
 
 A symbol whose header word 0 had not yet entered the FIFO when the reset
 arrives is dropped without a report, because none of its words reached the

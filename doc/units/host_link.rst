@@ -50,8 +50,9 @@ datapath soft resets and ``rst_n`` assert together, and ``por_n`` from
 ``rst_n`` alone for its truncation tracker. ``prx_host_rx`` uses
 ``core_rst_n`` and ``host_rst_n`` from ``rst_n`` alone. Every port except the
 host pins is synchronous to ``core_clk``. Inside ``prx_host_tx``, the
-tracker reads the ``wr_empty`` output of ``u_out_fifo`` as ``fifo_drained``.
-The other instances of ``prx_async_fifo`` leave ``wr_empty`` open.
+tracker reads the ``wr_ptr_next`` and ``wr_read_ptr`` outputs of
+``u_out_fifo`` as ``fifo_wr_ptr`` and ``fifo_read_ptr``. Every instance of
+``prx_async_fifo`` leaves ``wr_empty`` open.
 
 .. list-table:: ``prx_host_tx``
    :header-rows: 1
@@ -332,20 +333,11 @@ as data. The tracker itself is reset by ``por_n``, never by the reset it
 watches. ``rst_n`` clears it with the rest of the chip, so nothing is reported
 after a pin reset.
 
-The tracker follows a packet from the push of header word 0 until the write
-side of the output FIFO has seen the FIFO empty after the packet's last word,
-or until the builder pushes the next header word 0. The FIFO is never seen
-empty while the next packet's words are behind the packet, so the next header
-takes over, and the tracker follows only the last packet that entered the
-FIFO. A packet cut by ``pass_start`` clears ``packet_open`` and was counted by
-the cut, so a later reset finds neither register set and reports it no second
-time.
-``fifo_drained`` compares the next write pointer with the synchronized read
-pointer, so it is true only when every word written has been read and no word
-is written in this cycle. A register or SNR reply that follows the symbol
-packet in the FIFO therefore keeps the packet followed until the reply has
-been popped too, and a reset during that reply is reported as a cut of the
-symbol packet.
+The tracker follows a packet from the push of header word 0 until the
+synchronized read pointer reaches the FIFO's write pointer after the packet's
+last word, whatever follows the packet in the FIFO. A packet cut by
+``pass_start`` clears ``packet_open`` and was counted by the cut, so a later
+reset finds neither register set and reports it no second time.
 
 .. list-table::
    :header-rows: 1

@@ -99,8 +99,7 @@ These weaknesses are known and listed where they are tested:
   `tests/offset_loop.py`).
 - A link or datapath reset up to six `core_clk` edges after the tracker
   could first see the packet's last word leave the output FIFO is reported
-  as a cut, although the host has sampled that word by then, and so is a
-  reset during a register reply queued behind the packet. The host then drops
+  as a cut, although the host has sampled that word by then. The host then drops
   a whole symbol, the safe side (the Interface document, Symbol packet).
 - The estimator's products and pass-10 pipeline (667 registers) are loaded
   every cycle in release 1.4 and only while their valid chain runs in
