@@ -177,12 +177,49 @@ proc branch_arrivals {corner} {
     return [dict map {root values} $sums {list [llength $values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]}]
 }
 
+# Drive every clock gate's clock pin from a full-size buffer
+# The tree builder clusters the gates' clock pins with registers, so a gate can hang on a leaf buffer at the end of a
+# long wire, ahead of every register behind it (u_fft.u_pipe_gate took 0.82 ns there in r44).
+set balance_corner [lindex $repair_corners 0]
+set gate_driver_master [[ord::get_db] findMaster $cts_root_buffer]
+set upsized 0
+foreach gate $gates {
+    set driver [[lindex [lmap iterm [[[$gate findITerm CLK] getNet] getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
+    if {[[$driver getMaster] getName] eq $cts_root_buffer} continue
+    $driver swapMaster $gate_driver_master
+    incr upsized
+}
+puts "Clock tree: $upsized buffers that drive clock gates upsized to $cts_root_buffer"
+legalize
+estimate_parasitics -placement
+
+# Move the latest gate's clock pin up the core_clk tree while its branch leads every other by more than the tolerance
+# A large gated branch has more levels below its gate than the ungated registers, and the gate adds its own delay, so
+# it would otherwise set the balance target of the whole tree (u_fft.u_pipe_gate, 978 registers, at 3.845 ns against
+# 2.691 ns for the ungated registers in r44). The climb stops below the trunk, whose nets keep their rule.
+for {set lift 0} {$lift < $gate_lift_limit} {incr lift} {
+    set ranked [lsort -real -decreasing -index 1 [lmap {root figures} [branch_arrivals $balance_corner] {list $root [lindex $figures 1]}]]
+    lassign [lindex $ranked 0] root latest
+    set next [lindex $ranked 1 1]
+    if {$latest - $next <= $balance_tolerance_ns} break
+    set gate [$root getInst]
+    if {[[$gate getMaster] getName] ne $gate_master} break
+    set net [$root getNet]
+    set driver [[lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
+    set upper [[$driver findITerm A] getNet]
+    if {$upper eq "NULL" || [$upper getNonDefaultRule] ne "NULL" || [$upper getName] eq "core_clk_tap"} break
+    $root disconnect
+    $root connect $upper
+    estimate_parasitics -placement
+    puts [format "Clock tree: %s moves from %s to %s (%.3f ns against %.3f for the next branch)" \
+        [$gate getName] [$net getName] [$upper getName] $latest $next]
+}
+
 # Delay the early branches, a round at a time, until each is within a tolerance of its target
 # An ungated branch and an SRAM aim at the latest register branch, taken once from the tree as built, because each
 # round's buffers load the tree and move every branch a little. A gated branch aims at the mean arrival of the
 # registers that launch into it and capture from it, since a path across the gate's boundary sees that skew and not
 # the spread of branch means (r39's worst path crossed into the odd gate's branch with 0.41 ns of it).
-set balance_corner [lindex $repair_corners 0]
 set neighbours [gate_neighbours]
 set target 0.0
 dict for {root figures} [branch_arrivals $balance_corner] {

@@ -226,6 +226,8 @@ set balance_buffer sg13g2_buf_4
 set balance_tolerance_ns 0.08
 set balance_step_ns 0.15
 set balance_rounds 8
+# Clock gate pins move up the core_clk tree at most this many times in all
+set gate_lift_limit 3
 
 # Detailed routing and fill
 set antenna_diode sg13g2_antennanp
