@@ -45,6 +45,7 @@ module prx_chip_tb;
     localparam logic [7:0] OP_SPACING = 8'h14;
     localparam logic [7:0] OP_REG_NEAR = 8'h15;
     localparam logic [7:0] OP_ZC_LEVEL = 8'h16;
+    localparam logic [7:0] OP_RESET_STOP = 8'h17;
 
     // Record flags, bits 15:8 of record word 1
     localparam int FLAG_OPTIONAL = 8;
@@ -187,10 +188,12 @@ module prx_chip_tb;
         end
     end
 
+    bit afe_clock_run = 1'b1;
+
     initial begin : afe_clock
         #(AFE_PHASE);
         forever begin
-            afe_clk = 1'b1;
+            if (afe_clock_run) afe_clk = 1'b1;
             #(AFE_HALF);
             afe_clk = 1'b0;
             #(AFE_HALF);
@@ -468,6 +471,8 @@ module prx_chip_tb;
     int          idle_run = 0;
     int          idle_longest = 0;
     longint      idle_start_cycle = 0;
+    bit          stray_watch = 1'b0;
+    int          stray_words = 0;
 
     task automatic close_packet();
         if (packet_kind == KIND_SYMBOL && !packet_complete) begin
@@ -768,7 +773,8 @@ module prx_chip_tb;
             @(negedge host_clk);
             if (host_dout_valid === 1'b1) begin
                 idle_run = 0;
-                take_word(host_dout, host_frame_start);
+                if (stray_watch && packet_kind == KIND_NONE && host_frame_start !== 1'b1) stray_words++;
+                else take_word(host_dout, host_frame_start);
             end else begin
                 if (idle_run == 0) idle_start_cycle = host_cycle;
                 idle_run++;
@@ -1020,6 +1026,115 @@ module prx_chip_tb;
         afe_reset_expected = 1'b0;
     endtask
 
+    // Sample FIFO words popped by the core against those pushed since its core side was reset
+    // A pop beyond the pushes is an old sample that the reset should have dropped. The counts look inside the
+    // core, because an old sample leaves no mark on the pins.
+    bit sample_watch = 1'b0;
+    bit sample_counting = 1'b0;
+    bit sample_old_seen = 1'b0;
+    int sample_pushes = 0;
+    int sample_pops = 0;
+
+    always @(negedge dut.u_core.core_fifo_rst_n) begin
+        if (sample_watch && !sample_counting) begin
+            sample_pushes = 0;
+            sample_pops = 0;
+            sample_old_seen = 1'b0;
+            sample_counting = 1'b1;
+        end
+    end
+
+    always @(posedge afe_clk) begin
+        if (sample_counting && dut.u_core.afe_fifo_rst_n && dut.u_core.sample_wr_en) sample_pushes++;
+    end
+
+    always @(posedge core_clk) begin
+        if (sample_counting && dut.u_core.core_fifo_rst_n && dut.u_core.sample_rd_en && !dut.u_core.sample_empty) begin
+            sample_pops++;
+            if (sample_pops > sample_pushes && !sample_old_seen) begin
+                sample_old_seen = 1'b1;
+                fail($sformatf("the core took an old sample from the sample FIFO (%0d pops, %0d pushes)",
+                               sample_pops, sample_pushes));
+            end
+        end
+    end
+
+    // Soft reset with the far clock stopped just after the write
+    localparam int STRAY_WATCH_CYCLES = 200;
+    localparam int AFE_CLEAR_CYCLES = 40;
+
+    task automatic reset_with_stop(input logic [2:0] bits, input bit afe_side, input int delay, input int stopped,
+                                   input logic [4:0] gain);
+        bit pins_cleared;
+        string clock_name;
+        clock_name = afe_side ? "afe_clk" : "host_clk";
+        note($sformatf("SOFT_RESET %03b with %s stopped %0d host_clk cycles after the write", bits, clock_name,
+                       delay));
+        if (bits[0]) afe_reset_expected = 1'b1;
+
+        // Count the sample FIFO from the reset of its core side
+        if (afe_side) sample_watch = 1'b1;
+        write_register(8'h02, {13'b0, bits});
+        wait_host_idle();
+
+        // Stop the far clock
+        while (host_cycle < last_nibble_cycle + delay) @(negedge host_clk);
+        if (afe_side) afe_clock_run = 1'b0;
+        else host_clock_run = 1'b0;
+        #1;
+
+        // Close the open packet, so that any later word other than a header is an error
+        if (!afe_side) begin
+            if (packet_kind == KIND_SYMBOL && !packet_complete) begin
+                previous_truncated = 1'b1;
+                truncated_count++;
+            end
+            packet_cut = 1'b1;
+            close_packet();
+            stray_words = 0;
+            stray_watch = 1'b1;
+        end
+        if (bits[2]) reset_tone_counts();
+        note($sformatf("%s stopped for %0d core cycles", clock_name, stopped));
+        repeat (stopped) @(posedge core_clk);
+
+        // Run it again
+        if (afe_side) afe_clock_run = 1'b1;
+        else host_clock_run = 1'b1;
+        host_restart_cycle = core_cycle;
+        note($sformatf("%s runs again", clock_name));
+
+        // Require quiet link pins until the next header
+        if (!afe_side) begin
+            repeat (STRAY_WATCH_CYCLES) @(negedge host_clk);
+            stray_watch = 1'b0;
+            if (stray_words != 0)
+                fail($sformatf("%0d words without a header on the link after host_clk ran again", stray_words));
+            else
+                note("no words on the link after host_clk ran again");
+        end
+
+        // Require the AFE pins to clear, and the held gain to come back
+        if (afe_side) begin
+            pins_cleared = 1'b0;
+            repeat (AFE_CLEAR_CYCLES) begin
+                @(negedge afe_clk);
+                if (afe_gain === 5'd0 && afe_rx_en === 1'b0) pins_cleared = 1'b1;
+            end
+            if (!pins_cleared) fail("afe_gain and afe_rx_en not cleared after afe_clk ran again");
+            else note("afe_gain and afe_rx_en cleared after afe_clk ran again");
+            if (afe_rx_en !== 1'b1 || afe_gain !== gain)
+                fail($sformatf("afe_gain %0d afe_rx_en %0b after the reset, expected %0d and 1", afe_gain,
+                               afe_rx_en, gain));
+            sample_watch = 1'b0;
+            sample_counting = 1'b0;
+            if (sample_pushes == 0) fail("no sample FIFO pushes seen after the AFE reset");
+            note($sformatf("sample FIFO since its core side reset: %0d pops, %0d pushes", sample_pops,
+                           sample_pushes));
+        end
+        afe_reset_expected = 1'b0;
+    endtask
+
     task automatic pin_reset(input int low_ns);
         int released;
         logic [15:0] value;
@@ -1207,6 +1322,11 @@ module prx_chip_tb;
                     zc_in = argument[23];
                     note($sformatf("zc_in set to %0b %0d core cycles after the last release", argument[23],
                                    core_cycle - release_cycle));
+                end
+                OP_RESET_STOP: begin
+                    reset_with_stop(argument[2:0], argument[3], int'(argument[7:4]), int'(script[pc]),
+                                    argument[12:8]);
+                    pc++;
                 end
                 OP_END: begin
                     finish_run();

@@ -49,6 +49,7 @@ OP_IRQ_ENABLE = 0x12
 OP_SPACING = 0x14
 OP_REG_NEAR = 0x15
 OP_ZC_LEVEL = 0x16
+OP_RESET_STOP = 0x17
 
 # Record flags
 FLAG_OPTIONAL = 1 << 8
@@ -170,6 +171,10 @@ class Script:
 
     def host_stop(self, cycles):
         self.op(OP_HOST_STOP, cycles)
+
+    def reset_stop(self, bits, delay, stopped, afe=False, gain=0):
+        self.packets += 1
+        self.op(OP_RESET_STOP, (gain << 8) | (delay << 4) | (int(afe) << 3) | bits, stopped)
 
     def tone_load(self, slot, active):
         self.packets += CARRIERS
@@ -859,6 +864,55 @@ def host_stop():
     return run
 
 
+# Soft resets that find the far clock stopped. The write's last nibble leaves the host link two or three host_clk
+# cycles before the stop, so that the far synchronizer sees fewer than two edges of the 64-cycle pulse.
+STOP_WORD = 300
+STOP_GAP = 5000
+
+
+def reset_stop():
+    run = Run("reset_stop")
+    frame = transmitter.FrameSpec(guard=264, symbols=3, training_log2=0, rms=500.0, preamble=900.0, data="sparse")
+    setup(run, [(FRAME, 0x0003), (GUARD, 264)], {0: all_active()})
+    run.write(CONTROL, RX_ENABLE | ERASURE_ENABLE)
+    run.script.drain()
+    start = run.setup_time()
+    run.stream_start = start
+    segments = [("gap", 40), ("frame", frame), ("gap", STOP_GAP), ("frame", frame), ("gap", 200)]
+    run.stream = transmitter.build_stream(segments, quiet_line(), np.random.default_rng(264), run.taps)
+    run.script.stream(start)
+    results = run.receive()
+    if len(results) != 6:
+        raise ValueError(f"reset_stop: {len(results)} symbols received")
+    run.add_records(results)
+    script = run.script
+
+    # Reset the link in the last packet of the first frame, then the core in the last packet of the second
+    for last, bits, delay, stopped in ((2, 2, 2, 3000), (5, 4, 3, 5000)):
+        script.wait_packet(last, STOP_WORD)
+        script.reset_stop(bits, delay, stopped)
+    run.chip.reset_core()
+    return run
+
+
+def reset_afe_stop():
+    run = Run("reset_afe_stop")
+    gain = 12
+    setup(run, [(GAIN, gain), (DC_SHIFT, 6)], {})
+    run.write(CONTROL, RX_ENABLE | ERASURE_ENABLE)
+    script = run.script
+    script.drain()
+    script.wait_host(20)
+    script.check_pins(gain, 1)
+
+    # Stop afe_clk through the whole AFE reset pulse
+    script.wait_afe(run.setup_time())
+    script.reset_stop(1, 2, 3000, afe=True, gain=gain)
+    script.wait_host(20)
+    script.check_pins(gain, 1)
+    return run
+
+
 def zc_schedule(first, period, end):
     toggles = []
     edge = first
@@ -1247,6 +1301,8 @@ RUNS = {
     "reset_core": lambda: reset_case("core"),
     "reset_pin": lambda: reset_case("pin"),
     "host_stop": host_stop,
+    "reset_stop": reset_stop,
+    "reset_afe_stop": reset_afe_stop,
     "tone_map": tone_map,
     "impulse": impulse,
     "offset": offset,
