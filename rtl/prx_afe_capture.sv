@@ -3,6 +3,7 @@
 module prx_afe_capture (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        pin_rst_n,
 
     input  logic [11:0] afe_data,
     input  logic        afe_ovr,
@@ -108,11 +109,21 @@ module prx_afe_capture (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            ack       <= 1'b0;
+            ack <= 1'b0;
+        end else if (req_sync != ack) begin
+            ack <= req_sync;
+        end
+    end
+
+    // Clear the pads at an afe_clk edge on a soft reset, and at once only on rst_n
+    always_ff @(posedge clk or negedge pin_rst_n) begin
+        if (!pin_rst_n) begin
+            afe_rx_en <= 1'b0;
+            afe_gain  <= '0;
+        end else if (!rst_n) begin
             afe_rx_en <= 1'b0;
             afe_gain  <= '0;
         end else if (req_sync != ack) begin
-            ack       <= req_sync;
             afe_rx_en <= gain_data[5];
             afe_gain  <= gain_data[4:0];
         end

@@ -29,6 +29,9 @@ module prx_core
     logic soft_afe;
     logic soft_host;
     logic soft_core;
+    logic soft_afe_late;
+    logic soft_host_late;
+    logic soft_core_late;
 
     // Reset sources of the core_clk domains; the pin alone resets everything in test mode
     logic sample_fifo_arst_n;
@@ -47,32 +50,54 @@ module prx_core
     logic tx_core_rst_n;
     logic tx_host_rst_n;
     logic rx_host_rst_n;
+    logic afe_pin_rst_n;
 
     // Register the soft-reset requests for afe_clk and host_clk
     // Each request leaves core_clk from one flop, so that its synchronizer samples a single glitch-free level.
     logic afe_request;
     logic sample_request;
     logic link_request;
+    logic afe_hold;
+    logic sample_hold;
+    logic link_hold;
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             afe_request    <= 1'b0;
             sample_request <= 1'b0;
             link_request   <= 1'b0;
+            afe_hold       <= 1'b0;
+            sample_hold    <= 1'b0;
+            link_hold      <= 1'b0;
         end else begin
             afe_request    <= soft_afe;
             sample_request <= soft_afe | soft_core;
             link_request   <= soft_host | soft_core;
+            afe_hold       <= soft_afe_late;
+            sample_hold    <= soft_afe_late | soft_core_late;
+            link_hold      <= soft_host_late | soft_core_late;
         end
     end
 
+    // Hold the far side in reset through the late half of the pulse
+    // A request needs two edges of the far clock. The hold asserts the far synchronizer without them, so that a
+    // stopped afe_clk or host_clk still leaves both sides of each FIFO in reset together.
+    logic afe_arst_n;
+    logic afe_fifo_arst_n;
+    logic tx_host_arst_n;
+
+    assign afe_arst_n      = test_mode ? rst_n : (rst_n & ~afe_hold);
+    assign afe_fifo_arst_n = test_mode ? rst_n : (rst_n & ~sample_hold);
+    assign tx_host_arst_n  = test_mode ? rst_n : (rst_n & ~link_hold);
+
     prx_reset_sync u_core_reset     (.clk(core_clk), .arst_n(rst_n),              .test_mode, .request(1'b0),           .rst_n(core_rst_n));
-    prx_reset_sync u_afe_reset      (.clk(afe_clk),  .arst_n(rst_n),              .test_mode, .request(afe_request),    .rst_n(afe_rst_n));
-    prx_reset_sync u_afe_fifo_reset (.clk(afe_clk),  .arst_n(rst_n),              .test_mode, .request(sample_request), .rst_n(afe_fifo_rst_n));
+    prx_reset_sync u_afe_reset      (.clk(afe_clk),  .arst_n(afe_arst_n),         .test_mode, .request(afe_request),    .rst_n(afe_rst_n));
+    prx_reset_sync u_afe_fifo_reset (.clk(afe_clk),  .arst_n(afe_fifo_arst_n),    .test_mode, .request(sample_request), .rst_n(afe_fifo_rst_n));
+    prx_reset_sync u_afe_pin_reset  (.clk(afe_clk),  .arst_n(rst_n),              .test_mode, .request(1'b0),           .rst_n(afe_pin_rst_n));
     prx_reset_sync u_sample_reset   (.clk(core_clk), .arst_n(sample_fifo_arst_n), .test_mode, .request(1'b0),           .rst_n(core_fifo_rst_n));
     prx_reset_sync u_datapath_reset (.clk(core_clk), .arst_n(datapath_arst_n),    .test_mode, .request(1'b0),           .rst_n(dp_rst_n));
     prx_reset_sync u_tx_core_reset  (.clk(core_clk), .arst_n(link_tx_arst_n),     .test_mode, .request(1'b0),           .rst_n(tx_core_rst_n));
-    prx_reset_sync u_tx_host_reset  (.clk(host_clk), .arst_n(rst_n),              .test_mode, .request(link_request),   .rst_n(tx_host_rst_n));
+    prx_reset_sync u_tx_host_reset  (.clk(host_clk), .arst_n(tx_host_arst_n),     .test_mode, .request(link_request),   .rst_n(tx_host_rst_n));
     prx_reset_sync u_rx_host_reset  (.clk(host_clk), .arst_n(rst_n),              .test_mode, .request(1'b0),           .rst_n(rx_host_rst_n));
 
     // Configuration
@@ -108,6 +133,7 @@ module prx_core
     prx_afe_capture u_afe_capture (
         .clk          (afe_clk),
         .rst_n        (afe_rst_n),
+        .pin_rst_n    (afe_pin_rst_n),
         .afe_data,
         .afe_ovr,
         .dc_shift     (cfg_dc_shift),
@@ -423,6 +449,7 @@ module prx_core
         .por_n            (core_rst_n),
         .host_clk,
         .host_rst_n       (tx_host_rst_n),
+        .host_pin_rst_n   (rx_host_rst_n),
         .est_busy,
         .pass_start,
         .pass_done,
@@ -504,6 +531,9 @@ module prx_core
         .soft_afe,
         .soft_host,
         .soft_core,
+        .soft_afe_late,
+        .soft_host_late,
+        .soft_core_late,
         .snr_clear_start,
         .snr_clear_busy,
         .truncated,

@@ -9,6 +9,7 @@ module prx_host_tx
     input  logic         por_n,
     input  logic         host_clk,
     input  logic         host_rst_n,
+    input  logic         host_pin_rst_n,
 
     input  logic         est_busy,
     input  logic         pass_start,
@@ -222,6 +223,7 @@ module prx_host_tx
     prx_host_tx_serializer u_serializer (
         .clk              (host_clk),
         .rst_n            (host_rst_n),
+        .pin_rst_n        (host_pin_rst_n),
         .fifo_rd_en,
         .fifo_rd_data,
         .fifo_empty,

@@ -3,6 +3,7 @@
 module prx_host_tx_serializer (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        pin_rst_n,
     output logic        fifo_rd_en,
     input  logic [16:0] fifo_rd_data,
     input  logic        fifo_empty,
@@ -14,8 +15,13 @@ module prx_host_tx_serializer (
     assign fifo_rd_en = ~fifo_empty;
 
     // Launch every output from a register at the pads
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // Only rst_n clears them at once. A soft reset clears them at a host_clk edge, so that the change is a timed path.
+    always_ff @(posedge clk or negedge pin_rst_n) begin
+        if (!pin_rst_n) begin
+            host_dout        <= '0;
+            host_dout_valid  <= 1'b0;
+            host_frame_start <= 1'b0;
+        end else if (!rst_n) begin
             host_dout        <= '0;
             host_dout_valid  <= 1'b0;
             host_frame_start <= 1'b0;

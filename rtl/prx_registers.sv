@@ -35,6 +35,9 @@ module prx_registers (
     output logic        soft_afe,
     output logic        soft_host,
     output logic        soft_core,
+    output logic        soft_afe_late,
+    output logic        soft_host_late,
+    output logic        soft_core_late,
     output logic        snr_clear_start,
     input  logic        snr_clear_busy,
 
@@ -90,6 +93,7 @@ module prx_registers (
     logic [16:0] drop_sum;
     logic [2:0]  soft_busy;
     logic [2:0]  soft_pulse;
+    logic [2:0]  soft_late;
     logic [2:0]  soft_done;
     logic        clear_started;
     logic        clear_busy_prev;
@@ -205,12 +209,16 @@ module prx_registers (
             if (!rst_n) begin
                 remaining        <= '0;
                 soft_pulse[part] <= 1'b0;
+                soft_late[part]  <= 1'b0;
             end else if (start) begin
                 remaining        <= 7'(PULSE_CYCLES + SETTLE_CYCLES);
                 soft_pulse[part] <= 1'b1;
+                soft_late[part]  <= 1'b0;
             end else if (soft_busy[part]) begin
                 remaining        <= remaining - 7'd1;
                 soft_pulse[part] <= remaining > 7'(SETTLE_CYCLES + 1);
+                soft_late[part]  <= remaining > 7'(SETTLE_CYCLES + 1)
+                                    && remaining <= 7'(SETTLE_CYCLES + 1 + PULSE_CYCLES / 2);
             end
         end
     end
@@ -219,6 +227,11 @@ module prx_registers (
     assign soft_afe  = soft_pulse[0];
     assign soft_host = soft_pulse[1];
     assign soft_core = soft_pulse[2];
+
+    // Late halves of the pulses, for the far-side holds
+    assign soft_afe_late  = soft_late[0];
+    assign soft_host_late = soft_late[1];
+    assign soft_core_late = soft_late[2];
 
     // SNR clear
     always_ff @(posedge clk or negedge rst_n) begin
