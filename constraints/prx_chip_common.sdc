@@ -79,11 +79,12 @@ set_false_path -hold -to [get_ports irq]
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks afe_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks afe_clk] -to [get_clocks core_clk]
 
-# The gain request and its held data, the quasi-static dc_shift, the sample FIFO's Gray read pointer and the AFE and sample FIFO soft-reset requests run from core_clk into afe_clk. The requests end on the first stage of their prx_reset_sync, so like the rest they need a bound, not a hold check.
+# The gain request and its held data, the quasi-static dc_shift, the sample FIFO's Gray read pointer and the AFE and sample FIFO soft-reset requests and holds run from core_clk into afe_clk. The requests end on the first stage of their prx_reset_sync and the holds on its asynchronous input, so like the rest they need a bound, not a hold check.
+# A hold rises 32 core cycles (267 ns) into the pulse, against at most 128 ns for the request to assert a running domain, and falls at the same core_clk edge as the request. The bound keeps the two falls within one core_clk period, so the release still waits for two afe_clk edges.
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks core_clk] -to [get_clocks afe_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks afe_clk]
 
-# The output FIFO's words and Gray write pointer, the input FIFO's Gray read pointer and the link soft-reset request run from core_clk into host_clk. The request ends on the first stage of u_tx_host_reset, so like the rest they need a bound, not a hold check.
+# The output FIFO's words and Gray write pointer, the input FIFO's Gray read pointer and the link soft-reset request and hold run from core_clk into host_clk. The request ends on the first stage of u_tx_host_reset and the hold on its asynchronous input, with the same margins as on afe_clk, so like the rest they need a bound, not a hold check.
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks core_clk] -to [get_clocks host_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks host_clk]
 

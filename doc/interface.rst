@@ -535,16 +535,20 @@ when the busy flag falls.
 A soft reset reaches the ``afe_clk`` and ``host_clk`` registers through a
 synchronizer, so ``afe_gain``, ``afe_rx_en``, ``host_dout``,
 ``host_dout_valid`` and ``host_frame_start`` change only at a rising edge of
-their clock, in a reset as at any other time. The AFE and link pins clear
-just after an edge of their clock 48 to 88 ns after the register block takes
-the write, or up to 128 ns when the synchronizer's first stage resolves one
-edge late. Their domain then stays in reset for 13 or 14 cycles of its clock
-(12 to 15 with a late first stage). The register block and the input packet
-decoder are outside every soft reset, so you can always reach the chip. Wait 32
-``host_clk`` cycles after the last nibble of the write before you rely on the
-reset part again. A write queued behind held tone-map writes takes effect
-only after them, so count the wait from the end of the estimator pass in
-that case.
+their clock, in a reset as at any other time. The AFE and link pins clear at
+an edge of their clock 88 to 128 ns after the register block takes the
+write, or up to 168 ns when the synchronizer's first stage resolves one edge
+late. Their domain stays in reset for 13 or 14 cycles of its clock (12 to 15
+with a late first stage). If the clock of the part is stopped during the
+reset, the domain is put in reset 33 core cycles (275 ns) after the write
+without an edge, and it is released by the second edge of its clock after
+the 64-cycle pulse ends. The pins then change at the first edge after the
+clock runs again, and words that were in the output FIFO are never sent.
+The register block and the input packet decoder are outside every soft
+reset, so you can always reach the chip. Wait 32 ``host_clk`` cycles after
+the last nibble of the write before you rely on the reset part again. A
+write queued behind held tone-map writes takes effect only after them, so
+count the wait from the end of the estimator pass in that case.
 
 .. list-table::
    :header-rows: 1

@@ -346,14 +346,27 @@ own ``prx_reset_sync``, two flops on the domain's clock, which makes release
 synchronous. The soft-reset bits of ``SOFT_RESET`` are flip-flops of the
 register block. They join ``rst_n`` at the asynchronous input of the
 ``core_clk`` synchronizers, so they assert those domains just after a
-``core_clk`` edge. They never reach the asynchronous input of an ``afe_clk``
-or ``host_clk`` synchronizer. ``prx_core`` registers each request for those
-domains in a ``core_clk`` flop, and the synchronizer samples it in its first
-stage, so the soft reset asserts the domain at the second edge of the
-domain's own clock, as it releases it. The registers that drive
-``afe_gain``, ``afe_rx_en``, ``host_dout``, ``host_dout_valid`` and
-``host_frame_start`` therefore change only just after a rising edge of their
-clock. In test mode every synchronizer passes ``rst_n`` straight through.
+``core_clk`` edge. For the ``afe_clk`` and ``host_clk`` domains ``prx_core``
+registers each request in a ``core_clk`` flop, and the synchronizer samples
+it in its first stage, so the soft reset asserts the domain at the second
+edge of the domain's own clock, as it releases it.
+
+A request alone needs two edges of the far clock during the pulse, which a
+stopped ``afe_clk`` or ``host_clk`` does not give. The register block
+therefore also drives a late flag for each part, and ``prx_core`` registers
+it in a hold flop next to the request flop (``afe_hold``, ``sample_hold``,
+``link_hold``). The hold joins ``rst_n`` at the asynchronous input of the
+far synchronizer, so it asserts a stopped domain without a clock edge. Hold
+and request fall together, and the domain is released by the second edge of
+its clock after the pulse in either case.
+
+The pad registers (``afe_gain``, ``afe_rx_en``, ``host_dout``,
+``host_dout_valid`` and ``host_frame_start``) are asynchronously reset only
+by a synchronizer that ``rst_n`` alone asserts. The soft domain reset clears
+them synchronously, at the clock edge after the synchronizer's second stage
+falls, so a soft reset reaches the pins on a path that static timing checks
+against the output window. In test mode every synchronizer passes ``rst_n``
+straight through, and both resets of a pad register are ``rst_n``.
 
 .. list-table::
    :header-rows: 1
@@ -370,14 +383,21 @@ clock. In test mode every synchronizer passes ``rst_n`` straight through.
    * - ``u_rx_host_reset``
      - ``host_clk``
      - ``rst_n``
-     - Deserializer and input FIFO write side
+     - Deserializer and input FIFO write side, asynchronous reset of the
+       serializer's pad registers
    * - ``u_afe_reset``
      - ``afe_clk``
-     - ``rst_n``, AFE soft reset through ``afe_request``
-     - ADC capture, DC loop, gain outputs
+     - ``rst_n``, AFE soft reset through ``afe_request`` and ``afe_hold``
+     - ADC capture, DC loop, gain handshake, synchronous clear of the gain
+       outputs
+   * - ``u_afe_pin_reset``
+     - ``afe_clk``
+     - ``rst_n``
+     - Asynchronous reset of ``afe_gain`` and ``afe_rx_en``
    * - ``u_afe_fifo_reset``
      - ``afe_clk``
-     - ``rst_n``, AFE or core soft reset through ``sample_request``
+     - ``rst_n``, AFE or core soft reset through ``sample_request`` and
+       ``sample_hold``
      - Sample FIFO write side
    * - ``u_sample_reset``
      - ``core_clk``
@@ -393,11 +413,15 @@ clock. In test mode every synchronizer passes ``rst_n`` straight through.
      - Carrier reader, packet builder, output FIFO write side
    * - ``u_tx_host_reset``
      - ``host_clk``
-     - ``rst_n``, link or core soft reset through ``link_request``
-     - Output FIFO read side, serializer
+     - ``rst_n``, link or core soft reset through ``link_request`` and
+       ``link_hold``
+     - Output FIFO read side, synchronous clear of the serializer's pad
+       registers
 
 A soft reset pulse lasts 64 core cycles (533 ns), and the busy flag stays
-up 16 core cycles (133 ns) more. The timing of each domain follows from it.
+up 16 core cycles (133 ns) more. The late flag rises 32 core cycles
+(267 ns) into the pulse and falls with it. The timing of each domain
+follows from these figures.
 
 .. list-table::
    :header-rows: 1
@@ -412,21 +436,32 @@ up 16 core cycles (133 ns) more. The timing of each domain follows from it.
    * - ``afe_clk``, ``host_clk``
      - 48 to 88 ns (one core cycle for the request flop, then the second
        edge of the domain's clock), or up to 128 ns when the first stage
-       resolves one edge late
+       resolves one edge late. Released at the second edge after the
+       request falls.
      - 13 or 14 periods of 40 ns, 12 to 15 with a late first stage
+   * - ``afe_clk``, ``host_clk`` with the clock stopped
+     - 275 ns (33 core cycles, the late flag and the hold flop), without
+       an edge. Released at the second edge after the clock runs again.
+     - Until the second edge after the clock runs again
 
-The slow domains are therefore released at most 15.4 core cycles after the
-pulse ends, within the 16 cycles of the busy flag. Both sides of each FIFO
-are reset by the same sources and are in reset together from at most 128 ns
-after the pulse starts until it ends, so a FIFO is emptied on both sides
-before either side uses it again. Until its own reset asserts, the
-``host_clk`` side of the output FIFO keeps sending the words that it holds.
-The write side's cleared pointer reaches the read side's empty flag at the
-third ``host_clk`` edge after it clears, and the link reset, whose request
-leaves one core cycle later, has asserted by that edge, so the read side
-never launches a word that was not written. The register block and the
-packet decoder are reset by ``rst_n`` alone, and you can always reach the
-chip. What each reset does at the ports is in the Interface document.
+The hold rises 275 ns into the pulse, and a running domain has been in
+reset since at most 128 ns, so the hold finds it already asserted and
+changes nothing. The pad registers clear at the edge after the domain
+asserts, 88 to 128 ns after the pulse starts (up to 168 ns with a late
+first stage), and at the first edge after a stopped clock runs again. The
+slow domains are released at most 15.4 core
+cycles after the pulse ends, within the 16 cycles of the busy flag. Both
+sides of each FIFO are in reset together from at most 275 ns after the
+pulse starts until it ends, so a FIFO is emptied on both sides before
+either side uses it again. Until its own reset asserts, the ``host_clk``
+side of the output FIFO keeps sending the words that it holds. The write
+side's cleared pointer reaches the read side's empty flag at the third
+``host_clk`` edge after it clears. The link reset, whose request leaves one
+core cycle later, has asserted by that edge, and the serializer clears at
+the next edge instead of taking a word, so the read side never launches a
+word that was not written. The register block and the packet decoder are
+reset by ``rst_n`` alone, and you can always reach the chip. What each
+reset does at the ports is in the Interface document.
 
 Crossings
 ~~~~~~~~~
@@ -462,7 +497,8 @@ Crossings
      - ``core_clk`` to ``afe_clk`` and ``host_clk``
      - Request registered in ``core_clk`` and sampled by the first stage of
        the domain's ``prx_reset_sync``, which asserts and releases the domain
-       at its own clock edges
+       at its own clock edges. Hold registered in ``core_clk`` on the
+       synchronizer's asynchronous input, released with the request
    * - ``DC_SHIFT``
      - ``core_clk`` to ``afe_clk``
      - Quasi-static, changed only while receive is off

@@ -106,9 +106,9 @@ Each run has three files named after the run (``bench_RUN_script.hex``,
   expected values (some also with an ideal value and a tolerance), tone-map
   loads and writes, SNR reads with the expected 64-bit word, raw packets to
   be dropped, the spacing of tone-map or other packets, waits for a cycle or
-  a packet word, soft and pin resets, stops of ``host_clk``, ``zc_in`` levels
-  set a number of core cycles after the last release of ``rst_n``, and pin
-  checks.
+  a packet word, soft and pin resets, stops of ``host_clk``, soft resets with
+  ``host_clk`` or ``afe_clk`` stopped, ``zc_in`` levels set a number of core
+  cycles after the last release of ``rst_n``, and pin checks.
 - The samples file holds 16 samples of 12 bits per line.
 - The expected file holds, for each symbol packet, header word 0, the symbol
   number and flags, the stream positions of its first useful sample and of
@@ -299,7 +299,7 @@ Runs
        match. In the second frame ``host_clk`` stops with 20 words of symbol
        0's packet left, so that symbol 1's header and first words enter
        behind it, until symbol 2's pass cuts symbol 1. After the restart
-       ``IRQ_STATUS`` bit 3 is cleared and a link reset starts 24 to 62
+       ``IRQ_STATUS`` bit 3 is cleared and a link reset starts 19 to 51
        ``core_clk`` edges after the launch of symbol 0's last word, while
        symbol 1 drains: ``TRUNC_COUNT`` is 2, bit 3 and ``irq`` stay clear.
        Then a link reset in the middle of a packet of the last frame, which
@@ -308,6 +308,23 @@ Runs
        a whole packet ahead: the pass counts the cut (4) and the reset adds
        nothing.
      - Interface, Symbol packet and Where requests meet
+   * - ``reset_stop``
+     - Two frames of three symbols at guard 264, all carriers active. A link
+       soft reset in the last packet of the first frame and a datapath soft
+       reset in the last packet of the second, each with ``host_clk``
+       stopped 2 and 3 cycles after the write's last nibble for 3,000 and
+       5,000 core cycles. After the restart no word may appear on the link
+       except a packet that starts with its header.
+     - Interface, Resets
+   * - ``reset_afe_stop``
+     - AFE soft reset with ``afe_clk`` stopped 2 ``host_clk`` cycles after
+       the write's last nibble for 3,000 core cycles, with receive on and no
+       stream. After the restart ``afe_gain`` and ``afe_rx_en`` must clear
+       and come back to the held gain, and the core must pop no more words
+       from the sample FIFO than the AFE side has pushed since the FIFO's
+       core side was reset. The counts are taken inside the core, because an
+       old sample leaves no mark on the pins.
+     - Interface, Resets
    * - ``tone_map``
      - Six slot maps loaded, ``zc_in`` running. Four single writes that
        complete before pass 10, in it, in the estimator pass and after it,

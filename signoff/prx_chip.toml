@@ -117,7 +117,13 @@ reason = "The FIFOs' Gray pointers and the gain request, acknowledge and drop to
 scheme = "synchroniser"
 from = ["u_core.afe_request", "u_core.sample_request", "u_core.link_request"]
 to = ["u_core.u_afe_reset.stage1", "u_core.u_afe_fifo_reset.stage1", "u_core.u_tx_host_reset.stage1"]
-reason = "Each soft-reset request leaves core_clk from its own flop in prx_core and enters the first stage of the afe_clk or host_clk prx_reset_sync that it asserts, so that a soft reset clears the domain, and the pins that it drives, only just after an edge of the domain's clock."
+reason = "Each soft-reset request leaves core_clk from its own flop in prx_core and enters the first stage of the afe_clk or host_clk prx_reset_sync that it asserts, so that a running clock's domain is reset only just after one of its edges, and the pad registers clear at the next edge through their synchronous clear."
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.afe_hold", "u_core.sample_hold", "u_core.link_hold"]
+modes = ["func"]
+reason = "Each soft-reset hold leaves core_clk from its own flop in prx_core, high for the last 32 cycles of the pulse, and joins rst_n at the asynchronous input of the afe_clk or host_clk prx_reset_sync that its request goes to, so that the domain is reset even while its clock is stopped. It falls with the request and is released through both stages, and the pad registers take it only through their synchronous clear."
 
 [[crossing]]
 scheme = "reset"

@@ -945,8 +945,8 @@ module prx_chip_tb;
     end
 
     // A reset behind a whole packet must start well after the 6th core_clk edge from the launch of its last word,
-    // while the next packet drains. The pins clear 6 to 11 core_clk edges after the reset starts (Interface, Resets),
-    // so a clear at edge 35 to 62 puts the start between edges 24 and 62.
+    // while the next packet drains. The pins clear 11 to 16 core_clk edges after the reset starts (Interface, Resets),
+    // so a clear at edge 35 to 62 puts the start between edges 19 and 51.
     localparam int BEHIND_EDGES_MIN = 35;
     localparam int BEHIND_EDGES_MAX = 62;
 
