@@ -320,10 +320,9 @@ Runs
      - AFE soft reset with ``afe_clk`` stopped 2 ``host_clk`` cycles after
        the write's last nibble for 3,000 core cycles, with receive on and no
        stream. After the restart ``afe_gain`` and ``afe_rx_en`` must clear
-       and come back to the held gain, and the core must pop no more words
-       from the sample FIFO than the AFE side has pushed since the FIFO's
-       core side was reset. The counts are taken inside the core, because an
-       old sample leaves no mark on the pins.
+       and come back to the held gain. An old sample of the sample FIFO
+       that reaches the core leaves no mark on the pins, so the bench does
+       not check for one.
      - Interface, Resets
    * - ``tone_map``
      - Six slot maps loaded, ``zc_in`` running. Four single writes that

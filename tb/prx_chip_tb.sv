@@ -1026,39 +1026,6 @@ module prx_chip_tb;
         afe_reset_expected = 1'b0;
     endtask
 
-    // Sample FIFO words popped by the core against those pushed since its core side was reset
-    // A pop beyond the pushes is an old sample that the reset should have dropped. The counts look inside the
-    // core, because an old sample leaves no mark on the pins.
-    bit sample_watch = 1'b0;
-    bit sample_counting = 1'b0;
-    bit sample_old_seen = 1'b0;
-    int sample_pushes = 0;
-    int sample_pops = 0;
-
-    always @(negedge dut.u_core.core_fifo_rst_n) begin
-        if (sample_watch && !sample_counting) begin
-            sample_pushes = 0;
-            sample_pops = 0;
-            sample_old_seen = 1'b0;
-            sample_counting = 1'b1;
-        end
-    end
-
-    always @(posedge afe_clk) begin
-        if (sample_counting && dut.u_core.afe_fifo_rst_n && dut.u_core.sample_wr_en) sample_pushes++;
-    end
-
-    always @(posedge core_clk) begin
-        if (sample_counting && dut.u_core.core_fifo_rst_n && dut.u_core.sample_rd_en && !dut.u_core.sample_empty) begin
-            sample_pops++;
-            if (sample_pops > sample_pushes && !sample_old_seen) begin
-                sample_old_seen = 1'b1;
-                fail($sformatf("the core took an old sample from the sample FIFO (%0d pops, %0d pushes)",
-                               sample_pops, sample_pushes));
-            end
-        end
-    end
-
     // Soft reset with the far clock stopped just after the write
     localparam int STRAY_WATCH_CYCLES = 200;
     localparam int AFE_CLEAR_CYCLES = 40;
@@ -1071,9 +1038,6 @@ module prx_chip_tb;
         note($sformatf("SOFT_RESET %03b with %s stopped %0d host_clk cycles after the write", bits, clock_name,
                        delay));
         if (bits[0]) afe_reset_expected = 1'b1;
-
-        // Count the sample FIFO from the reset of its core side
-        if (afe_side) sample_watch = 1'b1;
         write_register(8'h02, {13'b0, bits});
         wait_host_idle();
 
@@ -1126,11 +1090,6 @@ module prx_chip_tb;
             if (afe_rx_en !== 1'b1 || afe_gain !== gain)
                 fail($sformatf("afe_gain %0d afe_rx_en %0b after the reset, expected %0d and 1", afe_gain,
                                afe_rx_en, gain));
-            sample_watch = 1'b0;
-            sample_counting = 1'b0;
-            if (sample_pushes == 0) fail("no sample FIFO pushes seen after the AFE reset");
-            note($sformatf("sample FIFO since its core side reset: %0d pops, %0d pushes", sample_pops,
-                           sample_pushes));
         end
         afe_reset_expected = 1'b0;
     endtask

@@ -55,6 +55,15 @@ class Bench:
         self.rtl_files = rtl_files
 
 
+# Chip runs left out, each with its reason
+APART = {
+    "reset_stop": "release 1.4 leaves the host_clk side of the output FIFO out of a soft reset while host_clk is "
+                  "stopped, so its pointers and synchronizers part from the current RTL for the rest of the run",
+    "reset_afe_stop": "release 1.4 leaves the afe_clk side out of an AFE soft reset while afe_clk is stopped, so the "
+                      "sample FIFO, the capture and the gain handshake part from the current RTL for the rest of the run",
+}
+
+
 def chip_bench():
     # Build and run the chip bench as its own script does, with the runs that design.json lists
     design = json.loads((ROOT / "design.json").read_text())
@@ -74,6 +83,9 @@ def chip_bench():
     runs = []
     for plusargs in bench["plusargs"] + extra:
         test = re.search(r"\+test=(\w+)", plusargs).group(1)
+        if test in APART:
+            say(f"chip/{test}: left out, {APART[test]}")
+            continue
         needs = [CASES / f"bench_{test}_script.hex", CASES / f"bench_{test}_expect.hex"]
         runs.append((test, ["+verilator+seed+1", *plusargs.split(), "+period_ns=8.333"], needs))
     return Bench("chip", bench["top"], [ROOT / path for path in bench["files"]], [design["top"]], runs, flags,

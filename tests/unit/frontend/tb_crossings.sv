@@ -135,6 +135,7 @@ module tb_crossings;
     prx_afe_capture u_afe_capture (
         .clk          (afe_clk),
         .rst_n        (afe_rst_n),
+        .pin_rst_n    (afe_rst_n),
         .afe_data     (pad_data),
         .afe_ovr      (1'b0),
         .dc_shift     (4'd0),

@@ -28,6 +28,7 @@ module tb_frontend_chain;
 
     logic        afe_rst_n;
     logic        afe_fifo_rst_n;
+    logic        afe_pin_rst_n;
     logic        core_fifo_rst_n;
     logic        dp_rst_n;
     logic        core_rst_n;
@@ -103,6 +104,7 @@ module tb_frontend_chain;
     always #(afe_period_ns / 2.0) afe_clk = ~afe_clk;
 
     // Resets as prx_core derives them, the AFE and datapath soft resets included
+    // The far-side holds are left out, because afe_clk never stops in this bench.
     logic afe_request;
     logic sample_request;
 
@@ -119,6 +121,7 @@ module tb_frontend_chain;
     prx_reset_sync u_core_reset     (.clk(core_clk), .arst_n(rst_n),                          .test_mode(1'b0), .request(1'b0),           .rst_n(core_rst_n));
     prx_reset_sync u_afe_reset      (.clk(afe_clk),  .arst_n(rst_n),                          .test_mode(1'b0), .request(afe_request),    .rst_n(afe_rst_n));
     prx_reset_sync u_afe_fifo_reset (.clk(afe_clk),  .arst_n(rst_n),                          .test_mode(1'b0), .request(sample_request), .rst_n(afe_fifo_rst_n));
+    prx_reset_sync u_afe_pin_reset  (.clk(afe_clk),  .arst_n(rst_n),                          .test_mode(1'b0), .request(1'b0),           .rst_n(afe_pin_rst_n));
     prx_reset_sync u_sample_reset   (.clk(core_clk), .arst_n(rst_n & ~soft_afe & ~soft_core), .test_mode(1'b0), .request(1'b0),           .rst_n(core_fifo_rst_n));
     prx_reset_sync u_datapath_reset (.clk(core_clk), .arst_n(rst_n & ~soft_core),             .test_mode(1'b0), .request(1'b0),           .rst_n(dp_rst_n));
 
@@ -132,6 +135,7 @@ module tb_frontend_chain;
     prx_afe_capture u_afe_capture (
         .clk          (afe_clk),
         .rst_n        (afe_rst_n),
+        .pin_rst_n    (afe_pin_rst_n),
         .afe_data     (afe_data),
         .afe_ovr      (afe_ovr),
         .dc_shift     (cfg_dc_shift),

@@ -126,9 +126,10 @@ RACE_RESET_EDGE = 20
 # Place c1 after the last push by the drain time of a full output FIFO
 DRAIN_EDGE = 160
 
-# The link reset reaches host_clk through a synchronizer and clears the pins two host_clk edges after a write at a
-# falling core_clk edge, so the word on host_dout at the write and the one after it still reach the host
-LINK_CLEAR_WORDS = 2
+# The link reset reaches host_clk through a synchronizer, and the serializer clears the pins at the edge after it
+# asserts, three host_clk edges after a write at a falling core_clk edge. The word on host_dout at the write and
+# the two after it still reach the host.
+LINK_CLEAR_WORDS = 3
 
 
 def tail_cases():

@@ -47,27 +47,34 @@ module tb_host_link;
     logic soft_afe;
     logic soft_host;
     logic soft_core;
+    logic soft_host_late;
+    logic soft_core_late;
     logic link_tx_arst_n;
+    logic tx_host_arst_n;
     logic core_rst_n;
     logic tx_core_rst_n;
     logic tx_host_rst_n;
     logic rx_host_rst_n;
 
     logic link_request;
+    logic link_hold;
 
     assign link_tx_arst_n = rst_n & ~soft_host & ~soft_core;
+    assign tx_host_arst_n = rst_n & ~link_hold;
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             link_request <= 1'b0;
+            link_hold    <= 1'b0;
         end else begin
             link_request <= soft_host | soft_core;
+            link_hold    <= soft_host_late | soft_core_late;
         end
     end
 
     prx_reset_sync u_core_reset    (.clk(core_clk), .arst_n(rst_n),          .test_mode(1'b0), .request(1'b0),         .rst_n(core_rst_n));
     prx_reset_sync u_tx_core_reset (.clk(core_clk), .arst_n(link_tx_arst_n), .test_mode(1'b0), .request(1'b0),         .rst_n(tx_core_rst_n));
-    prx_reset_sync u_tx_host_reset (.clk(host_clk), .arst_n(rst_n),          .test_mode(1'b0), .request(link_request), .rst_n(tx_host_rst_n));
+    prx_reset_sync u_tx_host_reset (.clk(host_clk), .arst_n(tx_host_arst_n), .test_mode(1'b0), .request(link_request), .rst_n(tx_host_rst_n));
     prx_reset_sync u_rx_host_reset (.clk(host_clk), .arst_n(rst_n),          .test_mode(1'b0), .request(1'b0),         .rst_n(rx_host_rst_n));
 
     // Units under test
@@ -128,6 +135,7 @@ module tb_host_link;
         .por_n      (tracker_rst_n),
         .host_clk,
         .host_rst_n (tx_host_rst_n),
+        .host_pin_rst_n (rx_host_rst_n),
         .est_busy,
         .pass_start,
         .pass_done,
@@ -213,6 +221,9 @@ module tb_host_link;
         .soft_afe,
         .soft_host,
         .soft_core,
+        .soft_afe_late  (),
+        .soft_host_late,
+        .soft_core_late,
         .snr_clear_start,
         .snr_clear_busy    (1'b0),
         .truncated,
@@ -412,8 +423,11 @@ module tb_host_link;
         words.delete();
     endtask
 
+    // Require the outputs clear from the edge after the link reset asserts, where the serializer clears them
+    logic link_reset_taken = 1'b0;
+
     always @(posedge host_clk) begin
-        if (!tx_host_rst_n) begin
+        if (link_reset_taken) begin
             if (host_dout_valid | host_frame_start | (host_dout != '0)) begin
                 fail("output active during link reset");
             end
@@ -423,6 +437,7 @@ module tb_host_link;
         end else if (host_frame_start | (host_dout != '0)) begin
             fail("frame start or data without valid");
         end
+        link_reset_taken = !tx_host_rst_n;
     end
 
     // Host side sender
@@ -668,7 +683,7 @@ module tb_host_link;
         endcase
 
         // Let the reset end, then check the packet and the pulses
-        // The reply on host_dout at the write still reaches the host whole, since the link pins clear two host_clk
+        // The reply on host_dout at the write still reaches the host whole, since the link pins clear three host_clk
         // edges later
         repeat (200) @(posedge core_clk);
         reset_watch = 1'b0;
