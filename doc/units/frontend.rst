@@ -19,7 +19,11 @@ matches it exactly.
 AFE capture
 -----------
 
-``prx_afe_capture`` runs on ``afe_clk`` and is reset by the AFE domain reset.
+``prx_afe_capture`` runs on ``afe_clk`` and is reset by the AFE domain reset
+(``rst_n``). ``afe_gain`` and ``afe_rx_en`` are asynchronously reset only by
+the pin reset (``pin_rst_n``, from ``u_afe_pin_reset``), and the AFE domain
+reset clears them at the next ``afe_clk`` edge, so the pins change only at
+an edge of their clock.
 
 .. list-table::
    :header-rows: 1
@@ -491,9 +495,9 @@ Resets
    * - Reset
      - Effect on the front end
    * - AFE domain (pin or AFE soft reset)
-     - Pad registers, ``dc``, the FIFO word register, ``ack``, ``afe_rx_en``
-       and ``afe_gain`` clear, so no sample is written until the gain
-       handshake sends ``rx_en`` again
+     - Pad registers, ``dc``, the FIFO word register and ``ack`` clear, and
+       ``afe_rx_en`` and ``afe_gain`` clear at the next ``afe_clk`` edge, so
+       no sample is written until the gain handshake sends ``rx_en`` again
    * - Sample FIFO (pin, AFE or core soft reset)
      - Both sides clear together and the FIFO is empty
    * - Pin only (``por_n``)

@@ -46,8 +46,9 @@ Ports
 -----
 
 ``prx_host_tx`` uses ``core_rst_n`` and ``host_rst_n``, which the link and
-datapath soft resets and ``rst_n`` assert together, and ``por_n`` from
-``rst_n`` alone for its truncation tracker. ``prx_host_rx`` uses
+datapath soft resets and ``rst_n`` assert together, ``por_n`` from
+``rst_n`` alone for its truncation tracker, and ``host_pin_rst_n`` from
+``rst_n`` alone for the serializer's output registers. ``prx_host_rx`` uses
 ``core_rst_n`` and ``host_rst_n`` from ``rst_n`` alone. Every port except the
 host pins is synchronous to ``core_clk``. Inside ``prx_host_tx``, the
 tracker reads the ``wr_empty`` output of ``u_out_fifo`` as ``fifo_drained``.
@@ -223,7 +224,10 @@ not empty and registers it onto ``host_dout``, ``host_dout_valid`` and
 ``host_frame_start``. A cycle without a word drives all three to 0. A word
 pushed by the builder reaches the pins after the FIFO's crossing, two
 ``host_clk`` synchronizer stages and the output register. A stopped
-``host_clk`` fills the FIFO and stops the builder.
+``host_clk`` fills the FIFO and stops the builder. The output registers are
+asynchronously reset only by ``host_pin_rst_n`` (``u_rx_host_reset``, from
+``rst_n`` alone). The link reset clears them at the next ``host_clk`` edge,
+so the pins change only at an edge of their clock.
 
 Input side
 ----------
@@ -385,7 +389,9 @@ header is set.
 The end of the packet is judged on the core side. The serializer pops the
 last word at ``host_clk`` edge k and drives it on ``host_dout`` until edge
 k + 1, where the host samples it. A reset that reaches the serializer before
-k + 1 clears ``host_dout``, and the host loses the word. The core side learns
+k clears ``host_dout`` at k in place of the pop, and the host loses the
+word. A reset that reaches it after k clears ``host_dout`` at k + 1, once
+the host has sampled the word. The core side learns
 of the pop only through the read pointer's two-stage synchronizer. Let c1 be
 the first ``core_clk`` edge that captures the changed pointer, one edge later
 if that capture goes metastable. ``rd_ptr_gray_sync`` shows the pointer after
@@ -401,10 +407,10 @@ move that end, since the compare is with the packet's own last pointer.
    * - Edge at which the tracker first samples ``running`` low
      - Host receives
      - Report
-   * - Up to c1 + 6, with the reset at the serializer before k + 1
-     - The packet up to the word before the one on ``host_dout``
+   * - Up to c1 + 6, with the reset at the serializer before k
+     - The packet up to the word before the last
      - One ``truncated`` pulse and bit 10 of the next header
-   * - Up to c1 + 6, with the reset at the serializer after k + 1
+   * - Up to c1 + 6, with the reset at the serializer after k
      - The whole packet
      - One ``truncated`` pulse and bit 10 of the next header
    * - From c1 + 7
@@ -412,8 +418,8 @@ move that end, since the compare is with the packet's own last pointer.
      - None
 
 Since c1 comes after k, a packet counted whole had its reset asserted at least
-6 core cycles (50 ns) after the pop, which is at least 10 ns after the host
-sampled the last word at k + 1. A reset between k + 1 and c1 + 6 is reported
+6 core cycles (50 ns) after the pop, so the host has sampled the last word
+at k + 1 before the serializer clears. A reset between k and c1 + 6 is reported
 as a cut although the host has the whole packet. This errs on the safe side,
 since the host then drops one whole symbol.
 

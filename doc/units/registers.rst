@@ -48,6 +48,10 @@ All ports are synchronous to ``clk`` (``core_clk``).
      - out
      - 1 each
      - Soft reset levels, from flip-flops
+   * - ``soft_afe_late``, ``soft_host_late``, ``soft_core_late``
+     - out
+     - 1 each
+     - Late halves of the soft reset levels, from flip-flops
    * - ``snr_clear_start``
      - out
      - 1
@@ -99,7 +103,10 @@ with the part's bit set loads 80 when the counter is 0, and is ignored for a
 part that is still busy. The busy flag, read back in ``SOFT_RESET``, is high
 while the counter is not 0. The reset level is a separate flip-flop that is
 high for the first 64 of those cycles, so the asynchronous reset paths in
-``prx_core`` see no glitch.
+``prx_core`` see no glitch. A third flip-flop, the late level, is high for
+the last 32 cycles of the reset level and falls with it. ``prx_core`` uses it
+to hold the ``afe_clk`` and ``host_clk`` domains in reset when their clock is
+stopped.
 
 .. list-table::
    :header-rows: 1
@@ -107,8 +114,10 @@ high for the first 64 of those cycles, so the asynchronous reset paths in
 
    * - Cycle, write in cycle c
      - State
-   * - c+1 to c+64
+   * - c+1 to c+32
      - Reset level and busy flag high
+   * - c+33 to c+64
+     - Reset level, late level and busy flag high
    * - c+65 to c+80
      - Busy flag high while the domain's reset synchronizers release
    * - c+81
