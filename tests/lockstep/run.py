@@ -59,8 +59,9 @@ class Bench:
 APART = {
     "reset_stop": "release 1.4 leaves the host_clk side of the output FIFO out of a soft reset while host_clk is "
                   "stopped, so its pointers and synchronizers part from the current RTL for the rest of the run",
-    "reset_afe_stop": "release 1.4 leaves the afe_clk side out of an AFE soft reset while afe_clk is stopped, so the "
-                      "sample FIFO, the capture and the gain handshake part from the current RTL for the rest of the run",
+    "reset_afe_stop": "release 1.4 leaves the afe_clk side out of an AFE soft reset while afe_clk is stopped, so "
+                      "the sample FIFO, the capture and the gain handshake part from the current RTL for the rest of "
+                      "the run",
 }
 
 
