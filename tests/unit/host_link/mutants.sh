@@ -18,7 +18,7 @@ rtl, build = Path(sys.argv[1]), Path(sys.argv[2])
 TRACKER = "prx_host_tx.sv"
 FIFO = "prx_async_fifo.sv"
 CLEAR = "end else if (drain_seen[3] | ~running) begin"
-SHIFT = "drain_seen <= {drain_seen[2:0], packet_draining & fifo_drained};"
+SHIFT = "drain_seen <= {drain_seen[2:0], packet_draining & packet_read};"
 RESET = ("always_ff @(posedge core_clk or negedge por_n) begin\n"
          "        if (!por_n) begin\n"
          "            packet_draining <= 1'b0;")
@@ -32,12 +32,22 @@ MUTANTS = [
      "if (packet_end) begin\n                packet_draining <= 1'b1;",
      "if (1'b0) begin\n                packet_draining <= 1'b1;"),
     ("no_clear_while_reset", TRACKER, "caught", CLEAR, CLEAR.replace(" | ~running", "")),
-    ("drain_seen_without_drained", TRACKER, "caught", SHIFT, SHIFT.replace(" & fifo_drained", "")),
+    ("drain_seen_without_read", TRACKER, "caught", SHIFT, SHIFT.replace(" & packet_read", "")),
     ("drain_seen_shifted_down", TRACKER, "caught", SHIFT,
-     "drain_seen <= {packet_draining & fifo_drained, drain_seen[3:1]};"),
-    ("empty_on_current_pointer", FIFO, "caught",
-     "assign wr_empty = wr_ptr_gray_next == rd_ptr_gray_sync;",
-     "assign wr_empty = wr_ptr_gray == rd_ptr_gray_sync;"),
+     "drain_seen <= {packet_draining & packet_read, drain_seen[3:1]};"),
+    ("read_on_live_pointer", TRACKER, "caught",
+     "assign packet_read = fifo_read_ptr == packet_end_ptr;",
+     "assign packet_read = fifo_read_ptr == fifo_wr_ptr;"),
+    ("end_pointer_never_loaded", TRACKER, "caught",
+     "packet_end_ptr  <= fifo_wr_ptr;",
+     "packet_end_ptr  <= packet_end_ptr;"),
+    ("end_pointer_before_last_word", FIFO, "caught",
+     "assign wr_ptr_next = wr_ptr_gray_next;",
+     "assign wr_ptr_next = wr_ptr_gray;"),
+    # Listed as surviving, because every instance of the FIFO leaves wr_empty open and no port can show it
+    ("empty_on_current_pointer", FIFO, "survived",
+     "assign wr_empty    = wr_ptr_gray_next == rd_ptr_gray_sync;",
+     "assign wr_empty    = wr_ptr_gray == rd_ptr_gray_sync;"),
     ("draining_on_link_reset", TRACKER, "caught", RESET, RESET.replace("por_n", "core_rst_n")),
 ]
 
