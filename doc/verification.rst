@@ -566,12 +566,18 @@ Truncation tracker
 ~~~~~~~~~~~~~~~~~~
 
 The sign-off's draw of 50 mutants over the whole RTL seldom lands on the few
-lines that follow a symbol packet until the output FIFO drains, so the host
+lines that follow a symbol packet until its last word is read, so the host
 link unit bench has mutants of its own there.
-``tests/unit/host_link/mutants.sh`` builds the bench on a copy of the RTL
-with each one and fails when a verdict differs from this list. In r36 it caught 9 of 9. Before the cases with a
-reply written at c1 + 2 and c1 + 3 were added, the mutant of ``wr_empty``
-survived and the script failed on it.
+``tests/unit/host_link/mutants.sh`` builds the bench on a copy of the RTL with
+each one and fails when a verdict differs from the one it lists or a copy
+cannot be run. It takes about 8 minutes, which is too long for CI, so you run
+it by hand after a change to the tracker or to ``prx_async_fifo``.
+
+The run at commit 86b9018 printed 11 of 12 caught, with the design passing and
+every verdict as listed. The mutant of ``wr_empty`` survives and is listed as
+surviving. The tracker compares the read pointer with ``packet_end_ptr`` and
+every instance of ``prx_async_fifo`` leaves ``wr_empty`` open, so no port can
+show the mutant.
 
 .. list-table::
    :header-rows: 1
@@ -588,17 +594,26 @@ survived and the script failed on it.
    * - ``packet_draining`` never set at ``packet_end``
      - Link reset at word 32 from the end, no pulse
    * - ``packet_draining`` not cleared while ``running`` is 0
-     - Link reset at word 32 from the end, 5 pulses
-   * - ``drain_seen`` loaded without ``fifo_drained``
+     - Link reset at word 32 from the end, 67 pulses
+   * - ``drain_seen`` loaded without ``packet_read``
      - Link reset at word 16 from the end, no pulse
    * - ``drain_seen`` shifted towards bit 0
      - Link reset sampled at c1 + 6, no pulse
+   * - ``packet_read`` compares ``fifo_read_ptr`` with ``fifo_wr_ptr``
+       instead of ``packet_end_ptr``
+     - Link reset at the second word of a register reply queued behind the
+       packet, one pulse where none is expected. The reset during the reply
+       written at c1 + 2 catches it as well.
+   * - ``packet_end_ptr`` never loaded
+     - Link reset sampled at c1 + 6, no pulse
+   * - ``wr_ptr_next`` driven from ``wr_ptr_gray`` instead of
+       ``wr_ptr_gray_next``, one word short of the packet's end
+     - Link reset sampled at c1 + 6, no pulse
    * - ``wr_empty`` compared with ``wr_ptr_gray`` instead of
        ``wr_ptr_gray_next``
-     - Link reset during a reply whose first word was written at c1 + 2, no
-       pulse
-   * - ``packet_draining`` and ``drain_seen`` reset by ``core_rst_n``
-       instead of ``por_n``
+     - None, listed as surviving
+   * - ``packet_draining``, ``packet_end_ptr`` and ``drain_seen`` reset by
+       ``core_rst_n`` instead of ``por_n``
      - Link reset at word 32 from the end, no pulse, because the reset clears
        ``packet_draining`` before the tracker samples it
 

@@ -540,10 +540,10 @@ gates are counted as described in Registers, Clock gating. The plusarg
 The same testbench is built a second time with the tracker reset by the link
 reset instead of ``por_n``, and that run must fail.
 
-``tests/unit/host_link/mutants.sh`` runs the testbench on nine mutants of the
-tracker's draining logic and of ``wr_empty``, each in a copy of the RTL, and
-fails when a mutant's verdict differs from the one it lists or a copy cannot
-be run. The Verification document lists the mutants.
+``tests/unit/host_link/mutants.sh`` runs the testbench on 12 mutants of the
+tracker and of the FIFO's ``wr_ptr_next`` and ``wr_empty``, each in a copy of
+the RTL, and fails when a mutant's verdict differs from the one it lists or a
+copy cannot be run. The Verification document lists the mutants.
 
 ``tests/unit/host_link/synth.sh`` maps the three units and both FIFO sizes
 at the slow corner with the flow's ABC script and times them with OpenSTA
