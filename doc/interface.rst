@@ -268,7 +268,7 @@ whenever you may have missed a word:
    * - The soft reset starts
      - You receive
      - Report
-   * - More than 48 ns before the launch of the last word
+   * - More than 88 ns before the launch of the last word
      - The packet without the words launched from the edge at which the pins
        clear
      - One truncation
@@ -282,7 +282,7 @@ whenever you may have missed a word:
 The 6th ``core_clk`` edge comes 1.7 to 10 ns after the ``host_clk`` edge at
 which you sample the word. When the read pointer's synchronizer goes
 metastable the window ends one edge later, at the 7th, and when the link
-reset's synchronizer resolves late the first row ends 88 ns before the
+reset's synchronizer resolves late the first row ends 128 ns before the
 launch. In the second row you drop one whole symbol that you had in fact
 received.
 

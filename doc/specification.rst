@@ -410,7 +410,11 @@ straight through, and both resets of a pad register are ``rst_n``.
    * - ``u_tx_core_reset``
      - ``core_clk``
      - ``rst_n``, link or core soft reset
-     - Carrier reader, packet builder, output FIFO write side
+     - Carrier reader, packet builder
+   * - ``u_tx_fifo_reset``
+     - ``core_clk``
+     - ``rst_n``, link or core soft reset through ``link_hold``
+     - Output FIFO write side
    * - ``u_tx_host_reset``
      - ``host_clk``
      - ``rst_n``, link or core soft reset through ``link_request`` and
@@ -433,6 +437,9 @@ follows from these figures.
    * - ``core_clk``
      - At once, and after 2 core cycles
      - 66 core cycles
+   * - Output FIFO write side (``core_clk``)
+     - 275 ns (33 core cycles, with the hold), and after 2 core cycles
+     - 33 core cycles
    * - ``afe_clk``, ``host_clk``
      - 48 to 88 ns (one core cycle for the request flop, then the second
        edge of the domain's clock), or up to 128 ns when the first stage
@@ -444,24 +451,24 @@ follows from these figures.
        an edge. Released at the second edge after the clock runs again.
      - Until the second edge after the clock runs again
 
-The hold rises 275 ns into the pulse, and a running domain has been in
-reset since at most 128 ns, so the hold finds it already asserted and
-changes nothing. The pad registers clear at the edge after the domain
-asserts, 88 to 128 ns after the pulse starts (up to 168 ns with a late
-first stage), and at the first edge after a stopped clock runs again. The
-slow domains are released at most 15.4 core
-cycles after the pulse ends, within the 16 cycles of the busy flag. Both
-sides of each FIFO are in reset together from at most 275 ns after the
-pulse starts until it ends, so a FIFO is emptied on both sides before
-either side uses it again. Until its own reset asserts, the ``host_clk``
-side of the output FIFO keeps sending the words that it holds. The write
-side's cleared pointer reaches the read side's empty flag at the third
-``host_clk`` edge after it clears. The link reset, whose request leaves one
-core cycle later, has asserted by that edge, and the serializer clears at
-the next edge instead of taking a word, so the read side never launches a
-word that was not written. The register block and the packet decoder are
-reset by ``rst_n`` alone, and you can always reach the chip. What each
-reset does at the ports is in the Interface document.
+The hold rises 275 ns into the pulse, and a running domain has been in reset
+since at most 128 ns, so the hold finds it already asserted and changes
+nothing. The pad registers clear at the edge after the domain asserts, 88 to
+128 ns after the pulse starts (up to 168 ns with a late first stage), and at
+the first edge after a stopped clock runs again. The slow domains are
+released at most 15.4 core cycles after the pulse ends, within the 16 cycles
+of the busy flag. Both sides of each FIFO are in reset together from at most
+275 ns after the pulse starts until it ends, so a FIFO is emptied on both
+sides before either side uses it again. Until its own reset asserts, the
+``host_clk`` side of the output FIFO keeps sending the words that it holds.
+The write side is cleared by the hold, not at the start of the pulse, so it
+clears after a running ``host_clk`` side has asserted, or together with a
+stopped one. The read side therefore never runs while the write pointer
+jumps back, and it never launches a slot that was not written. The builder
+and the reader are in reset from the start of the pulse, so no word is
+written before the write side clears. The register block and the packet
+decoder are reset by ``rst_n`` alone, and you can always reach the chip.
+What each reset does at the ports is in the Interface document.
 
 Crossings
 ~~~~~~~~~

@@ -48,6 +48,7 @@ module prx_core
     logic core_fifo_rst_n;
     logic dp_rst_n;
     logic tx_core_rst_n;
+    logic tx_fifo_rst_n;
     logic tx_host_rst_n;
     logic rx_host_rst_n;
     logic afe_pin_rst_n;
@@ -90,6 +91,14 @@ module prx_core
     assign afe_fifo_arst_n = test_mode ? rst_n : (rst_n & ~sample_hold);
     assign tx_host_arst_n  = test_mode ? rst_n : (rst_n & ~link_hold);
 
+    // Clear the output FIFO's write side with the hold, not at the start of the pulse
+    // A write pointer cleared while host_clk still reads would show the read side a FIFO that is not empty, and
+    // the read side could launch an old slot before its own reset. The builder and reader stop at the start of the
+    // pulse, so nothing is written until then.
+    logic tx_fifo_arst_n;
+
+    assign tx_fifo_arst_n  = test_mode ? rst_n : (rst_n & ~link_hold);
+
     prx_reset_sync u_core_reset     (.clk(core_clk), .arst_n(rst_n),              .test_mode, .request(1'b0),           .rst_n(core_rst_n));
     prx_reset_sync u_afe_reset      (.clk(afe_clk),  .arst_n(afe_arst_n),         .test_mode, .request(afe_request),    .rst_n(afe_rst_n));
     prx_reset_sync u_afe_fifo_reset (.clk(afe_clk),  .arst_n(afe_fifo_arst_n),    .test_mode, .request(sample_request), .rst_n(afe_fifo_rst_n));
@@ -97,6 +106,7 @@ module prx_core
     prx_reset_sync u_sample_reset   (.clk(core_clk), .arst_n(sample_fifo_arst_n), .test_mode, .request(1'b0),           .rst_n(core_fifo_rst_n));
     prx_reset_sync u_datapath_reset (.clk(core_clk), .arst_n(datapath_arst_n),    .test_mode, .request(1'b0),           .rst_n(dp_rst_n));
     prx_reset_sync u_tx_core_reset  (.clk(core_clk), .arst_n(link_tx_arst_n),     .test_mode, .request(1'b0),           .rst_n(tx_core_rst_n));
+    prx_reset_sync u_tx_fifo_reset  (.clk(core_clk), .arst_n(tx_fifo_arst_n),     .test_mode, .request(1'b0),           .rst_n(tx_fifo_rst_n));
     prx_reset_sync u_tx_host_reset  (.clk(host_clk), .arst_n(tx_host_arst_n),     .test_mode, .request(link_request),   .rst_n(tx_host_rst_n));
     prx_reset_sync u_rx_host_reset  (.clk(host_clk), .arst_n(rst_n),              .test_mode, .request(1'b0),           .rst_n(rx_host_rst_n));
 
@@ -450,6 +460,7 @@ module prx_core
         .host_clk,
         .host_rst_n       (tx_host_rst_n),
         .host_pin_rst_n   (rx_host_rst_n),
+        .fifo_rst_n       (tx_fifo_rst_n),
         .est_busy,
         .pass_start,
         .pass_done,

@@ -10,6 +10,7 @@ module prx_host_tx
     input  logic         host_clk,
     input  logic         host_rst_n,
     input  logic         host_pin_rst_n,
+    input  logic         fifo_rst_n,
 
     input  logic         est_busy,
     input  logic         pass_start,
@@ -205,7 +206,7 @@ module prx_host_tx
         .ADDR_BITS (5)
     ) u_out_fifo (
         .wr_clk      (core_clk),
-        .wr_rst_n    (core_rst_n),
+        .wr_rst_n    (fifo_rst_n),
         .wr_en       (fifo_wr_en),
         .wr_data     (fifo_wr_data),
         .wr_full     (fifo_full),

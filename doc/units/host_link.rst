@@ -46,14 +46,16 @@ Ports
 -----
 
 ``prx_host_tx`` uses ``core_rst_n`` and ``host_rst_n``, which the link and
-datapath soft resets and ``rst_n`` assert together, ``por_n`` from
-``rst_n`` alone for its truncation tracker, and ``host_pin_rst_n`` from
-``rst_n`` alone for the serializer's output registers. ``prx_host_rx`` uses
-``core_rst_n`` and ``host_rst_n`` from ``rst_n`` alone. Every port except the
-host pins is synchronous to ``core_clk``. Inside ``prx_host_tx``, the
-tracker reads the ``wr_ptr_next`` and ``wr_read_ptr`` outputs of
-``u_out_fifo`` as ``fifo_wr_ptr`` and ``fifo_read_ptr``. Every instance of
-``prx_async_fifo`` leaves ``wr_empty`` open.
+datapath soft resets and ``rst_n`` assert together, ``fifo_rst_n`` for the
+output FIFO's write side, which the same soft resets assert 33 core cycles
+into their pulse (Specification, Reset domains), ``por_n`` from ``rst_n``
+alone for its truncation tracker, and ``host_pin_rst_n`` from ``rst_n`` alone
+for the serializer's output registers. ``prx_host_rx`` uses ``core_rst_n``
+and ``host_rst_n`` from ``rst_n`` alone. Every port except the host pins is
+synchronous to ``core_clk``. Inside ``prx_host_tx``, the tracker reads the
+``wr_ptr_next`` and ``wr_read_ptr`` outputs of ``u_out_fifo`` as
+``fifo_wr_ptr`` and ``fifo_read_ptr``. Every instance of ``prx_async_fifo``
+leaves ``wr_empty`` open.
 
 .. list-table:: ``prx_host_tx``
    :header-rows: 1

@@ -53,6 +53,7 @@ module tb_host_link;
     logic tx_host_arst_n;
     logic core_rst_n;
     logic tx_core_rst_n;
+    logic tx_fifo_rst_n;
     logic tx_host_rst_n;
     logic rx_host_rst_n;
 
@@ -74,6 +75,7 @@ module tb_host_link;
 
     prx_reset_sync u_core_reset    (.clk(core_clk), .arst_n(rst_n),          .test_mode(1'b0), .request(1'b0),         .rst_n(core_rst_n));
     prx_reset_sync u_tx_core_reset (.clk(core_clk), .arst_n(link_tx_arst_n), .test_mode(1'b0), .request(1'b0),         .rst_n(tx_core_rst_n));
+    prx_reset_sync u_tx_fifo_reset (.clk(core_clk), .arst_n(tx_host_arst_n), .test_mode(1'b0), .request(1'b0),         .rst_n(tx_fifo_rst_n));
     prx_reset_sync u_tx_host_reset (.clk(host_clk), .arst_n(tx_host_arst_n), .test_mode(1'b0), .request(link_request), .rst_n(tx_host_rst_n));
     prx_reset_sync u_rx_host_reset (.clk(host_clk), .arst_n(rst_n),          .test_mode(1'b0), .request(1'b0),         .rst_n(rx_host_rst_n));
 
@@ -136,6 +138,7 @@ module tb_host_link;
         .host_clk,
         .host_rst_n (tx_host_rst_n),
         .host_pin_rst_n (rx_host_rst_n),
+        .fifo_rst_n     (tx_fifo_rst_n),
         .est_busy,
         .pass_start,
         .pass_done,
