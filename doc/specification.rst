@@ -2039,6 +2039,16 @@ registers see more than 0.18 ns at the slow corner. The tree builder's dummy
 loads are left out, because the balancing below delays whole branches with
 buffers and the dummy loads took 2.5 mW in release 1.4.
 
+Each gate's clock pin is driven by an ``sg13g2_buf_16``, because the tree
+builder clusters gate clock pins with registers and can leave a gate on a
+leaf buffer at the end of a long wire. A large gated branch also has more
+buffer levels below its gate than the ungated registers, and the gate adds
+its own delay. While the latest branch is a gate's and leads every other
+branch by more than the balance tolerance (0.08 ns), that gate's clock pin
+moves one level up the ``core_clk`` tree, at most three times in all and
+never onto the trunk. No single gated branch then sets the balance target
+of the whole tree.
+
 The branches are balanced at the slow corner after the tree is built. An
 ungated branch and an SRAM are delayed to the latest register branch, as in
 release 1.4. A gated branch is delayed to the mean arrival of the registers
