@@ -111,8 +111,8 @@ netlist, or a database that OpenROAD writes out as one, with the kit's cell,
 pad and SRAM models. The kit ships no model of ``bondpad_70x70``, and an
 empty stand-in is kept in ``tests/own``. The self-test applies
 ``tests/cases/own_reset_x_gain.patch`` to a copy of the RTL, which removes the
-reset of ``afe_gain`` and ``afe_rx_en``, and requires those outputs to be
-reported unknown.
+asynchronous reset and the synchronous clear of ``afe_gain`` and
+``afe_rx_en``, and requires those outputs to be reported unknown.
 
 Scan shift
 ----------
