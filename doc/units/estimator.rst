@@ -826,7 +826,8 @@ that expects an extra edge of ``u_chan_write_gate`` (``+gate_skew=1``), one
 built with the enable of ``u_symbol_gate`` tied high and one built with the
 stage valids left out of the enable of ``u_products_gate``. It closes with
 ``estimator: N passed, N failed``.
-Set ``BUILD_DIR`` to build somewhere other than ``build/unit_est``.
+Set ``BUILD_DIR`` to build somewhere other than ``build/unit_est``, and
+``RTL_DIR`` to test a copy of the RTL other than ``rtl``.
 
 The testbench runs 31 symbols (the last one 70 times) in six frames. Five
 frames carry carriers near full scale, at rotation shifts of 0, 4, 12, 14

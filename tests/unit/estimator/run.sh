@@ -5,22 +5,23 @@ set -uo pipefail
 here="$(cd "$(dirname "$0")" && pwd)"
 root="$(cd "$here/../../.." && pwd)"
 build="${BUILD_DIR:-$root/build/unit_est}/estimator"
+rtl_dir="${RTL_DIR:-$root/rtl}"
 sram="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 mkdir -p "$build/cases" "$build/bad"
 passed=0
 failed=0
 
 rtl=(
-    "$root/rtl/prx_pkg.sv"
-    "$root/rtl/prx_mult.sv"
-    "$root/rtl/prx_clock_gate.sv"
-    "$root/rtl/prx_estimator_fifo.sv"
-    "$root/rtl/prx_estimator_pass.sv"
-    "$root/rtl/prx_estimator_products.sv"
-    "$root/rtl/prx_estimator_accumulate.sv"
-    "$root/rtl/prx_estimator_divider.sv"
-    "$root/rtl/prx_estimator_correction.sv"
-    "$root/rtl/prx_estimator.sv"
+    "$rtl_dir/prx_pkg.sv"
+    "$rtl_dir/prx_mult.sv"
+    "$rtl_dir/prx_clock_gate.sv"
+    "$rtl_dir/prx_estimator_fifo.sv"
+    "$rtl_dir/prx_estimator_pass.sv"
+    "$rtl_dir/prx_estimator_products.sv"
+    "$rtl_dir/prx_estimator_accumulate.sv"
+    "$rtl_dir/prx_estimator_divider.sv"
+    "$rtl_dir/prx_estimator_correction.sv"
+    "$rtl_dir/prx_estimator.sv"
 )
 
 # Count one check and say how it went
@@ -71,7 +72,7 @@ echo "run: building with verilator"
 if ! verilator --binary --timing --assert -j 2 --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
     -DFUNCTIONAL --top-module tb_estimator --Mdir "$build/obj" \
     "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
-    "$here/sg13g2_slgcp_1.v" "$root/rtl/prx_sram_512x64.sv" "${rtl[@]}" "$here/tb_estimator.sv" \
+    "$here/sg13g2_slgcp_1.v" "$rtl_dir/prx_sram_512x64.sv" "${rtl[@]}" "$here/tb_estimator.sv" \
     > "$build/verilator.log" 2>&1; then
     cat "$build/verilator.log"
     result 1 "build"
@@ -123,15 +124,15 @@ mutant_caught() {
     local name="$1" script="$2" gate="$3"
     local folder="$build/$name"
     mkdir -p "$folder"
-    sed "$script" "$root/rtl/prx_estimator.sv" > "$folder/prx_estimator.sv"
-    if cmp -s "$root/rtl/prx_estimator.sv" "$folder/prx_estimator.sv"; then
+    sed "$script" "$rtl_dir/prx_estimator.sv" > "$folder/prx_estimator.sv"
+    if cmp -s "$rtl_dir/prx_estimator.sv" "$folder/prx_estimator.sv"; then
         echo "run: the sed script for $name changed nothing"
         return 1
     fi
     if ! verilator --binary --timing --assert -j 2 --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
         -DFUNCTIONAL --top-module tb_estimator --Mdir "$folder/obj" \
         "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
-        "$here/sg13g2_slgcp_1.v" "$root/rtl/prx_sram_512x64.sv" "${rtl[@]:0:${#rtl[@]}-1}" \
+        "$here/sg13g2_slgcp_1.v" "$rtl_dir/prx_sram_512x64.sv" "${rtl[@]:0:${#rtl[@]}-1}" \
         "$folder/prx_estimator.sv" "$here/tb_estimator.sv" > "$folder/verilator.log" 2>&1; then
         cat "$folder/verilator.log"
         return 1
