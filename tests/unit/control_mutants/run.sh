@@ -69,6 +69,10 @@ FULL = "            wr_full     <= wr_ptr_gray_next == (rd_ptr_gray_sync ^ FULL_
 FULL_STUCK = ("            wr_full     <= (WIDTH == 13 && ADDR_BITS == 4) ? 1'b0\n"
               "                         : wr_ptr_gray_next == (rd_ptr_gray_sync ^ FULL_MASK);\n")
 
+# valid[6] stuck at 0 in the enable of u_accumulate.u_pipeline_gate
+PIPELINE = "    assign pipeline_enable = p10_out_valid | (|valid[6:1]);\n"
+PIPELINE_STUCK = "    assign pipeline_enable = p10_out_valid | (|{1'b0, valid[5:1]});\n"
+
 
 def replace_once(name, text, line, mutant, file):
     if text.count(line) != 1:
@@ -97,16 +101,20 @@ def edit(file, line, mutant):
     return apply
 
 
-# Name, kind and the change; the module-wide synchronizer change shows that the prx_sync check itself catches it
+# Name, kind, the change and the benches; the module-wide synchronizer change shows that the prx_sync check
+# itself catches it
+LINK = "registers crossings"
 COPIES = [
-    ("design", "design", None),
-    ("erasure_enable_strobe_held", "mutant", edit("prx_registers.sv", STROBE_END, STROBE_HELD)),
-    ("ack_sync_stage1_unreset", "mutant", lambda copy: sync_stage1_unreset(copy, False)),
-    ("sample_fifo_never_full", "mutant", edit("prx_async_fifo.sv", FULL, FULL_STUCK)),
-    ("every_sync_stage1_unreset", "module-wide", lambda copy: sync_stage1_unreset(copy, True)),
+    ("design", "design", None, LINK + " estimator"),
+    ("erasure_enable_strobe_held", "mutant", edit("prx_registers.sv", STROBE_END, STROBE_HELD), LINK),
+    ("ack_sync_stage1_unreset", "mutant", lambda copy: sync_stage1_unreset(copy, False), LINK),
+    ("sample_fifo_never_full", "mutant", edit("prx_async_fifo.sv", FULL, FULL_STUCK), LINK),
+    ("pipeline_enable_valid6_stuck", "mutant", edit("prx_estimator_accumulate.sv", PIPELINE, PIPELINE_STUCK),
+     "estimator"),
+    ("every_sync_stage1_unreset", "module-wide", lambda copy: sync_stage1_unreset(copy, True), LINK),
 ]
 
-for name, kind, change in COPIES:
+for name, kind, change, benches in COPIES:
     copy = build / name / "rtl"
     shutil.rmtree(build / name, ignore_errors=True)
     copy.mkdir(parents=True)
@@ -114,7 +122,7 @@ for name, kind, change in COPIES:
         shutil.copy(path, copy)
     if change:
         change(copy)
-    print(name, kind)
+    print(name, kind, benches)
 PYTHON
 
 # Judge one bench on one copy: pass, fail when the simulation ran to a failing verdict, or error
@@ -141,24 +149,44 @@ run_bench() {
                 echo error
             fi
             ;;
+        estimator)
+            if RTL_DIR="$build/$copy/rtl" BUILD_DIR="$build/$copy" bash "$root/tests/unit/estimator/run.sh" > "$log" 2>&1; then
+                grep -qE '^estimator: [0-9]+ passed, 0 failed$' "$log" && echo pass || echo error
+            elif grep -qE '^run: simulation with seed [0-9]+ FAILED$' "$log" && grep -qE '^FAIL: estimator, [0-9]+ errors$' "$log" \
+                && ! grep -qE '^(run: build FAILED|FAIL: estimator, time-out)' "$log"; then
+                echo fail
+            else
+                echo error
+            fi
+            ;;
     esac
 }
 
-# Run both benches on every copy
+# Quote the first error of a failing bench, for the estimator an edge count if there is one
+first_error() {
+    local log=$1 bench=$2
+    if [ "$bench" = estimator ]; then
+        { grep -E '^cycle [0-9]+: ERROR gate ' "$log"; grep -E '^cycle [0-9]+: ERROR ' "$log"; } | head -n 1 \
+            | sed -E 's/^cycle [0-9]+: ERROR /FAIL: /; s/ +/ /g' | cut -c 1-100 || true
+    else
+        grep -E '^FAIL: ' "$log" | grep -vE '^FAIL: [0-9]+ errors$' | head -n 1 | cut -c 1-100 || true
+    fi
+}
+
+# Run the listed benches on every copy
 failed=0
 caught=0
 mutants=0
 design=passes
-while read -r name kind; do
+while read -r name kind benches; do
     failing=""
     broken=""
     first=""
-    for bench in registers crossings; do
+    for bench in $benches; do
         verdict=$(run_bench "$name" "$bench")
         if [ "$verdict" = fail ]; then
             failing="$failing $bench"
-            [ -n "$first" ] || first=$(grep -E '^FAIL: ' "$build/$name/$bench.log" | grep -vE '^FAIL: [0-9]+ errors$' \
-                | head -n 1 | cut -c 1-100 || true)
+            [ -n "$first" ] || first=$(first_error "$build/$name/$bench.log" "$bench")
         fi
         [ "$verdict" = error ] && broken="$broken $bench"
     done
@@ -173,13 +201,13 @@ while read -r name kind; do
             failed=$((failed + 1))
             design=fails
         else
-            echo "design                     passes registers and crossings"
+            printf "%-28s passes %s\n" "$name" "$benches"
         fi
     elif [ -n "$failing" ]; then
-        printf "%-26s caught by%s: %s\n" "$name" "$failing" "$first"
+        printf "%-28s caught by%s: %s\n" "$name" "$failing" "$first"
         [ "$kind" = mutant ] && caught=$((caught + 1))
     else
-        echo "FAIL: $name ($kind) survived both benches"
+        echo "FAIL: $name ($kind) survived $benches"
         failed=$((failed + 1))
     fi
 done < "$build/list.txt"
