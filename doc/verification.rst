@@ -491,7 +491,8 @@ weak frame with every carrier active in ``offset`` were added, it caught 27 of
 caught 30 of 30 and 17 of 20 (r41), and release 2.1 catches 29 of 30 and 17
 of 20 (r42), against the bars of 26 and 14. Release 2.1's survivor of the
 whole set holds ``valid[6]`` at 0 in the estimator accumulator's pipeline
-enable, and no test catches it yet. The draw
+enable, and the estimator unit bench catches it (see *Control mutants behind
+gates and resets* below). The draw
 follows each expression's text, and the new gates and enables moved the
 control draw onto three mutants that the locked chip bench cannot show (see
 *Control mutants behind gates and resets* below). The table gives the
@@ -535,10 +536,11 @@ Control mutants behind gates and resets
 Three control mutants of release 2.0 survive the chip bench, because no run
 of the locked bench reaches a state in which they differ. The unit benches
 have a test for each, and ``tests/unit/control_mutants/run.sh`` builds the
-register bench and the crossing bench (``tests/unit/frontend/crossings.sh``)
-on a clean copy of the RTL and on one copy for each mutant. It fails unless
-the clean copy passes both and every mutant fails one, and a bench that
-cannot be built or gives no verdict counts as an error, never as a catch.
+register bench, the crossing bench (``tests/unit/frontend/crossings.sh``)
+and the estimator bench on a clean copy of the RTL, and the benches listed
+for each mutant on that mutant's copy. It fails unless the clean copy passes
+all three and every mutant fails one, and a bench that cannot be built or
+gives no verdict counts as an error, never as a catch.
 
 .. list-table::
    :header-rows: 1
@@ -569,9 +571,17 @@ cannot be built or gives no verdict counts as an error, never as a catch.
        lost, and the 16 stored words come out in order
        (``wr_full is 0 with 16 words held``)
 
+The script also holds ``valid[6]`` at 0 in the enable of
+``u_accumulate.u_pipeline_gate``, release 2.1's survivor, and runs the
+estimator bench on that copy. The gate then misses the edge six cycles after
+every pass-10 output that no other output follows within six cycles (the last
+carrier of each pass 10 among them), and the bench's edge count of the gate
+catches it with every seed. The run at commit ed65ec3 printed 4 of 4 caught
+with the design passing.
+
 The script confines the second mutant to the correlator's instance with a
 copy of the synchronizer module, and the third to the FIFO with 13-bit words
-and 16 entries, which is the sample FIFO. A fourth copy leaves every
+and 16 entries, which is the sample FIFO. Another copy leaves every
 synchronizer's first stage without reset, and ``sync`` catches it. The first
 two tests set up states that a user does not create in normal operation
 (``scan_en`` high while the bus carries an address, an acknowledge held high
