@@ -125,6 +125,37 @@ for {set round 1} {$round <= 3} {incr round} {
     if {!$upsized} break
 }
 
+# Buffer the nets whose driver has no larger size
+# In r45 two nets, driven by an sg13g2_xnor2_1 of the FFT twiddle logic and an sg13g2_nand3_1, which have no larger
+# cell, reached 3.8 and 2.8 ns of slew on their routed wires. A strong buffer beside the driver takes over the wire,
+# and the hold and routing steps below treat it as a new cell.
+set eco_slew_buffer sg13g2_buf_8
+set buffered 0
+set buffered_nets [dict create]
+foreach pin [electrical_misses] {
+    set inst [get_cells -of_objects [get_pins $pin]]
+    if {[string match pad_* [get_name $inst]]} continue
+    set net [get_nets -of_objects [get_pins $pin]]
+    if {[dict exists $buffered_nets [get_name $net]]} continue
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set driver_inst [get_cells -of_objects $driver]
+    if {[dict exists $clock_cells [get_name $driver_inst]]} continue
+    if {[lsearch $clock_nets [get_name $net]] >= 0} continue
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set name eco_slew_buffer_$buffered
+    set load [sta::sta_to_db_pin [lindex $loads 0]]
+    dict set buffered_nets [get_name $net] 1
+    insert_buffer -buffer_cell $eco_slew_buffer -net $net -load_pins $loads -buffer_name $name -net_name ${name}_net
+    set buffer [[lindex [lmap iterm [[$load getNet] getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
+    dict set buffered_nets [[$load getNet] getName] 1
+    $buffer setLocation {*}[[$block findInst [get_name $driver_inst]] getLocation]
+    $buffer setPlacementStatus PLACED
+    puts "ECO: [get_name $net] driven by [get_property $driver_inst ref_name] buffered by [$buffer getName] for its slew"
+    incr buffered
+}
+puts "ECO: $buffered nets buffered for slew"
+
 # Repair setup by sizing on the extracted wires
 # Fillers come out first, because hold repair legalizes its buffers as it goes. The setup margin covers the spread of
 # detailed routing: on one placement the worst path read +0.207, +0.087 and +0.048 ns at sign-off in r27, r31 and r32.
