@@ -9,18 +9,20 @@ carrier, rotated by the conjugate of its channel estimate, to the host modem
 processor. The host configures it in-band on the same link. The chip is one
 flat level, `prx_chip`, with about 64,000 cells and nine single-port SRAMs.
 
-Main holds release 2.1, which repairs five defects of release 2.0 (the
+Main holds release 2.1, which repairs six defects of release 2.0 (the
 training weight of a symbol in flight, the sample-offset estimate with data
 on every carrier, a correction acting in a later frame, a link reset
-counting a whole packet as cut, and soft resets moving the pins between
-edges of their clock) and signs power, IR drop and EM off on the peak
-workload of back-to-back training frames. Run r42 laid it out from a clean
-checkout of commit f6991ae with an empty build folder, with its ECO stage
-run again at 1742bc1, and ran `make signoff`. Run r44 took r42's routed
-database and ran the mended ECO of commit 6229aae and every later stage,
-then `make signoff` at that commit. Release 2.1 is not signed off. Its core
-clock insertion from the pad reaches 3.678 ns against the limit of 3.5 ns
-(see *Release 2.1 build*). Release 2.0 (layout r41, commit 62facd7) is an
+counting a whole packet as cut, soft resets moving the pins between edges of
+their clock, and a soft reset that a stopped `host_clk` or `afe_clk` let
+through with old FIFO words), brings the core clock insertion back under
+3.5 ns, and signs power, IR drop and EM off on the peak workload of
+back-to-back training frames. Run r45 laid it out from a clean checkout of
+commit 8f7aec5 with an empty build folder and ran `make signoff`, which
+failed `electrical` on two routed nets. Run r46 took r45's routed database
+and ran the mended ECO of commit fe07950 and every later stage, then `make
+signoff` at that commit. The commits after fe07950 change documents, tests
+and `signoff/pending` only. Release 2.1 is not signed off (see *Release 2.1
+layout with the reset and clock tree repairs*). Release 2.0 (layout r41, commit 62facd7) is an
 all-layer revision of release 1.4 (commit be4e637) that lowers peak power
 with 40 new clock gates on `core_clk` by register group (Specification,
 Clock gating) and clock tree leaves of `sg13g2_buf_4`. Release 1.4 (layout
@@ -28,28 +30,28 @@ r39) and its metal-only revision flow are built from their own commit,
 be4e637, and have their record, *Release 1.4*, as have releases 2.0 (r41),
 1.3 (r35), 1.2 (0378d62), 1.1 (3e8b106) and 1.0 (a238f09).
 
-![Routed chip, run r42](doc/images/routed.png)
+![Routed chip, run r46](doc/images/routed.png)
 
 ## Targets and results
 
-Release 2.1 is not signed off. Run r44's `make signoff` at 6229aae (8
-threads, on r42's build folder from a clean checkout of f6991ae and an
-empty folder, with the ECO and every later stage built again) printed
-`SIGNOFF OPEN prx_chip (not signed off): 28 passed; open: routing, record;
-not applicable: frozen, rebuilt, levels, faults`, with `lock` among the
-passed checks. The estimator window's run passed its power goal. The own
-checks passed 5 of 6 and failed the clock insertion. The record row stays
-open, since `runs/signoff.csv` still holds release 2.0's figures. r42, the
-same layout before the ECO's repair, had failed `antenna` on one clock leaf
-net and `crossings` on two merged FIFO pointer bits (*Release 2.1 build*).
-The figures below are r44's unless the run column says otherwise, and r41's
+Release 2.1 is not signed off. Run r46's `make signoff` at fe07950 (8
+threads, on r45's build folder from a clean checkout of 8f7aec5 and an empty
+folder, with the ECO and every later stage built again) printed `SIGNOFF
+OPEN prx_chip (not signed off): 28 passed; open: routing, record; not
+applicable: frozen, rebuilt, levels, faults`, with `lock` among the passed
+checks. The estimator window's run passed its power goal, and the own checks
+passed 6 of 6. `routing` is the 'tool:' row of the bond pads' TopMetal2. The
+record row stays open, since `runs/signoff.csv` still holds release 2.0's
+figures and no recording run of release 2.1 was made. r45, the same layout
+before the ECO's repair, had failed `electrical` on two nets.
+The figures below are r46's unless the run column says otherwise, and r41's
 (release 2.0, on the lighter workload of data symbols) are given for
 comparison.
 
 Release 2.x must load every register in every cycle in which release 1.4
 loads it. The lockstep bench (`make lockstep`) runs release 1.4's RTL, with
 release 2.1's repairs applied from `tests/lockstep/release_1_4_repairs.patch`,
-beside main's RTL on all 14 chip runs and every unit case, and compares
+beside main's RTL on 14 of the 16 chip runs and every unit case, and compares
 every register each core cycle: 32 runs pass with 0 differences on release
 2.1's RTL. The estimator's products and pass-10
 pipeline are the listed exception, registers that hold while their valid
@@ -60,26 +62,26 @@ that it cannot decide, each row with its reason in `signoff/pending`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Peak power, FFT window | at most 86.1 mW (20% under release 1.4) | 75.13 mW on the training-frame workload (r41: 73.25 mW) | r44 sign-off goal |
-| Peak power, estimator window | at most 74.6 mW (15% under release 1.4) | 68.06 mW on a training symbol's pass (r41: 61.52 mW on a data symbol's) | r44 estimator window run, goal |
-| Core clock, slow corner with 5% OCV | 8.333 ns, setup slack >= 0 | +0.198 ns in func and capture | r44 |
-| Hold, every mode and corner | >= 0 | +0.028 ns at the fast corner | r44 |
-| Scan shift at 20 MHz | setup and hold >= 0 in shift | setup +18.144 ns; scan-in hold of each chain's first flop +0.053 ns at fast, +0.372 ns at slow | r44, `make scan-hold` |
+| Peak power, FFT window | at most 86.1 mW (20% under release 1.4) | 73.99 mW on the training-frame workload (r41: 73.25 mW) | r46 sign-off goal |
+| Peak power, estimator window | at most 74.6 mW (15% under release 1.4) | 66.95 mW on a training symbol's pass (r41: 61.52 mW on a data symbol's) | r46 estimator window run, goal |
+| Core clock, slow corner with 5% OCV | 8.333 ns, setup slack >= 0 | +0.166 ns in func and capture | r46 |
+| Hold, every mode and corner | >= 0 | +0.034 ns at the fast corner | r46 |
+| Scan shift at 20 MHz | setup and hold >= 0 in shift | setup +19.325 ns; scan-in hold of each chain's first flop +0.040 ns at fast, +0.380 ns at slow | r46, `make scan-hold` |
 | Throughput, guard 246 | at most 6,100 cycles a symbol | 6,096 | chip bench `workload` |
-| Core clock insertion from the pad | at most 3.5 ns | **missed**: 2.258 to 3.678 ns at slow with the sign-off extraction, latest at `u_core.u_fft.fft_a0_addr[0]` | r44, own check |
-| Clock slew at typical | at most 150 ps | 69.7 ps at worst | r44 |
-| Skew across each clock gate | reported | -0.167 to +0.045 ns after the tree, -0.350 to +0.127 ns routed at slow, mean against neighbours | r44, `make gate-skew` |
-| Utilization, SRAMs counted | 53% | 53% at the floorplan, 62.6% after the tree and repair with the spares | r44 |
+| Core clock insertion from the pad | at most 3.5 ns | 2.159 to 2.676 ns at slow with the sign-off extraction (r44: 3.678 ns) | r46, own check |
+| Clock slew at typical | at most 150 ps | 68.9 ps at worst | r46 |
+| Skew across each clock gate | reported | -0.074 to +0.083 ns after the tree, -0.132 to +0.081 ns routed at slow, mean against neighbours | r46, `make gate-skew` |
+| Utilization, SRAMs counted | 53% | 53% at the floorplan, 62.2% after the tree and repair with the spares | r46 |
 | Die | sized by the pad ring, at most 6,682,225 um2 | 2,585 um square | pad-order table |
-| Signal routing layers | Metal1 to Metal5 | no signal wire above Metal5 | r44 |
-| Static IR drop at peak power | at most 1.6% per rail | 0.32% in the FFT window, 0.33% in the estimator window | r44 |
-| Supply EM at 1.25 times peak | under 80% of half the LEF limit | met: at most 66.5% (Metal1 via landing, FFT window) | r44, own check |
-| Core clock trunk width | at least twice minimum | met on every trunk segment (25 of 25) | r44, own check |
-| Antenna | no violation | met; r42, before the ECO's repair, failed on one clock leaf net (ratio 200.27) | r44 |
-| DRC and LVS | clean | met: DRC with the density rules, and LVS, pass | r44 |
-| Line and branch coverage | at least 90% | 99.0%, 96.3% | r44 sign-off |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | r44 sign-off |
-| Cells | 64,000 planned in the limits | 63,576 synthesized, 7,716 registers | r44 |
+| Signal routing layers | Metal1 to Metal5 | no signal wire above Metal5 | r46 |
+| Static IR drop at peak power | at most 1.6% per rail | 0.33% in the FFT window, 0.34% in the estimator window | r46 |
+| Supply EM at 1.25 times peak | under 80% of half the LEF limit | met: at most 54.5% (Metal1 via landing, FFT window) | r46, own check |
+| Core clock trunk width | at least twice minimum | met on every trunk segment (25 of 25) | r46, own check |
+| Antenna | no violation | met | r46 |
+| DRC and LVS | clean | met: DRC with the density rules, and LVS, pass | r46 |
+| Line and branch coverage | at least 90% | 99.0%, 95.9% | r46 sign-off |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | r46 sign-off |
+| Cells | 64,000 planned in the limits | 63,528 synthesized, 7,726 registers | r46 |
 
 ## RTL freeze and known limits
 
@@ -115,24 +117,11 @@ These weaknesses are known and listed where they are tested:
   during reset with the `running` register.
 - The chip bench runs `reset_tail` in place of `reset_link`, which it
   contains, since the sign-off command takes at most 12 bench runs.
-- The core clock insertion from the pad reaches 3.678 ns at the slow
-  corner in r42 and r44, against the limit of 3.5 ns (r41: 2.963 ns). The tree
-  stage delays every early branch to the latest register branch, which it
-  measured at 3.845 ns on its estimate against 3.250 ns in a rebuild of
-  release 2.0 (f31c6ed) on this machine, and so put nine balance buffers ahead of the register tap where
-  release 2.0 had four. The gate centroids of the estimator's groups moved
-  by up to 325 um between the two placements. After the tree the latest
-  branches are the host link's three gated branches (reply data, output
-  queue and hold, 3.87 to 3.89 ns on the estimate, the reply data gate not
-  among the latest six in release 2.0), so one of them most likely set the
-  target. The tree into them was not traced, and it has not been rebuilt.
-  The miss is listed here and in the run record, not in `signoff/pending`,
-  whose locked list of open rows takes only the sign-off command's own
-  items.
-- One mutant of the whole set survives in r44's sign-off (29 of 30, bar
+- One mutant of the whole set survives in r45's sign-off (29 of 30, bar
   26): `valid[6]` held at 0 in the estimator accumulator's pipeline enable.
-  No test yet catches it.
-- Three of the 20 control mutants survive in r44's sign-off (17 of 20, bar
+  No run of the chip bench shows it. The estimator unit bench's edge count
+  of the pipeline gate catches it (`tests/unit/control_mutants/run.sh`).
+- Three of the 20 control mutants survive in r45's sign-off (17 of 20, bar
   14): the host write strobe held high in the registers unit's decode, the
   correlator's acknowledge synchronizer with its first stage not reset, and
   the sample FIFO's full flag held at 0. No run of the locked chip bench
@@ -165,13 +154,11 @@ These weaknesses are known and listed where they are tested:
 - The trunk's routing obstruction strips stand only from the trunk stage to
   the final stage, which takes them out. A metal ECO on the final database
   must put them back, as the Integration guide's *Metal-only ECO* says.
-- Hold at the fast corner is +0.028 ns in r44, from
-  `u_fft.ibuf_write_data[8]` into `ibuf1`. The ECO repairs hold to 0.03 ns
-  on the extraction before it.
+- Hold at the fast corner is +0.034 ns in r46. The ECO repairs hold to
+  0.03 ns on the extraction before it.
 - The routed skew of a gate's registers against their neighbours reaches
-  -0.350 ns at the slow corner, against -0.167 ns after the tree (r44,
-  `make gate-skew`). The slacks above are timed on the routed arrivals; the
-  cause of the growth was not traced.
+  -0.132 ns at the slow corner, against -0.074 ns after the tree (r46,
+  `make gate-skew`). The slacks above are timed on the routed arrivals.
 - The spare reach is measured in a straight line between centres; a route
   runs up to 1.41 times that. The unused spare flops stay out of the scan
   chains.
@@ -225,7 +212,7 @@ the bond pads' own TopMetal2 connections, while its own figures for signal
 wiring on TopMetal1 and TopMetal2 (`wire_length_TopMetal1_um`,
 `wire_length_TopMetal2_um`) read 0 um, and those figures stand in for the
 item. It was tried again with sign-off 1.6d, on r17's layout, in r22, in r23,
-in r27, r31, r32, r33, r35, r39, r41, r42 and r44, and named the same 50 nets at their bond
+in r27, r31, r32, r33, r35, r39, r41, r42, r44, r45 and r46, and named the same 50 nets at their bond
 pads.
 
 The project needs these tools on the PATH: `signoff` (the sign-off command,
