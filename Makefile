@@ -408,6 +408,8 @@ FORCE:
 
 .PHONY: signoff release-1-4-rtl power-breakdown
 SIDE_THREADS ?= 4
+# SIGNOFF_RECORD=--record makes the whole run write its figures to runs/signoff.csv, for a run that renews the record
+SIGNOFF_RECORD ?=
 # The second run takes power and IR around an estimator pass, which the EM check reads beside the peak window, with
 # that window's own power bound. The third compares release 1.4's RTL with release 2.0's synthesized netlist.
 # The three runs are independent and run side by side, the estimator window's and the comparison's on fewer cores.
@@ -416,7 +418,7 @@ signoff: $(FINAL)/prx_chip.gds
 	signoff run signoff/prx_chip_est.toml --only bench,placement,power,ir,goals -D window=est \
 		--out $(BUILD)/signoff/est -j $(SIDE_THREADS) > $(BUILD)/signoff_est.log 2>&1 & est=$$!; \
 	$(MAKE) release-1-4-rtl THREADS=$(SIDE_THREADS) > $(BUILD)/signoff_release_1_4.log 2>&1 & compare=$$!; \
-	signoff run signoff/prx_chip.toml --out $(BUILD)/signoff/full -j $(THREADS) || status=1; \
+	signoff run signoff/prx_chip.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff/full -j $(THREADS) || status=1; \
 	wait $$est || status=1; tail -n 12 $(BUILD)/signoff_est.log; \
 	wait $$compare || status=1; tail -n 12 $(BUILD)/signoff_release_1_4.log; \
 	$(MAKE) power-breakdown || status=1; \
