@@ -303,10 +303,13 @@ unused spare is there, tied and unconnected at its outputs, and that every
 used one drives a load with its scan pins still tied.
 
 Release 1.4 was such a revision of release 1.3 (Specification, Release 1.4
-revision). Its stages (``flow/eco_patch.tcl``, ``flow/eco_route.tcl`` and
-``flow/eco_final.tcl``, run by ``make revision``) served that revision only
-and live at its commit, ``be4e637``, from which release 1.4 is built. They
-found the taps and the spares by query and connected them, drew the changed
+revision). Its stages (``flow/eco_patch.tcl``, ``flow/eco_route.tcl``,
+``flow/eco_final.tcl`` and ``flow/eco_timing.tcl``, with their settings in
+``flow/eco_settings.tcl``, the RTL patch ``eco/release_1_4.patch`` and release
+1.3's checksums in ``eco/``) served that revision only. They stay in the
+tree, but main's Makefile and CI do not run them: they run with the Makefile
+of their commit, ``be4e637`` (``make revision``), from which release 1.4 is
+built. They found the taps and the spares by query and connected them, drew the changed
 nets with every other net held, and restored the dont_touch marks. Release
 2.0 is an all-layer build with new spares, so a revision of it starts from
 those scripts with its own nets and spares.

@@ -27,8 +27,11 @@ all-layer revision of release 1.4 (commit be4e637) that lowers peak power
 with 40 new clock gates on `core_clk` by register group (Specification,
 Clock gating) and clock tree leaves of `sg13g2_buf_4`. Release 1.4 (layout
 r39) and its metal-only revision flow are built from their own commit,
-be4e637, and have their record, *Release 1.4*, as have releases 2.0 (r41),
-1.3 (r35), 1.2 (0378d62), 1.1 (3e8b106) and 1.0 (a238f09).
+be4e637 (`make revision` there), and have their record, *Release 1.4*, as
+have releases 2.0 (r41), 1.3 (r35), 1.2 (0378d62), 1.1 (3e8b106) and 1.0
+(a238f09). The revision's scripts and patch (`flow/eco_*.tcl`,
+`flow/patch_image.py` and `eco/`) stay in the tree, outside main's build and
+CI, and run only at be4e637.
 
 ![Routed chip, run r46](doc/images/routed.png)
 
