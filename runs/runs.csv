@@ -50,3 +50,5 @@ r44_eco_antenna,2026-12-24,6229aae,r42's build folder up to the routed database;
 r44_release_2_1_signoff,2026-12-24,6229aae,make signoff on r42's build folder with the ECO and every later stage built again,0.198,0.000,0.028,0,0,1166657,63576,SIGNOFF OPEN (routing tool row and record) with antenna and crossings passed; power 75.13 and 68.06 mW; own checks 5 of 6 (clock insertion 3.678 ns over 3.5); EM 66.5%; scan hold +0.053 ns
 r45_release_2_1_build,2026-12-25,8f7aec5,make signoff from an empty build folder at 8f7aec5 (far-side soft-reset hold; output FIFO write side on the hold; gate clock pins driven by full-size buffers and lifted),0.166,0.000,0.034,0,0,1156379,63528,SIGNOFF FAIL (electrical: two routed nets with undersized drivers at 3.785 and 2.767 ns slew) with routing and record open; release 1.4 comparison failed on rtl outputs and resets changed by the repair; clock insertion 2.159 to 2.676 ns; own checks 6 of 6; power 74.00 and 66.95 mW; scan hold +0.040 ns
 r46_release_2_1_signoff,2026-12-25,fe07950,make signoff on r45's build folder with the ECO (slew buffers for drivers without a larger size) and every later stage built again,0.166,0.000,0.034,0,0,1156426,63528,SIGNOFF OPEN (routing tool row and record) with electrical passed; own checks 6 of 6 (clock insertion 2.159 to 2.676 ns); power 73.99 and 66.95 mW; IR 0.33 and 0.34%; EM 54.5%; scan hold +0.040 ns
+r47_release_2_1_record,2026-12-25,fc658c4,make signoff SIGNOFF_RECORD=--record from an empty build folder at fc658c4,0.166,0.000,0.034,0,0,1156426,63528,SIGNOFF FAIL (record: the prx_chip:record pending row stood under a recording run) with routing open (tool row); final DEF and every sign-off figure equal to r46; runs/signoff.csv written and committed in 626703f; release run on its build at 626703f failed only routing; spare access 988 of 988
+r48_release_2_1_signoff,2026-12-25,626703f,make signoff SIGNOFF_RECORD=--record from an empty build folder at 626703f (r47 record committed; record row removed),0.166,0.000,0.034,0,0,1156426,63528,SIGNOFF OPEN (routing tool row only) with record passed; own checks 6 of 6 (clock insertion 2.159 to 2.676 ns); power 73.99 and 66.95 mW; IR 0.33 and 0.34%; EM 54.5%; scan hold +0.040 ns; final DEF equal to r47; views-check and pad order pass; spare access 988 of 988
