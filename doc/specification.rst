@@ -2095,9 +2095,15 @@ Power grid
 ----------
 
 A core ring of TopMetal1 and TopMetal2 runs between the core and the pad ring.
+Its two conductors are 14 um wide and 5 um apart, the kit's recommended space
+beside a TopMetal2 line wider than 5 um (``TM2.bR``).
 Each of the twelve core supply pads (two VDD and two VSS on the north and
 south, one of each on the west and east) joins the ring with a TopMetal2
-connection sized for its current. TopMetal2 straps, 8 um wide at a 100 um
+connection sized for its current. The bond pads and the ``VDD`` pads join
+their own TopMetal1 and TopMetal2 pins with cuts of their own, so the grid
+adds no TopVia2 where those pins lie over each other. An array laid over the
+cells' cuts would merge with them into shapes that break ``TV2.a`` and
+``TV2.b``. TopMetal2 straps, 8 um wide at a 100 um
 pitch, cross the core east to west; over the FFT band a second set halves
 that pitch, because the four working-set macros and the butterfly draw most
 of the current there while the macros block Metal1 to Metal4. TopMetal1

@@ -173,4 +173,58 @@ define_pdn_grid -name pad_connections -existing
 add_pdn_connect -grid pad_connections -layers {TopMetal1 TopMetal2}
 pdngen -skip_trim
 
+# Remove the TopVia2 arrays that pdngen drew where a pad or bond pad pin has both top metals
+# The kit's cells join their own TopMetal1 and TopMetal2 there, with cuts on another pitch, and an array laid over
+# those cuts merges with them into shapes that break TV2.a and TV2.b.
+set joined {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isPad] && ![$master isCover]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getName] ni {VDD VSS}} continue
+        set lower {}
+        set upper {}
+        foreach shape [$iterm getGeometries] {
+            lassign $shape layer rect
+            set box [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+            switch [$layer getName] {
+                TopMetal1 { lappend lower $box }
+                TopMetal2 { lappend upper $box }
+            }
+        }
+        foreach low $lower {
+            foreach high $upper {
+                set x1 [expr {max([lindex $low 0], [lindex $high 0])}]
+                set y1 [expr {max([lindex $low 1], [lindex $high 1])}]
+                set x2 [expr {min([lindex $low 2], [lindex $high 2])}]
+                set y2 [expr {min([lindex $low 3], [lindex $high 3])}]
+                if {$x1 < $x2 && $y1 < $y2} { lappend joined [list [$net getName] $x1 $y1 $x2 $y2] }
+            }
+        }
+    }
+}
+
+set doubled {}
+foreach net {VDD VSS} {
+    foreach wire [[$block findNet $net] getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia]} continue
+            set via [$box getBlockVia]
+            if {$via eq "NULL"} { set via [$box getTechVia] }
+            if {[[$via getTopLayer] getName] ne "TopMetal2"} continue
+            lassign [$box getViaXY] x y
+            foreach region $joined {
+                lassign $region region_net x1 y1 x2 y2
+                if {$region_net eq $net && $x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+                    lappend doubled $box
+                    break
+                }
+            }
+        }
+    }
+}
+foreach box $doubled { odb::dbSBox_destroy $box }
+puts "Power grid: removed [llength $doubled] TopVia2 arrays over [llength $joined] pad pin areas that join both top metals"
+
 write_db $build_dir/4_pdn.odb

@@ -168,7 +168,8 @@ set clock_wire_rc {2.16068e-03 1.75047e-04}
 # and 80% of half the technology LEF's 16 mA/um on TopMetal2, each pad connection needs 83 / 6.4 = 13 um.
 set pad_connection_um 14.0
 set ring_width_um 14.0
-set ring_spacing_um 3.0
+# TopMetal2 lines wider than 5 um keep 5 um apart along runs over 50 um (the kit's recommended rule TM2.bR)
+set ring_spacing_um 5.0
 set ring_core_offset_um 5.0
 set ring_pad_clearance_um 4.0
 set rail_width_um 0.44
