@@ -516,6 +516,8 @@ OWN_CHAIN_ORDER ?= $(FLOW_BUILD)/reports/5_1_stitch_order.txt
 OWN_SPARE_PLAN ?= $(FLOW_BUILD)/reports/5_2_spare_plan.csv
 OWN_SIGNOFF ?= $(BUILD)/signoff/full
 OWN_EM_RUNS ?= fft=$(OWN_SIGNOFF) est=$(BUILD)/signoff/est
+OWN_GDS ?= $(RELEASE_FINAL)/prx_chip.gds
+OWN_DEF ?= $(RELEASE_FINAL)/prx_chip.def
 
 export OWN_THREADS
 
@@ -525,7 +527,8 @@ OWN_CHECKS := \
 	"supply EM|scripts/check_em.py $(OWN_EM_RUNS) --db $(OWN_FINAL)" \
 	"clock insertion|scripts/check_clock_insertion.py --db $(OWN_FINAL) --signoff $(OWN_SIGNOFF)" \
 	"trunk width|scripts/check_trunk_width.py --db $(OWN_FINAL)" \
-	"spare cells|scripts/check_spares.py --db $(OWN_FINAL) --plan $(OWN_SPARE_PLAN) --chains $(OWN_CHAIN_ORDER)"
+	"spare cells|scripts/check_spares.py --db $(OWN_FINAL) --plan $(OWN_SPARE_PLAN) --chains $(OWN_CHAIN_ORDER)" \
+	"periphery drc|scripts/check_periphery_drc.py --gds $(OWN_GDS) --def $(OWN_DEF) --run-dir $(BUILD)/own/periphery_drc --threads $(THREADS)"
 
 OWN_SELF_TESTS := \
 	"reset states|scripts/check_reset_x.py --self-test" \
@@ -535,6 +538,7 @@ OWN_SELF_TESTS := \
 	"trunk width|scripts/check_trunk_width.py --self-test" \
 	"spare cells|scripts/check_spares.py --self-test" \
 	"masks|scripts/check_masks.py --self-test" \
+	"periphery drc|scripts/check_periphery_drc.py --self-test" \
 	"power breakdown|scripts/power_breakdown.py --self-test"
 
 # Run each entry of a list, then print the tally and fail on any miss

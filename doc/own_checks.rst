@@ -6,7 +6,9 @@ of ``prx_chip``. Six more requirements of the Specification are judged on
 every build by the project's own scripts under ``scripts``: the reset states
 of the control outputs, the scan chains, supply electromigration, the
 ``core_clk`` insertion delay, the width of the ``core_clk`` trunk and the
-spare cells. A seventh script compares the masks of a metal-only revision
+spare cells. A seventh runs the kit's DRC decks on the band between the die
+edge and the core, inside the pads where the sign-off command's DRC does not
+look. An eighth script compares the masks of a metal-only revision
 with its base. Release 2.0 is an all-layer build, so ``make own-checks`` does
 not run it, and only its self-test runs in CI. Utilization, keep-outs, pin
 sides, macro orientations and the scan targets are checked by
@@ -25,13 +27,13 @@ case is kept beside it, the self-test also requires that case to pass.
 Running the checks
 ------------------
 
-You run all seven on the finished layout with
+You run the seven checks of the finished layout with
 
 .. code-block:: sh
 
    make own-checks
 
-and all seven self-tests with
+and all nine self-tests with
 
 .. code-block:: sh
 
@@ -67,6 +69,9 @@ line.
    * - ``OWN_EM_RUNS``
      - ``est=build/signoff/full fft=build/signoff/fft``
      - Supply EM
+   * - ``OWN_GDS``, ``OWN_DEF``
+     - ``build/flow/final/prx_chip.gds`` and ``.def``
+     - Kit DRC of the periphery
    * - ``OWN_THREADS``
      - 2
      - Every OpenROAD run
@@ -301,6 +306,58 @@ choice.
 ``make spare-map`` runs the same check with ``--map`` and writes
 ``doc/spare_map.csv``. The map's ``used`` column holds the logic name of
 each spare listed with ``--used`` and is empty for every other spare.
+
+Kit DRC of the periphery
+------------------------
+
+The sign-off command's DRC takes the kit's pads and bond pads as black boxes
+and checks only spacing and shorts against their metal, so it does not judge
+a shape that the flow lays over a pad's own metal. It also leaves the kit's
+extra rules out of a release run of a design this large.
+``scripts/check_periphery_drc.py`` cuts the band from the die edge to 5 um
+inside the core out of the final GDS, with the seal ring, pads, bond pads,
+core ring, pad connections and fill in it, and runs the kit's
+``run_drc.py`` on it: the main deck (``ihp-sg13g2.drc``) table by table and
+the extra rules (``sg13g2_maximal.drc``), recommended rules included, in
+``$THREADS`` processes. The core outline is taken from the rows of the final
+DEF. The density rules are left out, because they apply to windows of the
+whole die, and the sign-off command judges them.
+
+The cut leaves clipped wires, vias and SRAM edges along its inner edge, which
+break rules that the layout does not. A marker that lies wholly inside the
+core is therefore counted apart and not judged, and every other marker fails
+the check. A deep run reports a marker inside a cell once, at one example of
+the cell's placements, so such a marker is judged at that place.
+
+Where the kit's bond pad meets its I/O cell, the two break three recommended
+rules of the extra set by themselves: metal leaves the pad opening for less
+than 7 um (``Pad.fR`` on every metal), the bond pad's own layout has TopVia2
+under its opening (``Pad.kR``), and the I/O cell's Activ lies within 11.2 um
+of the opening (``Pad.d1R``). The markers of these rules within 320 um of
+the die edge (seal-ring offset, bond pad and I/O cell), and for ``Pad.kR``
+only those inside the bond pad's own cells, are printed with their count and
+set apart. The sign-off command likewise notes ``Pad.fR`` and does
+not count it. The markers go to ``build/own/periphery_drc``.
+
+Note that the kit's ``TM2.bR`` (5 um beside a TopMetal2 line wider than 5 um
+along a run of more than 50 um) reports nothing with the KLayout of this
+machine: two 14 um TopMetal2 lines 3 um apart over 360 um give no marker. The
+check therefore cannot show that rule. The core ring keeps its two
+conductors 5 um apart by its setting (``ring_spacing_um``), and the pad
+connections keep 5 um from the other net.
+
+The self-test draws a small layout with a TopVia2 array laid over other cuts
+on another pitch, a TopMetal1 bridge 1.16 um beside a strap, a strap that the
+cut crosses and a wrong via inside the core. It runs the main deck's
+``topvia2`` and ``topmetal1`` tables alone, and must find ``TV2.a``,
+``TV2.b`` and ``TM1.b`` outside the core and nothing else.
+
+The check failed on the power grid stage's layout before the fix of
+TopVia2 over the pads' own pins, with 4,584 ``TV2.a``, 8,420 ``TV2.b``, 140
+``Pad.gR``, 7,989 ``Pad.kR`` and 3 ``TM1.b`` markers (``make pdn``, streamed
+with ``flow/gds.py`` without fill or seal ring). After the fix the same stage
+fails only on the 3 ``TM1.b`` markers of the south ``VSS`` pad's bridge,
+1.16 um beside a ``VSS`` strap, a notch that the final stage fills.
 
 Power breakdown
 ---------------
