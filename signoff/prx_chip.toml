@@ -165,7 +165,7 @@ to_ns = "${window}_window_end_ns"
 
 # The core is fed at its twelve supply pads, each point on the pad's TopMetal2 connection above the pad
 sources.VDD = [
-    ["TopMetal2", 300.0, 1062.0], ["TopMetal2", 2285.0, 1159.5], ["TopMetal2", 396.0, 2285.0],
+    ["TopMetal2", 300.0, 1062.0], ["TopMetal2", 2285.0, 1143.0], ["TopMetal2", 396.0, 2285.0],
     ["TopMetal2", 975.0, 2285.0], ["TopMetal2", 454.0, 300.0], ["TopMetal2", 2074.0, 300.0],
 ]
 sources.VSS = [
