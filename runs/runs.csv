@@ -52,3 +52,4 @@ r45_release_2_1_build,2026-12-25,8f7aec5,make signoff from an empty build folder
 r46_release_2_1_signoff,2026-12-25,fe07950,make signoff on r45's build folder with the ECO (slew buffers for drivers without a larger size) and every later stage built again,0.166,0.000,0.034,0,0,1156426,63528,SIGNOFF OPEN (routing tool row and record) with electrical passed; own checks 6 of 6 (clock insertion 2.159 to 2.676 ns); power 73.99 and 66.95 mW; IR 0.33 and 0.34%; EM 54.5%; scan hold +0.040 ns
 r47_release_2_1_record,2026-12-25,fc658c4,make signoff SIGNOFF_RECORD=--record from an empty build folder at fc658c4,0.166,0.000,0.034,0,0,1156426,63528,SIGNOFF FAIL (record: the prx_chip:record pending row stood under a recording run) with routing open (tool row); final DEF and every sign-off figure equal to r46; runs/signoff.csv written and committed in 626703f; release run on its build at 626703f failed only routing; spare access 988 of 988
 r48_release_2_1_signoff,2026-12-25,626703f,make signoff SIGNOFF_RECORD=--record from an empty build folder at 626703f (r47 record committed; record row removed),0.166,0.000,0.034,0,0,1156426,63528,SIGNOFF OPEN (routing tool row only) with record passed; own checks 6 of 6 (clock insertion 2.159 to 2.676 ns); power 73.99 and 66.95 mW; IR 0.33 and 0.34%; EM 54.5%; scan hold +0.040 ns; final DEF equal to r47; views-check and pad order pass; spare access 988 of 988
+r49_pad_ring_top_metals,2026-12-26,745426c,make signoff SIGNOFF_RECORD=--record on a build folder laid from empty with the flow of 9b1eaa4 (no TopVia2 over the pads' own pins; core ring conductors 5 um apart),0.166,0.000,0.034,0,0,1156426,63528,SIGNOFF OPEN (routing tool row only) after a first run at 51b4f0a stopped ir on the east VDD source; own checks 7 of 7 with the new periphery DRC (kit main deck and extra rules on the band: 0 markers outside the core and 1489 of the kit's bond pad against its I/O cell set apart); power 73.99 and 66.95 mW; IR 0.33 and 0.34%; EM 54.5%; scan hold +0.040 ns; release run failed only routing with record 21 of 21; views-check and pad order pass

@@ -13,7 +13,7 @@ prx_chip,exceptions,17
 prx_chip,hold_slack_ns,0.033733
 prx_chip,max_delays_ns,58.333
 prx_chip,period_ns,8.333
-prx_chip,power_mw,73.9938
+prx_chip,power_mw,73.994
 prx_chip,setup_slack_ns,0.165805
 prx_chip,synth_cells,63528
 prx_chip,timed_endpoints,55186

@@ -16,12 +16,14 @@ counting a whole packet as cut, soft resets moving the pins between edges of
 their clock, and a soft reset that a stopped `host_clk` or `afe_clk` let
 through with old FIFO words), brings the core clock insertion back under
 3.5 ns, and signs power, IR drop and EM off on the peak workload of
-back-to-back training frames. Run r48 laid it out from a clean checkout of
-commit 626703f with an empty build folder and ran `make signoff`, and the
-commits after 626703f change documents, run records and the reasons of
-`signoff/pending` only. Release 2.1 is not signed off, for the one 'tool:'
-row of the routing check (see *Release 2.1* and *Release 2.1 sign-off from
-an empty build folder*). Release 2.0 (layout r41, commit 62facd7) is an
+back-to-back training frames. Main also repairs release 2.1's pad ring: the
+power grid no longer lays TopVia2 arrays over the kit's pads' own pins, and
+the core ring's conductors are 5 um apart. Run r49 built every stage in an
+empty build folder with the flow of commit 9b1eaa4 and ran `make signoff` at
+745426c, and the commits after 745426c change documents, run records and the
+reasons of `signoff/pending` only. Main is not signed off, for the one
+'tool:' row of the routing check (see *Release 2.1* and *TopVia2 over the
+pads and the core ring's spacing*). Release 2.0 (layout r41, commit 62facd7) is an
 all-layer revision of release 1.4 (commit be4e637) that lowers peak power
 with 40 new clock gates on `core_clk` by register group (Specification,
 Clock gating) and clock tree leaves of `sg13g2_buf_4`. Release 1.4 (layout
@@ -32,20 +34,21 @@ have releases 2.0 (r41), 1.3 (r35), 1.2 (0378d62), 1.1 (3e8b106) and 1.0
 `flow/patch_image.py` and `eco/`) stay in the tree, outside main's build and
 CI, and run only at be4e637.
 
-![Routed chip, run r48](doc/images/routed.png)
+![Routed chip, run r49](doc/images/routed.png)
 
 ## Targets and results
 
-Release 2.1 is not signed off. Run r48's `make signoff` at 626703f (8
-threads, from a clean checkout and an empty build folder) printed `SIGNOFF OPEN prx_chip (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record`,
+Main is not signed off. Run r49's `make signoff SIGNOFF_RECORD=--record` at
+745426c (8 threads) printed `SIGNOFF OPEN prx_chip (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record`,
 with `lock` among the passed checks (a recording run counts `record` as not
 applicable). The estimator window's run
-passed its power goal, and the own checks passed 6 of 6. `routing` is the
-'tool:' row of the bond pads' TopMetal2. r47, the same build at fc658c4,
-recorded the figures of `runs/signoff.csv`, and r48's layout and figures
-equal r47's. The release run (`--release`) on r47's build folder failed only
-`routing`, as the release bars allow no open item. The figures below are
-r48's unless the run column says otherwise, and r41's (release 2.0, on the
+passed its power goal, and the own checks passed 7 of 7. `routing` is the
+'tool:' row of the bond pads' TopMetal2. r49 recorded the figures of
+`runs/signoff.csv`, which differ from r48's only in the FFT window's power,
+written as 73.994 mW against 73.9938. The release run (`--release`) on
+r49's build folder failed only `routing`, as the release bars allow no open
+item, and passed the record's 21 items. The figures below are
+r49's unless the run column says otherwise, and r41's (release 2.0, on the
 lighter workload of data symbols) are given for comparison.
 
 Release 2.x must load every register in every cycle in which release 1.4
@@ -62,26 +65,26 @@ that it cannot decide, each row with its reason in `signoff/pending`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Peak power, FFT window | at most 86.1 mW (20% under release 1.4) | 73.99 mW on the training-frame workload (r41: 73.25 mW) | r48 sign-off goal |
-| Peak power, estimator window | at most 74.6 mW (15% under release 1.4) | 66.95 mW on a training symbol's pass (r41: 61.52 mW on a data symbol's) | r48 estimator window run, goal |
-| Core clock, slow corner with 5% OCV | 8.333 ns, setup slack >= 0 | +0.166 ns in func and capture | r48 |
-| Hold, every mode and corner | >= 0 | +0.034 ns at the fast corner | r48 |
-| Scan shift at 20 MHz | setup and hold >= 0 in shift | setup +19.325 ns; scan-in hold of each chain's first flop +0.040 ns at fast, +0.380 ns at slow | r48, `make scan-hold` |
+| Peak power, FFT window | at most 86.1 mW (20% under release 1.4) | 73.99 mW on the training-frame workload (r41: 73.25 mW) | r49 sign-off goal |
+| Peak power, estimator window | at most 74.6 mW (15% under release 1.4) | 66.95 mW on a training symbol's pass (r41: 61.52 mW on a data symbol's) | r49 estimator window run, goal |
+| Core clock, slow corner with 5% OCV | 8.333 ns, setup slack >= 0 | +0.166 ns in func and capture | r49 |
+| Hold, every mode and corner | >= 0 | +0.034 ns at the fast corner | r49 |
+| Scan shift at 20 MHz | setup and hold >= 0 in shift | setup +19.325 ns; scan-in hold of each chain's first flop +0.040 ns at fast, +0.380 ns at slow | r49, `make scan-hold` |
 | Throughput, guard 246 | at most 6,100 cycles a symbol | 6,096 | chip bench `workload` |
-| Core clock insertion from the pad | at most 3.5 ns | 2.159 to 2.676 ns at slow with the sign-off extraction (r44: 3.678 ns) | r48, own check |
-| Clock slew at typical | at most 150 ps | 68.9 ps at worst | r48 |
-| Skew across each clock gate | reported | -0.074 to +0.083 ns after the tree, -0.132 to +0.081 ns routed at slow, mean against neighbours | r48, `make gate-skew` |
-| Utilization, SRAMs counted | 53% | 53% at the floorplan, 62.2% after the tree and repair with the spares | r48 |
+| Core clock insertion from the pad | at most 3.5 ns | 2.159 to 2.677 ns at slow with the sign-off extraction (r44: 3.678 ns) | r49, own check |
+| Clock slew at typical | at most 150 ps | 68.9 ps at worst | r49 |
+| Skew across each clock gate | reported | -0.074 to +0.083 ns after the tree, -0.132 to +0.081 ns routed at slow, mean against neighbours | r49, `make gate-skew` |
+| Utilization, SRAMs counted | 53% | 53% at the floorplan, 62.2% after the tree and repair with the spares | r49 |
 | Die | sized by the pad ring, at most 6,682,225 um2 | 2,585 um square | pad-order table |
-| Signal routing layers | Metal1 to Metal5 | no signal wire above Metal5 | r48 |
-| Static IR drop at peak power | at most 1.6% per rail | 0.33% in the FFT window, 0.34% in the estimator window | r48 |
-| Supply EM at 1.25 times peak | under 80% of half the LEF limit | met: at most 54.5% (Metal1 via landing, FFT window) | r48, own check |
-| Core clock trunk width | at least twice minimum | met on every trunk segment (25 of 25) | r48, own check |
-| Antenna | no violation | met | r48 |
-| DRC and LVS | clean | met: DRC with the density rules, and LVS, pass | r48 |
-| Line and branch coverage | at least 90% | 99.0%, 95.9% | r48 sign-off |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | r48 sign-off |
-| Cells | 64,000 planned in the limits | 63,528 synthesized, 7,726 registers | r48 |
+| Signal routing layers | Metal1 to Metal5 | no signal wire above Metal5 | r49 |
+| Static IR drop at peak power | at most 1.6% per rail | 0.33% in the FFT window, 0.34% in the estimator window | r49 |
+| Supply EM at 1.25 times peak | under 80% of half the LEF limit | met: at most 54.5% (Metal1 via landing, FFT window) | r49, own check |
+| Core clock trunk width | at least twice minimum | met on every trunk segment (25 of 25) | r49, own check |
+| Antenna | no violation | met | r49 |
+| DRC and LVS | clean | met: DRC with the density rules, and LVS, pass; the kit's main deck and extra rules on the band from the die edge into the core pass, with 1,489 markers of the kit's bond pad against its I/O cell set apart | r49, own check for the band |
+| Line and branch coverage | at least 90% | 99.0%, 95.9% | r49 sign-off |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | r49 sign-off |
+| Cells | 64,000 planned in the limits | 63,528 synthesized, 7,726 registers | r49 |
 
 ## RTL freeze and known limits
 
@@ -117,11 +120,11 @@ These weaknesses are known and listed where they are tested:
   during reset with the `running` register.
 - The chip bench runs `reset_tail` in place of `reset_link`, which it
   contains, since the sign-off command takes at most 12 bench runs.
-- One mutant of the whole set survives in r48's sign-off (29 of 30, bar
+- One mutant of the whole set survives in r49's sign-off (29 of 30, bar
   26): `valid[6]` held at 0 in the estimator accumulator's pipeline enable.
   No run of the chip bench shows it. The estimator unit bench's edge count
   of the pipeline gate catches it (`tests/unit/control_mutants/run.sh`).
-- Three of the 20 control mutants survive in r48's sign-off (17 of 20, bar
+- Three of the 20 control mutants survive in r49's sign-off (17 of 20, bar
   14): the host write strobe held high in the registers unit's decode, the
   correlator's acknowledge synchronizer with its first stage not reset, and
   the sample FIFO's full flag held at 0. No run of the locked chip bench
@@ -154,14 +157,26 @@ These weaknesses are known and listed where they are tested:
 - The trunk's routing obstruction strips stand only from the trunk stage to
   the final stage, which takes them out. A metal ECO on the final database
   must put them back, as the Integration guide's *Metal-only ECO* says.
-- Hold at the fast corner is +0.034 ns in r48. The ECO repairs hold to
+- Hold at the fast corner is +0.034 ns in r49. The ECO repairs hold to
   0.03 ns on the extraction before it.
 - The routed skew of a gate's registers against their neighbours reaches
-  -0.132 ns at the slow corner, against -0.074 ns after the tree (r48,
+  -0.132 ns at the slow corner, against -0.074 ns after the tree (r49,
   `make gate-skew`). The slacks above are timed on the routed arrivals.
 - The spare reach is measured in a straight line between centres; a route
   runs up to 1.41 times that. The unused spare flops stay out of the scan
   chains.
+- The sign-off command's DRC does not judge shapes inside the kit's pads and
+  bond pads, and a release run leaves the kit's extra rules out at this
+  size. The own check *Kit DRC of the periphery* runs the kit's main deck and
+  extra rules on the band from the die edge to 5 um inside the core
+  (Project checks). It sets apart the markers of the kit's bond pad against
+  its I/O cell (`Pad.fR` on every metal, `Pad.kR` and `Pad.d1R`, 1,489 in
+  r49), which the layout cannot remove, and those wholly inside the core,
+  which the cut makes.
+- The kit's `TM2.bR` (5 um beside a TopMetal2 line wider than 5 um) reports
+  nothing with the KLayout of this machine, so no check here can show it.
+  The core ring keeps its two conductors 5 um apart by its setting, and the
+  pad connections keep 5 um from the other net.
 
 ## Running it
 
@@ -215,7 +230,7 @@ the bond pads' own TopMetal2 connections, while its own figures for signal
 wiring on TopMetal1 and TopMetal2 (`wire_length_TopMetal1_um`,
 `wire_length_TopMetal2_um`) read 0 um, and those figures stand in for the
 item. It was tried again with sign-off 1.6d, on r17's layout, in r22, in r23,
-in r27, r31, r32, r33, r35, r39, r41, r42, r44, r45, r46, r47 and r48, and named the same 50 nets at
+in r27, r31, r32, r33, r35, r39, r41, r42, r44, r45, r46, r47, r48 and r49, and named the same 50 nets at
 their bond pads.
 
 The project needs these tools on the PATH: `signoff` (the sign-off command,
