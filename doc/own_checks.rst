@@ -321,7 +321,9 @@ core ring, pad connections and fill in it, and runs the kit's
 the extra rules (``sg13g2_maximal.drc``), recommended rules included, in
 ``$THREADS`` processes. The core outline is taken from the rows of the final
 DEF. The density rules are left out, because they apply to windows of the
-whole die, and the sign-off command judges them.
+whole die, and the sign-off command judges them. The band of the final GDS
+takes about 30 minutes on 8 processes (r49), and a run of over three hours
+is stopped and fails.
 
 The cut leaves clipped wires, vias and SRAM edges along its inner edge, which
 break rules that the layout does not. A marker that lies wholly inside the

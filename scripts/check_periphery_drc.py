@@ -5,6 +5,7 @@ import argparse
 import os
 import re
 import shutil
+import signal
 import subprocess
 import sys
 import tempfile
@@ -173,6 +174,10 @@ def read_markers(lyrdb):
     return markers, descriptions
 
 
+# Take a run of over three hours as hung, since the final GDS's band takes about 30 minutes on 8 processes
+TIME_LIMIT_S = 3 * 3600
+
+
 # Run the kit's main deck, table by table, and its extra rules with the kit's own runner
 def run_kit(band_gds, run_dir, threads, tables, extra):
     command = [sys.executable, os.path.join(KIT_DRC, "run_drc.py"), f"--path={band_gds}", f"--topcell={BAND_CELL}",
@@ -184,11 +189,17 @@ def run_kit(band_gds, run_dir, threads, tables, extra):
     say(f"running the kit's run_drc.py on the band: {decks}, {threads} processes")
     log_path = os.path.join(run_dir, "run_drc.log")
     with open(log_path, "w") as log:
-        result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
+        process = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, start_new_session=True)
+        try:
+            process.wait(timeout=TIME_LIMIT_S)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            raise CannotRun(f"the kit's run took over {TIME_LIMIT_S // 60} minutes, see {log_path}")
     with open(log_path) as log:
         text = log.read()
     if "generated an exception" in text or "Traceback" in text:
-        raise CannotRun(f"a deck of the kit's run stopped with an error (exit {result.returncode}), see {log_path}")
+        raise CannotRun(f"a deck of the kit's run stopped with an error (exit {process.returncode}), see {log_path}")
     stem = os.path.splitext(os.path.basename(band_gds))[0]
     if extra and not os.path.isfile(os.path.join(run_dir, f"{stem}_{BAND_CELL}_sg13g2_maximal.log")):
         raise CannotRun(f"the extra rules did not run, see {log_path}")
@@ -196,7 +207,7 @@ def run_kit(band_gds, run_dir, threads, tables, extra):
     full = [name for name in reports if name.endswith("_full.lyrdb")]
     chosen = full or reports
     if len(chosen) != 1:
-        raise CannotRun(f"the kit's run left {len(reports)} result databases (exit {result.returncode}), see {log_path}")
+        raise CannotRun(f"the kit's run left {len(reports)} result databases (exit {process.returncode}), see {log_path}")
     return [os.path.join(run_dir, chosen[0])]
 
 
@@ -297,7 +308,7 @@ def main():
         if not (args.gds and args.def_path and args.run_dir):
             raise CannotRun("--gds, --def and --run-dir are needed")
         return 0 if check(args) else 1
-    except (CannotRun, OSError, ElementTree.ParseError) as error:
+    except (CannotRun, OSError, RuntimeError, ElementTree.ParseError) as error:
         say(f"FAIL, cannot run: {error}")
         return 1
 
