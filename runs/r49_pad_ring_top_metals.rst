@@ -62,7 +62,8 @@ The three ``TM1.b`` markers are the notch that the final stage fills
 (``Final: VSS TopMetal1 gap filled at (664.00, 374.12) to (665.16, 388.12)
 um`` in r49). The kit's ``TM2.bR`` gives no marker with the KLayout of this
 machine, on the ring or on a drawn case of two 14 um lines 3 um apart over
-360 um, so no run here shows it.
+360 um, so no run of the kit's deck here shows it. A one-off probe under
+the rule's figures finds the ring's two gaps (Not checked).
 
 Fix
 ---
@@ -223,8 +224,15 @@ capture  fast_1p32V_m40C  hold   0.0337     0.0337         0.0000           0.00
 Not checked
 -----------
 
-- ``TM2.bR`` cannot be shown by any deck run here (see Cause). The ring's
-  spacing is 5 um by its setting, read from ``flow/settings.tcl``.
+- ``TM2.bR`` cannot be shown by the kit's deck here (see Cause). A one-off
+  probe, not a project check, ran KLayout's ``space`` check on TopMetal2
+  (134/0) with the rule's figures, 5 um over a projection of more than
+  50 um, and kept the pairs that touch a line wider than 5 um. On the power
+  grid stage of f198c64 it found the ring's two gaps,
+  ``(369.16,371.12;2215.64,371.12)|(2211.64,374.12;373.16,374.12)`` and
+  ``(373.16,2211.4;2211.64,2211.4)|(2215.64,2214.4;369.16,2214.4)``, whose
+  centres are (1292.40, 372.62) and (1292.40, 2212.90) um. On r49's final
+  GDS, fill included, it found none.
 - The density rules were not run on the band. The sign-off command's DRC
   ran them on the whole die and passed.
 - A marker that a deep run reports inside a cell is judged at one example of

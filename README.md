@@ -174,9 +174,12 @@ These weaknesses are known and listed where they are tested:
   r49), which the layout cannot remove, and those wholly inside the core,
   which the cut makes.
 - The kit's `TM2.bR` (5 um beside a TopMetal2 line wider than 5 um) reports
-  nothing with the KLayout of this machine, so no check here can show it.
-  The core ring keeps its two conductors 5 um apart by its setting, and the
-  pad connections keep 5 um from the other net.
+  nothing with the KLayout of this machine, so no project check shows it.
+  The core ring keeps its two conductors 5 um apart by its setting. A
+  one-off probe with KLayout's own space check under the rule's figures, not
+  a project check, found the two markers of the old 3 um ring at
+  (1292.40, 372.62) and (1292.40, 2212.90) um and none in r49's GDS (*TopVia2
+  over the pads and the core ring's spacing*).
 
 ## Running it
 
