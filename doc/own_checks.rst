@@ -341,11 +341,12 @@ only those inside the bond pad's own cells, are printed with their count and
 set apart. The sign-off command likewise notes ``Pad.fR`` and does
 not count it. The markers go to ``build/own/periphery_drc``.
 
-Note that the kit's ``TM2.bR`` (5 um beside a TopMetal2 line wider than 5 um
-along a run of more than 50 um) reports nothing with the KLayout of this
-machine: two 14 um TopMetal2 lines 3 um apart over 360 um give no marker. The
-check therefore cannot show that rule. The core ring keeps its two
-conductors 5 um apart by its setting (``ring_spacing_um``), and the pad
+Note that under KLayout 0.30.8 the kit's ``TM2.bR`` (5 um beside a TopMetal2
+line wider than 5 um along a run of more than 50 um) reports a wide line
+beside a narrower one, but not two wide lines that face each other. The check
+therefore shows the rule in the band wherever one of the two lines is 5 um
+wide or narrower, but not between the core ring's two conductors. The ring
+keeps those 5 um apart by its setting (``ring_spacing_um``), and the pad
 connections keep 5 um from the other net.
 
 The self-test draws a small layout with a TopVia2 array laid over other cuts

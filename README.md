@@ -173,13 +173,14 @@ These weaknesses are known and listed where they are tested:
   its I/O cell (`Pad.fR` on every metal, `Pad.kR` and `Pad.d1R`, 1,489 in
   r49), which the layout cannot remove, and those wholly inside the core,
   which the cut makes.
-- The kit's `TM2.bR` (5 um beside a TopMetal2 line wider than 5 um) reports
-  nothing with the KLayout of this machine, so no project check shows it.
-  The core ring keeps its two conductors 5 um apart by its setting. A
-  one-off probe with KLayout's own space check under the rule's figures, not
-  a project check, found the two markers of the old 3 um ring at
-  (1292.40, 372.62) and (1292.40, 2212.90) um and none in r49's GDS (*TopVia2
-  over the pads and the core ring's spacing*).
+- Under KLayout 0.30.8 the kit's `TM2.bR` (5 um beside a TopMetal2 line
+  wider than 5 um) reports a wide line beside a narrower one, but not two
+  wide lines that face each other, so no project check shows the core ring's
+  two conductors against each other. The ring keeps them 5 um apart by its
+  setting. A one-off probe with KLayout's own space check under the rule's
+  figures, not a project check, found no pair of wide TopMetal2 lines under
+  5 um apart in r49's GDS (*TopVia2 over the pads and the core ring's
+  spacing*).
 
 ## Running it
 
